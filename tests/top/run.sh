@@ -21,7 +21,7 @@ if [ "$coverage" = 1 ]; then
 fi
 mkdir -p "$work"
 jobs=$(nproc 2>/dev/null || echo 4)
-list=tests/top/tests.list
+lists=$(ls tests/top/*.list)
 total_passed=0
 total_failed=0
 failed_builds=
@@ -84,7 +84,7 @@ build() {
   bench_name=$1 simulator=$2
   target=$work/$bench_name.$simulator
   # shellcheck disable=SC2046
-  if [ -f "$target.ok" ] && [ -z "$(find $(bench_files "$bench_name") -newer "$target.ok" 2>/dev/null)" ]; then
+  if [ -f "$target.ok" ] && [ -z "$(find $(bench_files "$bench_name") tests/top/*.svh -newer "$target.ok" 2>/dev/null)" ]; then
     return 0
   fi
   case " $failed_builds " in *" $target "*) return 1 ;; esac
@@ -112,10 +112,10 @@ build() {
   # shellcheck disable=SC2046
   if [ "$simulator" = verilator ]; then
     verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
-      $coverage_flags -j "$jobs" --top-module "$top" -Mdir "$target.obj" -o "$top" $(bench_files "$bench_name") \
+      $coverage_flags -j "$jobs" -Itests/top --top-module "$top" -Mdir "$target.obj" -o "$top" $(bench_files "$bench_name") \
       > "$target.build.log" 2>&1
   else
-    iverilog -g2012 -s "$top" -o "$target.vvp" $(bench_files "$bench_name") > "$target.build.log" 2>&1
+    iverilog -g2012 -I tests/top -s "$top" -o "$target.vvp" $(bench_files "$bench_name") > "$target.build.log" 2>&1
   fi
   status=$?
   if [ $status -ne 0 ]; then
@@ -242,16 +242,18 @@ selected() {
 
 targets="$*"
 found=0
+# shellcheck disable=SC2086
+cat $lists > "$work/tests.all"
 while read -r name bench_name simulator expect groups arguments; do
   case $name in ''|\#*) continue ;; esac
   selected "$name" "$groups" || continue
   found=1
   # shellcheck disable=SC2086
   run_test "$name" "$bench_name" "$simulator" "$expect" "$groups" $arguments
-done < "$list"
+done < "$work/tests.all"
 
 if [ $found -eq 0 ]; then
-  note "no test or group named $targets in $list"
+  note "no test or group named $targets in $lists"
   total_failed=$((total_failed + 1))
 fi
 note "$total_passed passed, $total_failed failed"

@@ -1355,6 +1355,11 @@ module tb_top;
     check(unknown == 0, "reset values: every output port is 0 or 1 after reset");
   endtask
 
+  // further tests, one file per area
+  `include "tb_top_ci.svh"
+  `include "tb_top_paths.svh"
+  `include "tb_top_rates.svh"
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases));
@@ -1384,7 +1389,13 @@ module tb_top;
     else if (test_name == "trace") test_trace();
     else if (test_name == "trace_read_ahead") test_trace_read_ahead();
     else if (test_name == "full") test_full();
-    else fail($sformatf("no test named %s", test_name));
+    else begin
+      bit found;
+      run_ci_tests(test_name, found);
+      if (!found) run_path_tests(test_name, found);
+      if (!found) run_rate_tests(test_name, found);
+      if (!found) fail($sformatf("no test named %s", test_name));
+    end
     summary();
     $finish;
   end
