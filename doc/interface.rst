@@ -104,22 +104,23 @@ Address  Name             Access  Content
 0x010    SEQUENCE         RW      10:0 SEQUENCE_LENGTH, 1 to 1,024, reset value 1
 0x014    TRIGGER          RW      6:0 TRIGGER_TAP (DELAYF tap), 14:8 TRIGGER_OFFSET (bits against left lane 0, signed), both used when TRIGGER_TRAINED is 0
 0x018    COMMAND          WO      0 request training on both sides, 8 soft reset core, 9 soft reset link, 10 soft reset hram, 11 soft reset usb (each bit acts once per write of 1)
-0x01C    STATUS           RO      1:0 left state, 3:2 right state (0 down, 1 starting, 2 training, 3 ready), 4 left clock good, 5 right clock good, 7:6 buffer A and B busy, 8 protocol error (sticky), 9 fetch error (sticky), 10 trace running, 11 link frame lost (sticky)
+0x01C    STATUS           RO      1:0 left state, 3:2 right state (0 down, 1 starting, 2 training, 3 ready), 4 left clock good, 5 right clock good, 7:6 buffer A and B busy, 8 protocol error (sticky), 9 fetch error (sticky), 10 trace running, 11 link frame lost (sticky), 12 eye at delay limit
 0x020    EMISSIONS        RO      number of the next emission
 0x024    PLAYED           RO      emissions played
 0x028    STARTUPS         RO      15:0 left start-up sequences, 31:16 right start-up sequences
+0x02C    TRAINING         RW      2:0 CHECK, 8 x 2^CHECK check words per tap (5 to 7 act as 4), reset value 4
 0x040    DROPS            RO      ten counters at 0x040 + 4 (cause - 1), causes 1 to 10 of the fault table
 0x080    TRACE_CONTROL    RW      0 ARM (the trace starts with the next played emission), 1 STOP, 12:8 channel
 0x084    TRACE_FILL       RO      records written since ARM
 0x088    TRACE_STATUS     RO      0 running, 1 full, 2 read-ahead (sticky, cleared by ARM)
-0x100    LANE             RO      33 words at 0x100 + 4 i: lane i (0 to 15 left, 16 to 31 right, 32 trigger): 6:0 DELAYF tap, 14:8 aligner setting L in bits, 23:16 eye width in taps (0 to 128)
+0x100    LANE             RO      33 words at 0x100 + 4 i: lane i (0 to 15 left, 16 to 31 right, 32 trigger): 6:0 DELAYF tap, 14:8 aligner setting L in bits, 23:16 eye width in taps (0 to 128), 24 eye at delay limit
 =======  ===============  ======  ==================================================================================
 
 Link frame lost is set when the output link's queue of 16 frame records is full and a record arrives, and it stays set until a core reset. The record is dropped whole. Its header is never sent and the samples of a played emission are discarded as well, so the back end sees a gap in the emission numbers and no partial frame.
 
-The LANE words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs, so a read while the side state is training can return a field that is changing. The tap and the eye width are those of the stream's last centring. Until a stream has been searched both read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP and an eye width of 0. A stream whose eye was shorter than 4 taps shows that width and tap 0, because the failed training leaves its DELAYF loaded at tap 0.
+The LANE words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs, so a read while the side state is training can return a field that is changing. The tap and the eye width are those of the stream's last centring. Until a stream has been searched both read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP and an eye width of 0. A stream whose eye was shorter than 4 taps shows that width and tap 0, because the failed training leaves its DELAYF loaded at tap 0. Bit 24 is set when the stream's eye starts at tap 0 or ends at tap 127 but not both, and it is clear for an eye of all 128 taps, a failed stream and an untrained trigger. STATUS bit 12 is set when the last training centred at least one such stream, and it is cleared when a training starts. Neither bit fails the training. A training takes CHECK from TRAINING at the end of its pattern wait, so a write during an eye search reaches only the next training.
 
-A register write takes effect in the core cycle after its acknowledge. Settings that an emission uses (WINDOW, SEQUENCE, TRIGGER_MODE) are taken at each trigger, so a write during a capture or a playback reaches only later triggers. A write to CONTROL or TRIGGER during a trigger's sampling reaches the trigger either before or after the write, and the order is free.
+A register write takes effect in the core cycle after its acknowledge. Settings that an emission uses (WINDOW, SEQUENCE, TRIGGER_MODE) are taken at each trigger, so a write during a capture or a playback reaches only later triggers. A write to CONTROL.CAPTURE_ENABLE or CONTROL.TRIGGER_MODE during a trigger's sampling reaches the trigger either before or after the write, and the order is free. TRIGGER and CONTROL.TRIGGER_TRAINED are used only by a training, so a write to them takes effect at the next training.
 
 Host protocol
 -------------
@@ -139,6 +140,35 @@ other                                                                           
 Status is 0 for success, 1 for an address out of range (the command is not carried out), 2 for a count of 0 or above 4,096, and 3 for a HyperRAM command that a reset of the HyperRAM domain ends after the command was taken. Such a write may have written part of its words, and such a read sends zero bytes for the rest of its data so that the reply keeps its length. A HyperRAM command that arrives while that domain is in reset or in its start-up waits until the controller can carry it out. A HyperRAM write reply is sent when the last word is in the HyperRAM.
 
 HyperRAM access from the parameter fetch, the trace writer and the host is arbitrated in that order of priority, a burst at a time. A host write into the set that a fetch is reading is held until that fetch ends, so the emission uses the set as it was when its fetch started. A host read of a trace address at or above the trace write pointer while a trace runs returns what the HyperRAM holds there and sets TRACE_STATUS.read-ahead. A host write into the trace region while a trace runs is refused with status 1, and so is a write of which any word falls in the region.
+
+Concurrent requests
+-------------------
+
+The host's commands are carried out one at a time and in order, so two host requests never meet. A host request can still meet the work that the board does on its own: triggers, playback, parameter fetches, the trace and the output link. The outcome of every such meeting is given below. Where the table says that the order is free, either outcome can be seen and both are correct.
+
+.. csv-table::
+   :header: Requests that meet, Outcome
+   :widths: 32, 68
+
+   "parameter fetch, trace writer and host on the HyperRAM", "The fetch reader goes first, then the trace writer, then the host agent. The choice is made when the controller is idle, and the chosen client keeps it for exactly one burst of up to 64 words, so a burst that has started is never cut. A host burst waits as long as the fetch or the trace has a request."
+   "host write into the set that a fetch is reading", "A host burst that overlaps the set's 1,024 words and asks for the controller while the fetch reader is busy waits until the fetch has read its last burst. A host burst that was already waiting for the controller when the fetch started is not held back and can be written between two bursts of the fetch, so the bank can then hold that burst's words as they were before or after the write."
+   "host write into a set whose emission has been accepted but not yet fetched", "The fetch reads the set as the HyperRAM holds it when the fetch runs. The fetch is requested when the emission is accepted, or up to 592 core cycles later while its bank still serves the previous playback of the same buffer, and it then takes about 21 us. A host write that lands before the fetch starts reaches the emission."
+   "host read of a set that is being fetched", "The read returns what the HyperRAM holds, which is what the fetch reads. The order of the host's bursts against the fetch's bursts is free."
+   "host read of the trace region while a trace runs", "The read returns what the HyperRAM holds. TRACE_STATUS.read-ahead is set when a burst reaches a word at or above the trace writer's pointer as it stood when the burst asked for the controller. The trace writer has priority, so the flagged words can already hold trace records when they are read. Records still in the trace FIFO are not in the HyperRAM until the writer's next burst or its flush."
+   "host write into the trace region and a trace", "A write command of which any word falls in the trace region is refused with status 1 when the HyperRAM domain sees the trace running (from ARM until the trace stops), and its data bytes are discarded. A write that ended before ARM is kept, and the trace overwrites it."
+   "ARM while a trace runs or while records are still queued", "The trace restarts. TRACE_FILL, full and read-ahead are cleared at once, the record being queued is cut, and the writer flushes what it holds before it moves its pointer back to the start of the region. The new trace starts with the next sample 0."
+   "TRACE_CONTROL channel written while a trace runs", "Every record after the write carries the new channel. The record has no channel field, so the trace does not show where the channel changed."
+   "register write and a trigger", "CONTROL, WINDOW and SEQUENCE reach the left side as one set of values, taken when two successive synchronized copies agree. A trigger uses the capture enable, trigger mode and window held at its trigger bit and, in indexed mode, the sequence length held when its index frame ends. In pulse mode the core counts the set when the accept arrives, with the SEQUENCE value of that moment. A write within a few cycles of these points reaches the trigger or the next one, and the order is free."
+   "register write and a capture or playback", "The window, set index and emission number of an emission are bound to its buffer when it is accepted, so a later write never reaches an emission that has been accepted."
+   "TRIGGER or CONTROL.TRIGGER_TRAINED written while the side is trained", "TRIGGER_TAP, TRIGGER_OFFSET and TRIGGER_TRAINED are used only by a training, so a write while the side is trained takes effect at the next training."
+   "training request (COMMAND bit 0) during a capture or a training", "The request is kept, and one more training starts once the capture or the running training has ended. Several requests in that time give one training. A request during the wait after a failed training starts the next attempt at once."
+   "trigger while both buffers are taken or during a capture", "The trigger is dropped with cause NO_BUFFER. It gets an emission number and a dropped frame."
+   "frame record and a full link queue", "The record is dropped whole and STATUS.link frame lost is set (see `Register map`_)."
+   "register read of a counter or status while it changes", "The register file answers in one core cycle, so every 32-bit value is read whole. The LANE words can change while the side is training (see `Register map`_)."
+   "COMMAND soft reset of the core and traffic", "The capture and playback in progress are lost and both sides are reset and train again. The output slot FIFO is emptied at both ends, so the frame in flight is cut and the back end must find the slot boundary again. EMISSIONS restarts at 0. The register file, its settings, the fetch unit and the trace are not in this reset. A fetch in progress goes on into its bank and holds back the grant of that buffer until it ends, a trace goes on with the samples of later emissions, and a register access is carried out at once. STATUS.protocol error and link frame lost are cleared, STATUS.fetch error is not. DROPS and PLAYED are cleared by a sweep of 16 core cycles after the reset ends, so a read in those cycles can return the old count of a cause that the sweep has not reached."
+   "COMMAND soft reset of the link and traffic", "The slot FIFO is emptied at both ends and the serializers restart, so every slot in flight or made during the reset is lost. The frame in flight is cut and the back end must find the slot boundary again."
+   "COMMAND soft reset of the HyperRAM domain and traffic", "A fetch in progress fails, which sets STATUS.fetch error and drops its emission with SET_NOT_READY. The trace stops without setting full. A host HyperRAM command in progress ends with status 3. A HyperRAM command that arrives during the reset or the controller's start-up (160 us) waits and is then carried out."
+   "COMMAND soft reset of the usb domain and traffic", "The parser, its queues and the host HyperRAM agent are cleared and the reply of the command in progress is lost, which can be the reply of the reset command itself. The next command is parsed normally."
 
 Interface timing
 ----------------
@@ -166,7 +196,7 @@ total                                                                      2.125
 margin, both sides together                                                2.875     1.44 ns each side of the sampling point
 =========================================================================  ========  ==============================================
 
-The table holds while the eye lies inside the delay range. The DELAYF covers 128 taps, 3.2 ns, which is less than the unit interval. The part of the bit that fails during training (jitter, interference, setup and hold) is 1.74 ns wide. Where the static skew puts that failing part in the middle of the delay range, the longest passing run is (3.2 - 1.74) / 2 = 0.73 ns long and touches tap 0 or tap 127. Its centre is then 0.365 ns from the failing part on one side, and after the jitter tail (0.08 ns), the drift and half a tap the margin on that side is 0.07 ns. Training does not detect this case, because such a run is far longer than the 4 taps it requires. The margin stays positive with the assumed figures, but it depends on the board's static skew, which is unknown.
+The table holds while the eye lies inside the delay range. The DELAYF covers 128 taps, 3.2 ns, which is less than the unit interval. The part of the bit that fails during training (jitter, interference, setup and hold) is 1.74 ns wide. Where the static skew puts that failing part in the middle of the delay range, the longest passing run is (3.2 - 1.74) / 2 = 0.73 ns long and touches tap 0 or tap 127. Its centre is then 0.365 ns from the failing part on one side, and after the jitter tail (0.08 ns), the drift and half a tap the margin on that side is 0.07 ns. Training reports such a lane in bit 24 of its LANE word and in STATUS bit 12 (eye at delay limit), but it does not fail it. On the cut side a flagged lane keeps at least half its measured eye width less the jitter tail, the drift and half a tap, which is 0.07 ns in the worst case with the assumed figures. A lane that is not flagged keeps the margin of the table. The table assumes the reset value of TRAINING (CHECK 4). A shorter check finds the eye edges at a higher bit error ratio (1/32 at CHECK 0), so the width that it reports includes more of the jitter.
 
 Trigger input
 ~~~~~~~~~~~~~
@@ -210,7 +240,7 @@ total                                                                      1.610
 margin, both sides together                                                0.890
 =========================================================================  ========  ==============================================
 
-The serializers take their word clock from the PLL's 100 MHz output on the global network rather than from a CLKDIVF (see the specification, section Clocks and crossings). That transfer inside the I/O cells is outside this budget and is not checked.
+The serializers take their edge clock from ECLK1 of bank 7 and their word clock from CLKDIV_L1 on that edge clock, and all of them leave reset together while the edge clock is stopped (see the specification, section Clocks and crossings), so the transfer from the word clock to the edge clock inside the I/O cells is the one that the ODDRX2F figure above assumes.
 
 HyperRAM
 ~~~~~~~~
@@ -254,10 +284,12 @@ clock period                                                               16.66
 FT232H output valid after usb_clk, maximum                                 7.150     assumed
 clock and data traces                                                      1.000     assumed
 pin to register with setup, including the TXE# selection logic             5.000     assumed
-setup margin                                                               3.517
+DELAYG input delay, 80 taps with the tap 20 percent slow                   2.400     assumed tap
+setup margin                                                               1.117
 FT232H output change after usb_clk, minimum                                1.000     assumed
+DELAYG input delay, 80 taps with the tap 20 percent fast                   1.600     assumed tap
 input register hold at the pin with a primary clock and no input delay     1.500     assumed
-hold margin                                                                -0.500
+hold margin                                                                1.100
 =========================================================================  ========  ==============================================
 
 =========================================================================  ========  ==============================================
@@ -270,4 +302,4 @@ clock pin through the primary clock tree, register and LVCMOS33 buffer     6.000
 setup margin                                                               1.667
 =========================================================================  ========  ==============================================
 
-The input hold margin is negative with these figures. The clock reaches the input registers through the primary clock tree later than the data arrives from the pin, so a fast change of the FT232H outputs can be taken in the wrong cycle. A fixed input delay on these pins moves the hold requirement into the 3.5 ns of setup margin, but it is not in the design yet, and both figures that decide it are assumed. The output hold at the FT232H (0 ns required) is met by the clock insertion delay alone.
+The clock reaches the input registers through the primary clock tree later than the data arrives from the pin, so without a delay a fast change of the FT232H outputs could be taken in the wrong cycle (-0.5 ns of hold margin). Every input of the bridge (the eight data bits, RXF# and TXE#) therefore passes a DELAYG of 80 taps, 2.0 ns nominal, which moves the window into the setup margin. The delay is chosen to split the 3.0 ns between setup and hold, and both margins stay positive with the tap 20 percent off either way. The tap, the FT232H figures and the input hold are assumed, so the delay must be set again from the data sheets and the board. The output hold at the FT232H (0 ns required) is met by the clock insertion delay alone.

@@ -43,13 +43,13 @@ Clock         Source                                              Frequency     
 clk_left      left_clk through ECLKSYNCB and CLKDIVF              100 MHz edge, 50 MHz word     left capture, alignment, right-to-left FIFO read, replay write
 clk_right     right_clk through ECLKSYNCB and CLKDIVF             100 MHz edge, 50 MHz word     right capture, right-to-left FIFO write
 clk_core      PLL CLKOS3                                          50 MHz                        core, replay read, registers, parameter banks
-clk_link      PLL CLKOP through ECLKSYNCB, and PLL CLKOS          200 MHz edge, 100 MHz word    output bridge serializers
+clk_link      PLL CLKOP, ECLKBRIDGECS, ECLKSYNCB, CLKDIVF         200 MHz edge, 100 MHz word    output bridge serializers, slot FIFO read side
 clk_hram      PLL CLKOS, and CLKOS2 for the HyperRAM clock pin     100 MHz                       HyperRAM controller, parameter fetch, trace writer
 clk_fast      PLL CLKOP on a global net                           200 MHz                       period monitors of the two forwarded word clocks
 clk_usb       usb_clk pin                                         60 MHz                        host port
 ============  ==================================================  ============================  ==========================================
 
-The link's word clock is the PLL's 100 MHz output itself, the same net as clk_hram, and its edge clock is the 200 MHz output through ECLKSYNCB. A CLKDIVF would give the two a guaranteed phase, but the left side has two dividers and both capture sides' dividers take them in nextpnr's allocation, which can route only ECLK0 of either bank to them. The PLL outputs are in phase at the VCO, so the serializers see an aligned pair up to the difference between the global and edge clock trees, which is not checked. The two forwarded clocks come from the front end's modulator clock, so they have one frequency and an unknown, slowly wandering phase. Their frequency differs from the core clock by the two oscillators' tolerance, taken as plus or minus 50 ppm each (an assumed figure).
+The link's edge clock is the PLL's 200 MHz output, brought to ECLK1 of bank 7 through the left edge clock bridge and an ECLKSYNCB, and its word clock comes from that edge clock through CLKDIV_L1, so the serializers get the pair of clocks that the X2 gearing expects. The left capture side keeps ECLK0 of bank 6 and CLKDIV_L0. nextpnr chooses ECLK1 for the link only because the bridge sits on the left, next to the PLL, which is why the PLL carries a location attribute. At start-up and at every link reset the divider and the serializers are reset while the edge clock is stopped, and the edge clock is started again before the link domain leaves reset, so they all start on one edge clock cycle (sequence in 20 ns core cycles: stop and reset from the reset, reset released after 8, edge clock started after 16, link domain released after 24). The two forwarded clocks come from the front end's modulator clock, so they have one frequency and an unknown, slowly wandering phase. Their frequency differs from the core clock by the two oscillators' tolerance, taken as plus or minus 50 ppm each (an assumed figure).
 
 HyperRAM read data is clocked by its own strobe. The RWDS pin passes through a DELAYF onto a global net (host.hram_ctrl.rwds_strobe), which toggles at 100 MHz during a read burst and is quiet otherwise.
 
@@ -85,7 +85,7 @@ Every crossing is listed below. A crossing that is not in this table is a design
    core to usb, register response, "request and acknowledge toggles, data held quasi-static", data path < 1 usb period
    any to any, reset requests, "asserted asynchronously into a reset synchronizer of the receiving clock", < 1 receiving period
 
-A Gray-coded pointer bus must reach its synchronizer with a skew below one period of the receiving clock, so each such crossing is bounded by that period in the routed delays. The data of a FIFO is written at least one receiving cycle before its pointer can be seen, and the quasi-static data of a toggle handshake is held for at least two receiving cycles before the toggle is seen, so both are bounded by one receiving period as well. The input of a two-flop synchronizer and a reset request carry the same bound, so that every level, toggle and reset is seen within the latency that its protocol assumes. The gearing reset changes at least 8 fast cycles (40 ns) after ECLKSYNCB stops and 8 fast cycles before it restarts, which the word clock bound keeps.
+A Gray-coded pointer bus must reach its synchronizer with a skew between its bits below the shorter of the two clock periods, because the pointer can change once in every sending period, and each bit's delay is bounded by one period of the receiving clock. A reset request ends on the first stage of a reset synchronizer, except the gearing resets and the resets into related or stopped clocks, which end on their registers directly and are listed as such. The data of a FIFO is written at least one receiving cycle before its pointer can be seen, and the quasi-static data of a toggle handshake is held for at least two receiving cycles before the toggle is seen, so both are bounded by one receiving period as well. The input of a two-flop synchronizer and a reset request carry the same bound, so that every level, toggle and reset is seen within the latency that its protocol assumes. The gearing reset changes at least 8 fast cycles (40 ns) after ECLKSYNCB stops and 8 fast cycles before it restarts, which the word clock bound keeps.
 
 The check takes every register path between two clocks from the routed netlist and the worst routed arrival at its end pin from nextpnr's detailed timing report. Where several clocks reach one pin, the report does not tell them apart, so the worst arrival over all of them is used, which can only overstate a crossing. The input of a two-flop synchronizer, a Gray pointer bit and a DELAYF control must come straight from a register. A path that ends on an asynchronous reset pin (a register with SRMODE ASYNC, or the reset of an input gearing cell) is a reset crossing and matches only a reset row. Crossings are listed by clock pair in constraints/crossings.txt, whose cell patterns match the routed cell name or the RTL source of the cell as file and line, because synthesis names many registers after a net that they feed.
 

@@ -22,8 +22,9 @@ CLOCKS = [
 # internal clock nets of bf_top
 INTERNAL_CLOCKS = [
     ("clk_core", 50.0, "core, replay read, registers"),
-    ("clk_hram", 100.0, "HyperRAM, parameter fetch, trace, output link word clock"),
+    ("clk_hram", 100.0, "HyperRAM, parameter fetch, trace"),
     ("clk_hram_90", 100.0, "HyperRAM clock pin, 90 degrees"),
+    ("clk_link", 100.0, "output link word clock"),
     ("host.hram_ctrl.rwds_strobe", 100.0, "HyperRAM read strobe"),
     ("clk_fast", 200.0, "forwarded clock period monitors"),
     ("left_word_clock", 50.0, "left word clock"),

@@ -27,7 +27,7 @@ The lane setting must stay within 11 to 67 (a setting less the trigger position 
 Training
 ~~~~~~~~
 
-The training pattern is PRBS-7 (x^7 + x^6 + 1), so every bit is the XOR of the bits 6 and 7 places before it, and the sequence repeats every 127 bits. The front end sends it on every lane and, where it can, on the trigger (register bit TRIGGER_TRAINED set). Training is requested when both sides have come out of reset with good clocks and the side is not trained, when the host sets the training request, and again after a failed training. It waits until no capture is in progress. A trigger that arrives during training is dropped with cause SIDE_DOWN, because the side is not trained, unless the trigger itself is trained (see `Trigger and capture start`_).
+The training pattern is PRBS-7 (x^7 + x^6 + 1), so every bit is the XOR of the bits 6 and 7 places before it, and the sequence repeats every 127 bits. The front end sends it on every lane and, where it can, on the trigger (register bit TRIGGER_TRAINED set). Training is requested when both sides have come out of reset with good clocks and the side is not trained, when the host sets the training request, and again after a failed training. It waits until no capture is in progress. A host request that arrives during a capture or a training is kept and starts one more training once the side is idle. A trigger that arrives during training is dropped with cause SIDE_DOWN, because the side is not trained, unless the trigger itself is trained (see `Trigger and capture start`_).
 
 The training steps, all in the left domain, are:
 
@@ -73,7 +73,7 @@ NO_BUFFER       no grant held, or a capture in progress
 
 A dropped trigger stops the writing that it started, and its grant stays with the left side. In pulse mode the verdict is made at the trigger bit and the core gives the set. The side status sent with every ACCEPT and DROP holds left clock good (bit 0), right clock good (bit 1), FIFO good (bit 2) and trained (bit 3).
 
-A capture ends with DONE after WINDOW x 4 words. It ends early with ABORT if, before that, a clock is reported bad (CLOCK_LOST), the FIFO faults (FIFO_FAULT) or the side is no longer trained (SIDE_RESET), checked in that order. A loss of the left clock resets the left domain instead, and the core reclaims the buffer (see `Replay buffer protocol`_).
+A capture ends with DONE after WINDOW x 4 words. It ends early with ABORT if, before that, a clock is reported bad (CLOCK_LOST), the FIFO faults (FIFO_FAULT) or the side is no longer trained (SIDE_RESET), checked in that order. A loss of the left clock resets the left domain instead, and the core reclaims the buffer (see `Replay buffer protocol`_). The trained state falls during a capture only together with a right clock fault or a FIFO fault, which come first in that order. ABORT therefore carries CLOCK_LOST only for the right clock, and no fault at the board ports gives it SIDE_RESET. SIDE_RESET reaches the back end from the core's reclaim after a left reset. The unit testbench tests/unit/replay_left drops the trained state alone to reach that branch of the writer.
 
 Registers and status
 ~~~~~~~~~~~~~~~~~~~~

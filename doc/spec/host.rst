@@ -87,7 +87,7 @@ A fetch request from the replay core (fetch_request, fetch_set, fetch_buffer, fe
 
 A new request for a buffer supersedes an unfinished one. The core end moves to the new generation at once and drops every word of an older generation, and the reader abandons the old set after its current burst. A host HyperRAM write whose burst overlaps the set being read waits until that fetch ends, so the emission uses the set as it was when its fetch started.
 
-fetch_error (STATUS bit 9) is sticky until a core reset. It is set when a request finds the hram side in reset or the request FIFO full, and when a reset of the hram domain ends a fetch in progress. The bank of a failed fetch stays not ready, and the replay core drops the emission with SET_NOT_READY.
+fetch_error (STATUS bit 9) is sticky until the board reset. It is set when a request finds the hram side in reset or the request FIFO full, and when a reset of the hram domain ends a fetch in progress. The bank of a failed fetch stays not ready, and the replay core drops the emission with SET_NOT_READY.
 
 Trace
 ~~~~~
@@ -107,7 +107,7 @@ Every FIFO between two of these domains is reset when either domain is. Its two 
 Reset alone            Effect on the host units
 =====================  ====================================================================================
 usb                    parser and queues cleared, the HyperRAM agent and its FIFOs cleared, the command in progress lost
-core                   register file, banks, fetch and trace state cleared, a pending register request held and carried out after the reset
+core                   none: the register file, the register bridge and the fetch and trace units are reset by the board reset only, so a soft core reset keeps the settings, a pending register request and a fetch or trace in progress
 hram                   controller, arbiter, fetch reader, trace writer and agent cleared, a fetch in progress fails, the trace stops, a host HyperRAM command in progress ends with status 3
 =====================  ====================================================================================
 
@@ -125,7 +125,7 @@ setup of RD#, WR#, OE# and data                8.0 ns      assumed
 hold of RD#, WR#, OE# and data                 0 ns        assumed
 =============================================  ==========  ===============================================
 
-The inputs therefore leave 16.67 - 7.15 - 1.0 = 8.5 ns for the FPGA input path and its setup, and the outputs leave 16.67 - 8.0 - 1.0 = 7.7 ns for the clock insertion, the clock-to-output and the output buffer. The TXE# path to the WR# and data registers must fit in the first figure with its selection logic. None of these paths is yet checked in the routed delays.
+The inputs therefore leave 16.67 - 7.15 - 1.0 = 8.5 ns for the FPGA input path and its setup, and the outputs leave 16.67 - 8.0 - 1.0 = 7.7 ns for the clock insertion, the clock-to-output and the output buffer. The TXE# path to the WR# and data registers must fit in the first figure with its selection logic. Every input passes a fixed 80-tap input delay (DELAYG, 2.0 ns nominal) that moves the input hold requirement into the setup margin, and the budget of both sides is in the board interface, section Interface timing. None of these paths is checked in the routed delays.
 
 Verification
 ~~~~~~~~~~~~

@@ -1,7 +1,6 @@
 module bf_training #(
   parameter int PATTERN_WAIT = 4096,
   parameter int SETTLE_WORDS = 8,
-  parameter int CHECK_WORDS = 128,
   parameter int RETRY_WAIT = 1 << 20,
   parameter int MIN_EYE = 4
 ) (
@@ -17,6 +16,7 @@ module bf_training #(
   input  logic [6:0]   trigger_tap_core,
   input  logic [6:0]   trigger_offset_core,
   input  logic         training_request_core,
+  input  logic [2:0]   check_length_core,
 
   // left domain copies
   output logic         capture_enable,
@@ -56,24 +56,28 @@ module bf_training #(
 
   // last centring of each stream, 0 until searched
   output logic [32:0][6:0] stream_taps,
-  output logic [32:0][7:0] eye_widths
+  output logic [32:0][7:0] eye_widths,
+  output logic [32:0]      eye_limits,
+  output logic             eye_limit
 );
 
   import bf_bridge_pkg::*;
 
   // register crossing, taken only when two successive copies agree
-  localparam int SETTING_BITS = 1 + 1 + 10 + 11 + 1 + 7 + 7 + 1;
+  localparam int SETTING_BITS = 1 + 1 + 10 + 11 + 1 + 7 + 7 + 1 + 3;
 
   logic [SETTING_BITS-1:0] setting_synced, setting_previous, setting_stable;
   logic                    trigger_trained;
   logic [6:0]              trigger_tap, trigger_offset;
   logic                    request_level, request_previous;
   logic                    request;
+  logic                    request_pending;
+  logic [2:0]              check_length;
 
   bf_sync #(.WIDTH(SETTING_BITS)) setting_sync (
     .clk(clk), .rst_n(rst_n),
     .d({capture_enable_core, trigger_mode_core, sequence_length_core, window_core,
-        trigger_trained_core, trigger_tap_core, trigger_offset_core, training_request_core}),
+        trigger_trained_core, trigger_tap_core, trigger_offset_core, training_request_core, check_length_core}),
     .q(setting_synced)
   );
 
@@ -90,7 +94,7 @@ module bf_training #(
   end
 
   assign {capture_enable, pulse_mode, sequence_length, window,
-          trigger_trained, trigger_tap, trigger_offset, request_level} = setting_stable;
+          trigger_trained, trigger_tap, trigger_offset, request_level, check_length} = setting_stable;
   assign request = request_level != request_previous;
 
   bf_sync #(.WIDTH(2)) good_sync (
@@ -146,6 +150,8 @@ module bf_training #(
   logic [6:0]  tap;
   logic [7:0]  run_length, best_length;
   logic [6:0]  best_start;
+  logic        run_from_zero, best_from_zero, best_to_end;
+  logic [6:0]  check_last;
   logic [6:0]  moves;
   logic        tap_error;
   logic [6:0]  reference, target;
@@ -154,6 +160,7 @@ module bf_training #(
   logic        phase_found;
   logic [6:0]  centre_tap;
   logic [7:0]  eye_found;
+  logic        limit_found;
 
   assign delay_direction = 1'b0;
 
@@ -184,8 +191,18 @@ module bf_training #(
   assign trigger_setting = (8'(ALIGN_LATENCY) + 8'(steps)) % 8'(PRBS_PERIOD);
   assign offset_setting = 8'(ALIGN_LATENCY) - {trigger_offset[6], trigger_offset};
 
+  // range checks on the step count rather than on the settings, to keep the modulo off the
+  // path into the state register. the step count is below 127, so each setting wraps once at most.
+  logic lane_in_range, trigger_in_range;
+
+  assign lane_in_range = steps <= 7'(DELAY_MAX - ALIGN_LATENCY - TRIGGER_LEAD)
+                         || steps >= 7'(PRBS_PERIOD + DELAY_MIN + 3 - ALIGN_LATENCY - TRIGGER_LEAD);
+  assign trigger_in_range = steps <= 7'(DELAY_MAX - ALIGN_LATENCY)
+                            || steps >= 7'(PRBS_PERIOD + DELAY_MIN - ALIGN_LATENCY);
+
   // an untrained trigger is never searched, and a failed stream is left at tap 0 by its load
   always_comb begin
+    limit_found = 1'b0;
     if (selected == 6'd32 && !trigger_trained) begin
       centre_tap = trigger_tap;
       eye_found = '0;
@@ -195,7 +212,21 @@ module bf_training #(
     end else begin
       centre_tap = best_start + 7'(best_length >> 1);
       eye_found = best_length;
+      limit_found = best_from_zero != best_to_end;
     end
+  end
+
+  // check words per tap, 8 << CHECK with CHECK above 4 taken as 4
+  logic [6:0] check_last_next;
+
+  always_comb begin
+    case (check_length)
+      3'd0: check_last_next = 7'd7;
+      3'd1: check_last_next = 7'd15;
+      3'd2: check_last_next = 7'd31;
+      3'd3: check_last_next = 7'd63;
+      default: check_last_next = 7'd127;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,6 +237,10 @@ module bf_training #(
       run_length <= '0;
       best_length <= '0;
       best_start <= '0;
+      run_from_zero <= 1'b0;
+      best_from_zero <= 1'b0;
+      best_to_end <= 1'b0;
+      check_last <= 7'd127;
       moves <= '0;
       tap_error <= 1'b0;
       reference <= '0;
@@ -224,6 +259,9 @@ module bf_training #(
       fail_stream <= '0;
       stream_taps <= '0;
       eye_widths <= '0;
+      eye_limits <= '0;
+      eye_limit <= 1'b0;
+      request_pending <= 1'b0;
     end else begin
       setting_write <= 1'b0;
       delay_loadn <= '1;
@@ -231,14 +269,19 @@ module bf_training #(
 
       if (trained && (!right_good || !fifo_running)) trained <= 1'b0;
 
+      // a host request during a capture or a training waits for the next idle cycle
+      if (request) request_pending <= 1'b1;
+
       case (state)
         IDLE: begin
-          if ((request || (!trained && right_good && left_good)) && !capturing) begin
+          if ((request || request_pending || (!trained && right_good && left_good)) && !capturing) begin
+            request_pending <= 1'b0;
             state <= FIFO_STOP;
             trained <= 1'b0;
             train_out <= 1'b1;
             fifo_run <= 1'b0;
             timer <= '0;
+            eye_limit <= 1'b0;
           end
         end
 
@@ -269,6 +312,7 @@ module bf_training #(
           if (timer == 21'(PATTERN_WAIT - 1)) begin
             state <= EYE_LOAD;
             selected <= '0;
+            check_last <= check_last_next;
           end
         end
 
@@ -279,6 +323,9 @@ module bf_training #(
           run_length <= '0;
           best_length <= '0;
           best_start <= '0;
+          run_from_zero <= 1'b1;
+          best_from_zero <= 1'b0;
+          best_to_end <= 1'b0;
           timer <= '0;
           state <= EYE_SETTLE;
         end
@@ -295,7 +342,7 @@ module bf_training #(
         EYE_CHECK: begin
           timer <= timer + 21'd1;
           tap_error <= tap_error | word_error;
-          if (timer == 21'(CHECK_WORDS - 1)) state <= EYE_NEXT;
+          if (timer[6:0] == check_last) state <= EYE_NEXT;
         end
 
         EYE_NEXT: begin
@@ -304,9 +351,12 @@ module bf_training #(
             if (run_length + 8'd1 > best_length) begin
               best_length <= run_length + 8'd1;
               best_start <= tap - 7'(run_length);
+              best_from_zero <= run_from_zero;
+              best_to_end <= tap == 7'd127;
             end
           end else begin
             run_length <= '0;
+            run_from_zero <= 1'b0;
           end
           if (tap == 7'd127) begin
             state <= CENTRE_LOAD;
@@ -328,6 +378,8 @@ module bf_training #(
           moves <= centre_tap;
           stream_taps[selected] <= centre_tap;
           eye_widths[selected] <= eye_found;
+          eye_limits[selected] <= limit_found;
+          if (limit_found) eye_limit <= 1'b1;
           if ((selected != 6'd32 || trigger_trained) && best_length < 8'(MIN_EYE)) begin
             state <= RETRY;
             failed <= 1'b1;
@@ -387,7 +439,7 @@ module bf_training #(
             setting_index <= selected;
             if (selected == 6'd32) begin
               setting_value <= trigger_setting[6:0];
-              if (trigger_setting < 8'(DELAY_MIN) || trigger_setting > 8'(DELAY_MAX)) begin
+              if (!trigger_in_range) begin
                 state <= RETRY;
                 timer <= '0;
                 failed <= 1'b1;
@@ -397,7 +449,7 @@ module bf_training #(
               end
             end else begin
               setting_value <= lane_setting[6:0];
-              if (lane_setting < 8'(DELAY_MIN + 3) || lane_setting > 8'(DELAY_MAX)) begin
+              if (!lane_in_range) begin
                 state <= RETRY;
                 timer <= '0;
                 failed <= 1'b1;

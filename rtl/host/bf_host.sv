@@ -31,6 +31,7 @@ module bf_host #(
   output logic [10:0]         sequence_length,
   output logic [6:0]          trigger_tap,
   output logic [6:0]          trigger_offset,
+  output logic [2:0]          check_length,
   output logic                train_request,
   output logic                soft_reset_core,
   output logic                soft_reset_link,
@@ -49,6 +50,7 @@ module bf_host #(
   output logic [3:0]          drop_count_select,
   input  logic [31:0]         drop_count,
   input  logic                link_frame_lost = 1'b0,
+  input  logic                eye_limit = 1'b0,
   input  logic [32:0][31:0]   lane_status,
 
   input  logic                fetch_request,
@@ -113,11 +115,12 @@ module bf_host #(
     .clk(clk_core), .rst_n(rst_core_n),
     .bus_request, .bus_write, .bus_address, .bus_wdata, .bus_rdata, .bus_error,
     .capture_enable, .trigger_mode, .trigger_trained, .window, .sequence_length, .trigger_tap, .trigger_offset,
-    .train_request, .soft_reset_core, .soft_reset_link, .soft_reset_hram, .soft_reset_usb,
+    .check_length, .train_request, .soft_reset_core, .soft_reset_link, .soft_reset_hram, .soft_reset_usb,
     .trace_arm, .trace_stop, .trace_channel,
     .left_state, .right_state, .left_clock_good, .right_clock_good, .buffer_busy, .protocol_error, .fetch_error,
     .emissions, .left_startups, .right_startups, .drop_count_select, .drop_count,
-    .trace_running, .trace_full, .trace_read_ahead, .trace_fill, .link_frame_lost, .lane_status
+    .trace_running, .trace_full, .trace_read_ahead, .trace_fill, .link_frame_lost, .eye_limit_async(eye_limit),
+    .lane_status
   );
 
   // HyperRAM clients, in priority order: fetch, trace, host

@@ -187,6 +187,11 @@ module bf_hram_host #(
             in_burst <= 1'b1;
           end
 
+          // a write still waiting when a fetch of its set starts is withdrawn
+          // until that fetch ends
+          if (access_request && !access_grant && agent_state == A_WRITE && set_conflict)
+            access_request <= 1'b0;
+
           if (in_burst && access_done) begin
             in_burst <= 1'b0;
             address <= address + 22'(burst);

@@ -18,6 +18,7 @@ module bf_regs (
   output logic [10:0] sequence_length,
   output logic [6:0]  trigger_tap,
   output logic [6:0]  trigger_offset,
+  output logic [2:0]  check_length,
 
   output logic        train_request,
   output logic        soft_reset_core,
@@ -46,6 +47,7 @@ module bf_regs (
   input  logic        trace_read_ahead,
   input  logic [31:0] trace_fill,
   input  logic        link_frame_lost,
+  input  logic        eye_limit_async,
   input  logic [32:0][31:0] lane_status
 );
 
@@ -63,6 +65,7 @@ module bf_regs (
   localparam logic [15:0] ADDRESS_EMISSIONS = 16'h020;
   localparam logic [15:0] ADDRESS_PLAYED = 16'h024;
   localparam logic [15:0] ADDRESS_STARTUPS = 16'h028;
+  localparam logic [15:0] ADDRESS_TRAINING = 16'h02C;
   localparam logic [15:0] ADDRESS_TRACE_CONTROL = 16'h080;
   localparam logic [15:0] ADDRESS_TRACE_FILL = 16'h084;
   localparam logic [15:0] ADDRESS_TRACE_STATUS = 16'h088;
@@ -72,6 +75,7 @@ module bf_regs (
   logic [10:0] sequence_value;
   logic [6:0]  tap_value;
   logic [6:0]  offset_value;
+  logic [2:0]  check_value;
   logic [4:0]  channel_value;
 
   // address decode
@@ -86,6 +90,10 @@ module bf_regs (
   logic [32:0][31:0] lane_synced;
 
   bf_sync #(.WIDTH(33 * 32)) lane_sync (.clk(clk), .rst_n(rst_n), .d(lane_status), .q(lane_synced));
+
+  logic eye_limit;
+
+  bf_sync eye_limit_sync (.clk(clk), .rst_n(rst_n), .d(eye_limit_async), .q(eye_limit));
 
   // the drop counters sit in LUT RAM in the replay unit and are read through its select port
   always_comb begin
@@ -107,11 +115,12 @@ module bf_regs (
         ADDRESS_SEQUENCE: bus_rdata = {21'd0, sequence_value};
         ADDRESS_TRIGGER: bus_rdata = {17'd0, offset_value, 1'b0, tap_value};
         ADDRESS_COMMAND: bus_rdata = '0;
-        ADDRESS_STATUS: bus_rdata = {20'd0, link_frame_lost, trace_running, fetch_error, protocol_error, buffer_busy,
-                                     right_clock_good, left_clock_good, right_state, left_state};
+        ADDRESS_STATUS: bus_rdata = {19'd0, eye_limit, link_frame_lost, trace_running, fetch_error, protocol_error,
+                                     buffer_busy, right_clock_good, left_clock_good, right_state, left_state};
         ADDRESS_EMISSIONS: bus_rdata = emissions;
         ADDRESS_PLAYED: bus_rdata = drop_count;
         ADDRESS_STARTUPS: bus_rdata = {right_startups, left_startups};
+        ADDRESS_TRAINING: bus_rdata = {29'd0, check_value};
         ADDRESS_TRACE_CONTROL: bus_rdata = {19'd0, channel_value, 8'd0};
         ADDRESS_TRACE_FILL: bus_rdata = trace_fill;
         ADDRESS_TRACE_STATUS: bus_rdata = {29'd0, trace_read_ahead, trace_full, trace_running};
@@ -131,6 +140,7 @@ module bf_regs (
       sequence_value <= 11'd1;
       tap_value <= '0;
       offset_value <= '0;
+      check_value <= 3'd4;
       channel_value <= '0;
     end else if (write_strobe) begin
       case (bus_address)
@@ -141,6 +151,7 @@ module bf_regs (
           tap_value <= bus_wdata[6:0];
           offset_value <= bus_wdata[14:8];
         end
+        ADDRESS_TRAINING: check_value <= bus_wdata[2:0];
         ADDRESS_TRACE_CONTROL: channel_value <= bus_wdata[12:8];
         default: ;
       endcase
@@ -174,6 +185,7 @@ module bf_regs (
   assign trigger_trained = control[2];
   assign trigger_tap = tap_value;
   assign trigger_offset = offset_value;
+  assign check_length = check_value;
   assign trace_channel = channel_value;
 
   always_comb begin

@@ -57,6 +57,23 @@ module bf_usb_port (
 
   assign usb_data = data_oe ? data_out : 8'bz;
 
+  // input delay
+  // The FT232H can change its outputs 1 ns after usb_clk, before the clock
+  // reaches the input registers through the primary tree, so every input
+  // passes a fixed 80-tap delay (2 ns nominal) that moves the hold
+  // requirement into the setup margin.
+  localparam int INPUT_DELAY_TAPS = 80;
+
+  logic [7:0] data_in;
+  logic       rxf_in_n, txe_in_n;
+
+  for (genvar i = 0; i < 8; i++) begin : gen_data_delay
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) data_delay (.A(usb_data[i]), .Z(data_in[i]));
+  end
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) rxf_delay (.A(usb_rxf_n), .Z(rxf_in_n));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) txe_delay (.A(usb_txe_n), .Z(txe_in_n));
+
   // receive and transmit queues
   logic [7:0] rx_queue [16];
   logic [4:0] rx_head, rx_tail;
@@ -93,7 +110,7 @@ module bf_usb_port (
   logic [4:0] tx_left;
 
   // a byte is written on the edge where both WR# and TXE# are low at the pins
-  assign tx_taken = !usb_wr_n && !usb_txe_n;
+  assign tx_taken = !usb_wr_n && !txe_in_n;
   assign tx_left = tx_count - 5'(tx_taken);
   assign rx_room = rx_count <= 5'd11;
 
@@ -112,10 +129,10 @@ module bf_usb_port (
       rx_tail <= '0;
       tx_head <= '0;
     end else begin
-      rxf_q <= usb_rxf_n;
-      txe_q <= usb_txe_n;
-      rx_byte <= usb_data;
-      rx_take <= !usb_rd_n && !usb_rxf_n;
+      rxf_q <= rxf_in_n;
+      txe_q <= txe_in_n;
+      rx_byte <= data_in;
+      rx_take <= !usb_rd_n && !rxf_in_n;
       if (rx_take) rx_tail <= rx_tail + 5'd1;
       if (tx_taken) tx_head <= tx_head + 5'd1;
 

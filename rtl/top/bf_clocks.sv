@@ -8,6 +8,7 @@ module bf_clocks (
   output logic clk_core,
   output logic clk_link,
   output logic clk_link_edge,
+  output logic link_gearing_reset,
   output logic pll_locked,
 
   input  logic clk_usb,
@@ -35,6 +36,7 @@ module bf_clocks (
   (* FREQUENCY_PIN_CLKOS2 = "100" *)
   (* FREQUENCY_PIN_CLKOS3 = "50" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"),
     .INTFB_WAKE("DISABLED"),
@@ -91,16 +93,33 @@ module bf_clocks (
   assign clk_fast = clk_op;
 
   // link edge clock and word clock
-  // The word clock is the PLL's 100 MHz output, in phase with the 200 MHz edge
-  // clock, and not a CLKDIVF: the left side has two dividers and both capture
-  // sides' dividers sit on them in nextpnr's allocation, which routes only ECLK0.
+  // The PLL output reaches bank 7's edge clock through the left bridge, which
+  // nextpnr promotes to ECLK1, so the link's divider sits on CLKDIV_L1 while
+  // the left capture side keeps ECLK0 of bank 6 and CLKDIV_L0. The bridge is
+  // placed next to its driver, hence the PLL's location.
+  logic clk_link_bridge;
+
+  ECLKBRIDGECS link_bridge (
+    .CLK0(clk_op),
+    .CLK1(clk_op),
+    .SEL(1'b0),
+    .ECSOUT(clk_link_bridge)
+  );
+
+  logic link_edge_stop;
+
   ECLKSYNCB link_sync (
-    .ECLKI(clk_op),
-    .STOP(1'b0),
+    .ECLKI(clk_link_bridge),
+    .STOP(link_edge_stop),
     .ECLKO(clk_link_edge)
   );
 
-  assign clk_link = clk_hram;
+  CLKDIVF #(.DIV("2.0")) link_divider (
+    .CLKI(clk_link_edge),
+    .RST(link_gearing_reset),
+    .ALIGNWD(1'b0),
+    .CDIVX(clk_link)
+  );
 
   // board reset
   logic board_n;
@@ -134,7 +153,30 @@ module bf_clocks (
   end
 
   bf_reset_sync core_reset (.clk(clk_core), .arst_n(board_n & ~held[0]), .rst_n(rst_core_n));
-  bf_reset_sync link_reset (.clk(clk_link), .arst_n(board_n & ~held[1]), .rst_n(rst_link_n));
+  // link gearing start
+  // The divider and the serializers leave reset while the edge clock is
+  // stopped, so all of them start on the same edge clock cycle. The link
+  // domain leaves reset only after the edge clock runs again.
+  logic       link_start_n;
+  logic [4:0] link_step;
+  logic       link_ready;
+
+  bf_reset_sync link_start_reset (.clk(clk_core), .arst_n(board_n & ~held[1]), .rst_n(link_start_n));
+
+  always_ff @(posedge clk_core or negedge link_start_n)
+    if (!link_start_n) begin
+      link_step <= 5'd0;
+      link_edge_stop <= 1'b1;
+      link_gearing_reset <= 1'b1;
+      link_ready <= 1'b0;
+    end else begin
+      if (link_step != 5'd31) link_step <= link_step + 5'd1;
+      if (link_step == 5'd8) link_gearing_reset <= 1'b0;
+      if (link_step == 5'd16) link_edge_stop <= 1'b0;
+      if (link_step == 5'd24) link_ready <= 1'b1;
+    end
+
+  bf_reset_sync link_reset (.clk(clk_link), .arst_n(link_ready), .rst_n(rst_link_n));
   bf_reset_sync hram_reset (.clk(clk_hram), .arst_n(board_n & ~held[2]), .rst_n(rst_hram_n));
   bf_reset_sync usb_reset (.clk(clk_usb), .arst_n(board_n & ~held[3]), .rst_n(rst_usb_n));
 

@@ -34,14 +34,15 @@ module bf_top (
   import bf_bridge_pkg::*;
 
   // clocks and resets
-  logic clk_fast, clk_hram, clk_hram_90, clk_core, clk_link, clk_link_edge, pll_locked;
+  logic clk_fast, clk_hram, clk_hram_90, clk_core, clk_link, clk_link_edge, link_gearing_reset, pll_locked;
   logic rst_regs_n, rst_core_n, rst_fast_left_n, rst_fast_right_n, rst_hram_n, rst_usb_n, rst_link_n;
   logic soft_reset_core, soft_reset_link, soft_reset_hram, soft_reset_usb;
 
   bf_clocks clocks (
     .osc_clk(osc_clk), .reset_n(reset_n),
     .clk_fast(clk_fast), .clk_hram(clk_hram), .clk_hram_90(clk_hram_90), .clk_core(clk_core),
-    .clk_link(clk_link), .clk_link_edge(clk_link_edge), .pll_locked(pll_locked),
+    .clk_link(clk_link), .clk_link_edge(clk_link_edge), .link_gearing_reset(link_gearing_reset),
+    .pll_locked(pll_locked),
     .clk_usb(usb_clk),
     .soft_reset_core(soft_reset_core), .soft_reset_link(soft_reset_link),
     .soft_reset_hram(soft_reset_hram), .soft_reset_usb(soft_reset_usb),
@@ -101,6 +102,7 @@ module bf_top (
   logic capture_enable_core, trigger_mode_core, trigger_trained_core, train_request_core;
   logic [10:0] window_core, sequence_length_core;
   logic [6:0] trigger_tap_core, trigger_offset_core;
+  logic [2:0] check_length_core;
   logic training_toggle;
 
   always_ff @(posedge clk_core or negedge rst_regs_n)
@@ -118,6 +120,8 @@ module bf_top (
   logic [5:0] fail_stream;
   logic [32:0][6:0] stream_taps;
   logic [32:0][7:0] eye_widths;
+  logic [32:0] eye_limits;
+  logic eye_limit;
 
   bf_training training_control (
     .clk(left_word_clock), .rst_n(rst_left_n),
@@ -125,6 +129,7 @@ module bf_top (
     .sequence_length_core(sequence_length_core[9:0]), .window_core(window_core),
     .trigger_trained_core(trigger_trained_core), .trigger_tap_core(trigger_tap_core),
     .trigger_offset_core(trigger_offset_core), .training_request_core(training_toggle),
+    .check_length_core(check_length_core),
     .capture_enable(capture_enable), .pulse_mode(pulse_mode), .sequence_length(sequence_length),
     .window(window), .left_good_async(left_good_fast), .right_good_async(right_good_fast),
     .left_good(left_good), .right_good(right_good), .capturing(capturing),
@@ -133,7 +138,8 @@ module bf_top (
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .setting_write(setting_write), .setting_index(setting_index), .setting_value(setting_value),
     .train_out(train_out), .trigger_mute(trigger_mute), .trained(trained), .training(training),
-    .failed(failed), .fail_stream(fail_stream), .stream_taps(stream_taps), .eye_widths(eye_widths)
+    .failed(failed), .fail_stream(fail_stream), .stream_taps(stream_taps), .eye_widths(eye_widths),
+    .eye_limits(eye_limits), .eye_limit(eye_limit)
   );
 
   assign left_train = train_out;
@@ -270,14 +276,14 @@ module bf_top (
 
   for (genvar p = 0; p < 4; p++) begin : gen_link_pair
     ODDRX2F serializer (
-      .SCLK(clk_link), .ECLK(clk_link_edge), .RST(!rst_link_n),
+      .SCLK(clk_link), .ECLK(clk_link_edge), .RST(link_gearing_reset),
       .D0(link_words[4 * p]), .D1(link_words[4 * p + 1]), .D2(link_words[4 * p + 2]), .D3(link_words[4 * p + 3]),
       .Q(link_data[p])
     );
   end
 
   ODDRX2F link_clock (
-    .SCLK(clk_link), .ECLK(clk_link_edge), .RST(!rst_link_n),
+    .SCLK(clk_link), .ECLK(clk_link_edge), .RST(link_gearing_reset),
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
     .Q(link_clk)
   );
@@ -300,7 +306,7 @@ module bf_top (
 
   // left-domain levels, synchronized in the register file
   for (genvar i = 0; i < 33; i++) begin : gen_lane_status
-    assign lane_status[i] = {8'd0, eye_widths[i], 1'b0, lane_settings[i], 1'b0, stream_taps[i]};
+    assign lane_status[i] = {7'd0, eye_limits[i], eye_widths[i], 1'b0, lane_settings[i], 1'b0, stream_taps[i]};
   end
 
   bf_host host (
@@ -312,7 +318,8 @@ module bf_top (
     .hram_dq(hram_dq),
     .capture_enable(capture_enable_core), .trigger_mode(trigger_mode_core),
     .trigger_trained(trigger_trained_core), .window(window_core), .sequence_length(sequence_length_core),
-    .trigger_tap(trigger_tap_core), .trigger_offset(trigger_offset_core), .train_request(train_request_core),
+    .trigger_tap(trigger_tap_core), .trigger_offset(trigger_offset_core), .check_length(check_length_core),
+    .train_request(train_request_core),
     .soft_reset_core(soft_reset_core), .soft_reset_link(soft_reset_link),
     .soft_reset_hram(soft_reset_hram), .soft_reset_usb(soft_reset_usb),
     .left_state(left_state), .right_state(right_state),
@@ -321,7 +328,7 @@ module bf_top (
     .protocol_error(core_error | left_error_core), .emissions(emissions),
     .left_startups(startup_count[0]), .right_startups(startup_count[1]),
     .drop_count_select(drop_count_select), .drop_count(drop_count),
-    .link_frame_lost(link_frame_lost), .lane_status(lane_status),
+    .link_frame_lost(link_frame_lost), .eye_limit(eye_limit), .lane_status(lane_status),
     .fetch_request(fetch_request), .fetch_set(fetch_set), .fetch_buffer(fetch_buffer),
     .fetch_number(fetch_number), .bank_ready(bank_ready), .bank_number(bank_number),
     .bank_set_bad(bank_set_bad), .bank_pending(bank_pending), .bank_write(bank_write),

@@ -60,6 +60,7 @@ package bf_top_tb_pkg;
   localparam logic [15:0] REG_EMISSIONS = 16'h020;
   localparam logic [15:0] REG_PLAYED = 16'h024;
   localparam logic [15:0] REG_STARTUPS = 16'h028;
+  localparam logic [15:0] REG_TRAINING = 16'h02C;
   localparam logic [15:0] REG_DROPS = 16'h040;
   localparam logic [15:0] REG_TRACE_CONTROL = 16'h080;
   localparam logic [15:0] REG_TRACE_FILL = 16'h084;

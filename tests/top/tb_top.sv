@@ -179,6 +179,9 @@ module tb_top;
     check(value == next_number, $sformatf("%s: EMISSIONS reads %0d, %0d triggers sent", test_name, value,
                                           next_number));
     back_end.final_checks(test_name);
+    check(link_releases > 0 && link_release_errors == 0,
+          $sformatf("%s: link gearing left reset %0d times, %0d with an edge clock edge within 20 ns", test_name,
+                    link_releases, link_release_errors));
     check(usb.bus_errors == 0 && memory.protocol_errors == 0, $sformatf("%s: USB and HyperRAM protocol", test_name));
   endtask
 
@@ -321,6 +324,26 @@ module tb_top;
     if (dut.event_pop) event_pops++;
     if (event_pushes - event_pops > event_peak) event_peak = event_pushes - event_pops;
     if (dut.buffer_state[0] >= 3'd2 && dut.buffer_state[1] >= 3'd2) both_held_cycles++;
+  end
+
+  // the link's divider and serializers leave reset only while its edge clock is stopped
+  realtime link_edge_last = 0.0;
+  realtime link_release = -1.0;
+  int      link_releases = 0;
+  int      link_release_errors = 0;
+
+  always @(posedge dut.clk_link_edge) begin
+    link_edge_last = $realtime;
+    if (link_release >= 0.0 && $realtime - link_release < 20.0) link_release_errors++;
+  end
+
+  // bad input: the edge clock runs through the whole start-up sequence
+  initial if ($test$plusargs("link_edge_free")) force dut.clocks.link_edge_stop = 1'b0;
+
+  always @(negedge dut.link_gearing_reset) begin
+    link_releases++;
+    link_release = $realtime;
+    if ($realtime - link_edge_last < 20.0) link_release_errors++;
   end
 
   // tests
@@ -690,18 +713,21 @@ module tb_top;
   endfunction
 
   // The right cable (clock and lanes together) walks slowly against the left
-  // one during a long run of emissions. The right words then reach the FIFO
-  // a word period later or earlier, which the FIFO must absorb without a
-  // fault and without moving the right lanes against the left ones.
+  // one during a long run of emissions, behind it or, with +right_ahead,
+  // ahead of it. The right words then reach the FIFO a word period later or
+  // earlier, which the FIFO must absorb without a fault and without moving
+  // the right lanes against the left ones.
   task automatic test_phase_sweep();
-    realtime walk, spacing, phase_start;
+    realtime walk, spacing, phase_start, delay_start, walked;
     int count;
+    bit ahead;
     logic [31:0] faults;
     walk = 25.0;
     count = 40;
     spacing = 50.0e3;
     void'($value$plusargs("walk_ns=%f", walk));
     void'($value$plusargs("emissions=%d", count));
+    ahead = $test$plusargs("right_ahead");
     power_up();
     load_four_cases();
     configure(128, 1024, 1'b0);
@@ -711,8 +737,28 @@ module tb_top;
 
     #2us;
     phase_start = word_phase();
+    delay_start = front.side_delay[1];
     fifo_watch = 1'b1;
-    front.start_drift(1, walk / (count * spacing), walk);
+
+    // The front end's drift only adds delay, so the walk ahead lowers the
+    // right cable delay every 100 ns instead. The drift is started with no
+    // room to walk, which takes the side off the grid.
+    if (ahead) begin
+      front.start_drift(1, 1.0e-6, 0.0);
+      fork
+        begin
+          int steps;
+          steps = int'(count * spacing / 100.0);
+          for (int i = 1; i <= steps; i++) begin
+            #100;
+            front.side_delay[1] = delay_start - walk * i / steps;
+          end
+        end
+      join_none
+    end else begin
+      front.start_drift(1, walk / (count * spacing), walk);
+    end
+
     for (int e = 0; e < count; e++) begin
       fire_played(e % 4, case_sets[e % 4], 128);
       #(spacing);
@@ -720,11 +766,11 @@ module tb_top;
     for (int n = 0; n < count; n++) wait_frames(n, 300us);
     fifo_watch = 1'b0;
 
-    $display("phase sweep: right cable walked %0.2f ns, word clock phase %0.2f ns at the start and %0.2f ns at the end",
-             front.side_drift(1, front.bit_now()), phase_start, word_phase());
+    walked = ahead ? delay_start - front.side_delay[1] : front.side_drift(1, front.bit_now());
+    $display("phase sweep: right cable walked %0.2f ns %s, word clock phase %0.2f ns at the start and %0.2f ns at the end",
+             walked, ahead ? "ahead" : "behind", phase_start, word_phase());
     $display("phase sweep: FIFO fill seen by the reader %0d to %0d words", fill_low, fill_high);
-    check(front.side_drift(1, front.bit_now()) >= 20.0,
-          $sformatf("phase sweep: the right side walked %0.2f ns, at least a word period", front.side_drift(1, front.bit_now())));
+    check(walked >= 20.0, $sformatf("phase sweep: the right side walked %0.2f ns, at least a word period", walked));
     check(fill_high > fill_low, "phase sweep: the fill seen by the reader moved as the phase walked");
     check(fifo_faults == 0 && fifo_stops == 0 && trained_losses == 0,
           $sformatf("phase sweep: %0d FIFO faults, %0d FIFO stops, %0d losses of the trained state", fifo_faults,

@@ -58,7 +58,7 @@ iverilog -g2012 -o "$out/tb_monitor_no_count.vvp" $(echo "$rtl" | sed "s#rtl/bri
 
 # cases from the protocol model, and faults of the capture path
 replay_cases="tc_m1 tc_m2 tc_m3 tc_m3_abort tc_m3_reset tc_m4 second_reset late_fetch"
-capture_cases="fifo_overflow left_edge"
+capture_cases="fifo_overflow left_edge check_length"
 
 # runts at five phases of the forwarded clock against the fast clock
 runt_phases="1500 2500 3500 4500 5500"
@@ -86,6 +86,7 @@ for offset in 3.1 8.6 13.3 17.9; do
 done
 start tb_capture "+corrupt"
 start tb_capture "+bad_lane_expect"
+start tb_capture "+force_limit_clear"
 for case in $capture_cases; do
   start tb_capture "+case=$case"
 done
@@ -114,6 +115,7 @@ for offset in 3.1 8.6 13.3 17.9; do
 done
 judge tb_capture "+corrupt" FAIL
 judge tb_capture "+bad_lane_expect" FAIL
+judge tb_capture "+force_limit_clear" FAIL
 for case in $capture_cases; do
   judge tb_capture "+case=$case" PASS
 done

@@ -160,14 +160,17 @@ module tb_capture;
   logic [5:0] fail_stream;
   logic [32:0][6:0] stream_taps;
   logic [32:0][7:0] eye_widths;
+  logic [32:0] eye_limits;
+  logic eye_limit;
+  logic [2:0] check_length;
   logic training_request = 1'b0;
   logic [10:0] window_rows = 11'(WINDOW);
 
-  bf_training #(.PATTERN_WAIT(64), .SETTLE_WORDS(4), .CHECK_WORDS(8), .RETRY_WAIT(4096)) training_control (
+  bf_training #(.PATTERN_WAIT(64), .SETTLE_WORDS(4), .RETRY_WAIT(4096)) training_control (
     .clk(left_word_clock), .rst_n(left_rst_n),
     .capture_enable_core(1'b1), .trigger_mode_core(1'b0), .sequence_length_core(10'd0),
     .window_core(window_rows), .trigger_trained_core(1'b1), .trigger_tap_core(7'd0),
-    .trigger_offset_core(7'd0), .training_request_core(training_request),
+    .trigger_offset_core(7'd0), .training_request_core(training_request), .check_length_core(check_length),
     .capture_enable(capture_enable), .pulse_mode(pulse_mode), .sequence_length(sequence_length),
     .window(window), .left_good_async(left_good_fast), .right_good_async(right_good_fast),
     .left_good(left_good), .right_good(right_good), .capturing(capturing),
@@ -176,7 +179,7 @@ module tb_capture;
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .setting_write(setting_write), .setting_index(setting_index), .setting_value(setting_value),
     .train_out(train_out), .trigger_mute(trigger_mute), .trained(trained), .training(training), .failed(failed), .fail_stream(fail_stream),
-    .stream_taps(stream_taps), .eye_widths(eye_widths)
+    .stream_taps(stream_taps), .eye_widths(eye_widths), .eye_limits(eye_limits), .eye_limit(eye_limit)
   );
 
   logic [127:0] lanes;
@@ -193,28 +196,30 @@ module tb_capture;
     .position(position), .lanes(lanes), .trigger_aligned(trigger_aligned), .settings(lane_settings)
   );
 
-  // register file, read for the LANE words only, packed as in bf_top
+  // register file, packed as in bf_top
+  logic bus_request = 1'b0, bus_write = 1'b0;
   logic [15:0] bus_address = '0;
+  logic [31:0] bus_wdata = '0;
   logic [31:0] bus_rdata;
   logic bus_error;
   logic [32:0][31:0] lane_status;
 
   for (genvar k = 0; k < 33; k++) begin : lane_word
-    assign lane_status[k] = {8'd0, eye_widths[k], 1'b0, lane_settings[k], 1'b0, stream_taps[k]};
+    assign lane_status[k] = {7'd0, eye_limits[k], eye_widths[k], 1'b0, lane_settings[k], 1'b0, stream_taps[k]};
   end
 
   bf_regs registers (
     .clk(clk_core), .rst_n(core_rst_n),
-    .bus_request(1'b0), .bus_write(1'b0), .bus_address(bus_address), .bus_wdata(32'd0),
+    .bus_request(bus_request), .bus_write(bus_write), .bus_address(bus_address), .bus_wdata(bus_wdata),
     .bus_rdata(bus_rdata), .bus_error(bus_error),
     .capture_enable(), .trigger_mode(), .trigger_trained(), .window(), .sequence_length(),
-    .trigger_tap(), .trigger_offset(), .train_request(), .soft_reset_core(), .soft_reset_link(),
+    .trigger_tap(), .trigger_offset(), .check_length(check_length), .train_request(), .soft_reset_core(), .soft_reset_link(),
     .soft_reset_hram(), .soft_reset_usb(), .trace_arm(), .trace_stop(), .trace_channel(),
     .left_state(2'd0), .right_state(2'd0), .left_clock_good(1'b0), .right_clock_good(1'b0),
     .buffer_busy(2'd0), .protocol_error(1'b0), .fetch_error(1'b0), .emissions(32'd0),
     .left_startups(16'd0), .right_startups(16'd0), .drop_count_select(), .drop_count(32'd0),
     .trace_running(1'b0), .trace_full(1'b0), .trace_read_ahead(1'b0), .trace_fill(32'd0),
-    .link_frame_lost(1'b0), .lane_status(lane_status)
+    .link_frame_lost(1'b0), .eye_limit_async(eye_limit), .lane_status(lane_status)
   );
 
   bf_trigger_rx trigger_rx (
@@ -379,6 +384,18 @@ module tb_capture;
 
   always @(posedge fifo_fault) fault_seen = 1'b1;
 
+  // left cycles of every training, start to trained or failed
+  int training_cycles = 0;
+  int training_lengths [$];
+
+  always @(posedge left_word_clock) begin
+    if (training) training_cycles++;
+    else if (training_cycles != 0) begin
+      training_lengths.push_back(training_cycles);
+      training_cycles = 0;
+    end
+  end
+
   // the front end answers training requests once the first training is done
   bit follow_training = 1'b0;
 
@@ -401,18 +418,54 @@ module tb_capture;
     `WAIT_FOR("trigger unmute", trigger_mute === 1'b0, 200_000)
   endtask
 
+  localparam logic [15:0] ADDRESS_STATUS = 16'h01C;
+  localparam logic [15:0] ADDRESS_TRAINING = 16'h02C;
+  localparam logic [15:0] ADDRESS_LANE = 16'h100;
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    @(negedge clk_core);
+    bus_address = address;
+    bus_wdata = data;
+    bus_request = 1'b1;
+    bus_write = 1'b1;
+    @(negedge clk_core);
+    bus_request = 1'b0;
+    bus_write = 1'b0;
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    @(negedge clk_core) bus_address = address;
+    @(negedge clk_core);
+    data = bus_rdata;
+    if (bus_error) begin
+      $display("FAIL register %03h reads with an error", address);
+      errors++;
+    end
+  endtask
+
+  // a stream's longest run touches exactly one end of the delay range
+  function automatic bit cut_eye(input int tap, input int width);
+    int first, last;
+    first = tap - width / 2;
+    last = first + width - 1;
+    return width >= 4 && ((first == 0) != (last == 127));
+  endfunction
+
   // LANE words after a training: every tap as set in its DELAYF, every setting as
   // held by the aligner, and the eyes closed above at their known width and centre.
   // the settle time of four words used here is shorter than the path from the pin
   // to the check, so the first open tap after a closed one still fails.
   task automatic check_lanes();
     int eye, centre, shift;
+    bit any_cut;
+    logic [31:0] status;
     shift = $test$plusargs("bad_lane_expect") ? 1 : 0;
+    any_cut = 1'b0;
     repeat (3) @(posedge clk_core);
     for (int k = 0; k < 33; k++) begin
-      @(negedge clk_core) bus_address = 16'h100 + 16'(4 * k);
+      @(negedge clk_core) bus_address = ADDRESS_LANE + 16'(4 * k);
       @(negedge clk_core);
-      if (bus_error || bus_rdata[31:24] != 0 || bus_rdata[15] || bus_rdata[7]) begin
+      if (bus_error || bus_rdata[31:25] != 0 || bus_rdata[15] || bus_rdata[7]) begin
         $display("FAIL LANE %0d reads %08h", k, bus_rdata);
         errors++;
       end
@@ -435,6 +488,21 @@ module tb_capture;
         $display("FAIL LANE %0d eye %0d taps", k, bus_rdata[23:16]);
         errors++;
       end
+
+      // stream 32 is cut by tap 0, stream 20 by tap 127, stream 9 lies inside the range
+      if (bus_rdata[24] !== cut_eye(bus_rdata[6:0], bus_rdata[23:16])
+          || (k == 9 && bus_rdata[24] !== 1'b0) || ((k == 20 || k == 32) && bus_rdata[24] !== 1'b1)) begin
+        $display("FAIL LANE %0d eye-at-limit bit %0d with eye %0d at tap %0d", k, bus_rdata[24],
+                 bus_rdata[23:16], bus_rdata[6:0]);
+        errors++;
+      end
+      any_cut |= cut_eye(bus_rdata[6:0], bus_rdata[23:16]);
+    end
+
+    read_register(ADDRESS_STATUS, status);
+    if (status[12] !== any_cut) begin
+      $display("FAIL STATUS eye at delay limit %0d, expected %0d", status[12], any_cut);
+      errors++;
     end
   endtask
 
@@ -487,6 +555,61 @@ module tb_capture;
     end
   endtask
 
+  // retraining with a longer check (CHECK 1 unless +check= gives another) against the first
+  // one with CHECK 0. a write during the sweep must not reach the training in progress.
+  // CHECK 4 takes about 40 minutes in Icarus, too long for the smoke test.
+  task automatic run_check_length();
+    logic [6:0] taps [33];
+    logic [7:0] widths [33];
+    logic [31:0] status;
+    int check, words, first, second, expected;
+    if (!$value$plusargs("check=%d", check)) check = 1;
+    words = 8 << (check > 4 ? 4 : check);
+    for (int k = 0; k < 33; k++) begin
+      taps[k] = stream_taps[k];
+      widths[k] = eye_widths[k];
+    end
+
+    write_register(ADDRESS_TRAINING, 32'(check));
+    repeat (8) @(posedge clk_core);
+    training_request = !training_request;
+    `WAIT_FOR("training start", training_control.state == 5'd6, 200_000)
+    write_register(ADDRESS_TRAINING, 32'd0);
+    read_register(ADDRESS_STATUS, status);
+    if (status[12] !== 1'b0) begin
+      $display("FAIL STATUS eye at delay limit still set after the training started");
+      errors++;
+    end
+    `WAIT_FOR("retraining", trained === 1'b1, 20_000_000)
+    if (errors != 0) return;
+    @(posedge left_word_clock);
+    @(posedge left_word_clock);
+
+    for (int k = 0; k < 33; k++) begin
+      if (stream_taps[k] > taps[k] + 7'd1 || taps[k] > stream_taps[k] + 7'd1) begin
+        $display("FAIL stream %0d centred at tap %0d with %0d check words, %0d with 8", k, stream_taps[k], words,
+                 taps[k]);
+        errors++;
+      end
+      if (eye_widths[k] != widths[k])
+        $display("note: stream %0d eye %0d taps with %0d check words, %0d with 8", k, eye_widths[k], words,
+                 widths[k]);
+    end
+    check_lanes();
+
+    // the sweep grows by the added check words of every tap, the rest differs by the centring moves only
+    first = training_lengths[0];
+    second = training_lengths[1];
+    expected = 33 * 128 * (words - 8);
+    $display("training with 8 check words %0d cycles, with %0d %0d cycles, ratio %0.3f", first, words, second,
+             real'(first) / real'(second));
+    if (second - first < expected - 200 || second - first > expected + 200) begin
+      $display("FAIL the training with %0d check words took %0d cycles more, expected %0d", words, second - first,
+               expected);
+      errors++;
+    end
+  endtask
+
   initial begin
     int seed;
     real value;
@@ -504,6 +627,28 @@ module tb_capture;
 
     #100 fast_rst_n = 1'b1;
     #50 core_rst_n = 1'b1;
+
+    if ($test$plusargs("force_limit_clear")) begin
+      force training_control.eye_limits = '0;
+      force training_control.eye_limit = 1'b0;
+    end
+
+    // TRAINING reads back its three bits, and the first training checks 8 words per tap
+    begin : training_register
+      logic [31:0] value;
+      read_register(ADDRESS_TRAINING, value);
+      if (value !== 32'd4) begin
+        $display("FAIL TRAINING reads %08h after reset", value);
+        errors++;
+      end
+      write_register(ADDRESS_TRAINING, 32'hFFFF_FFFD);
+      read_register(ADDRESS_TRAINING, value);
+      if (value !== 32'd5) begin
+        $display("FAIL TRAINING reads %08h after a write of FFFFFFFD", value);
+        errors++;
+      end
+      write_register(ADDRESS_TRAINING, 32'd0);
+    end
 
     fork : wait_trained
       begin
@@ -549,6 +694,8 @@ module tb_capture;
       end else if (case_name == "left_edge") begin
         run_left_edge();
         left_startups = 2;
+      end else if (case_name == "check_length") begin
+        run_check_length();
       end else begin
         $display("FAIL unknown case %s", case_name);
         errors++;

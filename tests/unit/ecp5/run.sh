@@ -56,7 +56,7 @@ for bench in "$here"/tb_*.sv; do
 done
 
 # these benches must fail on a wrong expectation
-for name in tb_DP16KD tb_MULT18X18D tb_ODDRX1F; do
+for name in tb_DP16KD tb_MULT18X18D tb_ODDRX1F tb_DELAYG; do
   log="$out/$name.wrong.log"
   timeout 600 vvp -n "$out/$name.vvp" +wrong_expectation > "$log" 2>&1
   if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$log"; then

@@ -17,6 +17,15 @@ module DELAYF #(
 );
 endmodule
 
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+endmodule
+
 module ODDRX1F (
   input  logic D0,
   input  logic D1,

@@ -19,7 +19,7 @@ host="rtl/host/bf_host_fifo.sv rtl/host/bf_regs.sv rtl/host/bf_reg_bridge.sv rtl
   rtl/host/bf_trace.sv rtl/host/bf_host.sv"
 host=$(echo $host)
 shells=tests/unit/host_smoke/ecp5_cells_bb.sv
-models="rtl/sim/ecp5/DELAYF.sv rtl/sim/ecp5/ODDRX1F.sv tests/unit/host_smoke/hram_model.sv"
+models="rtl/sim/ecp5/DELAYF.sv rtl/sim/ecp5/DELAYG.sv rtl/sim/ecp5/ODDRX1F.sv tests/unit/host_smoke/hram_model.sv"
 
 # lint
 if verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM --top-module bf_host $lib $shells $host \

@@ -14,7 +14,7 @@ host="rtl/host/bf_host_fifo.sv rtl/host/bf_regs.sv rtl/host/bf_reg_bridge.sv rtl
 host=$(echo $host)
 
 yosys -l "$work/yosys.log" -p "
-  read_slang $lib tests/unit/host_smoke/ecp5_cells_bb.sv $host --top bf_host --blackboxed-module DELAYF --blackboxed-module ODDRX1F
+  read_slang $lib tests/unit/host_smoke/ecp5_cells_bb.sv $host --top bf_host --blackboxed-module DELAYF --blackboxed-module DELAYG --blackboxed-module ODDRX1F
   synth_ecp5 -nowidelut -top bf_host
   tee -o $work/stat.txt stat
 " > /dev/null

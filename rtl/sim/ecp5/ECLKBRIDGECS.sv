@@ -1,0 +1,13 @@
+// behaviour assumed, no Lattice document was read for it: a plain 2:1 clock select
+`timescale 1ns / 1ps
+
+module ECLKBRIDGECS (
+    input  logic CLK0,
+    input  logic CLK1,
+    input  logic SEL,
+    output logic ECSOUT
+);
+
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule
