@@ -5,8 +5,10 @@ import json
 import re
 import sys
 
-METHODS = {"sync", "gray", "handshake", "fifo", "bram", "reset", "related"}
+METHODS = {"sync", "gray", "handshake", "fifo", "bram", "reset", "reset-direct", "related"}
 DIRECT_METHODS = {"sync", "gray"}
+RESET_METHODS = {"reset", "reset-direct"}
+RESET_SYNCHRONIZER = "rtl/lib/bf_reset_sync.sv"
 
 CLOCK_NETWORK = {"DCCA", "DCSC", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "TRELLIS_ECLKBUF",
                  "GSR", "SGSR", "PUR", "OSCG", "DTR", "USRMCLK", "JTAGG", "SEDGA", "DELAYF", "DELAYG",
@@ -159,6 +161,27 @@ class Netlist:
             return port.startswith("RST") and mode == "ASYNC"
         return False
 
+    def reset_synchronizer_fault(self, cell, port):
+        """Why an asynchronous reset at cell.port does not enter a reset synchronizer, or None."""
+        if self.cells[cell]["type"] != "TRELLIS_FF" or not self.location(cell).startswith(RESET_SYNCHRONIZER + ":"):
+            return f"ends on {cell}, which is not a flip-flop of {RESET_SYNCHRONIZER}"
+        reset = self.net_of(cell, port)
+
+        # walk back along the stage chain to the flop whose data does not come from another stage
+        stage, seen = cell, {cell}
+        while True:
+            drivers = [self.driver.get(self.net_of(stage, pin)) for pin in ("DI", "M")]
+            previous = [driver[0] for driver in drivers if driver is not None and driver[0] not in seen
+                        and self.cells[driver[0]]["type"] == "TRELLIS_FF"
+                        and self.location(driver[0]).startswith(RESET_SYNCHRONIZER + ":")]
+            if not previous:
+                break
+            stage = previous[0]
+            seen.add(stage)
+        if stage != cell and (not self.is_reset_pin(stage, "LSR") or self.net_of(stage, "LSR") != reset):
+            return f"ends on {cell}, a later stage of a reset synchronizer whose first stage {stage} it does not reset"
+        return None
+
     def location(self, cell):
         """RTL source of a cell as file:line, or '' where synthesis left none."""
         source = str(self.cells[cell].get("attributes", {}).get("src", "")).split("|")[0]
@@ -227,6 +250,7 @@ class Netlist:
 
 
 def endpoint_arrivals(report):
+    """Least and greatest routed arrival at every timed pin, over every launch clock."""
     if "detailed_net_timings" not in report:
         raise CheckError("report has no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
     arrivals = {}
@@ -234,13 +258,23 @@ def endpoint_arrivals(report):
         for endpoint in net["endpoints"]:
             clock = event_clock(endpoint["event"])
             key = (endpoint["cell"], endpoint["port"], clock)
-            arrivals[key] = max(arrivals.get(key, 0.0), float(endpoint["delay"][1]))
+            low, high = float(endpoint["delay"][0]), float(endpoint["delay"][1])
+            if key in arrivals:
+                low, high = min(arrivals[key][0], low), max(arrivals[key][1], high)
+            arrivals[key] = (low, high)
     return arrivals
+
+
+def clock_periods(report):
+    if "fmax" not in report:
+        raise CheckError("report has no fmax section")
+    return {clock_name(name): 1000.0 / float(figures["constraint"]) for name, figures in report["fmax"].items()}
 
 
 def check(routed, report, entries):
     netlist = Netlist(routed)
     arrivals = endpoint_arrivals(report)
+    periods = clock_periods(report)
     failures = []
     rows = []
     for crossing in sorted(netlist.crossings(), key=lambda item: (item["destination"], item["source"])):
@@ -252,7 +286,8 @@ def check(routed, report, entries):
                 if key not in arrivals:
                     raise CheckError(f"report has no routed arrival at {crossing['destination']}.{pin}")
                 delays.append(arrivals[key])
-            delay = max(delays)
+            earliest = min(low for low, _ in delays)
+            delay = max(high for _, high in delays)
         ends = []
         for end in ("source", "destination"):
             name, location = crossing[end + "_names"]
@@ -270,11 +305,17 @@ def check(routed, report, entries):
             continue
         entry["hits"] += 1
         entry["worst"] = max(entry.get("worst", 0.0), delay or 0.0)
-        if crossing["reset"] != (entry["method"] == "reset"):
+        if crossing["reset"] != (entry["method"] in RESET_METHODS):
             failures.append(f"{entry['name']}: {label} "
                             + ("ends on an asynchronous reset pin, listed as " + entry["method"] if crossing["reset"]
-                               else "ends on a data or enable pin, listed as reset"))
+                               else "ends on a data or enable pin, listed as " + entry["method"]))
             continue
+        if entry["method"] == "reset":
+            for pin in sorted(crossing["pins"]):
+                fault = netlist.reset_synchronizer_fault(crossing["destination"], pin)
+                if fault:
+                    failures.append(f"{entry['name']}: {label} {fault}")
+                    break
         if entry["method"] == "bram":
             if not crossing.get("internal"):
                 failures.append(f"{entry['name']}: {label} is a register path, not a block RAM")
@@ -286,13 +327,32 @@ def check(routed, report, entries):
             failures.append(f"{entry['name']}: {label} passes through logic before the first synchronizer flop")
         if delay > entry["limit"]:
             failures.append(f"{entry['name']}: {label} has {delay:.3f} ns, over its {entry['limit']:.3f} ns bound")
+        if entry["method"] == "gray":
+            entry["earliest"] = min(entry.get("earliest", earliest), earliest)
+            entry["latest"] = max(entry.get("latest", delay), delay)
+
     for entry in entries:
         if entry["hits"] == 0:
             failures.append(f"{entry['name']}: table line {entry['line']} matches no crossing in the design")
         worst = f"{entry['worst']:.3f}" if entry["hits"] and entry["limit"] is not None else "-"
         limit = f"{entry['limit']:.3f}" if entry["limit"] is not None else "-"
+        skew = skew_limit = "-"
+
+        # successive codes of a Gray pointer leave the source one source period apart, and the
+        # receiver must see each within one of its own periods, so the bits may differ by less than the
+        # smaller period. The row's bound limits each bit alone and is often the larger period.
+        if entry["method"] == "gray" and "latest" in entry:
+            for clock in (entry["source"], entry["destination"]):
+                if clock not in periods:
+                    raise CheckError(f"{entry['name']}: report has no period for clock {clock}")
+            spread = entry["latest"] - entry["earliest"]
+            allowed = min(periods[entry["source"]], periods[entry["destination"]])
+            skew, skew_limit = f"{spread:.3f}", f"{allowed:.3f}"
+            if spread >= allowed:
+                failures.append(f"{entry['name']}: Gray pointer bits arrive {spread:.3f} ns apart "
+                                f"({entry['earliest']:.3f} to {entry['latest']:.3f} ns), not below {allowed:.3f} ns")
         rows.append((entry["name"], entry["source"], entry["destination"], entry["method"],
-                     str(entry["hits"]), worst, limit))
+                     str(entry["hits"]), worst, limit, skew, skew_limit))
     return rows, failures
 
 
@@ -308,11 +368,17 @@ file:line (rtl/host/bf_regs.sv:*), because synthesis renames many registers
 after the nets they feed. METHOD is one of sync, gray, handshake, fifo, bram,
 reset or related (two outputs of one PLL with a fixed phase, so the path is
 bounded by the time from launch to capture edge). sync and gray paths must run
-from flop to flop without logic. A reset line covers paths that end on
-asynchronous reset pins, and no other line does. A bram line covers a
-dual-clock DP16KD and has - for MAX_NS. The delay of a path is the worst
-routed arrival at its end pin over every launch clock that reaches the pin,
-because the report does not tell the launch clocks apart.""")
+from flop to flop without logic. A gray line covers the bits of one pointer,
+and their routed arrivals must differ by less than the smaller of the two
+clock periods. A reset or reset-direct line covers paths that end on
+asynchronous reset pins, and no other line does. A reset path must end on a
+flop of rtl/lib/bf_reset_sync.sv whose first stage it also resets. A
+reset-direct path may end on any asynchronous reset pin, for a reset that
+only changes while the destination clock is stopped or that comes from a
+related clock, with the reason in a comment. A bram line covers a dual-clock
+DP16KD and has - for MAX_NS. The delay of a path is the worst routed arrival
+at its end pin over every launch clock that reaches the pin, because the
+report does not tell the launch clocks apart.""")
     parser.add_argument("routed", help="nextpnr --write JSON of the routed design")
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("table", help="crossing table")
@@ -330,7 +396,7 @@ because the report does not tell the launch clocks apart.""")
         print(f"check_crossings: FAIL, {problem}", file=sys.stderr)
         return 2
 
-    header = ("crossing", "from", "to", "method", "paths", "worst ns", "bound ns")
+    header = ("crossing", "from", "to", "method", "paths", "worst ns", "bound ns", "skew ns", "skew bound ns")
     widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
     lines += failures

@@ -4,8 +4,11 @@ operators, and check that the test suite catches every one.
 
 draw appends rows to the table and never edits existing rows. run applies
 each listed fault to a copy of the tree, runs the check of its area, and
-fails unless every fault is caught. A row whose line is gone is reported as
-such and must be removed from the table by hand, in a commit of its own.
+fails unless every fault is caught. run finds a row's line by its original
+text, so a line that has only moved keeps its row; the line number in the
+table is where the line was drawn. A row whose text is gone or no longer
+unique is reported as such and must be removed from the table by hand, in a
+commit of its own.
 """
 
 import argparse
@@ -108,9 +111,14 @@ def write_table(path, rows):
 def candidates(kind, operator):
     found = []
     for path in SOURCES[kind]:
-        for number, line in enumerate(open(path).read().split("\n"), 1):
+        lines = open(path).read().split("\n")
+        for number, line in enumerate(lines, 1):
             stripped = line.strip()
             if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+                continue
+
+            # run finds a line by its text, so only a line that occurs once can be drawn
+            if lines.count(line) != 1:
                 continue
             mutated = operator(line)
             if mutated is not None and mutated != line:
@@ -120,7 +128,7 @@ def candidates(kind, operator):
 
 def draw(args):
     rows = read_table(args.table)
-    taken = {(row["file"], row["line"]) for row in rows}
+    taken = {(row["file"], row["original"]) for row in rows}
     highest = max((int(row["id"][1:]) for row in rows), default=0)
     generator = random.Random(args.seed)
     names = sorted(OPERATORS)
@@ -130,11 +138,11 @@ def draw(args):
         plan.append(generator.choice(names))
     for name in plan:
         kind, operator = OPERATORS[name]
-        pool = [c for c in candidates(kind, operator) if (c[0], str(c[1])) not in taken]
+        pool = [c for c in candidates(kind, operator) if (c[0], c[2]) not in taken]
         if not pool:
             raise SystemExit("no line left for operator %s" % name)
         path, number, line, mutated = generator.choice(pool)
-        taken.add((path, str(number)))
+        taken.add((path, line))
         # numbers are never reused, also after a row has left the table
         highest += 1
         identifier = "M%02d" % highest
@@ -178,11 +186,15 @@ def run(args):
             print("%s equivalent (listed, not run)" % row["id"])
             continue
         lines = open(row["file"]).read().split("\n")
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1] != row["original"]:
+        found = [index for index, line in enumerate(lines) if line == row["original"]]
+        if len(found) != 1:
             gone += 1
-            print("%s LINE GONE %s:%s" % (row["id"], row["file"], row["line"]))
+            print("%s LINE %s %s (drawn at line %s)" % (row["id"], "GONE" if not found else
+                                                      "NOT UNIQUE (%d copies)" % len(found), row["file"], row["line"]))
             continue
+        number = found[0] + 1
+        if str(number) != row["line"]:
+            print("%s line moved from %s to %d" % (row["id"], row["line"], number))
         workspace = os.path.join(args.work, row["id"])
         copy_tree(workspace)
         lines[number - 1] = row["mutated"]
@@ -198,11 +210,11 @@ def run(args):
             handle.write(result.stdout)
         if result.returncode != 0:
             caught += 1
-            print("%s caught by %s in %.0f s (%s:%s %s, log %s)" % (row["id"], target, seconds, row["file"],
-                                                                    row["line"], row["operator"], digest))
+            print("%s caught by %s in %.0f s (%s:%d %s, log %s)" % (row["id"], target, seconds, row["file"],
+                                                                    number, row["operator"], digest))
         else:
             missed += 1
-            print("%s MISSED by %s (%s:%s %s)" % (row["id"], target, row["file"], row["line"], row["operator"]))
+            print("%s MISSED by %s (%s:%d %s)" % (row["id"], target, row["file"], number, row["operator"]))
     print("mutants: %d caught, %d missed, %d line gone, %d equivalent" % (caught, missed, gone, equivalent))
     return 0 if missed == 0 and gone == 0 and caught > 0 else 1
 

@@ -15,6 +15,19 @@ def file_digest(path):
     return digest.hexdigest()
 
 
+def keyed_command(command, volatile):
+    kept = []
+    skip = False
+    for word in command:
+        if skip:
+            skip = False
+        elif word in volatile:
+            skip = True
+        elif not any(word.startswith(option + "=") for option in volatile):
+            kept.append(word)
+    return kept
+
+
 def manifest_lines(inputs, strings, command):
     lines = []
     for path in inputs:
@@ -47,6 +60,9 @@ def main():
     parser.add_argument("--input", action="append", default=[], help="input file, hashed by content")
     parser.add_argument("--string", action="append", default=[], help="input string, such as a tool version")
     parser.add_argument("--output", action="append", default=[], help="file that the command must leave")
+    parser.add_argument("--volatile", action="append", default=[],
+                        help="command word that is left out of the key with the word after it, for a setting "
+                             "that does not change the result (--threads, timeout)")
     parser.add_argument("--force", action="store_true")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
@@ -56,7 +72,7 @@ def main():
         parser.error("no command after --")
 
     try:
-        lines = manifest_lines(args.input, args.string, command)
+        lines = manifest_lines(args.input, args.string, keyed_command(command, args.volatile))
     except FileNotFoundError as missing:
         print(f"stage {args.name}: input {missing} is missing", file=sys.stderr)
         return 2

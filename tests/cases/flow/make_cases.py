@@ -101,10 +101,17 @@ def input_cell(connections):
             "parameters": {"MODE": "IDDRXN", "IDDRXN.MODE": "IDDRX2"}, "attributes": {"NEXTPNR_BEL": "X0/Y20/IOLOGICA"}}
 
 
-reset_stage = flop(3, 31, 34, bel="X40/Y20/SLICEC.FF0")
-reset_stage["port_directions"]["LSR"] = "input"
-reset_stage["connections"]["LSR"] = [30]
-reset_stage["parameters"] = {"SRMODE": "ASYNC", "REGSET": "RESET"}
+def reset_flop(data, output, reset, bel, synchronizer=True):
+    cell = flop(3, data, output, bel=bel)
+    cell["port_directions"]["LSR"] = "input"
+    cell["connections"]["LSR"] = [reset]
+    cell["parameters"] = {"SRMODE": "ASYNC", "REGSET": "RESET"}
+    if synchronizer:
+        cell["attributes"]["src"] = "rtl/lib/bf_reset_sync.sv:16.3|cells_map_trellis.v:63.157"
+    return cell
+
+
+reset_stage = reset_flop(31, 34, 30, "X40/Y20/SLICEC.FF0")
 cells = {"monitor.reset_request": flop(2, 20, 30), "side.reset.stage": reset_stage,
          "lane$tr_io$IOL": input_cell({"LSR": [30]})}
 netnames = {"$glbnet$clk_a": {"bits": [2]}, "$glbnet$clk_b": {"bits": [3]}, "edge_clock": {"bits": [4]},
@@ -112,14 +119,42 @@ netnames = {"$glbnet$clk_a": {"bits": [2]}, "$glbnet$clk_b": {"bits": [3]}, "edg
             "pad": {"bits": [40]}, "pad_in": {"bits": [41]}, "lane_word": {"bits": [42]},
             "reset_next": {"bits": [20]}}
 write("crossings/reset_routed.json", routed_design(cells, netnames))
+write("crossings/reset_plain_routed.json",
+      routed_design(dict(cells, **{"side.reset.stage": reset_flop(31, 34, 30, "X40/Y20/SLICEC.FF0", False)}),
+                    netnames))
 write("crossings/reset_report.json", timing_report([
     ("monitor.reset_request", "reset_request", [("side.reset.stage", "LSR", 1.6), ("lane$tr_io$IOL", "LSR", 2.1)])]))
 
 header = "# name          from   to     source cells           destination cells  max ns  method\n"
 reset_row = "side_reset     clk_a  clk_b  monitor.reset_request  side.reset.stage   2.0     {method}\n"
 gearing_row = "gearing_reset  clk_a  clk_b  monitor.reset_request  lane$tr_io$IOL     2.5     {method}\n"
-write("crossings/reset_listed.txt", header + reset_row.format(method="reset") + gearing_row.format(method="reset"))
+write("crossings/reset_listed.txt",
+      header + reset_row.format(method="reset") + gearing_row.format(method="reset-direct"))
 write("crossings/reset_as_sync.txt", header + reset_row.format(method="sync") + gearing_row.format(method="sync"))
+write("crossings/reset_gearing_as_reset.txt",
+      header + reset_row.format(method="reset") + gearing_row.format(method="reset"))
+write("crossings/reset_direct_on_data.txt", "# name  from   to     source cells  destination cells  max ns  method\n"
+      "mixed   clk_a  clk_b  sender.*      receiver.meta      2.0     handshake\n"
+      "direct  clk_a  clk_b  sender.flag   direct.meta        2.0     reset-direct\n")
+
+# crossings: a reset into both stages of a synchronizer, and into its second stage alone
+chain = {"monitor.reset_request": flop(2, 20, 30),
+         "side.reset.stage_first": reset_flop(31, 35, 30, "X40/Y20/SLICEC.FF0"),
+         "side.reset.stage_second": reset_flop(35, 34, 30, "X40/Y20/SLICEC.FF1"),
+         "side.local_reset": flop(3, 37, 36, bel="X41/Y20/SLICEA.FF0")}
+chain_nets = {"$glbnet$clk_a": {"bits": [2]}, "$glbnet$clk_b": {"bits": [3]}, "reset_request": {"bits": [30]},
+              "one": {"bits": [31]}, "side_reset": {"bits": [34]}, "stage_first": {"bits": [35]},
+              "local_reset": {"bits": [36]}, "local_next": {"bits": [37]}, "reset_next": {"bits": [20]}}
+write("crossings/reset_chain_routed.json", routed_design(chain, chain_nets))
+late = dict(chain, **{"side.reset.stage_first": reset_flop(31, 35, 36, "X40/Y20/SLICEC.FF0")})
+write("crossings/reset_late_routed.json", routed_design(late, chain_nets))
+write("crossings/reset_chain_report.json", timing_report([
+    ("monitor.reset_request", "reset_request", [("side.reset.stage_first", "LSR", 1.6),
+                                                ("side.reset.stage_second", "LSR", 1.7)])]))
+write("crossings/reset_late_report.json", timing_report([
+    ("monitor.reset_request", "reset_request", [("side.reset.stage_second", "LSR", 1.7)])]))
+write("crossings/reset_chain_listed.txt",
+      "side_reset  clk_a  clk_b  monitor.reset_request  side.reset.stage*  2.0  reset\n")
 write("crossings/reset_on_data.txt", "# name  from   to     source cells  destination cells  max ns  method\n"
       "mixed   clk_a  clk_b  sender.*      receiver.meta      2.0     handshake\n"
       "direct  clk_a  clk_b  sender.flag   direct.meta        2.0     reset\n")
@@ -153,6 +188,30 @@ write("crossings/renamed_report.json", timing_report([
     ("counters.read_data_LUT4_Z_A_TRELLIS_FF_Q", "counters.read_data_LUT4_Z_A", [("receiver.meta", "M", 0.9)])]))
 write("crossings/renamed_listed.txt",
       "held_request  clk_a  clk_b  rtl/host/held.sv:*  receiver.meta  2.0  sync\n")
+
+# crossings: a two-bit Gray pointer from a 200 MHz clock into a 50 MHz one, so the source period
+# and not the row's bound limits the skew between its bits
+gray = {"sender.gray[0]": flop(2, 62, 60), "sender.gray[1]": flop(2, 63, 61, bel="X10/Y10/SLICEA.FF1"),
+        "receiver.sync.stage[0]": flop(3, 60, 64, bel="X40/Y20/SLICEB.FF0"),
+        "receiver.sync.stage[1]": flop(3, 61, 65, bel="X40/Y20/SLICEB.FF1")}
+write("crossings/gray_routed.json", routed_design(gray, {
+    "$glbnet$clk_a": {"bits": [2]}, "$glbnet$clk_b": {"bits": [3]}, "gray[0]": {"bits": [60]},
+    "gray[1]": {"bits": [61]}, "gray_next[0]": {"bits": [62]}, "gray_next[1]": {"bits": [63]},
+    "synced[0]": {"bits": [64]}, "synced[1]": {"bits": [65]}}))
+fast_source = {"$glbnet$clk_a": {"achieved": 300.0, "constraint": 200}, "$glbnet$clk_b": {"achieved": 280.0,
+                                                                                           "constraint": 50}}
+
+
+def gray_report(second, fmax=fast_source):
+    return dict(timing_report([("sender.gray[0]", "gray[0]", [("receiver.sync.stage[0]", "M", 0.8)]),
+                               ("sender.gray[1]", "gray[1]", [("receiver.sync.stage[1]", "M", second)])]),
+                fmax=fmax)
+
+
+write("crossings/gray_report.json", gray_report(1.3))
+write("crossings/gray_skewed_report.json", gray_report(6.2))
+write("crossings/gray_no_period_report.json", gray_report(1.3, {"$glbnet$clk_b": fast_source["$glbnet$clk_b"]}))
+write("crossings/gray_listed.txt", "pointer  clk_a  clk_b  sender.gray*  receiver.sync.stage*  20.0  gray\n")
 
 
 # clocks: Yosys netlists after synth_ecp5
@@ -204,3 +263,16 @@ write("timing/failing.log", "Info: Routing complete.\n\n"
 no_ram = json.loads(json.dumps(report))
 del no_ram["utilization"]["DP16KD"]
 write("timing/no_ram_report.json", no_ram)
+
+# placement: units by name, a split carry cell that joins its neighbour's unit, a clock cell
+placement = {
+    "core.track_array.channel[0].beam[0].tracker.state": flop(2, 50, 51, bel="X10/Y60/SLICEA.FF0"),
+    "$nextpnr_CCU2C_1$CCU2_COMB0": lut(51, 52, 50, bel="X10/Y60/SLICEA.K0"),
+    "core.backend.gen_decimator[0].decimator.sum": flop(2, 53, 53, bel="X40/Y20/SLICEB.FF0"),
+    "left_lane[0]$tr_io": {"type": "TRELLIS_IO", "port_directions": {"O": "output"}, "connections": {"O": [54]},
+                           "parameters": {}, "attributes": {"NEXTPNR_BEL": "X0/Y53/PIOA"}},
+    "clocks.pll": {"type": "EHXPLLL", "port_directions": {"CLKOP": "output"}, "connections": {"CLKOP": [2]},
+                   "parameters": {}, "attributes": {"NEXTPNR_BEL": "X1/Y4/EHXPLL_UL"}},
+}
+write("placement/units_routed.json", routed_design(placement, {"$glbnet$clk_core": {"bits": [2]}}))
+write("placement/empty_routed.json", routed_design({}, {}))

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 CASES=tests/cases/flow
 STANDIN=$CASES/standin
-WORK=${FLOW_TEST_BUILD:-build/flow-dev/unit}
+WORK=${FLOW_TEST_BUILD:-${BUILD:-build}/flow-dev/unit}
 mkdir -p "$WORK"
 LOG=$WORK/run.log
 : > "$LOG"
@@ -83,6 +83,29 @@ expect 1 "stage: no hash without output" test -e "$STAGE_DIR/other/inputs.sha256
 expect nonzero "stage: missing input" python3 tools/stage.py --name other --dir "$STAGE_DIR/other" \
     --input "$STAGE_DIR/absent.txt" -- true
 
+# thread count and time limit stay out of the key, the seed does not
+placed() {
+    python3 tools/stage.py --name placed --dir "$STAGE_DIR/placed" --input "$STAGE_DIR/input.txt" \
+        --volatile=--threads --volatile=timeout --output "$STAGE_DIR/placed.txt" \
+        -- timeout "$1" sh -c "cat $STAGE_DIR/input.txt > $STAGE_DIR/placed.txt; echo run >> $STAGE_DIR/placed_count.txt" \
+        place --seed "$2" --threads "$3"
+}
+placements() { wc -l < "$STAGE_DIR/placed_count.txt" | tr -d ' '; }
+expect 0 "stage: first placement" placed 60 1 2
+expect 0 "stage: other thread count" placed 60 1 4
+expect 0 "stage: other thread count did not rerun" test "$(placements)" = 1
+expect 0 "stage: other time limit" placed 90 1 4
+expect 0 "stage: other time limit did not rerun" test "$(placements)" = 1
+expect 0 "stage: other seed" placed 90 2 4
+expect 0 "stage: other seed reran" test "$(placements)" = 2
+expect 0 "stage: volatile option with its value joined" python3 tools/stage.py --name joined \
+    --dir "$STAGE_DIR/joined" --volatile=--threads --output "$STAGE_DIR/joined.txt" \
+    -- sh -c "echo run >> $STAGE_DIR/joined.txt" place --threads=2
+expect 0 "stage: joined value changed" python3 tools/stage.py --name joined \
+    --dir "$STAGE_DIR/joined" --volatile=--threads --output "$STAGE_DIR/joined.txt" \
+    -- sh -c "echo run >> $STAGE_DIR/joined.txt" place --threads=8
+expect 0 "stage: joined value did not rerun" test "$(wc -l < "$STAGE_DIR/joined.txt" | tr -d ' ')" = 1
+
 # check_clocks on hand-written netlists
 expect 0 "clocks: port and PLL clocks" python3 tools/check_clocks.py $CASES/clocks/pll_clock.json
 expect 1 "clocks: LUT-gated clock" python3 tools/check_clocks.py $CASES/clocks/lut_clock.json
@@ -125,6 +148,22 @@ expect 0 "crossings: delay-cell controls listed" crossings delay_routed.json del
 expect 1 "crossings: delay-cell controls unlisted" crossings delay_routed.json delay_report.json delay_unlisted.txt
 expect 0 "crossings: renamed register listed by its source" crossings renamed_routed.json renamed_report.json \
     renamed_listed.txt
+expect 1 "crossings: gearing reset listed as a synchronized reset" crossings reset_routed.json reset_report.json \
+    reset_gearing_as_reset.txt
+expect 1 "crossings: reset into a plain flop" crossings reset_plain_routed.json reset_report.json reset_listed.txt
+expect 1 "crossings: data path listed as a direct reset" crossings logic_routed.json logic_report.json \
+    reset_direct_on_data.txt
+expect 0 "crossings: reset into both synchronizer stages" crossings reset_chain_routed.json \
+    reset_chain_report.json reset_chain_listed.txt
+expect 1 "crossings: reset into the second stage alone" crossings reset_late_routed.json reset_late_report.json \
+    reset_chain_listed.txt
+expect 0 "crossings: Gray pointer bits close together" capture "$WORK/gray.txt" crossings gray_routed.json \
+    gray_report.json gray_listed.txt
+contains "crossings: Gray skew against the source period" "$WORK/gray.txt" "^pointer .* gray .* 0\.800  *5\.000$"
+expect 1 "crossings: Gray pointer bits a source period apart" crossings gray_routed.json gray_skewed_report.json \
+    gray_listed.txt
+expect 2 "crossings: Gray pointer without a clock period" crossings gray_routed.json gray_no_period_report.json \
+    gray_listed.txt
 
 # check_hold on hand-written reports
 HOLD=$CASES/hold
@@ -136,10 +175,36 @@ expect 2 "hold: report without net timing" hold routed.json no_detail_report.jso
 expect 2 "hold: pin without a hold figure" hold routed_unknown_pin.json met_report.json
 expect 1 "hold: larger hold time of a pin pair" python3 tools/check_hold.py $HOLD/routed.json \
     $HOLD/between_pair_report.json --database $HOLD/cells_pair.json
+expect 1 "hold: clock skew between tiles" hold routed_apart.json met_report.json
+expect 0 "hold: smaller clock spread between tiles" python3 tools/check_hold.py $HOLD/routed_apart.json \
+    $HOLD/met_report.json --database $HOLD/cells.json --global-spread 0.2
+expect 2 "hold: clock off the global network" hold routed_local_clock.json met_report.json
+
+# io_paths on hand-written traces
+IO=$CASES/io_paths
+expect 0 "io paths: strobe and data traced" capture "$WORK/io_paths.txt" python3 tools/io_paths.py \
+    --paths $IO/good_paths.json
+contains "io paths: clock minus data over the eight bits" "$WORK/io_paths.txt" \
+    "^clock path minus data path: min -0.450 ns, max 0.150 ns"
+expect 1 "io paths: difference over its limit" python3 tools/io_paths.py --paths $IO/good_paths.json --limit 0.3
+expect 2 "io paths: data bit without a path" python3 tools/io_paths.py --paths $IO/missing_bit_paths.json
+expect 2 "io paths: strobe off the global network" python3 tools/io_paths.py --paths $IO/no_global_paths.json
+expect 2 "io paths: capture register without a strobe path" python3 tools/io_paths.py \
+    --paths $IO/no_clock_arrival_paths.json
 
 # placement_png on hand-written designs
 expect 0 "placement: small design" python3 tools/placement_png.py $CROSS/logic_routed.json "$WORK/small.png"
 expect 2 "placement: unplaced cell" python3 tools/placement_png.py $CROSS/unplaced_routed.json "$WORK/unplaced.png"
+PLACE=$CASES/placement
+expect 0 "placement: units and table" python3 tools/placement_png.py $PLACE/units_routed.json "$WORK/units.png" \
+    --table "$WORK/units.rst" --run standin --commit 0000000 --seed 1
+contains "placement: split carry cell counted with the trackers" "$WORK/units.rst" \
+    '^   trackers, "1", "1", "0", "0", "0", 40.0 %, "X10 to X10, Y60 to Y60"'
+contains "placement: lane pin in the left capture" "$WORK/units.rst" '^   left capture, '
+contains "placement: PLL site listed" "$WORK/units.rst" '"clocks.pll", EHXPLLL, X1/Y4/EHXPLL_UL'
+expect 2 "placement: no placed cells" python3 tools/placement_png.py $PLACE/empty_routed.json "$WORK/empty.png"
+expect 2 "placement: table without its run" python3 tools/placement_png.py $PLACE/units_routed.json \
+    "$WORK/units.png" --table "$WORK/units.rst"
 
 # flow targets on the stand-in design
 FLOW_BUILD=$WORK/standin
@@ -155,6 +220,8 @@ expect 0 "flow: synth" flow synth
 expect 0 "flow: gate-level netlist written" test -s $FLOW_BUILD/synth/standin_top_netlist.v
 expect 0 "flow: check-clocks" flow check-clocks
 expect 0 "flow: pnr" flow pnr
+expect 0 "flow: pack with another thread count" capture "$WORK/standin_threads.txt" flow pack PNR_THREADS=1
+expect 1 "flow: another thread count did not rerun pnr" grep -q "stage pnr-seed.*running" "$WORK/standin_threads.txt"
 expect 0 "flow: timing-report" capture "$WORK/standin_timing.txt" flow timing-report
 contains "flow: core_clk reported" "$WORK/standin_timing.txt" "^core_clk .* 50.00"
 contains "flow: fwd_clk reported" "$WORK/standin_timing.txt" "^fwd_clk .* 50.00"
@@ -163,6 +230,8 @@ contains "flow: synchronizer crossing found" "$WORK/standin_crossings.txt" "^row
 contains "flow: dual-clock RAM found" "$WORK/standin_crossings.txt" "^line_ram .* bram  *1 "
 expect 0 "flow: hold" capture "$WORK/standin_hold.txt" flow hold
 contains "flow: hold met" "$WORK/standin_hold.txt" "^hold met"
+expect 2 "flow: io paths of a design without the HyperRAM pins" python3 tools/io_paths.py \
+    $FLOW_BUILD/pnr-seed$STANDIN_SEED/standin_top_routed.json
 expect 0 "flow: placement-png" flow placement-png
 PNG=$FLOW_BUILD/placement-png/standin_top_placement.png
 expect 0 "flow: PNG under 200 kB" test "$(stat -c %s $PNG)" -lt 204800

@@ -28,6 +28,11 @@ expect 1 constraints-missing-file python3 tools/check_constraints.py --lpf tests
 # planted-bug table: an empty table is a failure
 expect 1 mutants-empty-table python3 tools/mutate.py --table tests/cases/tools/empty_table.csv run --work /tmp/mutants-empty
 
+# planted-bug rows are found by their text: a moved line keeps its row, a gone or copied line fails
+expect 0 mutants-moved-line python3 tests/unit/tools/mutate_cases.py moved
+expect 0 mutants-gone-line python3 tests/unit/tools/mutate_cases.py gone
+expect 0 mutants-copied-line python3 tests/unit/tools/mutate_cases.py copied
+
 # coverage table on made-up runs, and its failure on a failed test, a missing .dat
 # and a file without data
 expect 0 coverage-good python3 tests/unit/tools/coverage_cases.py good

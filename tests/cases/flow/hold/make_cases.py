@@ -11,17 +11,20 @@ def write(name, content):
         handle.write("\n")
 
 
-def flop(data_pin):
+def flop(data_pin, data, output, bel):
     return {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", data_pin: "input", "Q": "output"},
-            "connections": {"CLK": [2], data_pin: [3], "Q": [4]}, "parameters": {}, "attributes": {}}
+            "connections": {"CLK": [2], data_pin: [data], "Q": [output]}, "parameters": {},
+            "attributes": {"NEXTPNR_BEL": bel}}
 
 
-def routed(capture_type="TRELLIS_FF", capture_pin="M"):
-    capture = flop(capture_pin)
+# launch and capture in one tile unless the capture is placed elsewhere
+def routed(capture_type="TRELLIS_FF", capture_pin="M", capture_bel="X10/Y10/SLICEA.FF1", clock_global=True):
+    capture = flop(capture_pin, 3, 4, capture_bel)
     capture["type"] = capture_type
+    clock = {"bits": [2], "attributes": {"ECP5_IS_GLOBAL": "00000000000000000000000000000001"} if clock_global else {}}
     return {"creator": "tests/cases/flow/hold/make_cases.py",
-            "modules": {"top": {"ports": {}, "netnames": {},
-                                "cells": {"launch": flop("M"), "capture": capture}}}}
+            "modules": {"top": {"ports": {}, "netnames": {"clk": clock, "q": {"bits": [3]}},
+                                "cells": {"launch": flop("M", 5, 3, "X10/Y10/SLICEA.FF0"), "capture": capture}}}}
 
 
 def report(arrival, launch_edge="posedge", detail=True):
@@ -44,6 +47,8 @@ write("cells_pair.json", {"SLOGICB": [
     {"clock": ["posedge", "CLK"], "hold": [300, 300, 300], "pin": "M1", "setup": [0, 0, 0], "type": "SetupHold"}]})
 write("routed.json", routed())
 write("routed_unknown_pin.json", routed("DP16KD", "M"))
+write("routed_apart.json", routed(capture_bel="X40/Y30/SLICEB.FF0"))
+write("routed_local_clock.json", routed(clock_global=False))
 write("met_report.json", report(0.45))
 write("between_pair_report.json", report(0.25))
 write("short_report.json", report(0.15))
