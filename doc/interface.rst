@@ -196,7 +196,7 @@ total                                                                      2.125
 margin, both sides together                                                2.875     1.44 ns each side of the sampling point
 =========================================================================  ========  ==============================================
 
-The table holds while the eye lies inside the delay range. The DELAYF covers 128 taps, 3.2 ns, which is less than the unit interval. The part of the bit that fails during training (jitter, interference, setup and hold) is 1.74 ns wide. Where the static skew puts that failing part in the middle of the delay range, the longest passing run is (3.2 - 1.74) / 2 = 0.73 ns long and touches tap 0 or tap 127. Its centre is then 0.365 ns from the failing part on one side, and after the jitter tail (0.08 ns), the drift and half a tap the margin on that side is 0.07 ns. Training reports such a lane in bit 24 of its LANE word and in STATUS bit 12 (eye at delay limit), but it does not fail it. On the cut side a flagged lane keeps at least half its measured eye width less the jitter tail, the drift and half a tap, which is 0.07 ns in the worst case with the assumed figures. A lane that is not flagged keeps the margin of the table. The table assumes the reset value of TRAINING (CHECK 4). A shorter check finds the eye edges at a higher bit error ratio (1/32 at CHECK 0), so the width that it reports includes more of the jitter.
+The table holds while the eye lies inside the delay range. The DELAYF covers 128 taps, 3.2 ns, which is less than the unit interval. The part of the bit that fails during training (jitter, interference, setup and hold) is 1.74 ns wide. Where the static skew puts that failing part in the middle of the delay range, the longest passing run is (3.2 - 1.74) / 2 = 0.73 ns long and touches tap 0 or tap 127. Its centre is then 0.365 ns from the failing part on one side, and after the jitter tail (0.08 ns), the drift and half a tap the margin on that side is 0.07 ns. Training reports such a lane in bit 24 of its LANE word and in STATUS bit 12 (eye at delay limit), but it does not fail it. Because the range is shorter than the bit, every lane that has one failing part inside the range is flagged, which is most lanes. The next failing part beyond the cut end begins 5.0 - 1.74 = 3.26 ns after the end of the one that the training saw, so the centre of the run is always nearer the failing part that the training saw, and that side limits a flagged lane. There the lane keeps half its measured eye width (LANE bits 23:16) less the jitter tail, the drift and half a tap, which is 0.07 ns in the worst case (a 29-tap eye) and 1.30 ns for an eye of 127 taps. Placing the sampling point of a cut eye away from the seen failing part, up to 65 taps from it, would raise the worst case to about 0.43 ns. The design does not do this. A lane that is not flagged keeps the margin of the table. The table assumes the reset value of TRAINING (CHECK 4). A shorter check finds the eye edges at a higher bit error ratio (1/32 at CHECK 0), so the width that it reports includes more of the jitter.
 
 Trigger input
 ~~~~~~~~~~~~~

@@ -34,12 +34,28 @@ module tb_capture;
     return h[9];
   endfunction
 
+  // the cell models sample without a setup or hold window, so a tap step that carries a
+  // data edge past the sampling edge only slips the stream by one bit, and the pattern
+  // decides whether the check sees the slip. taps that put the edge within 60 ps of the
+  // sampling edge, 2.5 ns into the bit, are closed instead, so that every training ends
+  // the eye at the same tap. the window is a testbench figure, not a device one.
+  localparam real TAP_STEP = 0.025;
+  localparam real EDGE_WINDOW = 0.06;
+
+  function automatic bit at_bit_edge(input int stream, input int tap);
+    real phase;
+    phase = lane_skew[stream] + tap * TAP_STEP - 2.5;
+    phase = phase - 5.0 * $floor(phase / 5.0 + 0.5);
+    return phase > -EDGE_WINDOW && phase < EDGE_WINDOW;
+  endfunction
+
   // taps at which a stream's eye is closed, by every third pattern bit inverted.
   // the open taps left lie inside the eye that the models give these streams
   // with the lane skews of seed 1.
   logic [6:0] delay_tap [33];
 
   function automatic bit eye_closed(input int stream, input int tap);
+    if (at_bit_edge(stream, tap)) return 1'b1;
     case (stream)
       9: return tap < 50 || tap > 79;
       20: return tap < 100;
