@@ -104,7 +104,7 @@ Address  Name             Access  Content
 0x010    SEQUENCE         RW      10:0 SEQUENCE_LENGTH, 1 to 1,024, reset value 1
 0x014    TRIGGER          RW      6:0 TRIGGER_TAP (DELAYF tap), 14:8 TRIGGER_OFFSET (bits against left lane 0, signed), both used when TRIGGER_TRAINED is 0
 0x018    COMMAND          WO      0 request training on both sides, 8 soft reset core, 9 soft reset link, 10 soft reset hram, 11 soft reset usb (each bit acts once per write of 1)
-0x01C    STATUS           RO      1:0 left state, 3:2 right state (0 down, 1 starting, 2 training, 3 ready), 4 left clock good, 5 right clock good, 7:6 buffer A and B busy, 8 protocol error (sticky), 9 fetch error (sticky), 10 trace running, 11 link frame lost (sticky), 12 eye at delay limit
+0x01C    STATUS           RO      1:0 left state, 3:2 right state (0 down, 1 starting, 2 training, 3 ready), 4 left clock good, 5 right clock good, 7:6 buffer A and B busy, 8 protocol error (sticky), 9 fetch error (sticky), 10 trace running, 11 link frame lost (sticky), 12 eye at delay limit, 13 training failed, 21:16 failing stream (0 to 32, 63 for the right-to-left FIFO)
 0x020    EMISSIONS        RO      number of the next emission
 0x024    PLAYED           RO      emissions played
 0x028    STARTUPS         RO      15:0 left start-up sequences, 31:16 right start-up sequences
@@ -119,6 +119,8 @@ Address  Name             Access  Content
 Link frame lost is set when the output link's queue of 16 frame records is full and a record arrives, and it stays set until a core reset. The record is dropped whole. Its header is never sent and the samples of a played emission are discarded as well, so the back end sees a gap in the emission numbers and no partial frame.
 
 The LANE words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs, so a read while the side state is training can return a field that is changing. The tap and the eye width are those of the stream's last centring. Until a stream has been searched both read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP and an eye width of 0. A stream whose eye was shorter than 4 taps shows that width and tap 0, because the failed training leaves its DELAYF loaded at tap 0. Bit 24 is set when the stream's eye starts at tap 0 or ends at tap 127 but not both, and it is clear for an eye of all 128 taps, a failed stream and an untrained trigger. STATUS bit 12 is set when the last training centred at least one such stream, and it is cleared when a training starts. Neither bit fails the training. A training takes CHECK from TRAINING at the end of its pattern wait, so a write during an eye search reaches only the next training.
+
+STATUS bit 13 is set when a training fails and stays set until a training passes, and bits 21:16 then give the stream that failed it. Both come from the left side through two-flop synchronizers, so a read in the cycle of a failure can show the flag and an older stream number.
 
 A register write takes effect in the core cycle after its acknowledge. Settings that an emission uses (WINDOW, SEQUENCE, TRIGGER_MODE) are taken at each trigger, so a write during a capture or a playback reaches only later triggers. A write to CONTROL.CAPTURE_ENABLE or CONTROL.TRIGGER_MODE during a trigger's sampling reaches the trigger either before or after the write, and the order is free. TRIGGER and CONTROL.TRIGGER_TRAINED are used only by a training, so a write to them takes effect at the next training.
 

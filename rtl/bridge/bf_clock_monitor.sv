@@ -25,13 +25,23 @@ module bf_clock_monitor #(
 
   assign watching = in_lost || in_good;
 
+  // local reset stage
+  // The reset synchronizer can be placed far from the monitor, which put its
+  // route and the reset fan-out into one 5 ns path. This stage splits the two,
+  // and it is cleared by the synchronizer's output, so reset still asserts at once.
+  logic local_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) local_rst_n <= 1'b0;
+    else        local_rst_n <= 1'b1;
+
   // word clock sampled as data
   (* async_reg = "true" *) logic [1:0] sample;
   logic previous;
   logic edge_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       sample <= '0;
       previous <= 1'b0;
     end else begin
@@ -77,7 +87,7 @@ module bf_clock_monitor #(
     word_count <= next_total ^ (next_total >> 1);
   end
 
-  bf_sync #(.WIDTH(4)) count_sync (.clk(clk), .rst_n(rst_n), .d(word_count), .q(count_synced));
+  bf_sync #(.WIDTH(4)) count_sync (.clk(clk), .rst_n(local_rst_n), .d(word_count), .q(count_synced));
 
   // edge checks, three stages
   logic       period_armed, span_armed;
@@ -90,8 +100,8 @@ module bf_clock_monitor #(
   logic [3:0] count_decoded, count_expected;
   logic       count_bad;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       period_armed <= 1'b0;
       span_armed <= 1'b0;
       gap <= '0;
@@ -121,8 +131,8 @@ module bf_clock_monitor #(
   // the count is taken as it stood at the synchronizer input two cycles after the
   // sampling flop took the edge, when this edge's count has settled and the next
   // one cannot have arrived
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       count_due <= '0;
       count_armed <= '0;
       count_decoded <= '0;
@@ -153,8 +163,8 @@ module bf_clock_monitor #(
   // the mask counts down from two below its 32 edges and ends on the borrow
   assign mask_end = mask_step[5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       now <= '0;
       now_minus_span <= 8'(-63);
       stamp_index <= '0;

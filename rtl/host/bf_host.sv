@@ -51,6 +51,8 @@ module bf_host #(
   input  logic [31:0]         drop_count,
   input  logic                link_frame_lost = 1'b0,
   input  logic                eye_limit = 1'b0,
+  input  logic                training_failed = 1'b0,
+  input  logic [5:0]          failing_stream = '0,
   input  logic [32:0][31:0]   lane_status,
 
   input  logic                fetch_request,
@@ -120,7 +122,7 @@ module bf_host #(
     .left_state, .right_state, .left_clock_good, .right_clock_good, .buffer_busy, .protocol_error, .fetch_error,
     .emissions, .left_startups, .right_startups, .drop_count_select, .drop_count,
     .trace_running, .trace_full, .trace_read_ahead, .trace_fill, .link_frame_lost, .eye_limit_async(eye_limit),
-    .lane_status
+    .training_failed, .failing_stream, .lane_status
   );
 
   // HyperRAM clients, in priority order: fetch, trace, host

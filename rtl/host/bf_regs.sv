@@ -48,6 +48,8 @@ module bf_regs (
   input  logic [31:0] trace_fill,
   input  logic        link_frame_lost,
   input  logic        eye_limit_async,
+  input  logic        training_failed = 1'b0,
+  input  logic [5:0]  failing_stream = '0,
   input  logic [32:0][31:0] lane_status
 );
 
@@ -115,7 +117,7 @@ module bf_regs (
         ADDRESS_SEQUENCE: bus_rdata = {21'd0, sequence_value};
         ADDRESS_TRIGGER: bus_rdata = {17'd0, offset_value, 1'b0, tap_value};
         ADDRESS_COMMAND: bus_rdata = '0;
-        ADDRESS_STATUS: bus_rdata = {19'd0, eye_limit, link_frame_lost, trace_running, fetch_error, protocol_error,
+        ADDRESS_STATUS: bus_rdata = {10'd0, failing_stream, 2'd0, training_failed, eye_limit, link_frame_lost, trace_running, fetch_error, protocol_error,
                                      buffer_busy, right_clock_good, left_clock_good, right_state, left_state};
         ADDRESS_EMISSIONS: bus_rdata = emissions;
         ADDRESS_PLAYED: bus_rdata = drop_count;

@@ -329,6 +329,7 @@ module bf_top (
     .left_startups(startup_count[0]), .right_startups(startup_count[1]),
     .drop_count_select(drop_count_select), .drop_count(drop_count),
     .link_frame_lost(link_frame_lost), .eye_limit(eye_limit), .lane_status(lane_status),
+    .training_failed(side_status[5]), .failing_stream(side_status[11:6]),
     .fetch_request(fetch_request), .fetch_set(fetch_set), .fetch_buffer(fetch_buffer),
     .fetch_number(fetch_number), .bank_ready(bank_ready), .bank_number(bank_number),
     .bank_set_bad(bank_set_bad), .bank_pending(bank_pending), .bank_write(bank_write),

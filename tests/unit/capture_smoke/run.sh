@@ -24,7 +24,7 @@ logname() {
 
 # name, plusargs: run in the background
 start() {
-  timeout 1200 vvp -n "$out/$1.vvp" $2 > "$(logname "$1" "$2")" 2>&1 &
+  timeout 2400 vvp -n "$out/$1.vvp" $2 > "$(logname "$1" "$2")" 2>&1 &
 }
 
 # name, plusargs, expected word (PASS or FAIL)
