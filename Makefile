@@ -7,7 +7,7 @@ SIM_MODELS := $(wildcard rtl/sim/ecp5/*.sv)
 FLOW_BUILD := $(BUILD)
 include flow/make.inc
 
-.PHONY: top-test top-review top-full netlist-smoke equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core mutants model study cases coverage release
+.PHONY: top-test top-review top-full top-rates netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core mutants model study cases coverage release
 
 # the test command of the README; CI runs it on a clean checkout
 check: model-test tools-test flow-test check-constraints ecp5-test unit-core equiv host-smoke capture-smoke top-test lint check-clocks pack-only mutants
@@ -22,9 +22,11 @@ flow-test:
 
 host-smoke:
 	bash tests/unit/host_smoke/run.sh
+	bash tests/unit/trace_fifo/run.sh
 
 capture-smoke:
 	bash tests/unit/capture_smoke/run.sh
+	bash tests/unit/replay_left/run.sh
 
 tools-test:
 	bash tests/unit/tools/run.sh
@@ -78,17 +80,23 @@ top-review:
 top-full:
 	bash tests/top/run.sh full
 
+top-rates:
+	bash tests/top/run.sh rates
+
 coverage:
 	$(PYTHON) tools/coverage.py --groups ci,review --output $(BUILD)/coverage/coverage.txt
 
 netlist-smoke:
 	bash tests/netlist/run.sh
 
+netlist-top: synth
+	bash tests/netlist/run_top.sh
+
 # every result from committed files, outside CI; the regenerated cases must equal the committed ones
 release:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
-	$(MAKE) -k model study top-review top-full coverage netlist-smoke pnr-seeds pack placement-png
+	$(MAKE) -k model study top-review top-full top-rates coverage netlist-smoke netlist-top pnr-seeds pack placement-png
 
 model:
 	$(MAKE) -f model/murphi/make.inc model-murphi

@@ -209,9 +209,15 @@ module bf_tb_back_end #(
     end
     crc = '0;
     for (int i = 41; i >= 6; i--) crc = {crc[4:0], 1'b0} ^ ((crc[5] ^ payload[i]) ? 6'h03 : 6'h00);
+    // a reset of the link or its FIFO can cut the slot in flight, which keeps
+    // its sync bits and fails its CRC, so a test that allows lost locks allows
+    // as many cut slots
     if (crc != payload[5:0]) begin
       crc_errors++;
-      fail($sformatf("link pair %0d: CRC error in slot payload %011h", pair, payload));
+      if (crc_errors > allowed_lock_losses)
+        fail($sformatf("link pair %0d: CRC error in slot payload %011h", pair, payload));
+      else
+        $display("link pair %0d: cut slot with payload %011h at %0t", pair, payload, $realtime);
       return 1'b1;
     end
     take_slot(pair, payload);
@@ -438,7 +444,8 @@ module bf_tb_back_end #(
 
   // after the last emission of a test
   function automatic void final_checks(string label);
-    check(crc_errors == 0 && frame_errors == 0 && orphan_samples == 0 && lock_losses <= allowed_lock_losses,
+    check(crc_errors <= allowed_lock_losses && frame_errors == 0 && orphan_samples == 0
+          && lock_losses <= allowed_lock_losses,
           $sformatf("%s: link clean (%0d CRC errors, %0d frame errors, %0d stray samples, %0d lost locks)",
                     label, crc_errors, frame_errors, orphan_samples, lock_losses));
     if (discarded > 0) $display("%s: %0d words of cut frames discarded after a lost lock", label, discarded);

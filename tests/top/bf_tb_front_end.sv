@@ -46,6 +46,15 @@ module bf_tb_front_end #(
   // A front end that breaks the rule and sends triggers over its own pattern
   bit      triggers_in_training = 1'b0;
 
+  // A lane that sends no pattern while its side trains: stuck at 0, which
+  // passes the eye search and never matches in phase, or noise, which fails
+  // the eye search
+  localparam int PATTERN_GOOD = 0;
+  localparam int PATTERN_STUCK = 1;
+  localparam int PATTERN_NOISE = 2;
+
+  int      pattern_fault [STREAMS];
+
   // slow phase walk of a whole side, clock and lanes together
   realtime drift_rate [2] = '{0.0, 0.0};
   realtime drift_start [2] = '{0.0, 0.0};
@@ -198,6 +207,8 @@ module bf_tb_front_end #(
     longint offset;
     side = (lane >= 16 && lane < 32) ? RIGHT : LEFT;
     if (training(side, k)) begin
+      if (pattern_fault[lane] == PATTERN_STUCK) return 1'b0;
+      if (pattern_fault[lane] == PATTERN_NOISE) return 1'((k * 64'd2654435761 + lane * 64'd40503) >> 17);
       if (lane == TRIGGER_LANE && triggers_in_training)
         for (int n = 0; n < SCHEDULE && n < schedule_count; n++) begin
           index = (schedule_count - 1 - n) % SCHEDULE;
@@ -336,6 +347,7 @@ module bf_tb_front_end #(
     for (int i = 0; i < STREAMS; i++) begin
       lane_skew[i] = 0.0;
       off_grid[i] = 1'b0;
+      pattern_fault[i] = PATTERN_GOOD;
     end
     for (int i = 0; i < SLOTS; i++) slot_words[i] = 0;
   end

@@ -6,7 +6,7 @@
 // latency from was not checked against a data sheet.
 module bf_tb_hyperram #(
   parameter int LATENCY_CLOCKS = 12,
-  parameter int POOL_PAGES = 1024,
+  parameter int POOL_PAGES = 4096,
   parameter realtime OUTPUT_DELAY = 1.0
 ) (
   input  logic       ck,

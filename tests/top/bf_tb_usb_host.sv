@@ -27,6 +27,14 @@ module bf_tb_usb_host #(
   // stall rates in percent, changed by the tests
   int  rxf_stall = 0;
   int  txe_stall = 0;
+
+  // A stall that starts holds its flag high for 1 to this many cycles, so a
+  // host that is slow to send or to read can be modelled as well as single
+  // busy cycles.
+  int  rxf_stall_cycles = 1;
+  int  txe_stall_cycles = 1;
+  int  rxf_held = 0;
+  int  txe_held = 0;
   bit  running = 1'b1;
   int  timeout_us = 4000;
   int  bus_errors = 0;
@@ -86,8 +94,14 @@ module bf_tb_usb_host #(
 
   task automatic update_outputs();
     #(OUTPUT_DELAY);
-    rxf_level = to_board_head == to_board_tail || ($urandom % 100) < rxf_stall;
-    txe_level = ($urandom % 100) < txe_stall;
+    if (rxf_held > 0) rxf_held--;
+    else if (($urandom % 100) < rxf_stall) rxf_held = (rxf_stall_cycles > 1) ? $urandom_range(rxf_stall_cycles - 1) : 0;
+    else rxf_held = -1;
+    if (txe_held > 0) txe_held--;
+    else if (($urandom % 100) < txe_stall) txe_held = (txe_stall_cycles > 1) ? $urandom_range(txe_stall_cycles - 1) : 0;
+    else txe_held = -1;
+    rxf_level = to_board_head == to_board_tail || rxf_held >= 0;
+    txe_level = txe_held >= 0;
     data_value = to_board[to_board_head % QUEUE];
   endtask
 

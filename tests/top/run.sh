@@ -1,7 +1,9 @@
-#!/bin/sh
+#!/usr/bin/env bash
 # usage: tests/top/run.sh <test|group|all> [...]
-# Groups are those of tests/top/tests.list (bfm, top, ci, full). "all" runs
-# every test except the full-length one.
+# Groups are those of the lists in tests/top (bfm, top, ci, full and others).
+# "all" runs every test except the full-length one. Each bench is built
+# first, then up to TOP_JOBS tests run at once (half the processors by
+# default), and their results are printed in list order.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,6 +23,8 @@ if [ "$coverage" = 1 ]; then
 fi
 mkdir -p "$work"
 jobs=$(nproc 2>/dev/null || echo 4)
+parallel=${TOP_JOBS:-$((jobs / 2))}
+[ "$parallel" -ge 1 ] 2>/dev/null || parallel=1
 lists=$(ls tests/top/*.list)
 total_passed=0
 total_failed=0
@@ -71,7 +75,7 @@ bench_files() {
   case $1 in
     hyperram) echo "$bench tests/top/bf_tb_hyperram.sv tests/top/tb_hyperram_check.sv rtl/lib/bf_sync.sv
       rtl/host/bf_hram_ctrl.sv rtl/sim/ecp5/DELAYF.sv $oddr" ;;
-    host) echo "rtl/core/bf_pkg.sv $lib $host rtl/sim/ecp5/DELAYF.sv $oddr $bench tests/top/bf_tb_hyperram.sv
+    host) echo "rtl/core/bf_pkg.sv $lib $host rtl/sim/ecp5/DELAYF.sv rtl/sim/ecp5/DELAYG.sv $oddr $bench tests/top/bf_tb_hyperram.sv
       tests/top/bf_tb_usb_host.sv tests/top/tb_host_check.sv" ;;
     link) echo "$bench tests/top/bf_tb_back_end.sv tests/top/tb_link_check.sv" ;;
     front) echo "$bench tests/top/bf_tb_front_end.sv tests/top/tb_front_end_check.sv" ;;
@@ -111,9 +115,19 @@ build() {
 
   # shellcheck disable=SC2046
   if [ "$simulator" = verilator ]; then
-    verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
-      $coverage_flags -j "$jobs" -Itests/top --top-module "$top" -Mdir "$target.obj" -o "$top" $(bench_files "$bench_name") \
-      > "$target.build.log" 2>&1
+    # The test sequencer (the initial block that reads +test, with every test
+    # task inlined into it) is one function of a few hundred thousand lines,
+    # which gcc takes ten minutes or more to optimize. Its file is compiled
+    # without optimization, and without the precompiled header, whose options
+    # must match. The rest is compiled as usual.
+    rm -f "$target.obj/"*.cpp
+    verilator --cc --exe --main --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
+      $coverage_flags -Itests/top --top-module "$top" -Mdir "$target.obj" -o "$top" $(bench_files "$bench_name") \
+      > "$target.build.log" 2>&1 \
+      && grep -l 'test=%s' "$target.obj/"*.cpp 2>/dev/null \
+        | grep -v __Slow | sed "s|.*/\\(.*\\)\\.cpp$|\\1.o: OPT_FAST = -O0\\n\\1.o: VK_PCH_I_FAST = -include V${top}__pch.h|" \
+        > "$target.obj/sequencer.mk" \
+      && make -C "$target.obj" -f "V$top.mk" -f sequencer.mk -j "$jobs" "$top" >> "$target.build.log" 2>&1
   else
     iverilog -g2012 -I tests/top -s "$top" -o "$target.vvp" $(bench_files "$bench_name") > "$target.build.log" 2>&1
   fi
@@ -144,6 +158,10 @@ prepare() {
     full)
       [ -f "$work/full/core_full/case.json" ] && return 0
       python3 -m model.gen_cases --output "$work/full/committed" --full "$work/full" > "$work/full.gen.log" 2>&1
+      ;;
+    full_rate)
+      [ -f "$work/full/full_rate/case.json" ] && return 0
+      python3 tests/top/make_full_rate.py "$work/full/full_rate" > "$work/full_rate.gen.log" 2>&1
       ;;
   esac
 }
@@ -178,21 +196,55 @@ command_for() {
 # a run passes only with its result line, no failure and no error message
 failure_pattern='^(FAIL|ERROR|FATAL)|%(Error|Fatal)|^VVP ERROR'
 
+# inputs of the selected tests
+declare -A prepared built
+
+make_inputs() {
+  test_name=$1 test_bench=$2
+  if [ -z "${prepared[$test_bench]:-}" ]; then
+    if prepare "$test_bench"; then prepared[$test_bench]=ok; else prepared[$test_bench]=failed; fi
+  fi
+  if [ "$test_name" = full ] && [ -z "${prepared[full]:-}" ]; then
+    if prepare full; then prepared[full]=ok; else prepared[full]=failed; fi
+  fi
+  case $test_name in
+    full_rate*)
+      if [ -z "${prepared[full_rate]:-}" ]; then
+        if prepare full_rate; then prepared[full_rate]=ok; else prepared[full_rate]=failed; fi
+      fi
+      ;;
+  esac
+}
+
+# every bench that the selected tests need, all at once
+build_all() {
+  for key in "$@"; do
+    (build "${key%.*}" "${key#*.}" > "$work/$key.notes" 2>&1) &
+  done
+  wait
+  for key in "$@"; do
+    cat "$work/$key.notes"
+    if [ -f "$work/$key.ok" ]; then built[$key]=ok; else built[$key]=failed; fi
+  done
+}
+
+# one test; its lines go to standard output and its result to the file $1
 run_test() {
-  test_name=$1 test_bench=$2 test_simulator=$3 expect=$4
-  shift 5
+  result_file=$1 test_name=$2 test_bench=$3 test_simulator=$4 expect=$5
+  shift 6
   log=$work/$test_name.log
   limit=900
   [ "$test_bench" = top ] && limit=3600
-  [ "$test_name" = full ] && limit=14400
-  if ! prepare "$test_bench" || { [ "$test_name" = full ] && ! prepare full; }; then
+  case $test_name in full|full_rate*|trace_full) limit=14400 ;; esac
+  if [ "${prepared[$test_bench]}" != ok ] || { [ "$test_name" = full ] && [ "${prepared[full]}" != ok ]; } \
+     || { case $test_name in full_rate*) [ "${prepared[full_rate]:-}" != ok ] ;; *) false ;; esac; }; then
     note "FAIL $test_name: inputs not made, see $work"
-    total_failed=$((total_failed + 1))
+    echo fail > "$result_file"
     return
   fi
-  if ! build "$test_bench" "$test_simulator"; then
+  if [ "${built[$test_bench.$test_simulator]:-}" != ok ]; then
     note "FAIL $test_name: not built"
-    total_failed=$((total_failed + 1))
+    echo fail > "$result_file"
     return
   fi
   coverage_file=
@@ -215,10 +267,10 @@ run_test() {
   [ "$status" -eq 124 ] && note "  $test_name: timed out after $limit s"
   if [ "$expect" = pass ] && [ $result = pass ]; then
     note "PASS $test_name: $line (${elapsed} s)"
-    total_passed=$((total_passed + 1))
+    echo pass > "$result_file"
   elif [ "$expect" = fail ] && [ $result = fail ] && [ "$status" -ne 124 ] && [ -n "$line" ]; then
     note "PASS $test_name: fails on its bad input as it must, $line (${elapsed} s)"
-    total_passed=$((total_passed + 1))
+    echo pass > "$result_file"
   else
     if [ "$expect" = fail ]; then
       note "FAIL $test_name: did not fail on its bad input (${elapsed} s), see $log"
@@ -226,7 +278,7 @@ run_test() {
       note "FAIL $test_name: ${line:-no result line} (${elapsed} s), see $log"
       grep -E "$failure_pattern" "$log" | head -n 8 | sed 's/^/  /'
     fi
-    total_failed=$((total_failed + 1))
+    echo fail > "$result_file"
   fi
 }
 
@@ -242,15 +294,59 @@ selected() {
 
 targets="$*"
 found=0
+results=$(mktemp -d "$work/results.XXXXXX")
 # shellcheck disable=SC2086
-cat $lists > "$work/tests.all"
+cat $lists > "$results/tests.all"
+rows=()
 while read -r name bench_name simulator expect groups arguments; do
   case $name in ''|\#*) continue ;; esac
   selected "$name" "$groups" || continue
   found=1
+  rows+=("$name $bench_name $simulator $expect $groups $arguments")
+  make_inputs "$name" "$bench_name"
+  if [ "${prepared[$bench_name]}" = ok ]; then
+    case " ${benches:-} " in *" $bench_name.$simulator "*) ;; *) benches="${benches:-} $bench_name.$simulator" ;; esac
+  fi
+done < "$results/tests.all"
+# shellcheck disable=SC2086
+build_all ${benches:-}
+
+# Results wait until every test above them in the list has been printed, so
+# the output does not depend on which test ends first.
+printed=0
+
+print_ready() {
+  while [ $printed -lt ${#rows[@]} ] && [ -f "$results/$printed.done" ]; do
+    cat "$results/$printed.out"
+    if [ "$(cat "$results/$printed.result" 2>/dev/null)" = pass ]; then
+      total_passed=$((total_passed + 1))
+    else
+      total_failed=$((total_failed + 1))
+    fi
+    printed=$((printed + 1))
+  done
+}
+
+finished() { find "$results" -name '*.done' | wc -l; }
+
+for index in "${!rows[@]}"; do
+  while [ $((index - $(finished))) -ge "$parallel" ]; do
+    sleep 1
+    print_ready
+  done
   # shellcheck disable=SC2086
-  run_test "$name" "$bench_name" "$simulator" "$expect" "$groups" $arguments
-done < "$work/tests.all"
+  (
+    run_test "$results/$index.result" ${rows[$index]}
+    touch "$results/$index.done"
+  ) > "$results/$index.out" 2>&1 < /dev/null &
+  print_ready
+done
+while [ $printed -lt ${#rows[@]} ]; do
+  sleep 1
+  print_ready
+done
+wait
+rm -rf "$results"
 
 if [ $found -eq 0 ]; then
   note "no test or group named $targets in $lists"

@@ -172,6 +172,12 @@ module tb_top;
     back_end.wait_emission(number, limit);
   endtask
 
+  // the link's divider and serializers leave reset only while its edge clock is stopped
+  realtime link_edge_last = 0.0;
+  realtime link_release = -1.0;
+  int      link_releases = 0;
+  int      link_release_errors = 0;
+
   task automatic closing_checks();
     usb.read_register(REG_STATUS, value);
     check(value[8] == 1'b0, $sformatf("%s: no protocol error (STATUS %08h)", test_name, value));
@@ -326,12 +332,6 @@ module tb_top;
     if (dut.buffer_state[0] >= 3'd2 && dut.buffer_state[1] >= 3'd2) both_held_cycles++;
   end
 
-  // the link's divider and serializers leave reset only while its edge clock is stopped
-  realtime link_edge_last = 0.0;
-  realtime link_release = -1.0;
-  int      link_releases = 0;
-  int      link_release_errors = 0;
-
   always @(posedge dut.clk_link_edge) begin
     link_edge_last = $realtime;
     if (link_release >= 0.0 && $realtime - link_release < 20.0) link_release_errors++;
@@ -349,6 +349,7 @@ module tb_top;
   // tests
   task automatic test_short();
     power_up();
+    set_training_check();
     write_set(0, {cases, "/core_short/set_0.hex"});
     write_set(7, {cases, "/core_back_to_back/set_7.hex"});
     write_set(300, {cases, "/core_back_to_back/set_300.hex"});
@@ -721,6 +722,7 @@ module tb_top;
     realtime walk, spacing, phase_start, delay_start, walked;
     int count;
     bit ahead;
+    string direction;
     logic [31:0] faults;
     walk = 25.0;
     count = 40;
@@ -766,9 +768,15 @@ module tb_top;
     for (int n = 0; n < count; n++) wait_frames(n, 300us);
     fifo_watch = 1'b0;
 
-    walked = ahead ? delay_start - front.side_delay[1] : front.side_drift(1, front.bit_now());
+    if (ahead) begin
+      walked = delay_start - front.side_delay[1];
+      direction = "ahead";
+    end else begin
+      walked = front.side_drift(1, front.bit_now());
+      direction = "behind";
+    end
     $display("phase sweep: right cable walked %0.2f ns %s, word clock phase %0.2f ns at the start and %0.2f ns at the end",
-             walked, ahead ? "ahead" : "behind", phase_start, word_phase());
+             walked, direction, phase_start, word_phase());
     $display("phase sweep: FIFO fill seen by the reader %0d to %0d words", fill_low, fill_high);
     check(walked >= 20.0, $sformatf("phase sweep: the right side walked %0.2f ns, at least a word period", walked));
     check(fill_high > fill_low, "phase sweep: the fill seen by the reader moved as the phase walked");

@@ -3,7 +3,9 @@
 // while it is low
 `timescale 1ns / 1ps
 
-module ODDRX1F (
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
   input  logic D0,
   input  logic D1,
   input  logic SCLK,

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Six full-length emissions, each with its own parameter set, for the
+top-level test at the highest trigger rate. Writes one case folder in the
+layout of model.gen_cases, with the decimator outputs under stages/.
+"""
+
+import argparse
+import math
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
+
+from model import core  # noqa: E402
+from model.gen_cases import along, beam_set, echo_bits, write_case  # noqa: E402
+from model.geometry import Beam, Probe  # noqa: E402
+
+WINDOW = core.WINDOW_MAX
+FIRST_SET = 40
+SET_STEP = 101
+
+# per emission: steering of the four beams, f-number, transmit rate and phase
+STEERING = [
+    ((0.0, 10.0, 20.0, 30.0), 1.5, 65536, 0),
+    ((-30.0, -20.0, -10.0, 0.0), 1.5, 65536, 0),
+    ((-6.0, -2.0, 2.0, 6.0), 2.0, 60000, 12345),
+    ((-40.0, -14.0, 14.0, 40.0), 1.0, 65536, 40000),
+    ((-3.0, -1.0, 1.0, 3.0), 3.0, 65536, 0),
+    ((15.0, 18.0, 21.0, 24.0), 1.2, 62000, 0),
+]
+
+
+def sequence(probe):
+    sets, emissions = [], []
+    for number, (angles, f_number, rate, phase) in enumerate(STEERING):
+        index = FIRST_SET + SET_STEP * number
+        beams = [Beam(math.radians(a), f_number, tx_rate=rate, tx_phase=phase) for a in angles]
+        sets.append(beam_set(probe, index, beams))
+
+        # point targets from 1 to 10 cm, alternating between the outer beams
+        targets = []
+        for depth_cm in range(1, 11):
+            angle = angles[(depth_cm + number) % 4]
+            targets.append(along(angle, depth_cm * 1e-2, amplitude=1.0 - 0.05 * depth_cm))
+        emissions.append((index, echo_bits(probe, targets, WINDOW * 16)))
+    return sets, emissions
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("folder", type=pathlib.Path)
+    arguments = parser.parse_args()
+    sets, emissions = sequence(Probe())
+    write_case(str(arguments.folder), "top_full_rate",
+               "Six full-length emissions with their own sets, for triggers at the highest rate.",
+               WINDOW, sets, emissions)
+    print("%d emissions written to %s" % (len(emissions), arguments.folder))
+
+
+if __name__ == "__main__":
+    main()
