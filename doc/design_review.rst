@@ -45,7 +45,7 @@ First review
      - serious
      - The FIFO fills to half and is then read every left cycle. Under- and overflow are side faults.
      - Long run with the right clock's phase swept through a full cycle, and a forced overflow.
-     - passed (forced overflow; top-level phase_sweep: the right side walks 25 ns over 40 emissions with no FIFO fault, the side running ahead not run)
+     - passed (forced overflow; top-level phase_sweep: the right side walks 25 ns over 40 emissions with no FIFO fault, behind it in the review group run of the README and ahead of it at commit 0be26cb, runs/full-rate)
    * - DR-6
      - Per-emission settings switched at the trigger reach the previous emission's late trackers, and settings switched at replay take host writes meant for the next one.
      - serious
@@ -75,7 +75,7 @@ First review
      - moderate
      - Playback runs back to back with a fixed 16-cycle gap and per-emission state restarts with the marker. The highest rate is derived exactly (Highest trigger rate).
      - Full-length run at the stated highest rate with no drop, and just above it with NO_BUFFER drops.
-     - passed with WINDOW 128 (top-level rate: 20 triggers at exactly the highest rate all play, one trigger half a period early gives one NO_BUFFER drop); a full-length window at the highest rate not run
+     - passed (top-level rate: 20 triggers at exactly the highest rate for WINDOW 128 all play, one trigger half a period early gives one NO_BUFFER drop; top-level full_rate: six full-window emissions at the highest rate with the core clock 100 ppm slow and a trace, all played and equal to the model, one early trigger dropped with NO_BUFFER, commit 0be26cb, runs/full-rate)
    * - DR-11
      - For a receive beam that misses a source in front of the aperture, the transmit distance jumps by 82 to 408 bits at the focal depth, which a 0 or 1 increment cannot follow.
      - moderate, later release

@@ -99,11 +99,11 @@ Domain      Reset alone when                             Effect
 ==========  ===========================================  ==========================================================================
 left        left clock lost, or core reset               capture and alignment state cleared, held grants and grant FIFO dropped, event FIFO kept, training needed
 right       right clock lost, or core reset              capture and alignment state cleared, right-to-left FIFO write side cleared, training needed
-core        soft reset register                          core datapath, buffers, banks and counters cleared, emission number restarts at 0
-link        soft reset register                          output FIFO read side and serializers cleared, back end must find the slot boundary again
+core        soft reset register                          core datapath, buffers, banks and counters cleared, emission number restarts at 0, the register file and the host units kept
+link        soft reset register                          output FIFO read side and serializers cleared after the gearing start-up sequence, back end must find the slot boundary again
 hram        soft reset register                          controller, fetch and trace writer cleared, a fetch in progress fails, trace stops
 usb         soft reset register (from the core)          host port parser cleared, a transfer in progress is lost
-fast        PLL lock lost                                clock monitors cleared, both sides count as clock lost
+fast        never alone, PLL lock lost resets all        clock monitors cleared, both sides count as clock lost
 ==========  ===========================================  ==========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Each end of a crossing sees the other end's reset through a synchronized level. While that level is asserted, the end holds its side of the crossing empty, and it re-arms from the other side's synchronized state after the level clears. A buffer held by a capture side that is reset is discarded and its emission gets a dropped frame, so a reset of one domain alone never repeats, loses or invents a transfer. The full handshake is given in `Replay buffer protocol`_.
