@@ -34,7 +34,7 @@ The flow uses three kinds of location constraint, and no other.
 
 The forwarded clock pins (PCLKT6_0 and PCLKT3_0) are chosen in the pin plan so that each can drive the edge clock of its own bank. nextpnr then places each side's ECLKSYNCB and CLKDIVF next to its clock pin without a constraint. The link's edge clock takes ECLK1 of bank 7 and the divider CLKDIV_L1, because the left capture side already holds ECLK0 of bank 6 and CLKDIV_L0. Where each global clock enters the primary network (its DCCA site) is nextpnr's choice and is listed in the clock cell table below.
 
-No unit is held in a region. The trackers are the largest unit and spread over most of the device. The two replay buffers use 104 of the device's 208 block RAMs, so their blocks lie in every block RAM row and are not kept together.
+No unit is held in a region. The trackers are the largest unit and spread over most of the device. The two replay buffers use 98 of the device's 208 block RAMs, so their blocks lie in every block RAM row and are not kept together.
 
 Placement of the committed seed
 -------------------------------

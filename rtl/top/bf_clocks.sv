@@ -127,9 +127,13 @@ module bf_clocks (
   assign board_n = reset_n & pll_locked;
 
   bf_reset_sync regs_reset (.clk(clk_core), .arst_n(board_n), .rst_n(rst_regs_n));
+
   // one reset per monitor, so that neither reset net crosses the device in a 5 ns cycle
-  bf_reset_sync fast_left_reset (.clk(clk_fast), .arst_n(board_n), .rst_n(rst_fast_left_n));
-  bf_reset_sync #(.SAMPLE_RESET(1'b1)) fast_right_reset (.clk(clk_fast), .arst_n(board_n), .rst_n(rst_fast_right_n));
+  // nextpnr times the reset pin into whatever register it clears first. Taken from
+  // the core's reset, the pin path has 20 ns, and the fast synchronizers are free
+  // to sit next to their monitors instead of next to the pin.
+  bf_reset_sync fast_left_reset (.clk(clk_fast), .arst_n(rst_regs_n), .rst_n(rst_fast_left_n));
+  bf_reset_sync #(.SAMPLE_RESET(1'b1)) fast_right_reset (.clk(clk_fast), .arst_n(rst_regs_n), .rst_n(rst_fast_right_n));
 
   // soft resets
   // each request holds its domain in reset for 16 core cycles, long enough for
