@@ -2,7 +2,7 @@
 
 Pre-silicon prototype of a 32-channel, four-beam sigma-delta receive beamformer on an LFE5U-85F-8BG756 (ECP5-85, speed grade 8). The chip's core (delay-line SRAMs, 128 focusing-delay trackers, 128 decimators, apodization, beam sums and compensation filters) runs at exactly 50 MHz, a quarter of silicon speed, at full width. A replay bridge captures each emission from 32 LVDS lanes at 200 Mb/s and plays it into the core at a quarter rate. The output leaves on four LVDS pairs in fixed 64-bit slots, parameter sets and a bounded trace live in a HyperRAM, and a USB FIFO bridge carries the host protocol.
 
-The design is specified in doc/spec.rst (behaviour) and doc/interface.rst (ports, registers, host protocol, memory layouts, link format). The review findings and their status are in doc/design_review.rst, and the pin plan in doc/pinplan.rst.
+The design is specified in doc/spec.rst (behaviour) and doc/interface.rst (ports, registers, host protocol, memory layouts, link format, concurrent requests, interface timing). The review findings and their status are in doc/design_review.rst, the pin plan in doc/pinplan.rst, the clock and reset plan in doc/clocks.rst and the floorplan, with the placement of the committed seed, in doc/floorplan.rst.
 
 ## Layout
 
@@ -35,20 +35,24 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | make model | Murphi model of the replay protocol (needs the Debian package rumur) |
 | make study | focusing study, about 5 minutes on 15 cores |
 | make cases | regenerates tests/cases from the model |
-| make top-review | the top-level review cases and Murphi counterexamples, several hours on 15 cores |
+| make top-review | the top-level review cases and Murphi counterexamples, run side by side (the whole group has not been timed since the tests became parallel; the full trace region alone takes about 90 minutes) |
 | make top-full | one full-length emission through the top level, about 8 minutes |
+| make top-rates | six full-window emissions at the highest trigger rate with a trace, and the right-to-left phase walk with the right side ahead |
 | make coverage | line coverage of the RTL by the top-level groups ci and review, a per-file table in build/coverage/coverage.txt |
 | make netlist-smoke | the core testbench on the synthesized bf_core netlist, about an hour |
-| make pnr-seeds | place and route of the full design on four seeds, then the timing report, the hold check and the routed crossing check of each seed |
-| make release | every result from committed files: cases (which must equal the committed ones), model, study, review and full-length runs, coverage, netlist smoke test, place and route of four seeds with their checks, bitstream and placement picture |
+| make netlist-top | the top-level short test on the synthesized bf_top netlist, about 40 minutes with synthesis |
+| make pnr-seeds | place and route of the full design on four seeds, then the timing report, the hold check, the routed crossing check and the HyperRAM read path measurement of each seed |
+| make release | every result from committed files: cases (which must equal the committed ones), model, study, review, full-length and rate runs, coverage, both netlist smoke tests, place and route of four seeds with their checks, bitstream and placement picture |
 
-The coverage figure counts the lines that Verilator instruments, which are those inside procedural blocks. It fails if a test fails, a coverage file is missing, or a file with a procedural block has no data. The hold check (tools/check_hold.py) compares nextpnr's least arrival time at every same-clock endpoint with the hold time of that pin in the Trellis timing database for speed grade 8, with the clock skew inside one clock taken as zero, as nextpnr takes it. The crossing check (tools/check_crossings.py) fails on any crossing path that constraints/crossings.txt does not list, that passes through logic before a synchronizer, or whose routed delay exceeds its row's bound.
+The coverage figure counts the lines that Verilator instruments, which are those inside procedural blocks. It fails if a test fails, a coverage file is missing, or a file with a procedural block has no data. The hold check (tools/check_hold.py) compares nextpnr's least arrival time at every same-clock endpoint with the hold time of that pin in the Trellis timing database for speed grade 8, less a clock spread of 0.3 ns between any two tiles of one global clock (an assumed figure, because nextpnr and the database give no clock tree delays). The crossing check (tools/check_crossings.py) fails on any crossing path that constraints/crossings.txt does not list, that passes through logic before a synchronizer, or whose routed delay exceeds its row's bound, on a Gray pointer whose bits differ in delay by more than the shorter clock period, and on a reset row that does not end on the first stage of a reset synchronizer (rows marked reset-direct excepted). tools/io_paths.py measures the routed RWDS clock path against the eight DQ data paths of the HyperRAM read capture and fails beyond the plus or minus 0.65 ns that the read budget leaves.
+
+Top-level tests of one call of tests/top/run.sh run side by side (TOP_JOBS, default half the cores). CI's top-level tests train with TRAINING CHECK 0 (8 words per tap), which the design offers for a short training, and the review tests mostly with the reset value.
 
 The tools are those on the machine's PATH: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13, Python 3.11 with NumPy. The focusing study's plot also needs matplotlib. Build outputs go to build/, which may be a link to a cache folder. Every stage of the FPGA flow reruns only when the content of its inputs changes.
 
 ## Status
 
-Figures below name the commit and the run that gave them. Run records are in runs/. The CI figures are from the CI run of the commit that carries this README.
+Figures below name the commit and the run that gave them. Run records are in runs/. Rows marked CI are checked by every CI run, and the CI time is that of the clean-clone run named in its row.
 
 ### Met
 
@@ -59,48 +63,58 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Replay protocol model | no error, every cover point hit, 1.37 M states in 26 s; four broken variants fail | make model, commit efb658a |
 | Core against the model | every tracker step, decimator output and sample of five cases equal, latency exactly 576 cycles, markers at every spacing modulo 8 | tests/unit/run_core_tests.sh (580 passed), CI |
 | ASIC and FPGA wrapper variants | equal cycle for cycle on ten runs | tests/equiv, CI |
-| Top level against the model | short test: three emissions matched on four beams at the link (CI); full-length emission (6,656 words): 13,312 samples matched, latency field 576 | tests/top; runs/full-emission, commit c2b1d24 |
+| Top level against the model in CI | short test: three emissions matched on four beams at the link; ci_traffic: USB stalls both ways, a trigger-frame parity error, a link soft reset and a cable pull mid-capture with the board oscillator ramped between -100 and +100 ppm, every later emission matched with no host action | tests/top ci group, CI |
+| Each reset alone, access in its first cycle | usb, hram, core, left, right and board reset each in mid-traffic, a transfer at the port behind it in the first cycle after the reset ends, each with a late-access row that fails | tests/top reset_<domain>, CI |
+| Full-length emissions at the highest rate | six full-window sets at 1,876.689 Hz with the core clock 100 ppm slow, every beam 3,328 samples at 6.24938 MS/s, 26,624 trace records equal to the model at 50.00 MB/s, one NO_BUFFER drop and later triggers played; the phase walk with the right side ahead (DR-5) | runs/full-rate, commit 0be26cb |
+| Full-length emission | 6,656 words, 13,312 samples matched, latency field 576 | runs/full-emission, commit c2b1d24 |
 | Four-state run | every output of bf_top is 0 or 1 after reset, button held from power-up and pressed after lock | tests/top reset_values, CI |
 | Review cases at the top level | a trace read against the model and read-ahead while tracing (DR-12), cable pull mid-capture (DR-2, R-1), new steering every emission with host writes (DR-6), saturating sample next to a header (DR-8), extra and missing clock edges (R-3, DR-4), a soft reset of each domain in mid-traffic (DR-1), retraining with the right-to-left FIFO starting at 3, 4 and 5 words and the trigger swept over 5 ns in 0.5 ns steps (DR-3), the right side walking 25 ns over 40 emissions (DR-5), 20 triggers at exactly the highest rate with no drop and one early trigger dropped (DR-10), untrained triggers, model cases TC-M1 to TC-M5 | make top-review, commits 018c0c1 and a6c73a4 |
-| Word-clock runts | every runt case of the monitor testbench flagged at five phases by the word count check | tests/unit/capture_smoke, CI, commit e06c62f |
-| Line coverage | 95.0 % of the lines in procedural blocks (2,059 of 2,167) by the groups ci and review | make coverage, commit c2b1d24 |
-| Netlist smoke test | all 256 samples of core_short match on the synthesized bf_core netlist | make netlist-smoke (57 minutes), commit 02de622, core RTL unchanged since |
+| Paths that no earlier test reached | a training that fails and retries (three kinds of failure), all ten drop causes each with its counter and frame, left-side aborts and a full trace FIFO in unit testbenches | tests/top training_retry and drop_causes, commit 2e11a0b; tests/unit/replay_left and trace_fifo, CI |
+| Word-clock runts | every runt case of the monitor testbench flagged at five phases by the word count check | tests/unit/capture_smoke, CI |
+| Netlist smoke tests | core: all 256 samples of core_short on the bf_core netlist; top: training and three emissions matched at the link on the bf_top netlist | make netlist-smoke, commit 02de622; make netlist-top, commit 0be26cb |
 | One tracker out of context | 234 logic cells, 169.6 MHz at a 67 MHz target | tracker area run, commit be7ad75 |
-| Clock monitor out of context | 303 to 330 MHz on three seeds against 200 MHz (aim 267) | commit c2b1d24 |
-| Every clock on four seeds | every clock met on seeds 1 to 4, clk_fast 213.8 to 265.5 MHz against 200, clk_core 59.9 to 70.4 MHz against exactly 50, clk_hram 115.7 to 119.6 MHz against 100 | runs/pnr-06-monitor-flags, commit c2b1d24 |
-| Hold | met on every clock of four seeds, worst same-clock slack 0.327 ns | tools/check_hold.py, runs/pnr-06-monitor-flags |
-| Every crossing listed, synchronized and bounded | 4,390 routed crossing paths in 76 table rows, no failure, on four seeds | tools/check_crossings.py, runs/pnr-06-monitor-flags |
-| Full design fits | 58,049 of 83,640 logic cells (69 %), 160 DP16KD, 36 MULT18X18D | runs/pnr-06-monitor-flags |
-| Bitstream | ecppack packs the routed seed-3 design (1.57 MB) | runs/pnr-06-monitor-flags |
+| Every clock on the committed seed and on others | every clock met on seeds 1, 3 (committed) and 4, and seed 2 missed clk_fast (161.5 MHz); on the three seeds clk_fast 237.4 to 251.3 MHz against 200, clk_core 65.7 to 74.0 MHz against exactly 50, clk_hram 109.1 to 113.0 MHz against 100, clk_link 138.2 to 159.2 MHz against 100 | runs/pnr-08-monitor-reset, commit ab20cfa |
+| Hold | met on seeds 1, 3 and 4 with an assumed clock spread of 0.3 ns between tiles, worst slack 0.108 ns | tools/check_hold.py, runs/pnr-08-monitor-reset |
+| Every crossing listed, synchronized and bounded | 4,485 routed crossing paths in 81 table rows, Gray pointer skew and reset destinations included, no failure on seeds 1, 3 and 4 | tools/check_crossings.py, runs/pnr-08-monitor-reset |
+| HyperRAM read path in the routed delays | RWDS clock path minus DQ data paths -0.451 to +0.394 ns on seeds 1, 3 and 4, inside the plus or minus 0.65 ns of the read budget | tools/io_paths.py, runs/pnr-08-monitor-reset |
+| Output link clocking | edge clock on ECLK1 of bank 7 through the left edge clock bridge, word clock from CLKDIV_L1 of that edge clock, divider and serializers released while the edge clock is stopped | runs/pnr-07-link-divider and pnr-08-monitor-reset; gearing probe of tests/top with a bad-input row |
+| Full design fits | 58,074 of 83,640 logic cells (69 %), 30,493 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/pnr-08-monitor-reset, seed 3 |
+| Bitstream | ecppack packs the routed seed-3 design (1.55 MB) | runs/pnr-08-monitor-reset |
 | Every port has its pin and I/O standard | 75 ports, 114 pins, checked against the interface table | tools/check_constraints.py, CI |
-| Interface timing budgets | one per external interface, assumed figures marked | doc/interface.rst, section Interface timing |
-| Planted bugs | every listed fault caught (two RTL, three constraints) | tests/mutants/table.csv, CI |
-| CI time | 19 min 34 s for .ci/run on a clean clone (15 min 13 s at commit c2b1d24; the cause of the difference was not looked into) | CI run of commit da9e1ab |
+| Interface timing budgets | one per external interface, assumed figures marked; USB input 1.117 ns of setup and 1.100 ns of hold margin with the 80-tap input delay | doc/interface.rst, section Interface timing |
+| Hand-off documents | pin and bank plan, clock and reset plan, floorplan of the committed seed, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst, doc/interface.rst |
+| Planted bugs | every listed fault caught (two RTL, four constraints) | tests/mutants/table.csv, CI |
+| CI time | 16 min 51 s for .ci/run on a clean clone of commit 5e69a1e, with a four-seed place and route running beside it; the top-level ci group alone ran in 13 min 38 s | clean-clone runs of this session |
 
 ### Open
 
-Everything in the known issues below is open. The main items are the resource estimates, the USB input hold budget, which is negative on assumed figures, and the parts of the bridge that the top-level tests do not reach.
+Everything in the known issues below is open. The main items are the release run itself (coverage, review group and both netlist smoke tests on one commit), clk_fast on every seed, the resource estimates and the HyperRAM read path's spread, which stays close to its allowance.
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Resource estimates | missed | LUT4 58,049 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/pnr-06-monitor-flags) |
-| USB input hold | -0.5 ns in the budget | both deciding figures (FT232H minimum output delay, ECP5 input hold with a primary clock) are assumed; a fixed input delay would move it into the 3.5 ns of setup margin but is not in the design |
+| Resource estimates | missed | LUT4 58,074 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/pnr-08-monitor-reset) |
+| clk_fast on every seed | missed on one seed of four in runs 7 and 8 | run 7 seed 4 (198.06 MHz) and run 8 seed 2 (161.5 MHz) through a fast reset synchronizer that nextpnr pulls towards the reset pin, because it times the pin into that synchronizer as a 5 ns path; commit 05951dd takes the fast synchronizers from the core's reset and has not been placed and routed at the time of this README; where the reset path is short, the monitors' logic leaves 237 to 251 MHz |
+| HyperRAM read capture | routed spread close to its allowance | the RWDS clock path minus the DQ data paths spans -0.677 to +0.399 ns over seeds 1 to 3 of run 7 and -0.621 to +0.399 ns over run 6, against the plus or minus 0.65 ns that the read budget leaves; seed 3 of run 7 exceeded it by 0.027 ns, and seeds 1, 3 and 4 of run 8 stayed inside (-0.451 to +0.394 ns); DQ capture registers in the I/O cells or a DELAYF setting chosen from the routed delays would fix the spread; the DCC and global tree delays, which nextpnr does not model, are not in the figures; the latency count is assumed |
 | Trigger not trained | 0.135 ns of margin in the budget | the host must know the board's skew to place TRIGGER_TAP |
-| LVDS lanes at the edge of the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit, and training does not detect an eye cut by tap 0 or 127 |
-| HyperRAM read capture | clocked by RWDS through DELAYF | the budget leaves plus or minus 0.65 ns for the routed RWDS against DQ paths, which have not been measured; the latency count is assumed |
-| Hold | clock skew inside one clock not checked | nextpnr and the hold check take it as zero; DELAYF LOADN and MOVE hold taken as 0 ns |
-| Crossing check | Gray pointer skew and reset destinations not checked | each pointer bit's own delay is bounded, not the skew between bits; a reset row is not confirmed to end on a reset synchronizer |
+| LVDS lanes cut by the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit; training now reports a cut eye (LANE bit 24, STATUS bit 12), which most lanes are, and the margin follows from the eye width in LANE; placing the sampling point of a cut eye away from the seen edge would raise the worst case to about 0.43 ns and is not built |
+| USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
+| Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (run 7, seed 3); DELAYF LOADN and MOVE hold taken as 0 ns |
+| Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
+| Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI) |
+| Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
 | Word count check | a runt that the capture registers take and the counter does not, and that the sampling misses, is not caught | counter and capture registers are different flip-flops on one net (doc/spec, Clock monitors, Limits) |
-| Trace at the top level | a stop on a full region and a full trace FIFO not reached | the top-level trace tests (trace, trace_read_ahead) reach 80 of the 85 counted lines of bf_trace.sv; a full region needs about 3,000 emissions and is covered by the host smoke test only; the 95.0 % coverage figure was taken before these tests were added |
-| Uncovered bridge paths | training retries, left-side drops and aborts, several drop causes, host error paths | listed per line by make coverage; no test drives a failed training or a left-side drop |
+| FIFO fault between captures | not counted | a right-to-left FIFO fault with no capture in progress sets no drop counter and shows only as SIDE_DOWN on the next trigger and a retraining (full_rate far walk, runs/full-rate) |
+| Failed offset measurement | its setting is still written | a stream whose offset is out of range fails the training but its out-of-range setting reaches the aligner and LANE (training_range) |
+| Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
+| Line coverage | not rerun | the 95.0 % figure is from commit c2b1d24, before the tests of this release; the release run reruns it |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
-| DR-5 and DR-10 | one direction and one window | the phase sweep walks the right side behind only, and the rate test uses WINDOW 128, not a full-length window |
+| Review group | not rerun on the present RTL | the review tests of the table above ran on commits 018c0c1 and a6c73a4 (and the new ones on 0109d19 to 5e69a1e); the release run reruns the group |
 | LANE register crossing | about 1,950 flip-flops | every LANE word has its own two-flop synchronizer; a scanned read would cost about 100 |
-| Netlist smoke test | 57 minutes, on bf_core only | too slow for CI, run as make netlist-smoke |
+| Netlist smoke tests | outside CI | make netlist-smoke (bf_core, 57 minutes) and make netlist-top (bf_top, about 40 minutes with synthesis); two-state, no timing, no internal probes |
 | Bitstream in CI | packing only | CI runs nextpnr --pack-only; the bitstream comes from the full-size run |
-| Link output word clock | PLL output, not CLKDIVF | nextpnr routes only ECLK0 of either left bank to the two left dividers; the phase between the global and edge clock trees is not checked |
-| ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document |
+| Testbench models | edge-free | the DELAYF and IDDRX2F models have no setup and hold window and the front ends no jitter, so an eye edge is seen only as a slipped bit; the capture testbench closes the taps at each lane's edge; the capture testbench's clocks do not drift (timescale rounding) |
+| ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DELAYG and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document; the DELAYF model steps once on an unknown MOVE before reset |
 | Focusing bar | weak | a 2-bit slip of one side stays within 2 dB; slips are caught only by the sample comparison |
 | Virtual transmit source | not built | later release (DR-11, R-6) |
