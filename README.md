@@ -69,7 +69,8 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Full-length emission | 6,656 words, 13,312 samples matched, latency field 576 | runs/full-emission, commit c2b1d24 |
 | Four-state run | every output of bf_top is 0 or 1 after reset, button held from power-up and pressed after lock | tests/top reset_values, CI |
 | Review cases at the top level | a trace read against the model and read-ahead while tracing (DR-12), cable pull mid-capture (DR-2, R-1), new steering every emission with host writes (DR-6), saturating sample next to a header (DR-8), extra and missing clock edges (R-3, DR-4), a soft reset of each domain in mid-traffic (DR-1), retraining with the right-to-left FIFO starting at 3, 4 and 5 words and the trigger swept over 5 ns in 0.5 ns steps (DR-3), the right side walking 25 ns over 40 emissions (DR-5), 20 triggers at exactly the highest rate with no drop and one early trigger dropped (DR-10), untrained triggers, model cases TC-M1 to TC-M5 | make top-review, commits 018c0c1 and a6c73a4 |
-| Paths that no earlier test reached | a training that fails and retries (three kinds of failure), all ten drop causes each with its counter and frame, left-side aborts and a full trace FIFO in unit testbenches | tests/top training_retry and drop_causes, commit 2e11a0b; tests/unit/replay_left and trace_fifo, CI |
+| Paths that no earlier test reached | a training that fails and retries (three kinds of failure), all ten drop causes each with its counter and frame, left-side aborts and a full trace FIFO in unit testbenches | tests/top training_retry and drop_causes, commits 2e11a0b and 6c5858c; tests/unit/replay_left and trace_fifo, CI |
+| Review tests on the present RTL | cases, steering, pull_left, training_retry, training_match, training_range, drop_causes and the reset tests passed, and training_stuck, drop_causes_wrong and trace_full_early failed on their bad inputs as they must; the rest of the group was stopped to free the machine | tests/top, commit 6c5858c (RTL of ab20cfa) |
 | Word-clock runts | every runt case of the monitor testbench flagged at five phases by the word count check | tests/unit/capture_smoke, CI |
 | Netlist smoke tests | core: all 256 samples of core_short on the bf_core netlist; top: training and three emissions matched at the link on the bf_top netlist | make netlist-smoke, commit 02de622; make netlist-top, commit 0be26cb |
 | One tracker out of context | 234 logic cells, 169.6 MHz at a 67 MHz target | tracker area run, commit be7ad75 |
@@ -110,7 +111,8 @@ Everything in the known issues below is open. The main items are the release run
 | Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
 | Line coverage | not rerun | the 95.0 % figure is from commit c2b1d24, before the tests of this release; the release run reruns it |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
-| Review group | not rerun on the present RTL | the review tests of the table above ran on commits 018c0c1 and a6c73a4 (and the new ones on 0109d19 to 5e69a1e); the release run reruns the group |
+| Review group | partly rerun on the present RTL | glitch, retrain, resets, the Murphi cases, phase_sweep, trigger_sweep, untrained_trigger, rate and the trace tests last passed on commits 018c0c1 and a6c73a4; the run on commit 6c5858c was stopped before them; the release run reruns the group |
+| Full trace region at the top level | no complete run | trace_full played and matched 2,732 of its 3,076 emissions on commit 5e69a1e (every check passed) before the run was stopped by mistake after 98 minutes, so the stop on a full region is reached only by the host smoke test and the unit test; an earlier run ran out of the HyperRAM model's pages, which now hold the whole 8 MiB |
 | LANE register crossing | about 1,950 flip-flops | every LANE word has its own two-flop synchronizer; a scanned read would cost about 100 |
 | Netlist smoke tests | outside CI | make netlist-smoke (bf_core, 57 minutes) and make netlist-top (bf_top, about 40 minutes with synthesis); two-state, no timing, no internal probes |
 | Bitstream in CI | packing only | CI runs nextpnr --pack-only; the bitstream comes from the full-size run |
