@@ -85,7 +85,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Interface timing budgets | one per external interface, assumed figures marked; USB input 1.117 ns of setup and 1.100 ns of hold margin with the 80-tap input delay | doc/interface.rst, section Interface timing |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan of the committed seed, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst, doc/interface.rst |
 | Planted bugs | every listed fault caught (two RTL, four constraints) | tests/mutants/table.csv, CI |
-| CI time | 16 min 51 s for .ci/run on a clean clone of commit 5e69a1e, with a four-seed place and route running beside it; the top-level ci group alone ran in 13 min 38 s | clean-clone runs of this session |
+| CI time | 17 min 32 s for .ci/run on a clean clone of commit 4652e45 with an empty HOME, with a four-seed place and route running beside it (16 min 51 s at commit 5e69a1e) | clean-clone runs of commits 4652e45 and 5e69a1e |
 
 ### Open
 
