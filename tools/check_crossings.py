@@ -294,12 +294,16 @@ def check(routed, report, entries):
             ends.append(f"{name} [{location}]" if location else name)
         label = (f"{ends[0]} ({crossing['source_clock']}) -> {ends[1]} ({crossing['destination_clock']}"
                  + (", reset)" if crossing["reset"] else ")"))
-        entry = next((entry for entry in entries
-                      if entry["source"] == crossing["source_clock"]
-                      and entry["destination"] == crossing["destination_clock"]
-                      and any(fnmatch.fnmatchcase(name, entry["source_cells"]) for name in crossing["source_names"])
-                      and any(fnmatch.fnmatchcase(name, entry["destination_cells"])
-                              for name in crossing["destination_names"])), None)
+        # a path takes the first matching line of its own kind (reset pin or data pin), and
+        # only without one the first matching line, which then fails on its kind
+        matching = [entry for entry in entries
+                    if entry["source"] == crossing["source_clock"]
+                    and entry["destination"] == crossing["destination_clock"]
+                    and any(fnmatch.fnmatchcase(name, entry["source_cells"]) for name in crossing["source_names"])
+                    and any(fnmatch.fnmatchcase(name, entry["destination_cells"])
+                            for name in crossing["destination_names"])]
+        entry = next((entry for entry in matching if (entry["method"] in RESET_METHODS) == crossing["reset"]),
+                     matching[0] if matching else None)
         if entry is None:
             failures.append(f"unlisted crossing: {label}" + (f", {delay:.3f} ns" if delay is not None else ""))
             continue

@@ -89,15 +89,15 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 ### Open
 
-Everything in the known issues below is open. The main items are the release run itself (coverage, review group and both netlist smoke tests on one commit), clk_fast on every seed, the resource estimates and the HyperRAM read path's spread, which stays close to its allowance.
+Everything in the known issues below is open. The main items are the release run itself (coverage, review group and both netlist smoke tests on one commit), clk_fast on four seeds, the HyperRAM read path, whose routed spread exceeds its allowance on some seeds, and the resource estimates.
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
 | Resource estimates | missed | LUT4 58,074 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/pnr-08-monitor-reset) |
-| clk_fast on every seed | missed on one seed of four in runs 7 and 8 | run 7 seed 4 (198.06 MHz) and run 8 seed 2 (161.5 MHz) through a fast reset synchronizer that nextpnr pulls towards the reset pin, because it times the pin into that synchronizer as a 5 ns path; commit 05951dd takes the fast synchronizers from the core's reset and has not been placed and routed at the time of this README; where the reset path is short, the monitors' logic leaves 237 to 251 MHz |
-| HyperRAM read capture | routed spread close to its allowance | the RWDS clock path minus the DQ data paths spans -0.677 to +0.399 ns over seeds 1 to 3 of run 7 and -0.621 to +0.399 ns over run 6, against the plus or minus 0.65 ns that the read budget leaves; seed 3 of run 7 exceeded it by 0.027 ns, and seeds 1, 3 and 4 of run 8 stayed inside (-0.451 to +0.394 ns); DQ capture registers in the I/O cells or a DELAYF setting chosen from the routed delays would fix the spread; the DCC and global tree delays, which nextpnr does not model, are not in the figures; the latency count is assumed |
+| clk_fast on every seed | not yet shown on four seeds | run 7 seed 4 (198.06 MHz) and run 8 seed 2 (161.5 MHz) missed it through a fast reset synchronizer that nextpnr pulled towards the reset pin, because it times the pin into that synchronizer as a 5 ns path; commit 05951dd takes the fast synchronizers from the core's reset, and run 9 then met every clock on seeds 2 (237.14 MHz) and 4 (252.33 MHz), while seeds 1 and 3 had not finished when the session ended (runs/pnr-09-fast-reset) |
+| HyperRAM read capture | routed spread beyond its allowance on some seeds | the RWDS clock path minus the DQ data paths stays inside the plus or minus 0.65 ns of the read budget on seeds 1, 3 and 4 of run 8 (-0.451 to +0.394 ns) but reaches -0.677 ns on run 7 seed 3 and -1.056 and -0.926 ns on run 9 seeds 2 and 4, because the DQ capture registers are fabric flip-flops placed at varying distances from the pins; capture registers in the I/O cells or a strobe delay chosen from each build's routed delays would fix it and are not built; the DCC and global tree delays, which nextpnr does not model, are not in the figures; the latency count is assumed |
 | Trigger not trained | 0.135 ns of margin in the budget | the host must know the board's skew to place TRIGGER_TAP |
 | LVDS lanes cut by the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit; training now reports a cut eye (LANE bit 24, STATUS bit 12), which most lanes are, and the margin follows from the eye width in LANE; placing the sampling point of a cut eye away from the seen edge would raise the worst case to about 0.43 ns and is not built |
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
