@@ -77,7 +77,6 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Every clock on the committed seed and on others | every clock met on seeds 1, 3 (committed) and 4, and seed 2 missed clk_fast (161.5 MHz); on the three seeds clk_fast 237.4 to 251.3 MHz against 200, clk_core 65.7 to 74.0 MHz against exactly 50, clk_hram 109.1 to 113.0 MHz against 100, clk_link 138.2 to 159.2 MHz against 100 | runs/pnr-08-monitor-reset, commit ab20cfa |
 | Hold | met on seeds 1, 3 and 4 with an assumed clock spread of 0.3 ns between tiles, worst slack 0.108 ns | tools/check_hold.py, runs/pnr-08-monitor-reset |
 | Every crossing listed, synchronized and bounded | 4,485 routed crossing paths in 81 table rows, Gray pointer skew and reset destinations included, no failure on seeds 1, 3 and 4 | tools/check_crossings.py, runs/pnr-08-monitor-reset |
-| HyperRAM read path in the routed delays | RWDS clock path minus DQ data paths -0.451 to +0.394 ns on seeds 1, 3 and 4, inside the plus or minus 0.65 ns of the read budget | tools/io_paths.py, runs/pnr-08-monitor-reset |
 | Output link clocking | edge clock on ECLK1 of bank 7 through the left edge clock bridge, word clock from CLKDIV_L1 of that edge clock, divider and serializers released while the edge clock is stopped | runs/pnr-07-link-divider and pnr-08-monitor-reset; gearing probe of tests/top with a bad-input row |
 | Full design fits | 58,074 of 83,640 logic cells (69 %), 30,493 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/pnr-08-monitor-reset, seed 3 |
 | Bitstream | ecppack packs the routed seed-3 design (1.55 MB) | runs/pnr-08-monitor-reset |
