@@ -272,7 +272,7 @@ board skew of DQ against RWDS                                              0.100
 left for the routed RWDS clock path against the DQ data paths              0.650     each side
 =========================================================================  ========  ==============================================
 
-The read budget leaves plus or minus 0.65 ns for the difference between the routed RWDS clock path and the DQ paths to the capture registers. The specification allows plus or minus 1.7 ns there, which holds only if every other contributor is zero. tools/io_paths.py measures the routed difference on every seed of a full-size run (make pnr-seeds). The RWDS path to the capture registers' clock pins is 1.238 ns on every seed, and the DQ paths vary with the placement of the fabric capture registers. The difference stayed inside plus or minus 0.65 ns on seeds 1, 3 and 4 of run 8 (-0.451 to +0.394 ns) but reached -0.677 ns on run 7 seed 3 and -1.056 ns on run 9 seed 2, where the read margin on the setup side is negative. The figures leave out the DCC and the global tree, which nextpnr does not model. Capture registers in the I/O cells, or a DELAYF setting chosen from the routed delays of each build, are needed before the read budget holds on every seed. CS# has 12.5 ns against an assumed 3 ns of setup and 0 ns of hold, so it needs no further budget.
+The read budget leaves plus or minus 0.65 ns for the difference between the routed RWDS clock path and the DQ paths to the capture registers. The specification allows plus or minus 1.7 ns there, which holds only if every other contributor is zero. tools/io_paths.py measures the routed difference on every seed of a full-size run (make pnr-seeds). The RWDS path to the capture registers' clock pins is 1.238 ns on every seed, and the DQ paths vary with the placement of the fabric capture registers. The difference stayed inside plus or minus 0.65 ns on seeds 1, 3 and 4 of run 8 (-0.451 to +0.394 ns) but reached -0.677 ns on run 7 seed 3 and -0.844 to -1.056 ns on seeds 2, 3 and 4 of run 9, where the read margin on the setup side is negative. The figures leave out the DCC and the global tree, which nextpnr does not model. Capture registers in the I/O cells, or a DELAYF setting chosen from the routed delays of each build, are needed before the read budget holds on every seed. CS# has 12.5 ns against an assumed 3 ns of setup and 0 ns of hold, so it needs no further budget.
 
 USB FIFO bridge
 ~~~~~~~~~~~~~~~

@@ -74,9 +74,9 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Word-clock runts | every runt case of the monitor testbench flagged at five phases by the word count check | tests/unit/capture_smoke, CI |
 | Netlist smoke tests | core: all 256 samples of core_short on the bf_core netlist; top: training and three emissions matched at the link on the bf_top netlist | make netlist-smoke, commit 02de622; make netlist-top, commit 0be26cb |
 | One tracker out of context | 234 logic cells, 169.6 MHz at a 67 MHz target | tracker area run, commit be7ad75 |
-| Every clock on the committed seed and on others | every clock met on seeds 1, 3 (committed) and 4, and seed 2 missed clk_fast (161.5 MHz); on the three seeds clk_fast 237.4 to 251.3 MHz against 200, clk_core 65.7 to 74.0 MHz against exactly 50, clk_hram 109.1 to 113.0 MHz against 100, clk_link 138.2 to 159.2 MHz against 100 | runs/pnr-08-monitor-reset, commit ab20cfa |
-| Hold | met on seeds 1, 3 and 4 with an assumed clock spread of 0.3 ns between tiles, worst slack 0.108 ns | tools/check_hold.py, runs/pnr-08-monitor-reset |
-| Every crossing listed, synchronized and bounded | 4,485 routed crossing paths in 81 table rows, Gray pointer skew and reset destinations included, no failure on seeds 1, 3 and 4 | tools/check_crossings.py, runs/pnr-08-monitor-reset |
+| Every clock on the committed seed and on others | every clock met on seeds 2, 3 (committed) and 4, seed 1 not finished in the session; clk_fast 237.1 to 252.3 MHz against 200, clk_core 71.4 to 76.6 MHz against exactly 50, clk_hram 108.4 to 111.9 MHz against 100, clk_link 141.0 to 159.3 MHz against 100 | runs/pnr-09-fast-reset, commit 05951dd |
+| Hold | met on seeds 2, 3 and 4 with an assumed clock spread of 0.3 ns between tiles, worst slack 0.108 ns | tools/check_hold.py, runs/pnr-09-fast-reset |
+| Every crossing listed, synchronized and bounded | 4,490 routed crossing paths in 84 table lines, Gray pointer skew and reset destinations included, no failure on seeds 2, 3 and 4 | tools/check_crossings.py, runs/pnr-09-fast-reset |
 | Output link clocking | edge clock on ECLK1 of bank 7 through the left edge clock bridge, word clock from CLKDIV_L1 of that edge clock, divider and serializers released while the edge clock is stopped | runs/pnr-07-link-divider and pnr-08-monitor-reset; gearing probe of tests/top with a bad-input row |
 | Full design fits | 58,074 of 83,640 logic cells (69 %), 30,493 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/pnr-08-monitor-reset, seed 3 |
 | Bitstream | ecppack packs the routed seed-3 design (1.55 MB) | runs/pnr-08-monitor-reset |
@@ -88,15 +88,15 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 ### Open
 
-Everything in the known issues below is open. The main items are the release run itself (coverage, review group and both netlist smoke tests on one commit), clk_fast on four seeds, the HyperRAM read path, whose routed spread exceeds its allowance on some seeds, and the resource estimates.
+Everything in the known issues below is open. The main items are the release run itself (coverage, review group and both netlist smoke tests on one commit), clk_fast on the fourth seed, the HyperRAM read path, whose routed spread exceeds its allowance on the present design, and the resource estimates.
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Resource estimates | missed | LUT4 58,074 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/pnr-08-monitor-reset) |
-| clk_fast on every seed | not yet shown on four seeds | run 7 seed 4 (198.06 MHz) and run 8 seed 2 (161.5 MHz) missed it through a fast reset synchronizer that nextpnr pulled towards the reset pin, because it times the pin into that synchronizer as a 5 ns path; commit 05951dd takes the fast synchronizers from the core's reset, and run 9 then met every clock on seeds 2 (237.14 MHz) and 4 (252.33 MHz), while seeds 1 and 3 had not finished when the session ended (runs/pnr-09-fast-reset) |
-| HyperRAM read capture | routed spread beyond its allowance on some seeds | the RWDS clock path minus the DQ data paths stays inside the plus or minus 0.65 ns of the read budget on seeds 1, 3 and 4 of run 8 (-0.451 to +0.394 ns) but reaches -0.677 ns on run 7 seed 3 and -1.056 and -0.926 ns on run 9 seeds 2 and 4, because the DQ capture registers are fabric flip-flops placed at varying distances from the pins; capture registers in the I/O cells or a strobe delay chosen from each build's routed delays would fix it and are not built; the DCC and global tree delays, which nextpnr does not model, are not in the figures; the latency count is assumed |
+| Resource estimates | missed | LUT4 58,074 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/pnr-08-monitor-reset, seed 3) |
+| clk_fast on every seed | three of four seeds shown | run 7 seed 4 (198.06 MHz) and run 8 seed 2 (161.5 MHz) missed it through a fast reset synchronizer that nextpnr pulled towards the reset pin, because it times the pin into that synchronizer as a 5 ns path; commit 05951dd takes the fast synchronizers from the core's reset, and run 9 met every clock on seeds 2, 3 and 4 (clk_fast 237.1 to 252.3 MHz), while seed 1 had not finished when the session ended (runs/pnr-09-fast-reset) |
+| HyperRAM read capture | routed spread beyond its allowance | the RWDS clock path minus the DQ data paths stayed inside the plus or minus 0.65 ns of the read budget on seeds 1, 3 and 4 of run 8 (-0.451 to +0.394 ns) but reaches -0.677 ns on run 7 seed 3 and -0.844 to -1.056 ns on seeds 2, 3 and 4 of run 9, because the DQ capture registers are fabric flip-flops placed at varying distances from the pins; capture registers in the I/O cells or a strobe delay chosen from each build's routed delays would fix it and are not built; the DCC and global tree delays, which nextpnr does not model, are not in the figures; the latency count is assumed |
 | Trigger not trained | 0.135 ns of margin in the budget | the host must know the board's skew to place TRIGGER_TAP |
 | LVDS lanes cut by the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit; training now reports a cut eye (LANE bit 24, STATUS bit 12), which most lanes are, and the margin follows from the eye width in LANE; placing the sampling point of a cut eye away from the seen edge would raise the worst case to about 0.43 ns and is not built |
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
