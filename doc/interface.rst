@@ -153,7 +153,7 @@ The host's commands are carried out one at a time and in order, so two host requ
    :widths: 32, 68
 
    "parameter fetch, trace writer and host on the HyperRAM", "The fetch reader goes first, then the trace writer, then the host agent. The choice is made when the controller is idle, and the chosen client keeps it for exactly one burst of up to 64 words, so a burst that has started is never cut. A host burst waits as long as the fetch or the trace has a request."
-   "host write into the set that a fetch is reading", "A host burst that overlaps the set's 1,024 words and asks for the controller while the fetch reader is busy waits until the fetch has read its last burst. A host burst that was already waiting for the controller when the fetch started is not held back and can be written between two bursts of the fetch, so the bank can then hold that burst's words as they were before or after the write."
+   "host write into the set that a fetch is reading", "A host burst that overlaps the set's 1,024 words waits until the fetch has read its last burst. A burst that was already waiting for the controller when the fetch started is withdrawn and asks again after the fetch, and only a burst granted in or before the cycle in which the fetch starts is written ahead of it, so the emission uses the set as it was when its fetch started."
    "host write into a set whose emission has been accepted but not yet fetched", "The fetch reads the set as the HyperRAM holds it when the fetch runs. The fetch is requested when the emission is accepted, or up to 592 core cycles later while its bank still serves the previous playback of the same buffer, and it then takes about 21 us. A host write that lands before the fetch starts reaches the emission."
    "host read of a set that is being fetched", "The read returns what the HyperRAM holds, which is what the fetch reads. The order of the host's bursts against the fetch's bursts is free."
    "host read of the trace region while a trace runs", "The read returns what the HyperRAM holds. TRACE_STATUS.read-ahead is set when a burst reaches a word at or above the trace writer's pointer as it stood when the burst asked for the controller. The trace writer has priority, so the flagged words can already hold trace records when they are read. Records still in the trace FIFO are not in the HyperRAM until the writer's next burst or its flush."
