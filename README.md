@@ -104,6 +104,7 @@ Everything in the known issues below is open. The main items are the release run
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
 | Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI) |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
+| Two fixes without their own test | not reached by a test | a host write already waiting for the HyperRAM when a fetch of its set starts is now withdrawn until the fetch ends, and a training request during a capture or a training is now kept; the CI and review tests pass with both, but no test creates either case |
 | Word count check | a runt that the capture registers take and the counter does not, and that the sampling misses, is not caught | counter and capture registers are different flip-flops on one net (doc/spec, Clock monitors, Limits) |
 | FIFO fault between captures | not counted | a right-to-left FIFO fault with no capture in progress sets no drop counter and shows only as SIDE_DOWN on the next trigger and a retraining (full_rate far walk, runs/full-rate) |
 | Failed offset measurement | its setting is still written | a stream whose offset is out of range fails the training but its out-of-range setting reaches the aligner and LANE (training_range) |
