@@ -120,7 +120,7 @@ Link frame lost is set when the output link's queue of 16 frame records is full 
 
 The LANE words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs, so a read while the side state is training can return a field that is changing. The tap and the eye width are those of the stream's last centring. Until a stream has been searched both read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP and an eye width of 0. A stream whose eye was shorter than 4 taps shows that width and tap 0, because the failed training leaves its DELAYF loaded at tap 0. Bit 24 is set when the stream's eye starts at tap 0 or ends at tap 127 but not both, and it is clear for an eye of all 128 taps, a failed stream and an untrained trigger. STATUS bit 12 is set when the last training centred at least one such stream, and it is cleared when a training starts. Neither bit fails the training. A training takes CHECK from TRAINING at the end of its pattern wait, so a write during an eye search reaches only the next training.
 
-STATUS bit 13 is set when a training fails and stays set until a training passes, and bits 21:16 then give the stream that failed it. Both come from the left side through two-flop synchronizers, so a read in the cycle of a failure can show the flag and an older stream number.
+STATUS bit 13 is set when a training fails and stays set until a training passes, and bits 21:16 then give the stream that failed it. Both come from the left side through two-flop synchronizers, bit by bit, so a read within two core cycles of a failure can show the flag with a stream number whose bits are still changing. A second read gives the settled number.
 
 A register write takes effect in the core cycle after its acknowledge. Settings that an emission uses (WINDOW, SEQUENCE, TRIGGER_MODE) are taken at each trigger, so a write during a capture or a playback reaches only later triggers. A write to CONTROL.CAPTURE_ENABLE or CONTROL.TRIGGER_MODE during a trigger's sampling reaches the trigger either before or after the write, and the order is free. TRIGGER and CONTROL.TRIGGER_TRAINED are used only by a training, so a write to them takes effect at the next training.
 

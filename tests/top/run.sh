@@ -199,21 +199,21 @@ failure_pattern='^(FAIL|ERROR|FATAL)|%(Error|Fatal)|^VVP ERROR'
 # inputs of the selected tests
 declare -A prepared built
 
+# inputs that a test needs beyond those of its bench
+test_inputs() {
+  case $1 in
+    full) echo full ;;
+    full_rate*) echo full_rate ;;
+  esac
+}
+
 make_inputs() {
   test_name=$1 test_bench=$2
-  if [ -z "${prepared[$test_bench]:-}" ]; then
-    if prepare "$test_bench"; then prepared[$test_bench]=ok; else prepared[$test_bench]=failed; fi
-  fi
-  if [ "$test_name" = full ] && [ -z "${prepared[full]:-}" ]; then
-    if prepare full; then prepared[full]=ok; else prepared[full]=failed; fi
-  fi
-  case $test_name in
-    full_rate*)
-      if [ -z "${prepared[full_rate]:-}" ]; then
-        if prepare full_rate; then prepared[full_rate]=ok; else prepared[full_rate]=failed; fi
-      fi
-      ;;
-  esac
+  for input in "$test_bench" $(test_inputs "$test_name"); do
+    if [ -z "${prepared[$input]:-}" ]; then
+      if prepare "$input"; then prepared[$input]=ok; else prepared[$input]=failed; fi
+    fi
+  done
 }
 
 # every bench that the selected tests need, all at once
@@ -236,12 +236,13 @@ run_test() {
   limit=900
   [ "$test_bench" = top ] && limit=3600
   case $test_name in full|full_rate*|trace_full) limit=14400 ;; esac
-  if [ "${prepared[$test_bench]}" != ok ] || { [ "$test_name" = full ] && [ "${prepared[full]}" != ok ]; } \
-     || { case $test_name in full_rate*) [ "${prepared[full_rate]:-}" != ok ] ;; *) false ;; esac; }; then
-    note "FAIL $test_name: inputs not made, see $work"
-    echo fail > "$result_file"
-    return
-  fi
+  for input in "$test_bench" $(test_inputs "$test_name"); do
+    if [ "${prepared[$input]:-}" != ok ]; then
+      note "FAIL $test_name: inputs not made, see $work"
+      echo fail > "$result_file"
+      return
+    fi
+  done
   if [ "${built[$test_bench.$test_simulator]:-}" != ok ]; then
     note "FAIL $test_name: not built"
     echo fail > "$result_file"
