@@ -5,6 +5,7 @@ export BUILD
 RTL_FILES := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard rtl/sim/ecp5/*.sv)
 FLOW_BUILD := $(BUILD)
+PRE_PLACE := flow/place_capture.py
 include flow/make.inc
 
 .PHONY: top-test top-review top-full top-rates netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core mutants model study cases coverage release
@@ -92,11 +93,14 @@ netlist-smoke:
 netlist-top: synth
 	bash tests/netlist/run_top.sh
 
-# every result from committed files, outside CI; the regenerated cases must equal the committed ones
+# every result from committed files, outside CI; the regenerated cases must equal the committed ones.
+# The review group runs once, instrumented, inside coverage, which fails on any test that misses its
+# expected outcome. The seeds go first because they are the longest runs.
 release:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
-	$(MAKE) -k model study top-review top-full top-rates coverage netlist-smoke netlist-top pnr-seeds pack placement-png
+	$(MAKE) -k -j8 pnr-seeds coverage top-rates top-full netlist-top netlist-smoke model study TOP_JOBS=3; \
+	    status=$$?; $(MAKE) -k pack placement-png && exit $$status
 
 model:
 	$(MAKE) -f model/murphi/make.inc model-murphi

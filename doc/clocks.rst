@@ -21,7 +21,7 @@ left_word_clock             CLKDIVF (divide by 2) on the left edge clock, CLKDIV
 right_clk                   right forwarded clock pin, PCLKT3_0                         100       ECLKSYNCB to edge clock ECLK0 of bank 3                         ``FREQUENCY PORT "right_clk" 100.0 MHz``
 right_word_clock            CLKDIVF (divide by 2) on the right edge clock               50        primary (DCCA)                                                  ``FREQUENCY NET "right_word_clock" 50.0 MHz``
 usb_clk                     FT232H clock output, PCLKT0_1                               60        primary (DCCA)                                                  ``FREQUENCY PORT "usb_clk" 60.0 MHz``
-host.hram_ctrl.rwds_strobe  hram_rwds pin through a DELAYF of 100 taps                  100       primary (DCCA)                                                  ``FREQUENCY NET "host.hram_ctrl.rwds_strobe" 100.0 MHz``
+host.hram_ctrl.rwds_strobe  hram_rwds pin through a DELAYF of 85 taps                   100       primary (DCCA)                                                  ``FREQUENCY NET "host.hram_ctrl.rwds_strobe" 100.0 MHz``
 ==========================  ==========================================================  ========  ==============================================================  ===========================================
 
 The DCCA of each primary clock is inserted and placed by nextpnr, and the sites of the committed seed are listed in the floorplan. Apart from the I/O cells, the clock cells that the RTL instantiates are the PLL, three ECLKSYNCB, three CLKDIVF and the ECLKBRIDGECS.

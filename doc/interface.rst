@@ -247,7 +247,7 @@ The serializers take their edge clock from ECLK1 of bank 7 and their word clock 
 HyperRAM
 ~~~~~~~~
 
-The HyperRAM runs at 100 MHz with data on both edges, so every byte lasts 5.0 ns. On writes the CK edge is placed 2.5 ns after each DQ transition by clocking the CK cell from the 90 degree PLL output. On reads the device drives RWDS edge-aligned with DQ, and RWDS is delayed by a DELAYF of 100 taps (2.5 ns nominal) and clocks fabric capture registers. Both tables budget one side of the byte (setup or hold). The device figures are those assumed in the specification (section Host port and HyperRAM).
+The HyperRAM runs at 100 MHz with data on both edges, so every byte lasts 5.0 ns. On writes the CK edge is placed 2.5 ns after each DQ transition by clocking the CK cell from the 90 degree PLL output. On reads the device drives RWDS edge-aligned with DQ, and RWDS is delayed by a DELAYF of 85 taps (2.125 ns nominal) and clocks fabric capture registers that the flow places next to the DQ pins. Both tables budget one side of the byte (setup or hold). The device figures are those assumed in the specification (section Host port and HyperRAM).
 
 =========================================================================  ========  ==============================================
 Write (DQ and command-address at the device)                               ns        Source
@@ -265,14 +265,14 @@ Read (DQ at the capture registers)                                         ns   
 =========================================================================  ========  ==============================================
 half of the byte time                                                      2.500     strobe delayed to the middle of the byte
 RWDS to DQ skew of the device                                              0.800     assumed
-DELAYF setting of 100 taps with the tap 20 percent off                     0.500     assumed
+DELAYF setting of 85 taps with the tap 20 percent off                      0.425     assumed
 RWDS duty-cycle error, following CK                                        0.250     assumed
 capture register setup or hold                                             0.200     assumed
 board skew of DQ against RWDS                                              0.100     assumed
-left for the routed RWDS clock path against the DQ data paths              0.650     each side
+left for the routed RWDS clock path against the DQ data paths              0.725     each side
 =========================================================================  ========  ==============================================
 
-The read budget leaves plus or minus 0.65 ns for the difference between the routed RWDS clock path and the DQ paths to the capture registers. The specification allows plus or minus 1.7 ns there, which holds only if every other contributor is zero. tools/io_paths.py measures the routed difference on every seed of a full-size run (make pnr-seeds). The RWDS path to the capture registers' clock pins is 1.238 ns on every seed, and the DQ paths vary with the placement of the fabric capture registers. The difference stayed inside plus or minus 0.65 ns on seeds 1, 3 and 4 of run 8 (-0.451 to +0.394 ns) but reached -0.677 ns on run 7 seed 3 and -0.844 to -1.056 ns on seeds 2, 3 and 4 of run 9, where the read margin on the setup side is negative. The figures leave out the DCC and the global tree, which nextpnr does not model. Capture registers in the I/O cells, or a DELAYF setting chosen from the routed delays of each build, are needed before the read budget holds on every seed. CS# has 12.5 ns against an assumed 3 ns of setup and 0 ns of hold, so it needs no further budget.
+The read budget leaves plus or minus 0.725 ns for the strobe's offset from the middle of the byte in the routed delays, which is the routed RWDS clock path minus the DQ data path plus the setting's 15 taps (0.375 ns) below a quarter clock. The specification allows plus or minus 1.7 ns there, which holds only if every other contributor is zero. tools/io_paths.py measures the offset on every seed of a full-size run (make pnr-seeds). Before the byte registers were placed next to their pins, the DQ paths followed the placement and the difference reached -1.056 ns (run 9). The figures leave out the DCC and the global tree, which nextpnr does not model. CS# has 12.5 ns against an assumed 3 ns of setup and 0 ns of hold, so it needs no further budget.
 
 USB FIFO bridge
 ~~~~~~~~~~~~~~~

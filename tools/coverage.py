@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import glob
 import os
 import re
 import shutil
@@ -18,20 +19,21 @@ class CoverageError(Exception):
     pass
 
 
-def read_tests(path, groups):
+def read_tests(paths, groups):
     tests = []
-    for number, raw in enumerate(open(path), 1):
-        line = raw.split("#")[0].strip()
-        if not line:
-            continue
-        fields = line.split()
-        if len(fields) < 5 or fields[3] not in ("pass", "fail"):
-            raise CoverageError("%s:%d: unparsed line: %s" % (path, number, raw.rstrip()))
-        name, bench, simulator, expect, test_groups = fields[:5]
-        if set(test_groups.split(",")) & set(groups):
-            tests.append({"name": name, "bench": bench, "simulator": simulator, "expect": expect})
+    for path in paths:
+        for number, raw in enumerate(open(path), 1):
+            line = raw.split("#")[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) < 5 or fields[3] not in ("pass", "fail"):
+                raise CoverageError("%s:%d: unparsed line: %s" % (path, number, raw.rstrip()))
+            name, bench, simulator, expect, test_groups = fields[:5]
+            if set(test_groups.split(",")) & set(groups):
+                tests.append({"name": name, "bench": bench, "simulator": simulator, "expect": expect})
     if not tests:
-        raise CoverageError("no test of the groups %s in %s" % (",".join(groups), path))
+        raise CoverageError("no test of the groups %s in %s" % (",".join(groups), " ".join(paths)))
     return tests
 
 
@@ -84,7 +86,7 @@ def run_tests(tests, runner, build, log_dir, jobs):
         with printing:
             print(("ok   " if good else "FAIL ") + note, flush=True)
             if not good:
-                failures.append(note)
+                failures.append((test["name"], note))
         passed[test["name"]] = good
         done[test["name"]].set()
 
@@ -210,7 +212,7 @@ def table(files, counts, merged_tests, notes, title):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--groups", default="ci,review", help="groups of the test list, comma-separated")
-    parser.add_argument("--list", default=os.path.join(ROOT, "tests/top/tests.list"))
+    parser.add_argument("--list", action="append", help="test list, default every tests/top/*.list")
     parser.add_argument("--runner", default=os.path.join(ROOT, "tests/top/run.sh"))
     parser.add_argument("--files", default=os.path.join(ROOT, "rtl/files.f"))
     parser.add_argument("--build", default=os.environ.get("BUILD", os.path.join(ROOT, "build")))
@@ -227,17 +229,20 @@ def main():
     os.makedirs(dat_dir, exist_ok=True)
 
     try:
-        tests = read_tests(options.list, options.groups.split(","))
+        lists = options.list or sorted(glob.glob(os.path.join(ROOT, "tests/top/*.list")))
+        tests = read_tests(lists, options.groups.split(","))
         files = rtl_files(options.files)
 
         started = time.time()
+        failures = []
         if not options.no_run:
             failures = run_tests(tests, os.path.abspath(options.runner), build, out_dir, options.jobs)
-            if failures:
-                raise CoverageError("%d of %d tests failed" % (len(failures), len(tests)))
+        failed = {name for name, _ in failures}
 
-        # only passing Verilator runs count, and each must have left its own .dat
-        merged = [t["name"] for t in tests if t["simulator"] == "verilator" and t["expect"] == "pass"]
+        # only passing Verilator runs count, and each must have left its own .dat; the table of a
+        # run with failures is still written, and the run fails
+        merged = [t["name"] for t in tests if t["simulator"] == "verilator" and t["expect"] == "pass"
+                  and t["name"] not in failed]
         if not merged:
             raise CoverageError("no Verilator test that must pass in the groups %s" % options.groups)
         dat_files = []
@@ -256,10 +261,12 @@ def main():
         bad_input = [t["name"] for t in tests if t["simulator"] == "verilator" and t["expect"] == "fail"]
         if bad_input:
             notes.append("Run, not merged (must fail on a bad input): " + " ".join(bad_input))
+        if failed:
+            notes.append("Failed, not merged: " + " ".join(sorted(failed)))
 
         counts = read_info(merge(dat_files, out_dir))
         title = "Line coverage of %s by %%d tests of %s" % (os.path.relpath(options.files, ROOT),
-                                                             os.path.relpath(options.list, ROOT))
+                                                             " ".join(os.path.relpath(path, ROOT) for path in lists))
         text = table(files, counts, merged, notes, title)
     except (CoverageError, OSError, ValueError) as error:
         print("FAIL coverage: %s" % error)
@@ -268,6 +275,9 @@ def main():
     open(output, "w").write(text)
     print(text, end="")
     print("coverage table written to %s" % output)
+    if failures:
+        print("FAIL coverage: %d of %d tests failed" % (len(failures), len(tests)))
+        return 1
     return 0
 
 

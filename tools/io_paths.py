@@ -13,6 +13,11 @@ CLOCK_PORTS = {"TRELLIS_FF": "CLK", "TRELLIS_COMB": "WCK", "TRELLIS_RAMW": "WCK"
                "SIOLOGIC": "CLK"}
 DATA_PORTS = {"DI", "M", "WD", "WD0", "WD1"}
 
+# a quarter clock of strobe delay puts the capture edge in the middle of the byte; a setting below
+# it takes back a routed strobe path that is longer than the data paths
+QUARTER_CLOCK_TAPS = 100
+TAP_NS = 0.025
+
 # the write-data slice of a LUT RAM passes its inputs to the RAM cells without delay
 RAM_WRITE_DATA = {"A1": "WDO1", "B1": "WDO3", "C1": "WDO0", "D1": "WDO2"}
 
@@ -130,7 +135,8 @@ def main():
     parser.add_argument("--paths", help="read the traced paths from this file instead of running nextpnr")
     parser.add_argument("--write-paths", help="keep the traced paths in this file")
     parser.add_argument("--nextpnr", default="nextpnr-ecp5")
-    parser.add_argument("--limit", type=float, help="fail if a difference leaves plus or minus this many ns")
+    parser.add_argument("--limit", type=float,
+                        help="fail if the strobe leaves the middle of the byte by more than this many ns")
     parser.add_argument("--output")
     args = parser.parse_args()
     if bool(args.routed) == bool(args.paths):
@@ -160,9 +166,15 @@ def main():
                      f"{row['difference'][1]:9.3f}")
     low = min(row["difference"][0] for row in rows)
     high = max(row["difference"][1] for row in rows)
-    failed = args.limit is not None and (low < -args.limit or high > args.limit)
-    lines.append(f"clock path minus data path: min {low:.3f} ns, max {high:.3f} ns, spread {high - low:.3f} ns"
-                 + (f", limit plus or minus {args.limit:.3f} ns" if args.limit is not None else ""))
+    lines.append(f"clock path minus data path: min {low:.3f} ns, max {high:.3f} ns, spread {high - low:.3f} ns")
+    if len(taps) > 1:
+        print(f"io_paths: FAIL, the strobe passes several delay settings: {taps}", file=sys.stderr)
+        return 2
+    shift = ((taps[0] if taps else 0) - QUARTER_CLOCK_TAPS) * TAP_NS
+    early, late = low + shift, high + shift
+    failed = args.limit is not None and (early < -args.limit or late > args.limit)
+    lines.append(f"strobe from the middle of the byte, {shift:+.3f} ns of setting: min {early:.3f} ns, "
+                 f"max {late:.3f} ns" + (f", limit plus or minus {args.limit:.3f} ns" if args.limit is not None else ""))
     lines.append("io_paths: " + ("FAIL" if failed else "done"))
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)

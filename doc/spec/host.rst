@@ -69,9 +69,9 @@ RESET# high to CS# low              400 ns     160 us
 
 Outputs are driven by ODDRX1F cells. The eight DQ cells are clocked by clk_hram and carry the rising-edge byte on D0 and the falling-edge byte on D1. The CK cell is clocked by the 90 degree clock with D1 at 0, so every CK edge sits 2.5 ns after a DQ transition, in the middle of the byte. The CK enable is retimed on the falling edge of the 90 degree clock, which gives the path from the state register 7.5 ns instead of 2.5 ns. CS#, RESET#, the DQ output enable and the RWDS output enable are plain registers on clk_hram. RWDS is driven low during write data, so no byte is masked. The output enables are held one clock beyond the last ODDRX1F byte, so a one-clock difference between the ODDRX1F model and the cell does not cut the last byte.
 
-Read data is captured with RWDS as the strobe. RWDS passes through a DELAYF set to 100 taps (2.5 ns at the assumed 25 ps per tap). The rising edge of the delayed strobe registers the first byte and the falling edge writes the word into a 16-word capture queue whose Gray-coded write pointer is synchronized into clk_hram. The queue is enabled from the middle of the latency until the burst ends, so the RWDS pulse of the command-address phase is never taken as data. Because RWDS has no edge after the last byte, the last word is written on that byte's own edge. The controller waits up to 32 clocks after the last CK for the words of a read. Missing words are delivered as zero and set the sticky read_error output, so no client waits forever.
+Read data is captured with RWDS as the strobe. RWDS passes through a DELAYF set to 85 taps (2.125 ns at the assumed 25 ps per tap). The rising edge of the delayed strobe registers the first byte of a word and the falling edge the second, each in a fabric register that the flow places in the two slice rows behind its DQ pin (flow/place_capture.py). Each rising edge then writes the word of the previous strobe cycle into a 16-word capture queue, whose Gray-coded write pointer is synchronized into clk_hram. RWDS has no edge after the last word of a burst, so the controller clocks one word more than it delivers, and drops the queue entry of the burst's first rising edge, which holds no word of the burst. The extra word costs one clock per burst, 16 clocks in the fetch of a parameter set. The queue is enabled from the middle of the latency until the burst ends, so the RWDS pulse of the command-address phase is never taken as data. The controller waits up to 32 clocks after the last CK for the words of a read. Missing words are delivered as zero and set the sticky read_error output, so no client waits forever.
 
-The capture path is the one place where data is clocked by a strobe from a pin. RWDS must be placed on a pin whose DELAYF output can reach a fabric clock, and the difference between the RWDS path to the capture registers and the DQ paths must stay within plus or minus 1.7 ns in the routed delays. This is not yet checked.
+The capture path is the one place where data is clocked by a strobe from a pin. With the byte registers next to their pins, the routed RWDS path to their clock pins is about 0.37 ns longer than the DQ paths to their data pins, so the DELAYF is set 15 taps short of the quarter clock (100 taps). tools/io_paths.py adds the setting's offset from 100 taps to the routed difference and checks the sum against the plus or minus 0.725 ns that the read budget in the interface document leaves.
 
 A 64-word burst takes 86 clocks for a write and about 89 for a read, so one burst moves 128 bytes in 0.86 us, 149 MB/s (74%). The trace needs 50 MB/s, one burst every 2.56 us.
 

@@ -4,7 +4,7 @@ module bf_hram_ctrl #(
   parameter int RESET_CLOCKS = 32,
   parameter int START_CLOCKS = 16000,
   parameter int READ_TIMEOUT = 32,
-  parameter int RWDS_DELAY_TAPS = 100
+  parameter int RWDS_DELAY_TAPS = 85
 ) (
   input  logic        clk,
   input  logic        clk_90,
@@ -48,6 +48,7 @@ module bf_hram_ctrl #(
   logic        writing;
   logic [47:0] command_address;
   logic        capture_armed;
+  logic        stale_entry;
 
   assign cmd_ready = state == S_IDLE;
 
@@ -63,7 +64,7 @@ module bf_hram_ctrl #(
   // read capture, clocked by RWDS itself
   logic        rwds_in, rwds_strobe;
   logic [7:0]  dq_in;
-  logic [7:0]  capture_first;
+  logic [7:0]  capture_rise, capture_fall;
   logic [15:0] capture_store [16];
   logic [4:0]  capture_binary, capture_gray, capture_gray_synced;
   logic [4:0]  capture_seen, read_pointer;
@@ -78,20 +79,27 @@ module bf_hram_ctrl #(
   assign rwds_in = hram_rwds;
   assign dq_in = hram_dq;
 
-  // RWDS is edge aligned with DQ, so it is delayed by about a quarter clock
-  // to sample DQ in the middle of each byte
+  // RWDS is edge aligned with DQ, so it is delayed to sample DQ in the middle of each byte.
+  // The routed strobe path is about 0.37 ns longer than the DQ paths to their pinned
+  // registers, so the setting is 15 taps short of a quarter clock.
   DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RWDS_DELAY_TAPS)) rwds_delay (
     .A(rwds_in), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(rwds_strobe), .CFLAG()
   );
 
+  // the flow places the byte registers next to their pins (flow/place_capture.py)
   always_ff @(posedge rwds_strobe)
-    capture_first <= dq_in;
+    capture_rise <= dq_in;
 
   always_ff @(negedge rwds_strobe)
-    if (capture_armed) capture_store[capture_binary[3:0]] <= {capture_first, dq_in};
+    capture_fall <= dq_in;
+
+  // each rising edge stores the word of the previous strobe cycle, so a read clocks one word
+  // more than it delivers and the entry of its first edge is dropped
+  always_ff @(posedge rwds_strobe)
+    if (capture_armed) capture_store[capture_binary[3:0]] <= {capture_rise, capture_fall};
 
   // capture_armed is a level from the clk domain that only changes while RWDS is quiet
-  always_ff @(negedge rwds_strobe or negedge rst_n) begin
+  always_ff @(posedge rwds_strobe or negedge rst_n) begin
     if (!rst_n) begin
       capture_binary <= '0;
       capture_gray <= '0;
@@ -123,6 +131,7 @@ module bf_hram_ctrl #(
       command_address <= '0;
       capture_armed <= 1'b0;
       read_pointer <= '0;
+      stale_entry <= 1'b0;
       rdata_valid <= 1'b0;
       rdata <= '0;
       done <= 1'b0;
@@ -134,10 +143,13 @@ module bf_hram_ctrl #(
 
       // delivered words
       if (read_pointer != capture_seen && words_received != words_left) begin
-        rdata_valid <= 1'b1;
-        rdata <= capture_store[read_pointer[3:0]];
         read_pointer <= read_pointer + 5'd1;
-        words_received <= words_received + 7'd1;
+        stale_entry <= 1'b0;
+        if (!stale_entry) begin
+          rdata_valid <= 1'b1;
+          rdata <= capture_store[read_pointer[3:0]];
+          words_received <= words_received + 7'd1;
+        end
       end else if (timed_out && words_received != words_left) begin
         rdata_valid <= 1'b1;
         rdata <= '0;
@@ -153,6 +165,7 @@ module bf_hram_ctrl #(
           writing <= cmd_write;
           words_left <= cmd_count;
           words_received <= '0;
+          stale_entry <= 1'b1;
           command_address <= {!cmd_write, 1'b0, 1'b1, 10'd0, cmd_address[21:3], 13'd0, cmd_address[2:0]};
         end
 
@@ -179,7 +192,7 @@ module bf_hram_ctrl #(
           if (words_left == 7'd1) state <= S_HOLD;
         end
 
-        S_READ_CLOCK: if (counter == 16'(words_left) - 16'd1) begin
+        S_READ_CLOCK: if (counter == 16'(words_left)) begin
           state <= S_READ_WAIT;
           counter <= '0;
         end

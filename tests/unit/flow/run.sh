@@ -186,7 +186,13 @@ expect 0 "io paths: strobe and data traced" capture "$WORK/io_paths.txt" python3
     --paths $IO/good_paths.json
 contains "io paths: clock minus data over the eight bits" "$WORK/io_paths.txt" \
     "^clock path minus data path: min -0.450 ns, max 0.150 ns"
+contains "io paths: strobe against the middle of the byte" "$WORK/io_paths.txt" \
+    "^strobe from the middle of the byte, +0.000 ns of setting: min -0.450 ns, max 0.150 ns"
 expect 1 "io paths: difference over its limit" python3 tools/io_paths.py --paths $IO/good_paths.json --limit 0.3
+expect 1 "io paths: shorter strobe setting moves the edge out" capture "$WORK/io_paths_short.txt" \
+    python3 tools/io_paths.py --paths $IO/short_setting_paths.json --limit 0.65
+contains "io paths: setting taken into the offset" "$WORK/io_paths_short.txt" \
+    "^strobe from the middle of the byte, -0.375 ns of setting: min -0.825 ns, max -0.225 ns"
 expect 2 "io paths: data bit without a path" python3 tools/io_paths.py --paths $IO/missing_bit_paths.json
 expect 2 "io paths: strobe off the global network" python3 tools/io_paths.py --paths $IO/no_global_paths.json
 expect 2 "io paths: capture register without a strobe path" python3 tools/io_paths.py \

@@ -41,6 +41,12 @@ for item in local["ports"]["hram_rwds"]:
     item["through"] = item["through"][:1]
 write("no_global_paths.json", local)
 
+# a shorter strobe delay that takes back 0.375 ns of routed strobe path
+shortened = copy.deepcopy(good)
+for item in shortened["ports"]["hram_rwds"]:
+    item["through"][0]["delay_taps"] = 85
+write("short_setting_paths.json", shortened)
+
 unclocked = copy.deepcopy(good)
 unclocked["ports"]["hram_rwds"] = unclocked["ports"]["hram_rwds"][:1]
 write("no_clock_arrival_paths.json", unclocked)
