@@ -159,6 +159,22 @@ write("crossings/reset_on_data.txt", "# name  from   to     source cells  destin
       "mixed   clk_a  clk_b  sender.*      receiver.meta      2.0     handshake\n"
       "direct  clk_a  clk_b  sender.flag   direct.meta        2.0     reset\n")
 
+# crossings: one request into a reset synchronizer and into a data synchronizer, with a table whose
+# sync line comes ahead of a reset line and both match both paths
+kind = {"monitor.request": flop(2, 20, 30),
+        "side.reset.stage": reset_flop(31, 34, 30, "X40/Y20/SLICEC.FF0"),
+        "side.request_meta": flop(3, 30, 38, bel="X41/Y20/SLICEA.FF0")}
+write("crossings/kind_routed.json", routed_design(kind, {
+    "$glbnet$clk_a": {"bits": [2]}, "$glbnet$clk_b": {"bits": [3]}, "request": {"bits": [30]}, "one": {"bits": [31]},
+    "side_reset": {"bits": [34]}, "request_meta": {"bits": [38]}, "request_next": {"bits": [20]}}))
+write("crossings/kind_report.json", timing_report([
+    ("monitor.request", "request", [("side.reset.stage", "LSR", 1.6), ("side.request_meta", "M", 1.2)])]))
+kind_header = "# name        from   to     source cells  destination cells  max ns  method\n"
+kind_sync = "side_request  clk_a  clk_b  monitor.*     side.*             2.0     sync\n"
+kind_reset = "side_reset    clk_a  clk_b  monitor.*     side.*             2.0     reset\n"
+write("crossings/kind_listed.txt", kind_header + kind_sync + kind_reset)
+write("crossings/kind_without_reset.txt", kind_header + kind_sync)
+
 # crossings: delay-cell controls, which nextpnr times at the clock of the input cell they sit in
 cells = {"training.delay_move": flop(2, 21, 32), "training.delay_loadn": flop(2, 22, 33, bel="X10/Y10/SLICEA.FF1"),
          "lane$tr_io$IOL": input_cell({"MOVE": [32], "LOADN": [33]})}

@@ -40,6 +40,17 @@ judge() {
   fi
 }
 
+# name, plusargs, message that a failing run must show
+because() {
+  log=$(logname "$1" "$2")
+  if grep -q "$3" "$log"; then
+    echo "ok   $1 $2 (failed on: $3)"
+  else
+    echo "FAIL $1 $2 (did not fail on: $3), see $log"
+    status=1
+  fi
+}
+
 build tb_monitor
 build tb_replay
 build tb_capture
@@ -58,7 +69,7 @@ iverilog -g2012 -o "$out/tb_monitor_no_count.vvp" $(echo "$rtl" | sed "s#rtl/bri
 
 # cases from the protocol model, and faults of the capture path
 replay_cases="tc_m1 tc_m2 tc_m3 tc_m3_abort tc_m3_reset tc_m4 second_reset late_fetch"
-capture_cases="fifo_overflow left_edge check_length"
+capture_cases="fifo_overflow left_edge check_length train_during_training train_during_capture"
 
 # runts at five phases of the forwarded clock against the fast clock
 runt_phases="1500 2500 3500 4500 5500"
@@ -91,6 +102,8 @@ for case in $capture_cases; do
   start tb_capture "+case=$case"
 done
 start tb_capture "+case=fifo_overflow +no_stall"
+start tb_capture "+case=train_during_training +drop_request"
+start tb_capture "+case=train_during_capture +drop_request"
 wait
 
 judge tb_monitor "" PASS
@@ -120,5 +133,9 @@ for case in $capture_cases; do
   judge tb_capture "+case=$case" PASS
 done
 judge tb_capture "+case=fifo_overflow +no_stall" FAIL
+judge tb_capture "+case=train_during_training +drop_request" FAIL
+because tb_capture "+case=train_during_training +drop_request" "^FAIL training after the kept request did not happen"
+judge tb_capture "+case=train_during_capture +drop_request" FAIL
+because tb_capture "+case=train_during_capture +drop_request" "^FAIL training after the capture did not happen"
 
 exit $status

@@ -626,6 +626,67 @@ module tb_capture;
     end
   endtask
 
+  // host training requests during a training and during a capture. several requests in that
+  // time give one training, which starts once the side is idle.
+  int training_starts = 0;
+
+  always @(posedge training) training_starts++;
+
+  task automatic run_train_during_training();
+    int starts;
+    starts = training_starts;
+    training_request = !training_request;
+    `WAIT_FOR("requested training", training_starts == starts + 1, 200_000)
+    repeat (2000) @(posedge left_word_clock);
+    if (training !== 1'b1 || trained !== 1'b0) begin
+      $display("FAIL the requested training ended within 2000 cycles");
+      errors++;
+    end
+    training_request = !training_request;
+    `WAIT_FOR("end of the requested training", trained === 1'b1, 6_000_000)
+    `WAIT_FOR("training after the kept request", training_starts == starts + 2, 2_000)
+    `WAIT_FOR("end of the kept training", trained === 1'b1, 6_000_000)
+    #(100_000);
+    if (training_starts != starts + 2) begin
+      $display("FAIL %0d trainings after a request during a training, expected 2", training_starts - starts);
+      errors++;
+    end
+    if (errors != 0) return;
+    `WAIT_FOR("trigger unmute", trigger_mute === 1'b0, 200_000)
+    send_trigger(bit_index + 400, 1);
+    expect_frame(CAUSE_NONE, CAUSE_NONE);
+    #(60000);
+  endtask
+
+  task automatic run_train_during_capture();
+    int starts;
+    starts = training_starts;
+    send_trigger(bit_index + 400, 1);
+    expect_frame(CAUSE_NONE, CAUSE_NONE);
+    `WAIT_FOR("capture start", capturing === 1'b1, 100_000)
+    repeat (10) @(posedge left_word_clock);
+    training_request = !training_request;
+    repeat (20) @(posedge left_word_clock);
+    training_request = !training_request;
+    `WAIT_FOR("capture end", capturing === 1'b0, 100_000)
+    if (training_starts != starts) begin
+      $display("FAIL a training started during the capture");
+      errors++;
+    end
+    `WAIT_FOR("training after the capture", training_starts == starts + 1, 2_000)
+    `WAIT_FOR("end of the training", trained === 1'b1, 6_000_000)
+    #(100_000);
+    if (training_starts != starts + 1) begin
+      $display("FAIL %0d trainings after two requests during a capture, expected 1", training_starts - starts);
+      errors++;
+    end
+    if (errors != 0) return;
+    `WAIT_FOR("trigger unmute", trigger_mute === 1'b0, 200_000)
+    send_trigger(bit_index + 400, 2);
+    expect_frame(CAUSE_NONE, CAUSE_NONE);
+    #(60000);
+  endtask
+
   initial begin
     int seed;
     real value;
@@ -643,6 +704,9 @@ module tb_capture;
 
     #100 fast_rst_n = 1'b1;
     #50 core_rst_n = 1'b1;
+
+    // a request that arrives while the side is busy is lost
+    if ($test$plusargs("drop_request")) force training_control.request_pending = 1'b0;
 
     if ($test$plusargs("force_limit_clear")) begin
       force training_control.eye_limits = '0;
@@ -712,6 +776,10 @@ module tb_capture;
         left_startups = 2;
       end else if (case_name == "check_length") begin
         run_check_length();
+      end else if (case_name == "train_during_training") begin
+        run_train_during_training();
+      end else if (case_name == "train_during_capture") begin
+        run_train_during_capture();
       end else begin
         $display("FAIL unknown case %s", case_name);
         errors++;

@@ -157,6 +157,14 @@ expect 0 "crossings: reset into both synchronizer stages" crossings reset_chain_
     reset_chain_report.json reset_chain_listed.txt
 expect 1 "crossings: reset into the second stage alone" crossings reset_late_routed.json reset_late_report.json \
     reset_chain_listed.txt
+expect 0 "crossings: reset line of its own kind after a sync line" capture "$WORK/kind.txt" crossings \
+    kind_routed.json kind_report.json kind_listed.txt
+contains "crossings: data path on the sync line" "$WORK/kind.txt" "^side_request  *clk_a  *clk_b  *sync  *1 "
+contains "crossings: reset path on the reset line" "$WORK/kind.txt" "^side_reset  *clk_a  *clk_b  *reset  *1 "
+expect 1 "crossings: reset path on a sync line without a reset line" capture "$WORK/kind_without_reset.txt" \
+    crossings kind_routed.json kind_report.json kind_without_reset.txt
+contains "crossings: reset path fails on the kind of its line" "$WORK/kind_without_reset.txt" \
+    "^side_request: monitor.request .* ends on an asynchronous reset pin, listed as sync$"
 expect 0 "crossings: Gray pointer bits close together" capture "$WORK/gray.txt" crossings gray_routed.json \
     gray_report.json gray_listed.txt
 contains "crossings: Gray skew against the source period" "$WORK/gray.txt" "^pointer .* gray .* 0\.800  *5\.000$"

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Host smoke tests: lint and read_slang of rtl/host, then bf_host in Icarus
 # with the USB host and HyperRAM models of this folder. The testbench also
-# runs once with a corrupted HyperRAM word and must fail there.
+# runs with a corrupted HyperRAM word, with the wrong outcome expected for a
+# withdrawn host write, and with the withdrawal forced off, and must fail on each.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=${1:-$root/build/rtl-host/smoke}
+work=${1:-${BUILD:-$root/build}/rtl-host/smoke}
 mkdir -p "$work"
 cd "$root"
 status=0
@@ -40,6 +41,19 @@ if iverilog -g2012 -o "$work/tb_host.vvp" -s tb_host $lib $models $host tests/un
   vvp -n "$work/tb_host.vvp" +bad_memory > "$work/tb_host_bad.log" 2>&1
   if grep -q '^FAIL' "$work/tb_host_bad.log"; then pass "tb_host fails on a corrupted HyperRAM word as it must"
   else fail "tb_host did not fail on a corrupted HyperRAM word"; fi
+
+  # the withdrawn write, against the outcome of a write that went ahead of the fetch
+  vvp -n "$work/tb_host.vvp" +expect_write_ahead > "$work/tb_host_write_ahead.log" 2>&1
+  if grep -q '^FAIL' "$work/tb_host_write_ahead.log" \
+      && grep -q 'withdrawn write: 32 words of bank 1 differ' "$work/tb_host_write_ahead.log"; then
+    pass "tb_host fails when it expects the waiting write ahead of the fetch, as it must"
+  else fail "tb_host did not fail when it expected the waiting write ahead of the fetch"; fi
+
+  vvp -n "$work/tb_host.vvp" +no_withdraw > "$work/tb_host_no_withdraw.log" 2>&1
+  if grep -q '^FAIL' "$work/tb_host_no_withdraw.log" \
+      && grep -q 'granted while set 7 is fetched' "$work/tb_host_no_withdraw.log"; then
+    pass "tb_host fails with the withdrawal forced off, as it must"
+  else fail "tb_host did not fail with the withdrawal forced off"; fi
 else
   fail "compile tb_host (see $work/compile.log)"
 fi

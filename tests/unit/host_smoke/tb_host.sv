@@ -278,6 +278,28 @@ module tb_host;
     if (wrong != 0) fail($sformatf("%0d of %0d trace records differ", wrong, records));
   endtask
 
+  // host bursts against the set being fetched. a burst that overlaps the set may be granted
+  // in the first cycle of its fetch at the latest.
+  logic       busy_before = 1'b0;
+  logic [9:0] set_before = '0;
+  int         host_waiting_set = -1;
+
+  function automatic bit overlaps_set(input int address, input int count, input int set_index);
+    return address < (set_index + 1) * 1024 && address + count > set_index * 1024;
+  endfunction
+
+  always @(posedge clk_hram) begin
+    if (rst_hram_n && dut.fetch_busy && !busy_before && dut.client_request[2] && !dut.client_grant[2])
+      host_waiting_set = dut.fetch_active_set;
+    if (rst_hram_n && dut.client_grant[2] && dut.client_write[2] && dut.fetch_busy && busy_before
+        && dut.fetch_active_set == set_before
+        && overlaps_set(dut.client_address[2], dut.client_count[2], dut.fetch_active_set))
+      fail($sformatf("host write burst at %h granted while set %0d is fetched", dut.client_address[2],
+                     dut.fetch_active_set));
+    busy_before = dut.fetch_busy;
+    set_before = dut.fetch_active_set;
+  end
+
   // register requests seen by the register file
   int bus_requests = 0;
   always @(posedge clk_core) if (dut.bus_request) bus_requests++;
@@ -288,7 +310,9 @@ module tb_host;
 
   initial begin
     logic [31:0] data;
+    logic [15:0] word;
     int requests_before;
+    int wrong;
 
     if ($test$plusargs("bad_memory")) device.corrupt_address = 5 * 1024 + 100;
 
@@ -376,6 +400,45 @@ module tb_host;
     payload = {};
     for (int i = 0; i < 16; i++) payload.push_back(set_word(5, 5, 20 + i));
     hram_write(5 * 2048 + 40, 0, 16, 0);
+
+    // the last byte of the write is held back until the fetch of set 8 has been granted its
+    // last burst, so the write is waiting for the controller when the fetch of set 7 starts
+    $display("host write waiting when a fetch of its set starts");
+    write_set(8, 8);
+    write_set(7, 7);
+    host_waiting_set = -1;
+
+    // bad input: the waiting write keeps its request
+    if ($test$plusargs("no_withdraw")) force dut.hram_host.set_conflict = 1'b0;
+
+    payload = {};
+    for (int i = 0; i < 32; i++) payload.push_back(16'hC000 + 16'(i));
+    fetch(0, 8, 82);
+    fetch(1, 7, 83);
+    send(6, {16'd32, 24'(7 * 2048 + 400), 8'h20});
+    for (int i = 0; i < 32; i++) begin
+      word = payload[i];
+      send(i == 31 ? 1 : 2, {word[15:8], word[7:0]});
+    end
+    do @(posedge clk_hram);
+    while (!(dut.client_grant[0] && dut.client_address[0] == 22'(8 * 1024 + 960)));
+    send(1, {word[15:8]});
+    receive(2);
+    if (reply[0] != 8'hA0 || reply[1] != 0) fail($sformatf("withdrawn write: reply %h %h", reply[0], reply[1]));
+    if (host_waiting_set != 7) fail("withdrawn write: the write was not waiting when the fetch of set 7 started");
+    check_bank(0, 8, 8, 82, 1'b0);
+    wait_bank(1);
+    wrong = 0;
+    for (int w = 0; w < 1024; w++) begin
+      word = set_word(7, 7, w);
+      if ($test$plusargs("expect_write_ahead") && w >= 200 && w < 232) word = payload[w - 200];
+      if (bank_image[1][w] !== word) wrong++;
+    end
+    if (wrong != 0) fail($sformatf("withdrawn write: %0d words of bank 1 differ from set 7 before the write", wrong));
+    pattern = payload;
+    hram_read(7 * 2048 + 400, 32);
+    check_words("withdrawn write: HyperRAM after the fetch", 32);
+    release dut.hram_host.set_conflict;
 
     $display("trace");
     reg_write(16'h080, 32'h0000_0300, 0);
