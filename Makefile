@@ -8,7 +8,7 @@ FLOW_BUILD := $(BUILD)
 PRE_PLACE := flow/place_capture.py
 include flow/make.inc
 
-.PHONY: top-test top-review top-full top-rates netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core mutants model study cases coverage release
+.PHONY: top-test top-review top-full top-rates top-long netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core mutants model study cases coverage release
 
 # the test command of the README; CI runs it on a clean checkout
 check: model-test tools-test flow-test check-constraints ecp5-test unit-core equiv host-smoke capture-smoke top-test lint check-clocks pack-only mutants
@@ -84,6 +84,10 @@ top-full:
 top-rates:
 	bash tests/top/run.sh rates
 
+# one call for both, because two calls side by side would build the same bench into one folder
+top-long:
+	bash tests/top/run.sh rates full
+
 coverage:
 	$(PYTHON) tools/coverage.py --groups ci,review --output $(BUILD)/coverage/coverage.txt
 
@@ -99,7 +103,7 @@ netlist-top: synth
 release:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
-	$(MAKE) -k -j8 pnr-seeds coverage top-rates top-full netlist-top netlist-smoke model study TOP_JOBS=3; \
+	$(MAKE) -k -j8 pnr-seeds coverage top-long netlist-top netlist-smoke model study TOP_JOBS=3; \
 	    status=$$?; $(MAKE) -k pack placement-png && exit $$status
 
 model:

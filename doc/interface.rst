@@ -163,7 +163,7 @@ The host's commands are carried out one at a time and in order, so two host requ
    "register write and a trigger", "CONTROL, WINDOW and SEQUENCE reach the left side as one set of values, taken when two successive synchronized copies agree. A trigger uses the capture enable, trigger mode and window held at its trigger bit and, in indexed mode, the sequence length held when its index frame ends. In pulse mode the core counts the set when the accept arrives, with the SEQUENCE value of that moment. A write within a few cycles of these points reaches the trigger or the next one, and the order is free."
    "register write and a capture or playback", "The window, set index and emission number of an emission are bound to its buffer when it is accepted, so a later write never reaches an emission that has been accepted."
    "TRIGGER or CONTROL.TRIGGER_TRAINED written while the side is trained", "TRIGGER_TAP, TRIGGER_OFFSET and TRIGGER_TRAINED are used only by a training, so a write while the side is trained takes effect at the next training."
-   "training request (COMMAND bit 0) during a capture or a training", "The request is kept, and one more training starts once the capture or the running training has ended. Several requests in that time give one training. A request during the wait after a failed training starts the next attempt at once."
+   "training request (COMMAND bit 0) during a capture or a training", "The request is kept, and one more training starts once the capture or the running training has ended. Several requests in that time give one training. If the running training fails, the kept request waits for the retry 21 ms later. A request during the wait after a failed training starts the next attempt at once."
    "trigger while both buffers are taken or during a capture", "The trigger is dropped with cause NO_BUFFER. It gets an emission number and a dropped frame."
    "frame record and a full link queue", "The record is dropped whole and STATUS.link frame lost is set (see `Register map`_)."
    "register read of a counter or status while it changes", "The register file answers in one core cycle, so every 32-bit value is read whole. The LANE words can change while the side is training (see `Register map`_)."

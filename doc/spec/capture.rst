@@ -36,7 +36,7 @@ The training steps, all in the left domain, are:
 #. Each stream's offset is measured against left lane 0. The last 7 bits of both are taken in one cycle, and a PRBS generator started from lane 0's bits is stepped until it matches the other stream's bits. The number of steps s (0 to 126) gives the offset d = -s modulo 127, so the setting is L = (M + 12 + s) mod 127 for a lane and (M + s) mod 127 for the trigger. A stream that never matches, or a setting outside its range, fails the training.
 #. The settings are loaded into the aligner, the training requests are lowered and the trained state is set.
 
-When the trigger is not trained, its DELAYF is loaded with the TRIGGER_TAP register and its setting is M - TRIGGER_OFFSET, where TRIGGER_OFFSET is the trigger's offset against left lane 0 in the same sense as d. A failed training leaves the side untrained and is retried after 2^20 left cycles (21 ms).
+When the trigger is not trained, its DELAYF is loaded with the TRIGGER_TAP register and its setting is M - TRIGGER_OFFSET, where TRIGGER_OFFSET is the trigger's offset against left lane 0 in the same sense as d. A failed training leaves the side untrained and is retried after 2^20 left cycles (21 ms). A host request kept from the failed training also waits for that retry.
 
 ================================  ===============================  ====================================
 Step                              Left cycles                      Time at 50 MHz

@@ -85,7 +85,7 @@ Parameter fetch
 
 A fetch request from the replay core (fetch_request, fetch_set, fetch_buffer, fetch_number) clears bank_ready of that buffer, sets its bank_number to fetch_number and sends the set index, the buffer and a 2-bit generation through a 4-deep request FIFO to the reader. The reader reads the 1,024 words of the set from word address set x 1,024 in 16 bursts of 64 and returns them through a 128-word FIFO tagged with buffer and generation. The core end pops one word per core cycle and writes it through bank_write at addresses 0 to 1,023 in order. After word 1,023, bank_ready is set. bank_set_bad (also given as bank_invalid) is set with it when bits 9:0 of word 3 differ from the set index asked for, so the replay core finds the bank ready and drops the emission with SET_INVALID. A full set takes about 21 us, limited by the core rate.
 
-A new request for a buffer supersedes an unfinished one. The core end moves to the new generation at once and drops every word of an older generation, and the reader abandons the old set after its current burst. A host HyperRAM write whose burst overlaps the set being read waits until that fetch ends, so the emission uses the set as it was when its fetch started.
+A new request for a buffer supersedes an unfinished one. The core end moves to the new generation at once and drops every word of an older generation, and the reader abandons the old set after its current burst. A host HyperRAM write whose burst overlaps the set being read waits until that fetch ends, so the emission uses the set as it was when its fetch started. A burst that was already waiting for the controller when the fetch started is withdrawn and asks again after the fetch. Only a burst granted in or before the fetch's first cycle is written ahead of it.
 
 fetch_error (STATUS bit 9) is sticky until the board reset. It is set when a request finds the hram side in reset or the request FIFO full, and when a reset of the hram domain ends a fetch in progress. The bank of a failed fetch stays not ready, and the replay core drops the emission with SET_NOT_READY.
 
@@ -130,4 +130,4 @@ The inputs therefore leave 16.67 - 7.15 - 1.0 = 8.5 ns for the FPGA input path a
 Verification
 ~~~~~~~~~~~~
 
-The smoke test (tests/unit/host_smoke) runs bf_host in Icarus with a model of the bridge, which holds TXE# high in a fifth of its cycles at random, and a HyperRAM model, which checks DQ setup and hold of 1.5 ns around every CK edge during command-address and write data, CK low at CS# fall, and the reset recovery. It covers register reads and writes with the refusals above, HyperRAM writes and reads, fetches into both banks with a bad index field and a superseded request, a host write held behind a fetch, two traces (one stopped, one that fills a 1,000-record region with a read-ahead and two refused writes), and a reset of each domain alone in mid-transfer followed by an access right after. It also runs with one HyperRAM word corrupted and must fail there.
+The smoke test (tests/unit/host_smoke) runs bf_host in Icarus with a model of the bridge, which holds TXE# high in a fifth of its cycles at random, and a HyperRAM model, which checks DQ setup and hold of 1.5 ns around every CK edge during command-address and write data, CK low at CS# fall, and the reset recovery. It covers register reads and writes with the refusals above, HyperRAM writes and reads, fetches into both banks with a bad index field and a superseded request, a host write held behind a fetch, a host write already waiting for the controller when a fetch of its set starts, two traces (one stopped, one that fills a 1,000-record region with a read-ahead and two refused writes), and a reset of each domain alone in mid-transfer followed by an access right after. It also runs with one HyperRAM word corrupted, with the waiting write expected ahead of the fetch, and with the withdrawal forced off, and must fail in each.

@@ -42,9 +42,9 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | make netlist-smoke | the core testbench on the synthesized bf_core netlist, about an hour |
 | make netlist-top | the top-level short test on the synthesized bf_top netlist, about 40 minutes with synthesis |
 | make pnr-seeds | place and route of the full design on four seeds, then the timing report, the hold check, the routed crossing check and the HyperRAM read path measurement of each seed |
-| make release | every result from committed files: cases (which must equal the committed ones), model, study, review, full-length and rate runs, coverage, both netlist smoke tests, place and route of four seeds with their checks, bitstream and placement picture |
+| make release | every result from committed files: cases (which must equal the committed ones), model, study, full-length and rate runs, coverage (which runs the ci and review groups), both netlist smoke tests, place and route of four seeds with their checks, bitstream and placement picture, the long runs side by side |
 
-The coverage figure counts the lines that Verilator instruments, which are those inside procedural blocks. It fails if a test fails, a coverage file is missing, or a file with a procedural block has no data. The hold check (tools/check_hold.py) compares nextpnr's least arrival time at every same-clock endpoint with the hold time of that pin in the Trellis timing database for speed grade 8, less a clock spread of 0.3 ns between any two tiles of one global clock (an assumed figure, because nextpnr and the database give no clock tree delays). The crossing check (tools/check_crossings.py) fails on any crossing path that constraints/crossings.txt does not list, that passes through logic before a synchronizer, or whose routed delay exceeds its row's bound, on a Gray pointer whose bits differ in delay by more than the shorter clock period, and on a reset row that does not end on the first stage of a reset synchronizer (rows marked reset-direct excepted). tools/io_paths.py measures the routed RWDS clock path against the eight DQ data paths of the HyperRAM read capture, adds the strobe delay setting's offset from a quarter clock, and fails beyond the plus or minus 0.725 ns that the read budget leaves.
+The coverage figure counts the lines that Verilator instruments, which are those inside procedural blocks. The run fails if a test misses its expected outcome (the table is still written, without that test), a coverage file is missing, or a file with a procedural block has no data. The hold check (tools/check_hold.py) compares nextpnr's least arrival time at every same-clock endpoint with the hold time of that pin in the Trellis timing database for speed grade 8, less a clock spread of 0.3 ns between any two tiles of one global clock (an assumed figure, because nextpnr and the database give no clock tree delays). The crossing check (tools/check_crossings.py) fails on any crossing path that constraints/crossings.txt does not list, that passes through logic before a synchronizer, or whose routed delay exceeds its row's bound, on a Gray pointer whose bits differ in delay by more than the shorter clock period, and on a reset row that does not end on the first stage of a reset synchronizer (rows marked reset-direct excepted). tools/io_paths.py measures the routed RWDS clock path against the eight DQ data paths of the HyperRAM read capture, adds the strobe delay setting's offset from a quarter clock, and fails beyond the plus or minus 0.725 ns that the read budget leaves.
 
 Top-level tests of one call of tests/top/run.sh run side by side (TOP_JOBS, default half the cores). CI's top-level tests train with TRAINING CHECK 0 (8 words per tap), which the design offers for a short training, and the review tests mostly with the reset value.
 
