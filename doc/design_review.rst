@@ -1,7 +1,7 @@
 Design review findings
 ======================
 
-The plan was reviewed twice before design work by working concrete cases through it. Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. The status column says whether that test or run has been run on the design as it stands, and with what result. A finding that is fixed only in the specification and the model is marked as such until the RTL and its test exist.
+The plan was reviewed twice before design work by working concrete cases through it. Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. The status column gives the result of that test or run in the release 1.0 run (runs/release-1.0, commit 1425ea7, which ran the ci and review groups, the full-length and rate runs and four seeds of place and route), or of CI on that commit, unless it names another run. A finding that is fixed only in the specification and the model is marked as such until the RTL and its test exist.
 
 First review
 ------------
@@ -21,7 +21,7 @@ First review
      - serious
      - The core owns and grants both buffers. FIFO pointers of the left crossings are reset with the core only, the core drains events before it reclaims a reset side's buffers, and REARM voids stale grants (Replay buffer protocol).
      - Murphi model of the replay protocol with one-sided resets; testbench case per domain reset alone in mid-traffic with an access in the first cycle after it.
-     - passed (Murphi model, bridge tests with left resets, host domains reset alone, top-level resets test)
+     - passed (Murphi model, bridge tests with left resets, host domains reset alone, top-level reset_<domain> tests with an access in the first cycle after each reset); the link reset's first slot comes 19 link cycles late (reset_link, a listed miss)
    * - DR-2
      - A left cable pull during capture resets the left domain before the core learns of the emission, so it gets no frame, no count, and the emission number restarts.
      - serious
@@ -45,7 +45,7 @@ First review
      - serious
      - The FIFO fills to half and is then read every left cycle. Under- and overflow are side faults.
      - Long run with the right clock's phase swept through a full cycle, and a forced overflow.
-     - passed (forced overflow; top-level phase_sweep: the right side walks 25 ns over 40 emissions with no FIFO fault, behind it in the review group run of the README and ahead of it at commit 0be26cb, runs/full-rate)
+     - passed (forced overflow; top-level phase_sweep and phase_sweep_ahead: the right side walks 25 ns behind and ahead over 40 emissions with no FIFO fault, and the far variants fail as they must)
    * - DR-6
      - Per-emission settings switched at the trigger reach the previous emission's late trackers, and settings switched at replay take host writes meant for the next one.
      - serious
@@ -57,7 +57,7 @@ First review
      - serious for the budget
      - One loader per beam preloads each tracker's start values into its idle registers 12 cycles before its start, and the decision term uses two parallel adders. No width is cut. The architecture's loading through the adders' operands was measured and dropped, because the operand multiplexers sat in the loop and cost more.
      - Out-of-context run of one tracker, LUT count and Fmax in runs/.
-     - run: 234 cells and 169.6 MHz out of context, estimate of 140 missed
+     - run: 234 cells and 169.6 MHz out of context (commit be7ad75), estimate of 140 missed
    * - DR-8
      - Four pairs at 400 Mb/s carry exactly 16 bits per word and every code is a legal sample, so headers, dropped frames and the word boundary cannot be found.
      - moderate
@@ -75,7 +75,7 @@ First review
      - moderate
      - Playback runs back to back with a fixed 16-cycle gap and per-emission state restarts with the marker. The highest rate is derived exactly (Highest trigger rate).
      - Full-length run at the stated highest rate with no drop, and just above it with NO_BUFFER drops.
-     - passed (top-level rate: 20 triggers at exactly the highest rate for WINDOW 128 all play, one trigger half a period early gives one NO_BUFFER drop; top-level full_rate: six full-window emissions at the highest rate with the core clock 100 ppm slow and a trace, all played and equal to the model, one early trigger dropped with NO_BUFFER, commit 0be26cb, runs/full-rate)
+     - passed (top-level rate: 20 triggers at exactly the highest rate for WINDOW 128 all play, one trigger half a period early gives one NO_BUFFER drop; top-level full_rate: six full-window emissions at the highest rate with the core clock 100 ppm slow and a trace, all played and equal to the model, one early trigger dropped with NO_BUFFER)
    * - DR-11
      - For a receive beam that misses a source in front of the aperture, the transmit distance jumps by 82 to 408 bits at the focal depth, which a 0 or 1 increment cannot follow.
      - moderate, later release
@@ -87,13 +87,13 @@ First review
      - minor
      - A trace is a bounded capture that stops when full and flags an overrun when read behind.
      - Testbench case that reads while tracing and checks the flag.
-     - passed (host smoke test; top-level trace, 617 records equal to the model, and trace_read_ahead, read-ahead set at and beyond the write pointer)
+     - passed (host smoke test; top-level trace, 617 records equal to the model, trace_read_ahead, read-ahead set at and beyond the write pointer, and trace_full, a trace that stops on a full region after 786,432 records)
    * - DR-13
      - Dropped triggers, trace control and fill level, and parameter fetch had no listed crossing.
      - minor
      - All are in the crossing table of the specification.
      - Routed crossing check that fails on a crossing not in the table.
-     - passed (routed crossing check on four seeds of run 6: 4,390 paths in 76 rows, none unlisted, through logic or over its bound)
+     - passed on seeds 1, 3 (committed) and 4: 4,490 paths in 84 rows, none unlisted or through logic, Gray skew and reset destinations checked; seed 2 misses the bound of one row (fast_reset, 5.170 ns against 5.000 ns), listed in the README
 
 Second review
 -------------

@@ -4,7 +4,7 @@ Floorplan
 Design
 ------
 
-The design is placed by nextpnr-ecp5 with its static placer and no region constraint. Only the I/O cells, the clock cells that belong to a pin or an edge clock, and the PLL have fixed sites. Every other cell, including every block RAM and multiplier, is placed where the placer puts it, so the floorplan below is a result of the committed seed and not a constraint that a later run must meet.
+The design is placed by nextpnr-ecp5 with its static placer and no region constraint. Only the I/O cells, the clock cells that belong to a pin or an edge clock, the PLL and the sixteen HyperRAM read byte registers have fixed sites. Every other cell, including every block RAM and multiplier, is placed where the placer puts it, so the floorplan below is a result of the committed seed and not a constraint that a later run must meet.
 
 Locations are given in nextpnr tile coordinates. X counts columns from the left edge of the device (X0) to the right edge (X126), and Y counts rows from the top edge (Y0) to the bottom edge (Y95). Banks 0 and 1 lie on the top edge, banks 6 and 7 on the left edge and bank 3 on the right edge, so the pin plan fixes the cells that touch the pins as follows:
 
@@ -15,14 +15,14 @@ left capture                  lane and trigger I/O cells with their DELAYF and I
 right capture                 lane I/O cells with their DELAYF and IDDRX2F (bank 3, right edge)
 output link                   ODDRX2F cells of the four data pairs and the clock pair (bank 7, left edge)
 usb port and registers        USB FIFO pins (bank 0, top edge)
-hyperram                      HyperRAM pins with their ODDRX1F cells and the RWDS DELAYF (bank 1, top edge)
+hyperram                      HyperRAM pins with their ODDRX1F cells and the RWDS DELAYF (bank 1, top edge), and the sixteen read byte registers in the two slice rows behind the DQ pins (Y2 and Y3)
 clocks and top level          oscillator pin (bank 0), reset button and LEDs (bank 1), PLL
 ============================  =====================================================================
 
 Location constraints
 --------------------
 
-The flow uses three kinds of location constraint, and no other.
+The flow uses four kinds of location constraint, and no other.
 
 .. csv-table::
    :header: Constraint, Where, Reason
@@ -31,6 +31,7 @@ The flow uses three kinds of location constraint, and no other.
    "``LOCATE COMP`` and ``IOBUF`` on every port", constraints/bf_top.lpf, "the pin and I/O standard of each port, from the pin plan"
    "``BEL`` attribute on the PLL", rtl/top/bf_clocks.sv, "The ECLKBRIDGECS that carries the PLL's 200 MHz output to the edge clock of bank 7 is placed next to the cell that drives it. The PLL is therefore held at the upper-left PLL site (X1/Y4/EHXPLL_UL), on the side of bank 7."
    "``--85k --package CABGA756 --speed 8``", flow/make.inc, "the die, the pin map and the timing grade"
+   "``BEL`` of the HyperRAM read byte registers", flow/place_capture.py (nextpnr ``--pre-place``), "Each DQ pin's rising-edge byte register goes into the slice row next to the pin (Y2) and its falling-edge register into the row behind it (Y3), in the pin's column, because nextpnr takes one clock polarity per tile. The routed DQ paths are then short and alike on every seed, which keeps the strobe inside the read budget (see doc/interface.rst, HyperRAM read). The script fails if it does not find all sixteen registers."
 
 The forwarded clock pins (PCLKT6_0 and PCLKT3_0) are chosen in the pin plan so that each can drive the edge clock of its own bank. nextpnr then places each side's ECLKSYNCB and CLKDIVF next to its clock pin without a constraint. The link's edge clock takes ECLK1 of bank 7 and the divider CLKDIV_L1, because the left capture side already holds ECLK0 of bank 6 and CLKDIV_L0. Where each global clock enters the primary network (its DCCA site) is nextpnr's choice and is listed in the clock cell table below.
 

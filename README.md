@@ -35,9 +35,9 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | make model | Murphi model of the replay protocol (needs the Debian package rumur) |
 | make study | focusing study, about 5 minutes on 15 cores |
 | make cases | regenerates tests/cases from the model |
-| make top-review | the top-level review cases and Murphi counterexamples, run side by side (the whole group has not been timed since the tests became parallel; the full trace region alone takes about 90 minutes) |
-| make top-full | one full-length emission through the top level, about 8 minutes |
-| make top-rates | six full-window emissions at the highest trigger rate with a trace, and the right-to-left phase walk with the right side ahead |
+| make top-review | the top-level review cases and Murphi counterexamples, run side by side (in the release run the ci and review groups took about 2 h 20 min under coverage beside the other stages; the full trace region alone took 103 minutes) |
+| make top-full | one full-length emission through the top level, about 10 minutes |
+| make top-rates | six full-window emissions at the highest trigger rate with a trace, and the right-to-left phase walk with the right side ahead; make top-long runs these and top-full in one call |
 | make coverage | line coverage of the RTL by the top-level groups ci and review, a per-file table in build/coverage/coverage.txt |
 | make netlist-smoke | the core testbench on the synthesized bf_core netlist, about an hour |
 | make netlist-top | the top-level short test on the synthesized bf_top netlist, about 40 minutes with synthesis |
@@ -52,6 +52,8 @@ The tools are those on the machine's PATH: Yosys 0.69 with read_slang, nextpnr-e
 
 ## Status
 
+This is release 1.0 (VERSION register 0x00010000). Its RTL, flow, constraints and tests are those of commit 1425ea7, which the release run (runs/release-1.0) built with `make release` from a clean checkout: cases, model, focusing study, four seeds of place and route with their checks, coverage over the ci and review groups, the full-length and rate runs, both netlist smoke tests, the bitstream and the placement picture. The commits after it change only documents and run records. The release target ended with a failure for three reasons, each listed below: the Murphi tool was not yet installed on the machine (installed, then `make model` passed in the same folder), the crossing check of seed 2 misses one row, and the coverage run counts the listed miss reset_link.
+
 Figures below name the commit and the run that gave them. Run records are in runs/. Rows marked CI are checked by every CI run, and the CI time is that of the clean-clone run named in its row.
 
 ### Met
@@ -59,60 +61,60 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Item | Figure | From |
 |---|---|---|
 | Bit-exact model | 69 unit tests, each check with a failing case | tests/model, CI |
-| Focusing study | 40 of 40 targets within 2 dB of the ideal delay-and-sum, largest difference 0.72 dB (held rule ZERO, CIC3) | runs/focusing-study, model commit e164947 |
-| Replay protocol model | no error, every cover point hit, 1.37 M states in 26 s; four broken variants fail | make model, commit efb658a |
+| Focusing study | 40 of 40 targets within 2 dB of the ideal delay-and-sum, largest difference 0.72 dB (held rule ZERO, CIC3); the release run rewrote the committed figures and plot unchanged | runs/focusing-study, runs/release-1.0, commit 1425ea7 |
+| Replay protocol model | no error, every cover point hit, 1,374,640 states in 25 s; four broken variants fail | make model, runs/release-1.0, commit 1425ea7 |
 | Core against the model | every tracker step, decimator output and sample of five cases equal, latency exactly 576 cycles, markers at every spacing modulo 8 | tests/unit/run_core_tests.sh (580 passed), CI |
 | ASIC and FPGA wrapper variants | equal cycle for cycle on ten runs | tests/equiv, CI |
 | Top level against the model in CI | short test: three emissions matched on four beams at the link; ci_traffic: USB stalls both ways, a trigger-frame parity error, a link soft reset and a cable pull mid-capture with the board oscillator ramped between -100 and +100 ppm, every later emission matched with no host action | tests/top ci group, CI |
 | Each reset alone, access in its first cycle | usb, hram, core, left, right and board reset each in mid-traffic, a transfer at the port behind it in the first cycle after the reset ends, each with a late-access row that fails | tests/top reset_<domain>, CI |
-| Full-length emissions at the highest rate | six full-window sets at 1,876.689 Hz with the core clock 100 ppm slow, every beam 3,328 samples at 6.24938 MS/s, 26,624 trace records equal to the model at 50.00 MB/s, one NO_BUFFER drop and later triggers played; the phase walk with the right side ahead (DR-5) | runs/full-rate, commit 0be26cb |
-| Full-length emission | 6,656 words, 13,312 samples matched, latency field 576 | runs/full-emission, commit c2b1d24 |
+| Full-length emissions at the highest rate | six full-window sets at 1,876.689 Hz with the core clock 100 ppm slow, every beam 3,328 samples at 6.24938 MS/s, 26,624 trace records equal to the model at 50.00 MB/s, one NO_BUFFER drop and later triggers played; the phase walk with the right side ahead (DR-5); each bad-input row fails | make top-long, runs/release-1.0, commit 1425ea7 |
+| Full-length emission | 13,312 samples matched on four beams, latency field 576 | make top-long, runs/release-1.0, commit 1425ea7 |
 | Four-state run | every output of bf_top is 0 or 1 after reset, button held from power-up and pressed after lock | tests/top reset_values, CI |
-| Review cases at the top level | a trace read against the model and read-ahead while tracing (DR-12), cable pull mid-capture (DR-2, R-1), new steering every emission with host writes (DR-6), saturating sample next to a header (DR-8), extra and missing clock edges (R-3, DR-4), a soft reset of each domain in mid-traffic (DR-1), retraining with the right-to-left FIFO starting at 3, 4 and 5 words and the trigger swept over 5 ns in 0.5 ns steps (DR-3), the right side walking 25 ns over 40 emissions (DR-5), 20 triggers at exactly the highest rate with no drop and one early trigger dropped (DR-10), untrained triggers, model cases TC-M1 to TC-M5 | make top-review, commits 018c0c1 and a6c73a4 |
-| Paths that no earlier test reached | a training that fails and retries (three kinds of failure), all ten drop causes each with its counter and frame, left-side aborts and a full trace FIFO in unit testbenches | tests/top training_retry and drop_causes, commits 2e11a0b and 6c5858c; tests/unit/replay_left and trace_fifo, CI |
-| Review tests on the present RTL | cases, steering, pull_left, training_retry, training_match, training_range, drop_causes and the reset tests passed, and training_stuck, drop_causes_wrong and trace_full_early failed on their bad inputs as they must; the rest of the group was stopped to free the machine | tests/top, commit 6c5858c (RTL of ab20cfa) |
+| Review cases at the top level | a trace read against the model and read-ahead while tracing (DR-12), cable pull mid-capture (DR-2, R-1), new steering every emission with host writes (DR-6), saturating sample next to a header (DR-8), extra and missing clock edges (R-3, DR-4), a soft reset of each domain in mid-traffic (DR-1), retraining with the right-to-left FIFO starting at 3, 4 and 5 words and the trigger swept over 5 ns in 0.5 ns steps (DR-3), the right side walking 25 ns over 40 emissions (DR-5), 20 triggers at exactly the highest rate with no drop and one early trigger dropped (DR-10), untrained triggers, model cases TC-M1 to TC-M5 | make coverage (ci and review groups), runs/release-1.0, commit 1425ea7 |
+| Paths that no earlier test reached | a training that fails and retries (three kinds of failure), all ten drop causes each with its counter and frame, a trace that stops on a full region (3,076 emissions, 786,432 records), left-side aborts and a full trace FIFO in unit testbenches | tests/top training_retry, drop_causes and trace_full, runs/release-1.0, commit 1425ea7; tests/unit/replay_left and trace_fifo, CI |
+| Review and ci groups on the release commit | 71 tests: 44 passed, 24 bad-input rows failed as they must, 2 Icarus runs passed; resets failed only on its listed miss reset_link | make coverage, runs/release-1.0, commit 1425ea7 |
+| Line coverage | 97.8 % of 2,225 procedural lines by the 44 passing tests of the ci and review groups | make coverage, runs/release-1.0, commit 1425ea7 |
+| Withdrawn host write and kept training request | a host write already waiting for the HyperRAM when a fetch of its set starts is written after the fetch; a training request during a training or a capture gives one more training once the side is idle; each with bad-input rows that fail | tests/unit/host_smoke and tests/unit/capture_smoke, CI |
 | Word-clock runts | every runt case of the monitor testbench flagged at five phases by the word count check | tests/unit/capture_smoke, CI |
-| Netlist smoke tests | core: all 256 samples of core_short on the bf_core netlist; top: training and three emissions matched at the link on the bf_top netlist | make netlist-smoke, commit 02de622; make netlist-top, commit 0be26cb |
+| Netlist smoke tests | core: core_short equal on the bf_core netlist; top: training and three emissions matched at the link on the bf_top netlist; each fails on a wrong expected file | make netlist-smoke and make netlist-top, runs/release-1.0, commit 1425ea7 |
 | One tracker out of context | 234 logic cells, 169.6 MHz at a 67 MHz target | tracker area run, commit be7ad75 |
-| Every clock on the committed seed and on others | every clock met on seeds 2, 3 (committed) and 4, seed 1 not finished in the session; clk_fast 237.1 to 252.3 MHz against 200, clk_core 71.4 to 76.6 MHz against exactly 50, clk_hram 108.4 to 111.9 MHz against 100, clk_link 141.0 to 159.3 MHz against 100 | runs/pnr-09-fast-reset, commit 05951dd |
-| Hold | met on seeds 2, 3 and 4 with an assumed clock spread of 0.3 ns between tiles, worst slack 0.108 ns | tools/check_hold.py, runs/pnr-09-fast-reset |
-| Every crossing listed, synchronized and bounded | 4,490 routed crossing paths in 84 table lines, Gray pointer skew and reset destinations included, no failure on seeds 2, 3 and 4 | tools/check_crossings.py, runs/pnr-09-fast-reset |
+| Every clock on every seed | every clock met on all four seeds; clk_fast 210.26 to 260.01 MHz against 200, clk_core 66.55 to 72.24 MHz against exactly 50, clk_hram 106.22 to 118.11 MHz against 100, clk_link 133.39 to 155.57 MHz against 100 | runs/release-1.0, commit 1425ea7, seed 3 committed |
+| Hold | met on all four seeds with an assumed clock spread of 0.3 ns between tiles, worst slack 0.163 ns | tools/check_hold.py, runs/release-1.0, commit 1425ea7 |
+| Every crossing listed, synchronized and bounded | 4,490 routed crossing paths in 84 table lines, Gray pointer skew and reset destinations included, no failure on seeds 1, 3 (committed) and 4; seed 2 misses one row (known issues) | tools/check_crossings.py, runs/release-1.0, commit 1425ea7 |
 | Output link clocking | edge clock on ECLK1 of bank 7 through the left edge clock bridge, word clock from CLKDIV_L1 of that edge clock, divider and serializers released while the edge clock is stopped | runs/pnr-07-link-divider and pnr-08-monitor-reset; gearing probe of tests/top with a bad-input row |
-| Full design fits | 58,074 of 83,640 logic cells (69 %), 30,493 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/pnr-08-monitor-reset, seed 3 |
-| Bitstream | ecppack packs the routed seed-3 design (1.55 MB) | runs/pnr-08-monitor-reset |
+| Full design fits | 58,067 of 83,640 logic cells (69 %), 30,502 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/release-1.0, commit 1425ea7, seed 3 |
+| HyperRAM read capture | the strobe lies -0.133 to +0.110 ns from the middle of the byte on all four seeds, inside the plus or minus 0.725 ns that the read budget leaves, with the byte registers next to their pins and the strobe delay at 85 taps | tools/io_paths.py, runs/release-1.0, commit 1425ea7 |
+| Bitstream | ecppack packs the routed seed-3 design (1,548,168 bytes) | runs/release-1.0, commit 1425ea7 |
 | Every port has its pin and I/O standard | 75 ports, 114 pins, checked against the interface table | tools/check_constraints.py, CI |
 | Interface timing budgets | one per external interface, assumed figures marked; USB input 1.117 ns of setup and 1.100 ns of hold margin with the 80-tap input delay | doc/interface.rst, section Interface timing |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan of the committed seed, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst, doc/interface.rst |
 | Planted bugs | every listed fault caught (two RTL, four constraints) | tests/mutants/table.csv, CI |
-| CI time | 17 min 32 s for .ci/run on a clean clone of commit 4652e45 with an empty HOME, with a four-seed place and route running beside it (16 min 51 s at commit 5e69a1e) | clean-clone runs of commits 4652e45 and 5e69a1e |
+| CI time | 27 min 46 s for .ci/run on a clean clone of commit 1425ea7 with an empty HOME, with the release run beside it (load about 30 on 15 cores); 17 min 32 s at commit 4652e45 beside a four-seed place and route | clean-clone runs of commits 1425ea7 and 4652e45 |
 
 ### Open
 
-Everything in the known issues below is open. The main items are the release run itself (coverage, review group and both netlist smoke tests on one commit), clk_fast on the fourth seed, the HyperRAM read path, whose routed spread exceeds its allowance on the present design, and the resource estimates.
+Everything in the known issues below is open. The main items are the resource estimates, the crossing row that seed 2 misses by 0.170 ns, the link reset's first slot (reset_link), and the virtual transmit source, which a later release builds.
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Resource estimates | missed | LUT4 58,074 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/pnr-08-monitor-reset, seed 3) |
-| clk_fast on every seed | three of four seeds shown | run 7 seed 4 (198.06 MHz) and run 8 seed 2 (161.5 MHz) missed it through a fast reset synchronizer that nextpnr pulled towards the reset pin, because it times the pin into that synchronizer as a 5 ns path; commit 05951dd takes the fast synchronizers from the core's reset, and run 9 met every clock on seeds 2, 3 and 4 (clk_fast 237.1 to 252.3 MHz), while seed 1 had not finished when the session ended (runs/pnr-09-fast-reset) |
-| HyperRAM read capture | routed spread beyond its allowance | the RWDS clock path minus the DQ data paths stayed inside the plus or minus 0.65 ns of the read budget on seeds 1, 3 and 4 of run 8 (-0.451 to +0.394 ns) but reaches -0.677 ns on run 7 seed 3 and -0.844 to -1.056 ns on seeds 2, 3 and 4 of run 9, because the DQ capture registers are fabric flip-flops placed at varying distances from the pins; capture registers in the I/O cells or a strobe delay chosen from each build's routed delays would fix it and are not built; the DCC and global tree delays, which nextpnr does not model, are not in the figures; the latency count is assumed |
+| Resource estimates | missed | logic cells 58,067 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/release-1.0, commit 1425ea7, seed 3) |
+| HyperRAM read strobe | clock tree not in the figure | the routed figures of tools/io_paths.py leave out the DCC and global tree delay of the strobe, which nextpnr does not give, and the latency count is assumed; not measured on a board |
 | Trigger not trained | 0.135 ns of margin in the budget | the host must know the board's skew to place TRIGGER_TAP |
 | LVDS lanes cut by the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit; training now reports a cut eye (LANE bit 24, STATUS bit 12), which most lanes are, and the margin follows from the eye width in LANE; placing the sampling point of a cut eye away from the seen edge would raise the worst case to about 0.43 ns and is not built |
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
-| Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (run 7, seed 3); DELAYF LOADN and MOVE hold taken as 0 ns |
+| Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.163 ns (runs/release-1.0, commit 1425ea7, seed 2); DELAYF LOADN and MOVE hold taken as 0 ns |
+| Crossing check on seed 2 | fast_reset row 5.170 ns against its 5.000 ns bound | the register-file reset on clk_core sits beside the register file (X117/Y17) and reaches the left fast reset synchronizer (X60/Y55) in 5.170 ns, over the one fast period that the specification gives a reset request; seeds 1, 3 and 4 pass with 4.723, 4.089 and 4.763 ns. The path ends on a two-stage reset synchronizer, so a late release costs a fast cycle and no wrong state. A register stage of its own per fast synchronizer would shorten it and is not built (runs/release-1.0, commit 1425ea7) |
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
-| Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI) |
+| Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI), so the resets test and the coverage run of the release report a failure (runs/release-1.0) |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
-| Two fixes without their own test | not reached by a test | a host write already waiting for the HyperRAM when a fetch of its set starts is now withdrawn until the fetch ends, and a training request during a capture or a training is now kept; the CI and review tests pass with both, but no test creates either case |
+| Kept training request after a failed training | waits for the retry | a host training request that arrives during a training that then fails starts nothing at once; the retry 21 ms later serves it (doc/interface.rst, Concurrent requests) |
 | Word count check | a runt that the capture registers take and the counter does not, and that the sampling misses, is not caught | counter and capture registers are different flip-flops on one net (doc/spec, Clock monitors, Limits) |
 | FIFO fault between captures | not counted | a right-to-left FIFO fault with no capture in progress sets no drop counter and shows only as SIDE_DOWN on the next trigger and a retraining (full_rate far walk, runs/full-rate) |
 | Failed offset measurement | its setting is still written | a stream whose offset is out of range fails the training but its out-of-range setting reaches the aligner and LANE (training_range) |
 | Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
-| Line coverage | not rerun | the 95.0 % figure is from commit c2b1d24, before the tests of this release; the release run reruns it |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
-| Review group | partly rerun on the present RTL | glitch, retrain, resets, the Murphi cases, phase_sweep, trigger_sweep, untrained_trigger, rate and the trace tests last passed on commits 018c0c1 and a6c73a4; the run on commit 6c5858c was stopped before them; the release run reruns the group |
-| Full trace region at the top level | no complete run | trace_full played and matched 2,732 of its 3,076 emissions on commit 5e69a1e (every check passed) before the run was stopped by mistake after 98 minutes, so the stop on a full region is reached only by the host smoke test and the unit test; an earlier run ran out of the HyperRAM model's pages, which now hold the whole 8 MiB |
 | LANE register crossing | about 1,950 flip-flops | every LANE word has its own two-flop synchronizer; a scanned read would cost about 100 |
 | Netlist smoke tests | outside CI | make netlist-smoke (bf_core, 57 minutes) and make netlist-top (bf_top, about 40 minutes with synthesis); two-state, no timing, no internal probes |
 | Bitstream in CI | packing only | CI runs nextpnr --pack-only; the bitstream comes from the full-size run |
