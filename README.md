@@ -116,7 +116,7 @@ Everything in the known issues below is open. The main items are the resource es
 | Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
 | LANE register crossing | about 1,950 flip-flops | every LANE word has its own two-flop synchronizer; a scanned read would cost about 100 |
-| Netlist smoke tests | outside CI | make netlist-smoke (bf_core, 57 minutes) and make netlist-top (bf_top, about 40 minutes with synthesis); two-state, no timing, no internal probes |
+| Netlist smoke tests | outside CI | make netlist-smoke (bf_core, four-state in Icarus, about an hour) and make netlist-top (bf_top, two-state in Verilator, about 40 minutes with synthesis; its build alone took 38 minutes under the load of the release run); no timing, no internal probes |
 | Bitstream in CI | packing only | CI runs nextpnr --pack-only; the bitstream comes from the full-size run |
 | Testbench models | edge-free | the DELAYF and IDDRX2F models have no setup and hold window and the front ends no jitter, so an eye edge is seen only as a slipped bit; the capture testbench closes the taps at each lane's edge; the capture testbench's clocks do not drift (timescale rounding) |
 | ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DELAYG and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document; the DELAYF model steps once on an unknown MOVE before reset |

@@ -2,7 +2,7 @@
 
 Commit 1425ea7 was cloned into an empty folder and built with `make release PNR_THREADS=2` (nextpnr-ecp5 0.11.1 with the static placer and no allow-fail or allow-unconstrained option, Yosys 0.69, Verilator 5.046, Icarus Verilog 13). The release target regenerates the test cases and compares them with the committed ones, then runs the model, the focusing study, place and route of four seeds with their checks, coverage over the ci and review groups, the full-length and rate runs, both netlist smoke tests, the bitstream and the placement picture. A clean-clone CI run of the same commit ran beside it.
 
-Two stages of the release target failed for want of a tool on this machine and were run again by hand in the same folder after installing the tool: the Murphi model (`make model`, needs the Debian package rumur) and the plot of the focusing study (Python's matplotlib, installed before the study reached its plot, so the study's own run passed). The release target's exit status is therefore that of its first attempt, and it also carries the crossing check failure of seed 2 below.
+One stage of the release target failed for want of a tool on this machine: the Murphi model, which needs the Debian package rumur. The package was installed and `make model` was run again by hand in the same folder, where it passed. Python's matplotlib, which the focusing study's plot needs, was installed while the study ran and before it reached its plot, so the study passed in the release target itself. The release target therefore ended with a failure, which also carries the crossing check failure of seed 2 and the listed miss reset_link in the coverage run (both below).
 
 ## Summary
 
@@ -64,7 +64,7 @@ The sixteen read byte registers are placed by flow/place_capture.py in the two s
 
 ## Full-length runs
 
-`tests/top/run.sh rates full` in Verilator, three simulations at a time (the bench built in 2,303 s under the load of the run):
+`tests/top/run.sh rates full` (make top-long) in Verilator, three simulations at a time:
 
 | Test | Expect | Result |
 |---|---|---|
@@ -82,7 +82,7 @@ The rows are those of runs/full-rate, whose record explains each bad-input row.
 
 ## Netlist smoke tests
 
-`make netlist-smoke` synthesized bf_core alone and ran core_short on its netlist in Icarus with the project's primitive models: 7 passed, and the run with a wrong expected file fails. `make netlist-top` built the bf_top netlist of this run's synthesis in Verilator and ran the short test: both sides trained at 2,030.5 us, the last of three frames at 2,219.9 us, 19 passed, and the run with a wrong expected sample fails. Both are two-state runs with no timing.
+`make netlist-smoke` synthesized bf_core alone and ran core_short on its netlist in Icarus with the project's primitive models: 7 passed, and the run with a wrong expected file fails. The Icarus build of the bf_core netlist took 1,663 s. `make netlist-top` built the bf_top netlist of this run's synthesis in Verilator (2,303 s) and ran the short test: both sides trained at 2,030.5 us, the last of three frames at 2,219.9 us, 19 passed, and the run with a wrong expected sample fails. The bf_core run is four-state (Icarus), the bf_top run two-state (Verilator), and neither has timing.
 
 ## Coverage
 
