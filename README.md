@@ -89,7 +89,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Interface timing budgets | one per external interface, assumed figures marked; USB input 1.117 ns of setup and 1.100 ns of hold margin with the 80-tap input delay | doc/interface.rst, section Interface timing |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan of the committed seed, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst, doc/interface.rst |
 | Planted bugs | every listed fault caught (two RTL, four constraints) | tests/mutants/table.csv, CI |
-| CI time | 27 min 46 s for .ci/run on a clean clone of commit 1425ea7 with an empty HOME, with the release run beside it (load about 30 on 15 cores); 17 min 32 s at commit 4652e45 beside a four-seed place and route | clean-clone runs of commits 1425ea7 and 4652e45 |
+| CI time | 16 min 51 s for .ci/run on a clean clone of commit 2b14e6b (the release RTL and tests) with an empty HOME on a quiet machine; 27 min 46 s for commit 1425ea7 with the release run beside it (load about 30 on 15 cores) | clean-clone runs of commits 2b14e6b and 1425ea7 |
 
 ### Open
 
