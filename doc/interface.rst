@@ -272,7 +272,7 @@ board skew of DQ against RWDS                                              0.100
 left for the routed RWDS clock path against the DQ data paths              0.725     each side
 =========================================================================  ========  ==============================================
 
-The read budget leaves plus or minus 0.725 ns for the strobe's offset from the middle of the byte in the routed delays, which is the routed RWDS clock path minus the DQ data path plus the setting's 15 taps (0.375 ns) below a quarter clock. The specification allows plus or minus 1.7 ns there, which holds only if every other contributor is zero. tools/io_paths.py measures the offset on every seed of a full-size run (make pnr-seeds). Before the byte registers were placed next to their pins, the DQ paths followed the placement and the difference reached -1.056 ns (run 9). The figures leave out the DCC and the global tree, which nextpnr does not model. CS# has 12.5 ns against an assumed 3 ns of setup and 0 ns of hold, so it needs no further budget.
+The read budget leaves plus or minus 0.725 ns for the strobe's offset from the middle of the byte in the routed delays, which is the routed RWDS clock path minus the DQ data path plus the setting's 15 taps (0.375 ns) below a quarter clock. The specification allows plus or minus 1.7 ns there, which holds only if every other contributor is zero. tools/io_paths.py measures the offset on every seed of a full-size run (make pnr-seeds). On the four seeds of the release 1.0 run the offset lies between -0.133 and +0.110 ns (runs/release-1.0). Before the byte registers were placed next to their pins, the DQ paths followed the placement and the difference reached -1.056 ns (runs/pnr-09-fast-reset). The figures leave out the DCC and the global tree, which nextpnr does not model. CS# has 12.5 ns against an assumed 3 ns of setup and 0 ns of hold, so it needs no further budget.
 
 USB FIFO bridge
 ~~~~~~~~~~~~~~~
