@@ -380,6 +380,13 @@ module tb_capture;
     other_cause.push_back(other);
   endtask
 
+  // one trigger 400 bits ahead whose frame must be clean on both sides, and time for it to leave
+  task automatic play_clean(input int index);
+    send_trigger(bit_index + 400, index);
+    expect_frame(CAUSE_NONE, CAUSE_NONE);
+    #(60000);
+  endtask
+
   // every left reset must last until the core has seen it
   bit left_reset_seen = 1'b1;
   int left_resets = 0;
@@ -541,9 +548,7 @@ module tb_capture;
     `WAIT_FOR("FIFO fault", fifo_fault === 1'b1, 10_000)
     if (errors != 0) return;
     wait_retrained();
-    send_trigger(bit_index + 400, 2);
-    expect_frame(CAUSE_NONE, CAUSE_NONE);
-    #(60000);
+    play_clean(2);
     if (!fault_seen) begin
       $display("FAIL FIFO fault never flagged");
       errors++;
@@ -562,9 +567,7 @@ module tb_capture;
     `WAIT_FOR("left reset", left_rst_n === 1'b0, 10_000)
     if (errors != 0) return;
     wait_retrained();
-    send_trigger(bit_index + 400, 2);
-    expect_frame(CAUSE_NONE, CAUSE_NONE);
-    #(60000);
+    play_clean(2);
     if (left_resets != resets_before + 1) begin
       $display("FAIL %0d left resets, expected 1", left_resets - resets_before);
       errors++;
@@ -632,6 +635,19 @@ module tb_capture;
 
   always @(posedge training) training_starts++;
 
+  // no further training may start in the 100 us after the last one ends, and the side then plays
+  task automatic expect_trainings_then_play(input int starts, input int expected, input string when,
+                                            input int index);
+    #(100_000);
+    if (training_starts != starts + expected) begin
+      $display("FAIL %0d trainings %s, expected %0d", training_starts - starts, when, expected);
+      errors++;
+    end
+    if (errors != 0) return;
+    `WAIT_FOR("trigger unmute", trigger_mute === 1'b0, 200_000)
+    play_clean(index);
+  endtask
+
   task automatic run_train_during_training();
     int starts;
     starts = training_starts;
@@ -646,16 +662,7 @@ module tb_capture;
     `WAIT_FOR("end of the requested training", trained === 1'b1, 6_000_000)
     `WAIT_FOR("training after the kept request", training_starts == starts + 2, 2_000)
     `WAIT_FOR("end of the kept training", trained === 1'b1, 6_000_000)
-    #(100_000);
-    if (training_starts != starts + 2) begin
-      $display("FAIL %0d trainings after a request during a training, expected 2", training_starts - starts);
-      errors++;
-    end
-    if (errors != 0) return;
-    `WAIT_FOR("trigger unmute", trigger_mute === 1'b0, 200_000)
-    send_trigger(bit_index + 400, 1);
-    expect_frame(CAUSE_NONE, CAUSE_NONE);
-    #(60000);
+    expect_trainings_then_play(starts, 2, "after a request during a training", 1);
   endtask
 
   task automatic run_train_during_capture();
@@ -675,16 +682,7 @@ module tb_capture;
     end
     `WAIT_FOR("training after the capture", training_starts == starts + 1, 2_000)
     `WAIT_FOR("end of the training", trained === 1'b1, 6_000_000)
-    #(100_000);
-    if (training_starts != starts + 1) begin
-      $display("FAIL %0d trainings after two requests during a capture, expected 1", training_starts - starts);
-      errors++;
-    end
-    if (errors != 0) return;
-    `WAIT_FOR("trigger unmute", trigger_mute === 1'b0, 200_000)
-    send_trigger(bit_index + 400, 2);
-    expect_frame(CAUSE_NONE, CAUSE_NONE);
-    #(60000);
+    expect_trainings_then_play(starts, 1, "after two requests during a capture", 2);
   endtask
 
   initial begin
