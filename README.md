@@ -52,7 +52,7 @@ The tools are those on the machine's PATH: Yosys 0.69 with read_slang, nextpnr-e
 
 ## Status
 
-This is release 1.0 (VERSION register 0x00010000). Its RTL, flow, constraints and tests are those of commit 1425ea7, which the release run (runs/release-1.0) built with `make release` from a clean checkout: cases, model, focusing study, four seeds of place and route with their checks, coverage over the ci and review groups, the full-length and rate runs, both netlist smoke tests, the bitstream and the placement picture. The commits after it change only documents, run records and, in tests/unit/capture_smoke/tb_capture.sv, two shared tasks in place of repeated lines with the same checks. The release target ended with a failure for three reasons, each listed below: the Murphi tool was not yet installed on the machine (installed, then `make model` passed in the same folder), the crossing check of seed 2 misses one row, and the coverage run counts the listed miss reset_link.
+This is release 1.0 (VERSION register 0x00010000). Its RTL, flow and constraints are those of commit 1425ea7, which the release run (runs/release-1.0) built with `make release` from a clean checkout: cases, model, focusing study, four seeds of place and route with their checks, coverage over the ci and review groups, the full-length and rate runs, both netlist smoke tests, the bitstream and the placement picture. The commits after it change only documents, run records and, in tests/unit/capture_smoke/tb_capture.sv, two shared tasks in place of repeated lines with the same checks. The release target ended with a failure for three reasons, each listed below: the Murphi tool was not yet installed on the machine (installed, then `make model` passed in the same folder), the crossing check of seed 2 misses one row, and the coverage run counts the listed miss reset_link.
 
 Figures below name the commit and the run that gave them. Run records are in runs/. Rows marked CI are checked by every CI run, and the CI time is that of the clean-clone run named in its row.
 
