@@ -26,11 +26,11 @@ samples per beam and emission       window bits / 8              3,328 for the f
 core clock                          50.000 MHz exactly           PLL from 25 MHz, VCO 600 MHz
 playback of a full window           532.48 us                    26,624 cycles at 50 MHz
 playback gap G                      16 core cycles               see `Emission timeline`_
-image-point lag A                   512 core cycles              see `Read index and lag`_
-core latency                        576 core cycles              see `Latency`_
+image-point lag A                   1,024 core cycles            see `Read index and lag`_
+core latency                        1,088 core cycles            see `Latency`_
 ==================================  ===========================  =====================================
 
-The window length is a register value WINDOW in units of 16 bits (32 to 1,664), so every window is a whole number of delay-line words and decimated samples. The lower limit keeps a tracker that reads past the end of its window from reaching the bits of the emission two later, which carry the same 1-bit tag when emissions play back to back.
+The window length is a register value WINDOW in units of 16 bits (60 to 1,664), so every window is a whole number of delay-line words and decimated samples. The lower limit keeps a tracker that reads past the end of its window from reaching the bits of the emission two later, which carry the same 1-bit tag when emissions play back to back. Such a tracker reads at most A + W - 48 bits after its own marker, with W the window in bits, and the emission two later starts at least 2 (W + G) bits after it, so W must exceed A - 48 - 2G = 944 bits, which gives WINDOW = 60.
 
 Clocks and crossings
 --------------------
@@ -143,7 +143,7 @@ which is 1,876.69 Hz for the full window, a quarter of the chip's rate for the s
 Parameter sets
 --------------
 
-The host writes the parameter sets of an imaging sequence into HyperRAM once. A set is 2,048 bytes and holds, for each of the four beams, the transmit-term settings, 32 tracker start entries in start order and 32 apodization entries. The layout is given in the board interface document. An accepted trigger starts the fetch of its set into the on-chip bank of its buffer during capture. The bank of a buffer is written only while the buffer is not playing, so a set in use is never overwritten. A set that has not arrived when its buffer is due to play, 8,192 core cycles or more after its fetch was requested, drops the emission with cause SET_NOT_READY. The apodization of an emission reads its bank until 523 cycles after the emission's last bit is played, so a fetch into that bank is requested no earlier than 592 cycles after that last bit. A fetched set whose own index field differs from the index asked for drops the emission with cause SET_INVALID.
+The host writes the parameter sets of an imaging sequence into HyperRAM once. A set is 2,048 bytes and holds, for each of the four beams, the transmit-term settings, 32 tracker start entries in start order and 32 apodization entries. The layout is given in the board interface document. An accepted trigger starts the fetch of its set into the on-chip bank of its buffer during capture. The bank of a buffer is written only while the buffer is not playing, so a set in use is never overwritten. A set that has not arrived when its buffer is due to play, 8,192 core cycles or more after its fetch was requested, drops the emission with cause SET_NOT_READY. The apodization of an emission reads its bank until A + 11 = 1,035 cycles after the emission's last bit is played, so a fetch into that bank is requested no earlier than A + 80 = 1,104 cycles after that last bit. A fetched set whose own index field differs from the index asked for drops the emission with cause SET_INVALID.
 
 Core datapath
 -------------
@@ -155,20 +155,29 @@ Each channel's delay line is a 1024 x 18 two-port SRAM macro: 16 data bits and a
 
 The read port serves the four beams in turn, beam b in the cycles where the free-running core cycle count modulo 4 equals b. Each channel and beam holds a window of two words (W0, W1) with a valid flag each. In its slot the read port fetches the word at the tracker's pointer if W0 is not valid, else the following word if W1 is not valid. When the pointer moves into the next word, W1 becomes W0 and W1 is marked not valid. A tracker bit is taken from W0, and it counts as in the window only if the word's tag equals 2'b1e for the tracker's own emission parity. The read latency of the macro is one cycle after the registered address.
 
+A beam with a virtual source in front of the aperture jumps its pointers by w_j bits at step n_j (see `Transmit-term generator`_). The window of each channel and beam is therefore kept in a LUT RAM of two halves, and the beam's bank bit selects the half that the trackers read. Before the jump the read port fills the other half in two fixed slots of the beam, for every tracker of the beam that is open:
+
+- in the slot whose step lies in n_j - 10 to n_j - 7, the word (P + w_j + 16) div 16,
+- in the slot whose step lies in n_j - 6 to n_j - 3, the word (P + w_j) div 16,
+
+where P is the tracker's pointer in that slot. Only the compiler's rule on start steps makes every open tracker a running one here (see `Loading and start`_). The slot of the beam at step n_j fetches nothing. In the update of step n_j every running tracker adds w_j to its pointer, the bank bit of the beam toggles, and the two new words become the window. Between the first fill and the jump the pointer moves by at most 11 bits, so the landing point lies in one of the two words. W0 is the word that holds it, and W1 is valid only if the two words differ and the pointer lands in the earlier one. Otherwise the pointer lies at bit 10 or below of W0, and W1 arrives from the next slot of the beam (at step n_j + 4 at the latest) before the pointer can leave W0 in the update of step n_j + 6. The old half is not read again in that emission. A jump does not change the rule of the first window in the slots before n_j - 10, and these cover the pointer's own word crossings, because a tracker crosses at most one word in 16 steps.
+
 The write of word m happens in the cycle after its last bit is collected. A read never meets a write on one address, because the lag rule below keeps every read at least three words behind the word being written and never more than 1,020 words behind it.
 
 Read index and lag
 ~~~~~~~~~~~~~~~~~~
 
-For tracker (c, b) the image point at core step n (counted from the marker, n = 0 at the trigger bit) is at range rho = n - A along beam b, with A = 512. The receive distance v (from the image point to element c) and the transmit distance u (from the transmit origin to the image point) are integers in units of L, and the tracker reads the emission bit
+For tracker (c, b) the image point at core step n (counted from the marker, n = 0 at the trigger bit) is at range rho = n - A along beam b, with A = 1,024. The receive distance v (from the image point to element c) and the transmit distance u (from the transmit origin to the image point) are integers in units of L, and the tracker reads the emission bit
 
   p(rho) = (u + v + 1) div 2
 
 with no offset subtracted. The lag between the write stream and the image points is made by starting the image points A cycles after the marker, never by an offset on the read index, so every tracker of a beam focuses on the same image point in every cycle.
 
-The host must give start states that meet the lag rule p <= n - 48 at the preload step (n0 - 12) and at every later step. Because u and v each grow by at most 1 per step, p - n never increases after the start, so the rule need only hold at the start. The rule also bounds the other side: n - p <= A + rho (1 - r) / 2 + abs(x) / 2, which stays below the 16,320 bits that the ring allows for every transmit rate r in [0, 1] over the full window.
+The host must give start states that meet the lag rule p <= n - 48 at the preload step (n0 - 12) and at every later step. Because u and v each grow by at most 1 per step, p - n never increases after the start or after a jump, so the rule need only hold at the start and, for a beam with a source in front, in step n_j + 1 for every tracker that runs in step n_j. The rule also bounds the other side: n - p <= A + rho (1 - r) / 2 + abs(x) / 2, which stays below the 16,320 bits that the ring allows for every transmit rate r in [0, 1] over the full window.
 
-The lag A = 512 covers the geometry that the project supports: elements within 2.4 mm of the array centre (621 L), steering up to 45 degrees, f-number 1 or more with tan(steer) <= 2F, and a transmit distance that does not exceed the range (u <= rho). At aperture entry the receive excess is v - rho <= abs(x) (sin(steer) + cos(steer) / (4F)), at most 549 L, so p - rho <= 275 bits, and A - 275 = 237 bits of margin remain above the 48 that the delay line needs. A later transmit term with u - rho up to 376 L still fits.
+The lag covers the geometry that the project supports: elements within 2.4 mm of the array centre (621 L), steering up to 45 degrees, f-number 1 or more with tan(steer) <= 2F, and a transmit distance u - rho of up to about d right after a jump, where d is the distance by which the receive line misses a source in front. At aperture entry the receive excess is v - rho <= abs(x) (sin(steer) + cos(steer) / (4F)), at most 549 L. Four receive lines at the two-way Nyquist spacing around a transmit line focused at 10 cm pass up to d = 1,220 L from the focus, so right after the jump p - rho reaches about (1,220 + 460) / 2 = 840 bits, and A = 1,024 leaves 184 bits above the 48 that the delay line needs. With A = 512 such sets would break the lag rule beyond about 13 degrees of steering at 6 cm. On the far side n - p stays below A + rho / 2 + 310, about 14,650 bits, against the 16,320 of the ring.
+
+Below a deep focus the image points right after the jump read bits later in the emission than a plane wave would, and the deepest image points of a full window read past its last bit (x = 0). The depth that a beam covers is the range at which the first of its trackers reaches p = window bits. The focusing study gives it for each focal depth (see `Focusing study`_).
 
 Trackers
 ~~~~~~~~
@@ -197,8 +206,9 @@ In each cycle of a running tracker, with the beam's transmit increment du:
   delta = du + dv
   if delta = 2, P <= P + 1
   if delta = 1, P <= P + (Q = 0 ? 1 : 0) and Q <= not Q
+  in step n_j of its beam, P <= P + w_j in addition
 
-The decision, the selection and the register update form the single-cycle loop. The pointer advances by 0 or 1 per cycle, never backwards. The host's geometry rules keep G within [-4q, 4d) and the widths above are enough for ranges up to 32,767 L.
+The decision, the selection and the register update form the single-cycle loop. The pointer advances by 0 or 1 per cycle, never backwards. The beam's jump operand is w_j in step n_j and 0 in every other step, and it enters the pointer's adder beside the 0 or 1 step, so the jump adds no logic level to the loop. Q does not change in a jump, because the transmit distance jumps by the even amount 2 w_j. A jump does not count as an advance for the held-bit rule. The host's geometry rules keep G within [-4q, 4d) and the widths above are enough for ranges up to 32,767 L.
 
 Loading and start
 ~~~~~~~~~~~~~~~~~
@@ -209,12 +219,36 @@ Each tracker starts when its element enters the beam's constant-f-number apertur
 
 The first entry is preloaded no earlier than step A - 12 of its emission, which is at least 4 cycles after the previous emission's stop.
 
+In a beam with a source in front, no tracker may start from step n_j - 15 to n_j + 12. The compiler moves such a start to n_j + 13, and the entries after it one step later each where they would tie, with the state of the new step. Every tracker that is open while the second window is filled is then running, and every tracker that runs in step n_j has run since n_j - 16 at least. A tracker that starts after n_j gets its start state from the transmit distance after the jump and does not jump. The elements concerned lie at the aperture edge at the focal depth, where the weight that they lose over at most 28 steps is below (pi x 28 / (2 (rho_j + 28)))^2, 7 x 10^-5 for a focus at 2 cm.
+
 Transmit-term generator
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One generator per beam gives u(rho) = floor((phase + rate x rho) / 65,536) for rho >= 0, with rate in [0, 65,536] (17 bits, 65,536 is 1.0) and phase in [0, 65,535] from the beam's settings. It holds the 16-bit fraction, adds rate in every step from step A, and sends the carry as du to the 32 trackers of its beam. du at step n is u(rho + 1) - u(rho) for rho = n - A. The host computes u0 of every start entry from the same formula.
+Each beam of a parameter set selects one of three transmit models. The transmit distance u(rho) is:
 
-The later virtual transmit source in front of the aperture will need a jump of u at its focal depth. That release gives each read port a second two-word window, filled before the jump and swapped in at its step, and broadcasts the jump to every tracker of the beam in one cycle. It is not part of this release.
+================  ================================================================================
+Model             u(rho)
+================  ================================================================================
+plane wave        floor((phase + rate x rho) / 65,536), rate in [0, 65,536] (65,536 is 1.0)
+source behind     w(rho) - c
+source in front   c - w(rho) for rho <= rho_j, and c + w(rho) for rho > rho_j
+================  ================================================================================
+
+A virtual source S = (xs, zs) is given in the transmit frame, whose origin is the array centre, with zs < 0 behind the aperture and zs > 0 in front of it. c = round(\|S\|) and w(rho) = round(\|P - S\|) are integers in L, where P is the image point at range rho on the beam, and S's offsets along and across the beam are rounded to 1/8 L as an element's are. w is computed exactly, as v is. rho_j is the range of the beam's closest point to S, rounded to the nearest integer, so both branches of a source in front grow by 0 or 1 per step. At step n_j = A + rho_j the transmit distance jumps by J = 2 w_j, with w_j = w(rho_j).
+
+One generator per beam gives du, the increment of u in each step from step A, to the 32 trackers of its beam. For a source in front, the increment of step n_j is that of the later branch, and the jump is given apart as w_j on the beam's jump operand. The host computes u0 of every start entry from the same model.
+
+The generator is one recurrence for every model, one step ahead of the trackers. Its registers E, D and K hold, for a source, E = floor(((8 rho - a)^2 + h^2) / 16) - (2 w + 1)^2 in the integer terms of the trackers (a and h in eighths of L), its first difference D = 8 (rho - a) + 4, and the correction K, which is D - 8 w - 8 while w grows and D + 8 w while it shrinks. In each step:
+
+  S1 = E + D, S2 = E + K (both in 21 bits)
+  change = S1 >= 0 while w grows, S2 < 0 while it shrinks
+  E <= change ? S2 : S1
+  D <= D + 8 and K <= change ? K : K + 8, for a source
+  du = change
+
+For a plane wave D = rate and K = rate - 65,536 are held, and E is the phase fraction less 65,536, so du is the carry of the release-1 accumulator. The generator loads E0, D0 and K0 (the state of rho = 0) in step A - 2. A source in front starts with w shrinking, and in step n_j - 2 the generator loads K with the beam's K_j = D(rho_j) - 8 w_j - 8 and lets w grow from then on. A source behind grows from the start. The three registers have 20 bits.
+
+The generator also drives the beam's jump operand (w_j in step n_j, else 0), toggles the beam's bank bit after step n_j, and marks the two second-window slots and the held slot of `Delay line`_. An assertion checks in step n_j - 1 that the generator's own w equals w_j, so a w_j that does not match its source is caught in simulation, and the trackers' samples differ from the model's.
 
 Tracker output and held bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,7 +296,7 @@ so 0x8000 never occurs in a sample. Steady full-scale input cannot reach the lim
 Latency
 ~~~~~~~
 
-Sample 0 of each beam leaves the core's output format exactly 576 core cycles after the marker enters the core, and sample j 8 j cycles after that. The core announces each emission to the output bridge 448 cycles after its marker (out_header), 128 cycles ahead of sample 0, which leaves the eight header slots of a frame room ahead of its samples. The figure is the chip's latency in core cycles. It is made of the image-point lag (512), the first decimation block (8), and the decimator, apodization, beam sum, filter and format pipeline, padded to 576 by the output format. The output frame carries it.
+Sample 0 of each beam leaves the core's output format exactly 1,088 core cycles after the marker enters the core, and sample j 8 j cycles after that. The core announces each emission to the output bridge 960 cycles after its marker (out_header), 128 cycles ahead of sample 0, which leaves the eight header slots of a frame room ahead of its samples. The figure is the chip's latency in core cycles. It is made of the image-point lag (1,024), the first decimation block (8), and the decimator, apodization, beam sum, filter and format pipeline, padded to 1,088 by the output format. The output frame carries it. The first release had a lag of 512 and a latency of 576, and the chip's second release has the same 1,088 as the prototype.
 
 Output link
 -----------

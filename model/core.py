@@ -9,7 +9,7 @@ emissions, so an emission is modelled alone from its own bits and set.
 import numpy as np
 
 from . import tables
-from .geometry import (BEAMS, CHANNELS, IMAGE_LAG, ParameterSet, transmit_distance)
+from .geometry import BEAMS, CHANNELS, IMAGE_LAG, MIN_WINDOW, ParameterSet
 
 HELD_ZERO = "zero"
 HELD_REPEAT = "repeat"
@@ -18,10 +18,11 @@ CIC_ORDER = 3
 
 TRACKERS = BEAMS * CHANNELS
 DECIMATION = 8
-CORE_LATENCY = 576
+CORE_LATENCY = 1088
 STAGE_TAIL = 16
 SAMPLE_LIMIT = 32767
 WINDOW_UNIT = 16
+WINDOW_MIN = MIN_WINDOW
 WINDOW_MAX = 1664
 
 _HANN = np.array(tables.HANN + (0,), dtype=np.int64)
@@ -42,13 +43,6 @@ def _start_arrays(pset):
     return start, sum0, g0, d0, k0
 
 
-def transmit_increments(settings, window_bits):
-    """du of every step from A to A + window bits - 1 for one beam."""
-    rho = np.arange(window_bits + 1, dtype=np.int64)
-    u = (settings.tx_phase + settings.tx_rate * rho) >> 16
-    return np.diff(u)
-
-
 def run_trackers(bits, pset, window_bits, held_rule=HELD_RULE):
     """Tracker outputs x (steps A + window bits + 16, 128) as -1, 0 or +1,
     and the pointer p of every step (-1 while a tracker is not running)."""
@@ -62,8 +56,10 @@ def run_trackers(bits, pset, window_bits, held_rule=HELD_RULE):
     channel = np.tile(np.arange(CHANNELS, dtype=np.int64), BEAMS)
     flat = np.concatenate([bits.reshape(-1).astype(np.int8), np.zeros(1, dtype=np.int8)])
     outside = flat.size - 1
-    du = np.stack([transmit_increments(s, window_bits) for s in pset.beams])
-    du = np.repeat(du, CHANNELS, axis=0)
+    increments = [s.transmit_increments(window_bits) for s in pset.beams]
+    du = np.repeat(np.stack([step for step, _, _ in increments]), CHANNELS, axis=0)
+    jump_step = np.repeat([-1 if n_j is None else n_j for _, n_j, _ in increments], CHANNELS)
+    jump_w = np.repeat([w_j for _, _, w_j in increments], CHANNELS).astype(np.int64)
 
     g = np.zeros(TRACKERS, dtype=np.int64)
     d = np.zeros(TRACKERS, dtype=np.int64)
@@ -103,7 +99,9 @@ def run_trackers(bits, pset, window_bits, held_rule=HELD_RULE):
         delta = du[:, n - IMAGE_LAG] + dv
         advance = running & ((delta == 2) | ((delta == 1) & (q == 0)))
         q = np.where(running & (delta == 1), 1 - q, q)
-        p = p + advance
+
+        # the jump of 2 w_j in u moves p by w_j and keeps Q, and is no advance for the held bit
+        p = p + advance + np.where(running & (jump_step == n), jump_w, 0)
         moved = advance
     return x, pointer
 
@@ -165,8 +163,8 @@ def run_emission(bits, pset, window, held_rule=HELD_RULE, cic_order=CIC_ORDER,
     (4, window * 2) int16, and with stages=True also a dict of the internal
     values (p, x per step; s, w per sample and tracker; Y, y, z per beam).
     """
-    if not 1 <= window <= WINDOW_MAX:
-        raise ValueError("window must be 1 to 1,664")
+    if not WINDOW_MIN <= window <= WINDOW_MAX:
+        raise ValueError("window must be 60 to 1,664")
     window_bits = window * WINDOW_UNIT
     bits = np.asarray(bits)
     if bits.shape != (CHANNELS, window_bits):

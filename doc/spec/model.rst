@@ -3,7 +3,7 @@ The bit-exact reference model is the Python package ``model`` (Python 3.11 with 
 ==========================  ===============================================================
 Module                      Content
 ==========================  ===============================================================
-model.geometry              probe and beam geometry, start entries, apodization entries, parameter set words
+model.geometry              probe and beam geometry, transmit models, start entries, apodization entries, parameter set words
 model.core                  trackers, decimators, apodization, beam sums, filter and output format
 model.tables                HANN, inv, compensation filter design, writer of rtl/gen/bf_tables.sv
 model.modulator             second-order sigma-delta modulator of the front end
@@ -16,32 +16,80 @@ model.gen_cases             writer of the test cases in tests/cases/
 Core
 ~~~~
 
-``model.core.run_emission(bits, pset, window)`` takes the 32 channels' bits of one emission (bit 0 is the trigger bit), its ``ParameterSet`` and WINDOW, and returns the four beams' ``window * 2`` output samples. With ``stages=True`` it also returns the pointer and tracker output of every step, the decimator outputs and weights of every sample and tracker, and Y, y and z of every beam. An emission is modelled alone. The core restarts every per-emission state at the marker, and the delay-line tag makes a tracker read 0 outside its own emission, so the samples of an emission depend only on its own bits and set. Bits at p >= window bits are read as x = 0. This holds for WINDOW of 27 or more. With a shorter window played back to back, a tracker can reach the bits of the emission two later, which carry the same parity tag, and the model does not follow the RTL there.
+``model.core.run_emission(bits, pset, window)`` takes the 32 channels' bits of one emission (bit 0 is the trigger bit), its ``ParameterSet`` and WINDOW (60 to 1,664, other values raise ``ValueError``), and returns the four beams' ``window * 2`` output samples. With ``stages=True`` it also returns the pointer and tracker output of every step, the decimator outputs and weights of every sample and tracker, and Y, y and z of every beam. An emission is modelled alone. The core restarts every per-emission state at the marker, and the delay-line tag makes a tracker read 0 outside its own emission, so the samples of an emission depend only on its own bits and set. Bits at p >= window bits are read as x = 0, which is what the RTL does for every WINDOW of 60 or more.
 
-The step numbering follows `Read index and lag`_. A start entry's G0, D0, K0 and P are the tracker's state in step n0 itself, so x(n0) is the bit at (S0 + 1) div 2, and the recurrence of step n gives the state of step n + 1. The stop at step A + window bits takes effect in that step, so a tracker is running in steps n0 to A + window bits - 1. The decimator is modelled as the sinc^3 sum of x from step A on with a cleared state. Its 11-bit registers wrap, and since the output range is [-512, 512] the wrapped and the exact results agree.
+The step numbering follows `Read index and lag`_. A start entry's G0, D0, K0 and P are the tracker's state in step n0 itself, so x(n0) is the bit at (S0 + 1) div 2, and the recurrence of step n gives the state of step n + 1. The stop at step A + window bits takes effect in that step, so a tracker is running in steps n0 to A + window bits - 1. Each beam's du comes from ``BeamSettings.transmit_increments``. For a source in front, every tracker of the beam that is running in step n_j adds w_j to p in the update of that step, and the jump does not count as an advance for the held-bit rule. The decimator is modelled as the sinc^3 sum of x from step A on with a cleared state. Its 11-bit registers wrap, and since the output range is [-512, 512] the wrapped and the exact results agree.
 
 The module constants ``HELD_RULE`` (``"zero"``) and ``CIC_ORDER`` (3) are the rules that the RTL implements. The arguments ``held_rule`` and ``cic_order`` exist for the focusing study. An order other than 3 has its decimator output scaled by 8^(3 - N) with rounding, to keep the range of the later stages, and uses a filter designed for its own droop. Neither is part of the RTL.
 
-A full-length emission (WINDOW = 1,664) runs through ``run_emission`` in about 3 s on the build host.
+A full-length emission (WINDOW = 1,664) runs through ``run_emission`` in about 4 s on the build host.
 
 Geometry compiler
 ~~~~~~~~~~~~~~~~~
 
-``compile_beam(Probe(), Beam(steer_rad, f_number, tx_rate, tx_phase, lateral_offset_m))`` gives the ``BeamSettings`` of one beam, and ``ParameterSet(index, [four BeamSettings]).to_words()`` gives the 1,024 words of the set in the layout of the board interface document. ``ParameterSet.from_words`` reads them back and refuses reserved bits that are set. The probe has 32 elements at 154 um pitch, placed symmetrically about the array centre. Element offsets along and across the beam (a and h) are measured from the beam origin, which is the array centre moved by ``lateral_offset_m``, and rounded to 1/8 L.
+``compile_beam(Probe(), Beam(steer_rad, f_number, tx_rate, tx_phase, lateral_offset_m, disabled, source_m))`` gives the ``BeamSettings`` of one beam, and ``ParameterSet(index, [four BeamSettings]).to_words()`` gives the 1,024 words of the set in the layout of the board interface document. ``ParameterSet.from_words`` reads them back and refuses reserved bits that are set. The probe has 32 elements at 154 um pitch, placed symmetrically about the array centre. Element offsets along and across the beam (a and h) are measured from the beam origin, which is the array centre moved by ``lateral_offset_m``, and rounded to 1/8 L.
+
+A beam without ``source_m`` is a plane wave with the transmit term of ``tx_rate`` and ``tx_phase``. ``source_m = (xs, zs)`` in metres places a virtual source S in the transmit frame (origin at the array centre, x along the array, z the depth), in front of the aperture for zs > 0 and behind it for zs < 0. A source beam must leave ``tx_rate`` and ``tx_phase`` at their defaults, and its settings carry 0 in both. The delay models are those of `Transmit-term generator`_. The compiler gives them in integers:
+
+====================  ===================================================================
+Value                 Rule
+====================  ===================================================================
+xs8, zs8              floor(8 xs / L + 1/2) and floor(8 zs / L + 1/2)
+c                     floor(\|S\| + 1/2) from xs8 and zs8, computed as v
+a8s, h8s              (xs - x0) sin(steer) + zs cos(steer) and (xs - x0) cos(steer) - zs sin(steer), in eighths of L rounded as a and h, with x0 the beam origin
+w(rho)                floor(dist + 1/2) for dist^2 = (rho - a_s)^2 + h_s^2, computed as v
+rho_j, n_j, w_j       floor((a8s + 4) / 8), A + rho_j and w(rho_j), for a source in front
+w0, E0, D0            w(0), floor((a8s^2 + h8s^2) / 16) - (2 w0 + 1)^2 and 4 - a8s
+K0                    D0 + 8 w0 in front, D0 - 8 w0 - 8 behind
+K_j                   D0 + 8 rho_j - 8 w_j - 8 in front, else 0
+====================  ===================================================================
+
+``generator_steps(w0, E0, D0, count)`` runs the generator's recurrence from rho = 0 and gives w(0) to w(count - 1). With E = floor(((8 rho - a8s)^2 + h8s^2) / 16) - (2 w + 1)^2 and D = D0 + 8 rho, one step is
+
+  t = E + D, D <= D + 8
+
+  w <= w + 1 and E <= t - 8 w - 8 if t >= 0
+
+  w <= w - 1 and E <= t + 8 w if t < -8 w
+
+  E <= t otherwise
+
+with the old w on the right. w changes by at most 1 per step, so a single correction keeps E in [-8 w, 0), and the recurrence gives w(rho) exactly. E is -1 while w = 0. That lasts one step at most, because w = 0 needs abs(8 rho - a8s) < 4, which holds for one rho only, so the decrement never applies at w = 0. ``BeamSettings.transmit(rho)`` gives u from the generator, and ``transmit_increments(window_bits)`` gives du of steps A to A + window bits - 1 with n_j and w_j (n_j is None without a jump). du of step n_j is taken on the branch after the jump, w(rho_j + 1) - w(rho_j).
 
 ========================  ===================================================================
 Value                     Rule
 ========================  ===================================================================
 entry range               ceil(2F \|h\|), with h after rounding
-start step n0             entry range + 512, entries sorted by entry range then channel, and an entry that is not after the previous one is moved to the previous step + 1
+start step n0             entry range + 1,024, entries sorted by entry range then channel, and an entry that is not after the previous one is moved to the previous step + 1
+start step near a jump    after the moves above, n0 in n_j - 15 to n_j + 12 is moved to n_j + 13, and a later entry that is then not after the previous one to the previous step + 1
 v0                        floor(dist + 1/2), computed with an integer square root
-S0                        u0 + v0, with u0 from the transmit-term formula
+u0                        u(rho0) of the beam's model, for a source in front the branch before the jump if n0 <= n_j, else the branch after it
+S0                        u0 + v0
 G0                        floor(4 g0), exact
 D0, K0                    8 (rho0 - a) + 4, and D0 - 8 v0 - 8
 Ec                        round(2F \|h\|), half up, with h after rounding
 ========================  ===================================================================
 
-An entry that is moved later gets the state of its new step, which is the state that the recurrence reaches one step after the old one. The compiler raises ``GeometryError`` when a field does not fit its width, when tan(steer) exceeds 2F or the steering exceeds 45 degrees, when D0 is negative, when an entry breaks the lag rule at its preload step, or when a tracker would read more than 16,320 bits behind at the end of the longest window (v is then bounded below by rho - a - 1/2). The same checks are made by ``BeamSettings.validate()`` on settings read back from words, together with the consistency of K0 with D0 and S0.
+An entry that is moved later gets the state of its new step, which is the state that the recurrence reaches at that step. The compiler raises ``GeometryError`` with a message that names the rule:
+
+=========================  ========================================================================================
+Rule                       Broken when
+=========================  ========================================================================================
+steering                   the steering exceeds 45 degrees, or tan(steer) exceeds 2F
+field width                a field does not fit its width in the board interface document
+aperture entry             D0 < 0
+start before the trigger   S0 < 0
+lag at preload             (S0 + 1) div 2 > n0 - 12 - 48
+lag after the jump         (u(rho_j + 1) + v(rho_j + 1) + 1) div 2 > n_j + 1 - 48 for a tracker with n0 <= n_j, with u after the jump, if n_j < A + 26,623
+far side of the ring       A + rho - (u(rho) + v_low + 1) div 2 > 16,320 for rho = 26,623 (the end of the longest window), and for a tracker with n0 <= n_j also for rho = rho_j, where v_low = max(v0, ceil(rho - a - 1/2))
+tracker D                  D0 + 8 (26,623 - rho0) >= 2^18
+source settings            zs8 = 0, or a source beam with ``tx_rate`` or ``tx_phase`` other than 65,536 and 0
+source behind              a8s > 4, where u would fall along the beam
+source in front            rho_j < 16, or w_j > 2,047 (w_j does not fit 11 bits)
+generator widths           E0, D0, K0 or K_j outside 20 signed bits, D or K leaving 20 signed bits before rho = 26,623, or w(26,623) >= 2^16
+=========================  ========================================================================================
+
+``BeamSettings.validate()`` makes the same checks on settings read back from words, where a8, h8, a8s, h8s and c are None. ``generator_words(settings)`` gives the words that the generator loads (model, E0, D0, K0, K_j, n_j, w_j), for a plane wave (0, phase - 65,536, rate, rate - 65,536, 0, 0, 0). ``from_words`` takes w0 from K0 and D0 and refuses words that do not match their own model in this way. ``validate()`` re-runs the generator from (w0, E0, D0) and adds the checks that only words can break: start steps increase and every channel appears once, no start step lies in n_j - 15 to n_j + 12, K0 = D0 - 8 v0 - 8, G0 in [-8 v0 - 8, 0) and K0 <= 0, a plane wave has every source field 0, model 3 is refused, a source beam has rate and phase 0, E0 lies in [-8 w0, 0) (E0 = -1 for w0 = 0), D0 >= 0 behind the aperture, n_j = A + floor((8 - D0) / 8) in front of it, and w_j equals the generator's w at rho_j. The words do not hold c, so validate takes it from the first start entry, whose v0 = (D0 - K0 - 8) / 8 and S0 give u0, and every other entry must agree with it.
 
 Modulator
 ~~~~~~~~~
@@ -73,7 +121,7 @@ Case                WINDOW    Purpose
 ==================  ========  ===================================================================
 core_short          128       point echoes from 2 to 6 mm, four different beams including 30 degrees
 core_steep          384       45 degrees at f/1 both ways, a moved origin, late aperture entry at f/4, two disabled channels
-core_min_lag        128       one start entry with p exactly n - 48 at its preload step
+core_min_lag        288       one start entry with p exactly n - 48 at its preload step, inside the window
 core_saturate       128       focused full-scale steps that saturate the output at plus and minus 32,767
 core_back_to_back   128       two emissions in buffers A and B with different sets and parities
 ==================  ========  ===================================================================
@@ -85,11 +133,11 @@ Every case folder contains the files below. Numbers are hexadecimal without a pr
 ===========================  =====================================================================
 File                         Content
 ===========================  =====================================================================
-case.json                    name, description, window, held_rule, cic_order, latency (576), sets, and the emissions with number, set_index, buffer and parity
+case.json                    name, description, window, held_rule, cic_order, latency (1,088), sets, and the emissions with number, set_index, buffer and parity
 set_<s>.hex                  1,024 lines of 4 digits, the words of set s, word 0 first
 emission_<k>.hex             window x 4 lines of 32 digits, one replay word each: bit 4c + i is bit i of channel c, bit 0 the earliest
 expected_<k>.hex             window x 2 lines of 16 digits, out_samples of each sample, beam b in bits 16b + 15 to 16b
-stages/x_<k>.hex             one line per step n = 0 to 512 + window x 16 + 15: x_nonzero then x_positive, 32 digits each, bit b x 32 + c for tracker (c, b)
+stages/x_<k>.hex             one line per step n = 0 to 1,024 + window x 16 + 15: x_nonzero then x_positive, 32 digits each, bit b x 32 + c for tracker (c, b)
 stages/dec_<k>.hex           one line per sample: 128 decimator outputs of 3 digits (11 bits), tracker 0 first
 stages/beam_<k>.hex          one line per sample: Y (8 digits, 32 bits), y (5 digits, 20 bits), z (9 digits, 36 bits) and out (4 digits) for beam 0, then beams 1 to 3
 README                       a note that the folder is generated

@@ -1,6 +1,6 @@
 module bf_replay_core #(
   parameter int FETCH_LIMIT = 8192,
-  parameter int BANK_HOLD = 592
+  parameter int BANK_HOLD = bf_pkg::IMAGE_LAG + 80
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -105,7 +105,7 @@ module bf_replay_core #(
   logic [1:0]       fetch_needed, fetch_issued;
   logic [1:0][13:0] fetch_wait;
   logic [1:0]       bank_in_use;
-  logic [1:0][9:0]  bank_hold;
+  logic [1:0][10:0] bank_hold;
   logic [1:0]       bank_idle;
 
   // A fetch into a bank blocks a new grant of its buffer until it has ended
@@ -415,8 +415,8 @@ module bf_replay_core #(
       for (int b = 0; b < 2; b++) begin
         if (fetch_issued[b] && fetch_wait[b] != 14'h3fff) fetch_wait[b] <= fetch_wait[b] + 14'd1;
         if (bank_hold[b] != '0) begin
-          bank_hold[b] <= bank_hold[b] - 10'd1;
-          if (bank_hold[b] == 10'd1) bank_in_use[b] <= 1'b0;
+          bank_hold[b] <= bank_hold[b] - 11'd1;
+          if (bank_hold[b] == 11'd1) bank_in_use[b] <= 1'b0;
         end
       end
 
@@ -457,7 +457,7 @@ module bf_replay_core #(
         if (position == last_position) begin
           playing <= 1'b0;
           gap_count <= '0;
-          bank_hold[play_buffer] <= 10'(BANK_HOLD);
+          bank_hold[play_buffer] <= 11'(BANK_HOLD);
         end
       end else begin
         in_bits <= '0;

@@ -9,12 +9,15 @@ module bf_delay_line (
 
   input  logic [1:0]  slot,
   input  logic [3:0]  open,
-  input  logic [39:0] word,
+  input  logic [55:0] pointer,
   input  logic [3:0]  current_valid,
   input  logic [3:0]  next_valid,
+  input  logic        shadow,
+  input  logic        hold,
+  input  logic [11:0] shadow_offset,
 
   output logic [3:0]  fill,
-  output logic [1:0]  fill_word,
+  output logic [9:0]  fill_word,
   output logic [17:0] fill_data
 );
 
@@ -27,15 +30,19 @@ module bf_delay_line (
     collect <= {in_bit, collect[15:1]};
 
   // read port, beam b in slot b
-  logic [9:0] beam_word;
-  logic       beam_current_valid;
-  logic       read_enable;
-  logic [9:0] read_address;
+  // In the second-window slots of a beam the offset is w_j + 16 or w_j for every open
+  // tracker. Otherwise it is 16 when the current word is held, so one adder serves both.
+  logic [13:0] beam_pointer;
+  logic [13:0] offset;
+  logic [13:0] address_sum;
+  logic        read_enable;
+  logic [9:0]  read_address;
 
-  assign beam_word = word[10*slot +: 10];
-  assign beam_current_valid = current_valid[slot];
-  assign read_enable = open[slot] & ~(current_valid[slot] & next_valid[slot]);
-  assign read_address = beam_word + 10'(beam_current_valid);
+  assign beam_pointer = pointer[14*slot +: 14];
+  assign offset = {2'd0, shadow_offset[11:5], shadow_offset[4] | (~shadow & current_valid[slot]), shadow_offset[3:0]};
+  assign address_sum = beam_pointer + offset;
+  assign read_enable = open[slot] & ~hold & (shadow | ~(current_valid[slot] & next_valid[slot]));
+  assign read_address = address_sum[13:4];
 
   bf_sram_1024x18 line (
     .clk(clk),
@@ -54,7 +61,7 @@ module bf_delay_line (
       fill <= read_enable ? 4'd1 << slot : 4'd0;
 
   always_ff @(posedge clk)
-    fill_word <= read_address[1:0];
+    fill_word <= read_address;
 
 `ifndef SYNTHESIS
   int errors;

@@ -25,8 +25,7 @@ module bf_loader #(
   output logic [31:0] start,
 
   output logic        stop,
-  output logic [16:0] rate,
-  output logic [15:0] phase
+  output bf_pkg::transmit_t transmit
 );
 
   localparam int LEAD = bf_pkg::PRELOAD_LEAD;
@@ -63,18 +62,15 @@ module bf_loader #(
   assign write_part = 3'(entry_offset - {2'd0, write_entry, 1'b0} - {1'd0, write_entry, 2'd0});
   assign entry_hit = write_hit && write_offset >= 8'd4 && write_offset < 8'd196;
 
-  // transmit settings, one copy per bank
-  logic [16:0] rate_bank [0:1];
-  logic [15:0] phase_bank [0:1];
+  // transmit settings, words 228 to 238 of the beam block, one copy per bank
+  logic [15:0] transmit_word [0:1][0:10];
+  logic [7:0]  transmit_index;
+
+  assign transmit_index = write_offset - 8'd228;
 
   always_ff @(posedge clk)
-    if (write_hit)
-      case (write_offset)
-        8'd0: rate_bank[write_bank][15:0] <= write_data;
-        8'd1: rate_bank[write_bank][16] <= write_data[0];
-        8'd2: phase_bank[write_bank] <= write_data;
-        default: ;
-      endcase
+    if (write_hit && write_offset >= 8'd228 && write_offset <= 8'd238)
+      transmit_word[write_bank][transmit_index[3:0]] <= write_data;
 
   // entry store, the six words of an entry side by side
   localparam int ENTRY_BITS = 16 * bf_pkg::ENTRY_WORDS;
@@ -101,13 +97,17 @@ module bf_loader #(
     if (!rst_n) begin
       bank <= 1'b0;
       emission_parity <= 1'b0;
-      rate <= '0;
-      phase <= '0;
+      transmit <= '0;
     end else if (handover) begin
       bank <= handover_bank;
       emission_parity <= handover_parity;
-      rate <= rate_bank[handover_bank];
-      phase <= phase_bank[handover_bank];
+      transmit.model <= transmit_word[handover_bank][0][1:0];
+      transmit.e0 <= {transmit_word[handover_bank][2][3:0], transmit_word[handover_bank][1]};
+      transmit.d0 <= {transmit_word[handover_bank][4][3:0], transmit_word[handover_bank][3]};
+      transmit.k0 <= {transmit_word[handover_bank][6][3:0], transmit_word[handover_bank][5]};
+      transmit.k_jump <= {transmit_word[handover_bank][8][3:0], transmit_word[handover_bank][7]};
+      transmit.jump_step <= transmit_word[handover_bank][9][14:0];
+      transmit.jump_width <= transmit_word[handover_bank][10][10:0];
     end
 
   logic in_window;

@@ -6,11 +6,12 @@ package bf_pkg;
   localparam int TRACKERS = CHANNELS * BEAMS;
 
   // emission timeline in core cycles
-  localparam int IMAGE_LAG = 512;
+  localparam int IMAGE_LAG = 1024;
   localparam int PLAYBACK_GAP = 16;
-  localparam int CORE_LATENCY = 576;
+  localparam int CORE_LATENCY = 1088;
   localparam int PRELOAD_LEAD = 12;
   localparam int MIN_READ_LAG = 48;
+  localparam int WINDOW_MIN = 60;
   localparam int WINDOW_MAX = 1664;
 
   // tracker word widths
@@ -44,6 +45,21 @@ package bf_pkg;
     logic        pulse_mode;
     logic [3:0]  side_status;
   } emission_t;
+
+  // transmit models of a beam
+  localparam logic [1:0] TX_PLANE = 2'd0;
+  localparam logic [1:0] TX_BEHIND = 2'd1;
+  localparam logic [1:0] TX_FRONT = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]  model;
+    logic [19:0] e0;
+    logic [19:0] d0;
+    logic [19:0] k0;
+    logic [19:0] k_jump;
+    logic [14:0] jump_step;
+    logic [10:0] jump_width;
+  } transmit_t;
 
   typedef struct packed {
     logic [14:0] start_step;

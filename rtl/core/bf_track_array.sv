@@ -132,10 +132,16 @@ module bf_track_array #(
   logic [31:0] start [0:3];
   logic [3:0]  stop;
   logic [3:0]  du;
+  logic [3:0]  jump;
+  logic [10:0] jump_width [0:3];
+  logic [3:0]  bank;
+  logic [3:0]  shadow_first;
+  logic [3:0]  shadow_second;
+  logic [3:0]  hold_slot;
+  logic [11:0] beam_offset [0:3];
 
   for (genvar b = 0; b < BEAMS; b++) begin : beam
-    logic [16:0] rate;
-    logic [15:0] phase;
+    transmit_t transmit;
 
     bf_loader #(.BEAM(b)) loader (
       .clk(clk),
@@ -157,29 +163,60 @@ module bf_track_array #(
       .emission_parity(emission_parity[b]),
       .start(start[b]),
       .stop(stop[b]),
-      .rate(rate),
-      .phase(phase)
+      .transmit(transmit)
     );
 
-    bf_tx_term tx_term (
+    bf_tx_term #(.BEAM(b)) tx_term (
       .clk(clk),
       .rst_n(rst_n),
+      .handover(handover),
       .active(active),
       .step(step),
-      .rate(rate),
-      .phase(phase),
-      .du(du[b])
+      .slot(cycle[1:0]),
+      .settings(transmit),
+      .du(du[b]),
+      .jump(jump[b]),
+      .jump_width(jump_width[b]),
+      .bank(bank[b]),
+      .shadow_first(shadow_first[b]),
+      .shadow_second(shadow_second[b]),
+      .hold_slot(hold_slot[b])
     );
+
+    assign beam_offset[b] = shadow_first[b] ? 12'(transmit.jump_width) + 12'd16
+                            : shadow_second[b] ? 12'(transmit.jump_width) : 12'd0;
   end
+
+  // second-window slot of the beam in this cycle, shared by the 32 read ports
+  logic        slot_shadow;
+  logic        slot_hold;
+  logic [11:0] slot_offset;
+  logic        fill_half;
+  logic        fill_shadow;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_shadow <= 1'b0;
+      slot_hold <= 1'b0;
+      slot_offset <= '0;
+      fill_half <= 1'b0;
+      fill_shadow <= 1'b0;
+    end else begin
+      slot_shadow <= |(shadow_first | shadow_second);
+      slot_hold <= |hold_slot;
+      slot_offset <= beam_offset[0] | beam_offset[1] | beam_offset[2] | beam_offset[3];
+      fill_half <= bank[cycle[1:0]] ^ slot_shadow;
+      fill_shadow <= slot_shadow;
+    end
 
   // delay lines and trackers
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
     logic [3:0]  open;
-    logic [39:0] word;
+    logic [55:0] pointers;
     logic [3:0]  current_valid;
     logic [3:0]  next_valid;
     logic [3:0]  fill;
-    logic [1:0]  fill_word;
+    logic [9:0]  fill_word;
     logic [17:0] fill_data;
 
     bf_delay_line delay_line (
@@ -191,9 +228,12 @@ module bf_track_array #(
       .write_tag(word_tag),
       .slot(cycle[1:0]),
       .open(open),
-      .word(word),
+      .pointer(pointers),
       .current_valid(current_valid),
       .next_valid(next_valid),
+      .shadow(slot_shadow),
+      .hold(slot_hold),
+      .shadow_offset(slot_offset),
       .fill(fill),
       .fill_word(fill_word),
       .fill_data(fill_data)
@@ -214,11 +254,16 @@ module bf_track_array #(
         .start(start[b][c]),
         .stop(stop[b]),
         .du(du[b]),
+        .jump(jump[b]),
+        .jump_width(jump_width[b]),
+        .bank(bank[b]),
         .fill(fill[b]),
+        .fill_half(fill_half),
+        .fill_shadow(fill_shadow),
         .fill_word(fill_word),
         .fill_data(fill_data),
         .open(open[b]),
-        .word(word[10*b +: 10]),
+        .position(pointers[14*b +: 14]),
         .current_valid(current_valid[b]),
         .next_valid(next_valid[b]),
         .x_nonzero(x_nonzero[32*b + c]),

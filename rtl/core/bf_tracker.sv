@@ -18,13 +18,18 @@ module bf_tracker #(
 
   input  logic        stop,
   input  logic        du,
+  input  logic        jump,
+  input  logic [10:0] jump_width,
+  input  logic        bank,
 
   input  logic        fill,
-  input  logic [1:0]  fill_word,
+  input  logic        fill_half,
+  input  logic        fill_shadow,
+  input  logic [9:0]  fill_word,
   input  logic [17:0] fill_data,
 
   output logic        open,
-  output logic [9:0]  word,
+  output logic [13:0] position,
   output logic        current_valid,
   output logic        next_valid,
 
@@ -44,9 +49,10 @@ module bf_tracker #(
   logic        parity;
   logic        running;
   logic        advanced;
-  logic [15:0] slot [0:1];
+  logic [16:0] slot [0:3];
   logic [1:0]  slot_valid;
-  logic [1:0]  slot_in_window;
+  logic        shadow_last;
+  logic        shadow_before;
 
   // gate open from preload to stop
   always_ff @(posedge clk or negedge rst_n)
@@ -87,12 +93,16 @@ module bf_tracker #(
   assign s2 = 21'(g) + 21'(k);
   assign dv = ~s1[20];
 
-  // pointer step
-  logic step_pointer;
-  logic word_done;
+  // pointer step, with the jump on the same carry chain
+  logic        step_pointer;
+  logic        word_done;
+  logic [14:0] pointer_sum;
+  logic [13:0] pointer_next;
 
   assign step_pointer = run & ((du & dv) | ((du ^ dv) & ~parity));
   assign word_done = step_pointer & (pointer[3:0] == 4'hf);
+  assign pointer_sum = {pointer, 1'b1} + {3'd0, jump_width, step_pointer};
+  assign pointer_next = pointer_sum[14:1];
 
   always_ff @(posedge gclk)
     if (gen) begin
@@ -108,39 +118,48 @@ module bf_tracker #(
         parity <= preload_parity;
         offset <= preload_offset;
       end else if (run) begin
-        pointer <= pointer + 14'(step_pointer);
+        pointer <= pointer_next;
         parity <= parity ^ (du ^ dv);
       end
     end
 
-  // window of two words, even word in slot 0
-  // The tag is checked as the word arrives and only the result is kept, so the
-  // window RAM holds the 16 data bits. Every running tracker belongs to the
-  // emission of its loader, so the loader's parity serves for the check.
-  logic current;
-  logic fill_stale;
+  // window RAM, two words in each half, the bank bit selects the half being read
+  // The tag is checked as the word arrives and only the result is kept beside the
+  // data. Every running tracker belongs to the emission of its loader, so the
+  // loader's parity serves for the check.
+  logic [9:0] word;
+  logic       current;
+  logic       fill_stale;
+  logic       fill_primary;
+  logic       fill_in_window;
 
+  assign position = pointer;
   assign word = pointer[13:4];
   assign current = pointer[4];
   assign current_valid = slot_valid[current];
   assign next_valid = slot_valid[~current];
 
   // a word that was fetched as current and left behind by a crossing must not become the next word
-  assign fill_stale = (fill_word == pointer[5:4] - 2'd1);
-
-  always_ff @(posedge gclk)
-    if (gen && fill && !fill_stale)
-      slot[fill_word[0]] <= fill_data[15:0];
-
-  logic fill_in_window;
-
+  assign fill_stale = (fill_word[1:0] == pointer[5:4] - 2'd1);
+  assign fill_primary = fill & !fill_shadow & !fill_stale;
   assign fill_in_window = fill_data[17:16] == {1'b1, emission_parity};
 
   always_ff @(posedge gclk)
-    if (gen)
-      for (int i = 0; i < 2; i++)
-        if (fill && !fill_stale && fill_word[0] == i[0])
-          slot_in_window[i] <= fill_in_window;
+    if (gen && (fill_primary || (fill && fill_shadow)))
+      slot[{fill_half, fill_word[0]}] <= {fill_in_window, fill_data[15:0]};
+
+  // The second half gets the words at P + w_j + 16 and then at P + w_j. The pointer
+  // lands in one of them, and the other is its next word only if the two differ
+  // and the pointer lands in the second.
+  logic landing;
+
+  assign landing = pointer_next[4];
+
+  always_ff @(posedge gclk)
+    if (gen && fill && fill_shadow) begin
+      shadow_last <= fill_word[0];
+      shadow_before <= shadow_last;
+    end
 
   always_ff @(posedge gclk or negedge rst_n)
     if (!rst_n)
@@ -148,8 +167,11 @@ module bf_tracker #(
     else if (gen) begin
       if (preload)
         slot_valid <= 2'b00;
-      else begin
-        if (fill && !fill_stale)
+      else if (run && jump) begin
+        slot_valid[landing] <= 1'b1;
+        slot_valid[~landing] <= shadow_before != shadow_last && landing == shadow_last;
+      end else begin
+        if (fill_primary)
           slot_valid[fill_word[0]] <= 1'b1;
         if (word_done)
           slot_valid[current] <= 1'b0;
@@ -167,12 +189,12 @@ module bf_tracker #(
     end
 
   // output of step n
-  logic [15:0] current_bits;
+  logic [16:0] current_bits;
   logic        in_window;
   logic        take;
 
-  assign current_bits = slot[current];
-  assign in_window = current_valid & slot_in_window[current];
+  assign current_bits = slot[{bank, current}];
+  assign in_window = current_valid & current_bits[16];
   assign take = run & in_window & (REPEAT | advanced | start);
 
   always_ff @(posedge gclk or negedge rst_n)
@@ -181,7 +203,7 @@ module bf_tracker #(
       x_positive <= 1'b0;
     end else if (gen) begin
       x_nonzero <= take;
-      x_positive <= take & current_bits[pointer[3:0]];
+      x_positive <= take & current_bits[{1'b0, pointer[3:0]}];
     end
 
 `ifndef SYNTHESIS
@@ -191,18 +213,40 @@ module bf_tracker #(
 
   logic [13:0] last_pointer;
   logic        last_run;
+  logic        last_jump;
+  logic [10:0] last_width;
+  logic [9:0]  slot_word [0:3];
+
+  always @(posedge clk)
+    if (gen && (fill_primary || (fill && fill_shadow)))
+      slot_word[{fill_half, fill_word[0]}] <= fill_word;
 
   always @(posedge clk) begin
     if (run && !current_valid) begin
       errors <= errors + 1;
       $error("%m: running tracker reads word %0d, which is not in its window", word);
+    end else if (run && slot_word[{bank, current}] != word) begin
+      errors <= errors + 1;
+      $error("%m: running tracker reads word %0d from an entry that holds word %0d", word,
+             slot_word[{bank, current}]);
     end
-    if (last_run && pointer != last_pointer && pointer != last_pointer + 14'd1) begin
+    if (run && next_valid && slot_word[{bank, ~current}] != word + 10'd1) begin
+      errors <= errors + 1;
+      $error("%m: next word of %0d is marked valid and holds word %0d", word, slot_word[{bank, ~current}]);
+    end
+    if (last_run && pointer != last_pointer + 14'(last_jump ? last_width : 11'd0)
+        && pointer != last_pointer + 14'(last_jump ? last_width : 11'd0) + 14'd1) begin
       errors <= errors + 1;
       $error("%m: pointer moved from %0d to %0d", last_pointer, pointer);
     end
+    if (start && jump) begin
+      errors <= errors + 1;
+      $error("%m: tracker starts in the step of its beam's jump");
+    end
     last_pointer <= pointer;
     last_run <= open & ~preload;
+    last_jump <= run & jump;
+    last_width <= jump_width;
   end
 
   initial

@@ -54,7 +54,7 @@ module bf_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5042_4631;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
 
   localparam logic [15:0] ADDRESS_ID = 16'h000;
   localparam logic [15:0] ADDRESS_VERSION = 16'h004;
@@ -192,7 +192,7 @@ module bf_regs (
 
   always_comb begin
     window = window_value;
-    if (window_value < 11'd32) window = 11'd32;
+    if (window_value < 11'(bf_pkg::WINDOW_MIN)) window = 11'(bf_pkg::WINDOW_MIN);
     else if (window_value > 11'd1664) window = 11'd1664;
     sequence_length = sequence_value;
     if (sequence_value < 11'd1) sequence_length = 11'd1;

@@ -13,9 +13,9 @@ import json
 import sys
 from pathlib import Path
 
-IMAGE_LAG = 512
+IMAGE_LAG = 1024
 PLAYBACK_GAP = 16
-BANK_HOLD = 592
+BANK_HOLD = IMAGE_LAG + 80
 SET_WORDS = 1024
 FIRST_WRITE = 16
 TAIL = 1200

@@ -5,9 +5,9 @@ import unittest
 import numpy as np
 
 from model import core, tables
-from model.geometry import Beam, ParameterSet, Probe, compile_beam
+from model.geometry import IMAGE_LAG, Beam, ParameterSet, Probe, compile_beam
 
-WINDOW = 32
+WINDOW = 60
 WINDOW_BITS = WINDOW * 16
 
 
@@ -20,7 +20,7 @@ def cic_kernel(order):
 
 def decimator_mismatches(x, s, order=3):
     """Samples where s differs from a direct convolution of x."""
-    data = x[512:512 + WINDOW_BITS].astype(np.int64)
+    data = x[IMAGE_LAG:IMAGE_LAG + WINDOW_BITS].astype(np.int64)
     kernel = cic_kernel(order)
     mismatches = 0
     for t in range(data.shape[1]):
@@ -98,12 +98,12 @@ class DecimatorTest(unittest.TestCase):
     def test_against_wrapping_registers(self):
         _, stages = core.run_emission(random_bits(2), sample_set(), WINDOW, stages=True)
         for t in (0, 17, 45, 90, 127):
-            self.assertEqual(wrapping_decimator(stages["x"][512:512 + WINDOW_BITS, t]),
+            self.assertEqual(wrapping_decimator(stages["x"][IMAGE_LAG:IMAGE_LAG + WINDOW_BITS, t]),
                              list(stages["s"][:, t]))
 
     def test_full_scale_input(self):
-        x = np.zeros((512 + WINDOW_BITS + 16, 128), dtype=np.int8)
-        x[512:512 + WINDOW_BITS] = 1
+        x = np.zeros((IMAGE_LAG + WINDOW_BITS + 16, 128), dtype=np.int8)
+        x[IMAGE_LAG:IMAGE_LAG + WINDOW_BITS] = 1
         s = core.decimate(x, WINDOW_BITS)
         self.assertEqual(s[2:, 0].tolist(), [512] * (WINDOW * 2 - 2))
         self.assertEqual(s[:2, 0].tolist(), [120, 456])
@@ -133,8 +133,8 @@ class TrackerOutputTest(unittest.TestCase):
         beyond = pointer >= WINDOW_BITS
         self.assertTrue(beyond.any())
         self.assertTrue(np.all(x[beyond] == 0))
-        self.assertTrue(np.all(x[512 + WINDOW_BITS:] == 0))
-        self.assertTrue(np.all(x[:512] == 0))
+        self.assertTrue(np.all(x[IMAGE_LAG + WINDOW_BITS:] == 0))
+        self.assertTrue(np.all(x[:IMAGE_LAG] == 0))
 
     def test_bad_arguments(self):
         with self.assertRaises(ValueError):

@@ -5,7 +5,7 @@ import unittest
 import numpy as np
 
 from model import core
-from model.geometry import (Beam, BeamSettings, GeometryError, ParameterSet, Probe, StartEntry,
+from model.geometry import (IMAGE_LAG, Beam, BeamSettings, GeometryError, ParameterSet, Probe, StartEntry,
                             UNIT_L, compile_beam, receive_distance, start_state,
                             transmit_distance)
 
@@ -21,8 +21,8 @@ def pointer_mismatches(settings, window_bits=WINDOW_BITS):
     mismatches = 0
     for entry in settings.entries:
         c = entry.channel
-        steps = np.arange(entry.start_step, 512 + window_bits)
-        rho = steps - 512
+        steps = np.arange(entry.start_step, IMAGE_LAG + window_bits)
+        rho = steps - IMAGE_LAG
         u = (settings.tx_phase + settings.tx_rate * rho) >> 16
         v = np.array([receive_distance(int(r), settings.a8[c], settings.h8[c]) for r in rho])
         mismatches += int(np.sum(pointer[steps, c] != (u + v + 1) // 2))
@@ -96,9 +96,9 @@ class RecurrenceTest(unittest.TestCase):
             pset = ParameterSet(0, [settings] * 4)
             _, pointer = core.run_trackers(np.zeros((32, WINDOW_BITS), np.uint8), pset, WINDOW_BITS)
             for entry in settings.entries:
-                if entry.start_step >= 512 + WINDOW_BITS:
+                if entry.start_step >= IMAGE_LAG + WINDOW_BITS:
                     continue
-                track = pointer[entry.start_step:512 + WINDOW_BITS, entry.channel]
+                track = pointer[entry.start_step:IMAGE_LAG + WINDOW_BITS, entry.channel]
                 self.assertEqual(pointer_problems(track, entry.start_step), [])
 
     def test_bad_pointer_is_caught(self):
@@ -115,7 +115,7 @@ class RecurrenceTest(unittest.TestCase):
         self.assertEqual(second.start_step, first.start_step + 1)
         c = second.channel
         self.assertEqual((second.sum0, second.g0, second.d0, second.k0),
-                         start_state(second.start_step - 512, settings.a8[c], settings.h8[c], 65536, 0))
+                         start_state(second.start_step - IMAGE_LAG, settings.a8[c], settings.h8[c], 65536, 0))
 
 
 class HostRuleTest(unittest.TestCase):

@@ -60,7 +60,7 @@ def build():
             at(marker + HEADER_CYCLE)["header"] = word
             for j in range(SAMPLES):
                 values = [sample_value(number, j, b) for b in range(4)]
-                at(marker + 576 + 8 * j)["sample"] = (values, int(j == SAMPLES - 1))
+                at(marker + frames.CORE_LATENCY + 8 * j)["sample"] = (values, int(j == SAMPLES - 1))
                 samples.append(values)
             push_cycle = max(push_cycle, marker + 20)
             marker += 16 * WINDOW + GAP + (number % 8)

@@ -16,7 +16,7 @@ import random
 import sys
 from pathlib import Path
 
-LAG = 512
+LAG = 1024
 LEAD = 12
 RING_BITS = 16384
 

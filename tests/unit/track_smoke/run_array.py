@@ -17,7 +17,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-LAG = 512
+LAG = 1024
 RTL = [
     "rtl/core/bf_pkg.sv",
     "rtl/tech/bf_clock_gate.sv",
@@ -154,7 +154,7 @@ def check_case(case_folder, case, markers, rows, assertion_errors, bad):
         emission = emission_word(record["number"], record["set_index"], record["buffer"],
                                  case["window"], record["parity"])
         if rows.get(restart_line, (0, 0, 0, 0))[2:] != (1, emission):
-            errors.append(f"emission {record['number']}: no dec_restart with its context at marker + 514")
+            errors.append(f"emission {record['number']}: no dec_restart with its context at marker + {LAG + 2}")
     restarts = sum(1 for line, row in rows.items() if row[2])
     if restarts != len(markers):
         errors.append(f"{restarts} dec_restart pulses for {len(markers)} emissions")

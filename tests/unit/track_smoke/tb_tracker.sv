@@ -28,10 +28,16 @@ module tb_tracker;
   logic        start = 1'b0;
   logic        stop = 1'b0;
   logic        du = 1'b0;
+  logic        jump = 1'b0;
+  logic [10:0] jump_width = '0;
+  logic        bank = 1'b0;
   logic        fill = 1'b0;
-  logic [1:0]  fill_word = '0;
+  logic        fill_half = 1'b0;
+  logic        fill_shadow = 1'b0;
+  logic [9:0]  fill_word = '0;
   logic [17:0] fill_data = '0;
   logic        open;
+  logic [13:0] position;
   logic [9:0]  word;
   logic        current_valid;
   logic        next_valid;
@@ -39,6 +45,8 @@ module tb_tracker;
   logic        x_positive;
 
   bf_tracker #(.HELD_RULE(RULE)) dut (.*);
+
+  assign word = position[13:4];
 
   // case file: header, 1,024 ring words, one code per step
   logic [31:0] data [0:4095];
@@ -56,7 +64,7 @@ module tb_tracker;
     fill <= 1'b0;
     if (open && !(current_valid && next_valid) && (cycle % 4) == slot_phase) begin
       fill <= 1'b1;
-      fill_word <= 2'(word + 10'(current_valid));
+      fill_word <= word + 10'(current_valid);
       fill_data <= ring[word + 10'(current_valid)];
     end
   end

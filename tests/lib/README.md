@@ -13,7 +13,7 @@ The core testbenches replay the model's case folders (tests/cases/core_*) throug
 
 ## Playback plan
 
-Cycle 0 is the first core cycle of the simulation, and reset is asserted in cycles 0 to 7. Bank writes start in cycle 16 and carry one 16-bit word per cycle, word 0 first, so a set takes 1,024 cycles. A bank is rewritten only after the emission that last used it has released it, 592 cycles after its last replay bit, and the emission that needs it starts after the last word. The gap between the last replay bit of one emission and the marker of the next is taken in turn from the `--gaps` list and is never below 16 cycles. The emission parity alternates from one played emission to the next.
+Cycle 0 is the first core cycle of the simulation, and reset is asserted in cycles 0 to 7. Bank writes start in cycle 16 and carry one 16-bit word per cycle, word 0 first, so a set takes 1,024 cycles. A bank is rewritten only after the emission that last used it has released it, A + 80 = 1,104 cycles after its last replay bit, and the emission that needs it starts after the last word. The gap between the last replay bit of one emission and the marker of the next is taken in turn from the `--gaps` list and is never below 16 cycles. The emission parity alternates from one played emission to the next.
 
 | Line | Fields |
 |---|---|
