@@ -85,7 +85,7 @@ left_side.rst_n           left_word_clock   rst_core_n, left clock_lost         
 right_side.rst_n          right_word_clock  rst_core_n, right clock_lost            right_side.side_reset                     write side of the right-to-left FIFO
 ========================  ================  ======================================  ========================================  ===========================================================================
 
-Note that the soft core reset (COMMAND bit 8) does not reach rst_regs_n. The register file keeps its settings, the register bridge keeps a pending request, and the fetch and trace units are reset only by the board reset and by their own crossing resets below. The fast resets are kept apart per monitor, so that neither reset net has to reach both edges of the device in one 5 ns cycle.
+Note that the soft core reset (COMMAND bit 8) does not reach rst_regs_n. The register file keeps its settings, the register bridge keeps a pending request, and the fetch and trace units are reset only by the board reset and by their own crossing resets below. The fast resets are kept apart per monitor, so that neither reset net has to reach both edges of the device in one 5 ns cycle. Each fast synchronizer takes rst_regs_n through a clk_core synchronizer of its own (clocks.fast_left_request and clocks.fast_right_request), which is placed beside it, so the 5 ns crossing begins next to the monitor rather than at the register file.
 
 Each side's clock monitor also drives its gearing directly, outside any synchronizer: the ECLKSYNCB STOP input and the CLKDIVF and IDDRX2F reset, in the start-up sequence of the specification's section Clock monitors.
 

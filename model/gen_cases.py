@@ -12,6 +12,7 @@ from . import core, modulator
 from .geometry import (CHANNELS, GeometryError, Probe, Beam, ParameterSet, UNIT_L,
                        SPEED_OF_SOUND, BIT_PERIOD, compile_beam, IMAGE_LAG, MIN_READ_LAG,
                        PRELOAD_LEAD, receive_distance, transmit_distance)
+from .geometry import BEAM_BLOCK_WORDS, GENERATOR_OFFSET, TX_FRONT
 
 CENTRE_FREQUENCY = 5e6
 FRACTIONAL_BANDWIDTH = 1.0
@@ -161,6 +162,147 @@ def case_definitions(probe):
                   window, [first, second],
                   [(7, echo_bits(probe, [along(-20, 3e-3), along(5, 5e-3)], bits)),
                    (300, echo_bits(probe, [along(0, 2.5e-3), along(30, 6e-3)], bits))]))
+    cases += source_case_definitions(probe)
+    return cases
+
+
+SOURCE_WINDOW = 60
+LINE_SOURCE_M = (-0.8e-3, 2.3e-3)
+LINE_STEERS_DEG = (-0.5, 0.5, 1.5, 2.5)
+LIMIT_SOURCE_EIGHTHS = (-356, 11059)
+CORRUPTED_BEAM = 1
+JUMP_W_WORD = GENERATOR_OFFSET + 10
+
+
+class CorruptedJumpSet(ParameterSet):
+    """A set whose w_j word of one beam is one more than the compiled value.
+    Its beams stay valid, so the model gives the samples of the correct set."""
+
+    def to_words(self):
+        words = super().to_words()
+        words[CORRUPTED_BEAM * BEAM_BLOCK_WORDS + JUMP_W_WORD] += 1
+        return words
+
+
+def jump_reads(pset, window_bits):
+    """(beam, p at n_j, p at n_j + 1, w_j) of every tracker running at its
+    beam's jump, and the pointers of every step."""
+    idle = np.zeros((CHANNELS, window_bits), dtype=np.uint8)
+    _, pointer = core.run_trackers(idle, pset, window_bits)
+    reads = []
+    for b, settings in enumerate(pset.beams):
+        if settings.tx_model != TX_FRONT:
+            continue
+        for t in range(CHANNELS * b, CHANNELS * (b + 1)):
+            before, after = pointer[settings.jump_step:settings.jump_step + 2, t].tolist()
+            if before >= 0:
+                reads.append((b, before, after, settings.jump_w))
+    return reads, pointer
+
+
+def moved_offsets(probe, beam, settings):
+    """Offsets from n_j of the steps at which the moved entries would start
+    without the jump."""
+    plain = compile_beam(probe, Beam(beam.steer_rad, beam.f_number))
+    steps = {entry.channel: entry.start_step for entry in settings.entries}
+    return [entry.start_step - settings.jump_step for entry in plain.entries
+            if steps[entry.channel] != entry.start_step]
+
+
+def line_beams():
+    return [Beam(math.radians(steer), 1.0, source_m=LINE_SOURCE_M) for steer in LINE_STEERS_DEG]
+
+
+def source_case_definitions(probe):
+    cases = []
+    window = SOURCE_WINDOW
+    bits = window * 16
+
+    # every change of transmit model on some beam
+    steers = (-12, -4, 4, 12)
+    orders = ("pfb", "bpf", "fpb", "pbf")
+    sources = {"f": [(0.4e-3, 2.6e-3), (-0.5e-3, 2.0e-3), (0.2e-3, 3.0e-3)],
+               "b": [(0.0, -6e-3), (1.5e-3, -3e-3), (-2e-3, -12e-3)]}
+    sets, emissions = [], []
+    for k in range(3):
+        beams = []
+        for b, steer in enumerate(steers):
+            kind = orders[b][k]
+            if kind == "p":
+                beams.append(Beam(math.radians(steer), 1.2, tx_rate=65536 - 1500 * k,
+                                  tx_phase=4000 * k))
+            else:
+                beams.append(Beam(math.radians(steer), 1.2, source_m=sources[kind][k]))
+        pset = beam_set(probe, 20 + k, beams)
+        if not jump_reads(pset, bits)[0]:
+            raise GeometryError("no tracker of set %d is running at a jump" % pset.index)
+        targets = [along(steers[k], 1.5e-3), along(steers[k + 1], 2.6e-3), along(0, 3.2e-3)]
+        sets.append(pset)
+        emissions.append((pset.index, echo_bits(probe, targets, bits)))
+    cases.append(("core_models", "Three emissions back to back whose beams change transmit model "
+                  "on every emission (plane wave, source in front, source behind), so that every "
+                  "change from one model to another occurs on some beam.",
+                  window, sets, emissions))
+
+    # jumps landing on bit 15, crossing a word, and moved starts
+    beams = line_beams()
+    pset = beam_set(probe, 30, beams)
+    reads, _ = jump_reads(pset, bits)
+    if not any(after % 16 == 15 for _, _, after, _ in reads):
+        raise GeometryError("no tracker lands on bit 15 at a jump")
+    if not any(before % 16 == 15 and after - before - w_j == 1 for _, before, after, w_j in reads):
+        raise GeometryError("no tracker crosses a word in the jump update")
+    offsets = sum((moved_offsets(probe, beam, settings)
+                   for beam, settings in zip(beams, pset.beams)), [])
+    if 1 not in offsets or 12 not in offsets:
+        raise GeometryError("no entries moved from n_j + 1 and n_j + 12")
+    for settings in pset.beams:
+        later = [entry.start_step for entry in settings.entries
+                 if entry.start_step > settings.jump_step]
+        if min(later) != settings.jump_step + 13 or settings.jump_step + 13 >= IMAGE_LAG + bits:
+            raise GeometryError("a beam has no start at n_j + 13 inside the window")
+    targets = [LINE_SOURCE_M + (1.0,), along(0.5, 2.0e-3), along(2.5, 2.6e-3, amplitude=0.6),
+               along(-0.5, 3.0e-3)]
+    emission_bits = echo_bits(probe, targets, bits)
+    cases.append(("core_jump", "Four receive lines 1 degree apart past a focus 2.3 mm deep and "
+                  "0.8 mm to the left. At the jumps some trackers land on bit 15 of a word and "
+                  "some cross a word in the same update, and the entries that would start at "
+                  "n_j + 1 and n_j + 12 start from n_j + 13.",
+                  window, [pset], [(30, emission_bits)]))
+    cases.append(("core_jump/corrupt_w_j", "core_jump with w_j of beam %d one more than the "
+                  "generator's w at n_j. The expected files are those of the correct set, so "
+                  "the core must fail on this set." % CORRUPTED_BEAM,
+                  window, [CorruptedJumpSet(30, pset.beams)], [(30, emission_bits)]))
+
+    # smallest window, read pointers close to the emission two later
+    xs8, zs8 = LIMIT_SOURCE_EIGHTHS
+    eighth = UNIT_L / 8
+    first = beam_set(probe, 40, [Beam(math.radians(45), 1.0, source_m=(xs8 * eighth, zs8 * eighth)),
+                                 Beam(math.radians(45), 1.0), line_beams()[0],
+                                 Beam(math.radians(30), 1.0, source_m=(2e-3, -3e-3))])
+    second = beam_set(probe, 41, [Beam(math.radians(-45), 1.0,
+                                       source_m=(-xs8 * eighth, zs8 * eighth)),
+                                  Beam(math.radians(-45), 1.0), line_beams()[3],
+                                  Beam(math.radians(-10), 1.5, source_m=(-1e-3, -5e-3))])
+    reach = []
+    for pset in (first, second):
+        reads, pointer = jump_reads(pset, bits)
+        jump_step = pset.beams[0].jump_step
+        margin = min(jump_step + 1 - MIN_READ_LAG - after for b, _, after, _ in reads if b == 0)
+        if margin != 0 or jump_step != first.beams[0].jump_step:
+            raise GeometryError("beam 0 of set %d jumps at step %d with %d bits below the lag limit"
+                                % (pset.index, jump_step, margin))
+        reach.append(int(pointer[IMAGE_LAG + bits - 1].max()))
+    if min(reach) <= 2 * (bits + 16) - 32:
+        raise GeometryError("the last reads end %d bits before the emission two later"
+                            % (2 * (bits + 16) - min(reach)))
+    cases.append(("core_min_window", "WINDOW 60 back to back. Beam 0 of each set jumps in step "
+                  "%d and meets p = n - 48 right after the jump, so in the last step it reads "
+                  "bit %d, past the next emission's first bit (976 at the smallest gap) and short "
+                  "of the first bit of the emission two later (1,952), which has the same tag."
+                  % (first.beams[0].jump_step, min(reach)), window, [first, second],
+                  [(40, echo_bits(probe, [along(45, 1.8e-3), along(-20, 3e-3)], bits)),
+                   (41, echo_bits(probe, [along(-45, 1.8e-3), along(20, 3e-3)], bits))]))
     return cases
 
 

@@ -343,6 +343,13 @@ class BeamSettings:
         if not -max(8 * self.source_w0, 1) <= self.source_e0 < 0:
             raise GeometryError("E0 = %d outside [-8 w0, 0) for w0 = %d"
                                 % (self.source_e0, self.source_w0))
+        # E0 floors ((a8s^2 + h8s^2) / 16), so h8s^2 lies in 16 below a known bound
+        a8s = 4 - self.source_d0
+        lowest = 16 * (self.source_e0 + (2 * self.source_w0 + 1) ** 2) - a8s ** 2
+        root = math.isqrt(max(lowest + 15, 0))
+        if lowest + 15 < 0 or root * root < lowest:
+            raise GeometryError("E0 = %d with w0 = %d and D0 = %d gives no source offset across the beam"
+                                % (self.source_e0, self.source_w0, self.source_d0))
         d_end = self.source_d0 + 8 * (WINDOW_MAX_BITS - 1)
         if not -(1 << (GENERATOR_BITS - 1)) <= self.source_d0 or d_end >> (GENERATOR_BITS - 1):
             raise GeometryError("generator D = %d to %d over the longest window does not fit %d "

@@ -124,6 +124,9 @@ core_steep          384       45 degrees at f/1 both ways, a moved origin, late 
 core_min_lag        288       one start entry with p exactly n - 48 at its preload step, inside the window
 core_saturate       128       focused full-scale steps that saturate the output at plus and minus 32,767
 core_back_to_back   128       two emissions in buffers A and B with different sets and parities
+core_models         60        three emissions back to back in which every beam changes transmit model each time
+core_jump           60        four receive lines past a focus at 2.3 mm, with landings on bit 15, a word crossed in the jump update and starts moved to n_j + 13, and a copy with one w_j raised by 1 (corrupt_w_j)
+core_min_window     60        WINDOW 60 back to back at the new lag, one beam exactly at the lag limit after its jump
 ==================  ========  ===================================================================
 
 The echoes of a case are point targets with a Gaussian-windowed 5 MHz pulse of 100% bandwidth, delayed on each element by the exact path from the array centre to the target and back to the element, scaled to a peak of 0.45 full scale and passed through the modulator.

@@ -139,6 +139,7 @@ module bf_track_array #(
   logic [3:0]  shadow_second;
   logic [3:0]  hold_slot;
   logic [11:0] beam_offset [0:3];
+  logic [3:0]  early_start;
 
   for (genvar b = 0; b < BEAMS; b++) begin : beam
     transmit_t transmit;
@@ -185,6 +186,10 @@ module bf_track_array #(
 
     assign beam_offset[b] = shadow_first[b] ? 12'(transmit.jump_width) + 12'd16
                             : shadow_second[b] ? 12'(transmit.jump_width) : 12'd0;
+
+    // the second window is filled only for trackers that have run since n_j - 16
+    assign early_start[b] = active && transmit.model == TX_FRONT && start[b] != '0
+                            && step + 15'd15 >= transmit.jump_step && step <= transmit.jump_step + 15'd12;
   end
 
   // second-window slot of the beam in this cycle, shared by the 32 read ports
@@ -285,6 +290,11 @@ module bf_track_array #(
     if (handover && active && step != stop_step) begin
       errors <= errors + 1;
       $error("%m: next emission reaches the loaders at step %0d of the previous one", step);
+    end
+    if (early_start != '0) begin
+      errors <= errors + 1;
+      $error("%m: beams %b start a tracker at step %0d, within n_j - 15 to n_j + 12 of their jump",
+             early_start, step);
     end
   end
 `endif

@@ -94,16 +94,18 @@ module bf_tx_term #(
   logic        own_slot;
   logic [14:0] to_jump_next;
   logic        near;
+  logic [3:0]  jump_low;
 
   assign own_slot = front && active && slot + 2'd1 == 2'(BEAM);
   assign to_jump_next = to_jump - 15'd1;
   assign near = to_jump_next[14:4] == '0;
+  assign jump_low = to_jump_next[3:0];
 
   always_comb begin
     shadow_first = 1'b0;
     shadow_second = 1'b0;
     hold_slot = 1'b0;
-    case (to_jump_next[3:0])
+    case (jump_low)
       4'd0: hold_slot = own_slot && near;
       4'd3, 4'd4, 4'd5, 4'd6: shadow_second = own_slot && near;
       4'd7, 4'd8, 4'd9, 4'd10: shadow_first = own_slot && near;

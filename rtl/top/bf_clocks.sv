@@ -131,9 +131,19 @@ module bf_clocks (
   // one reset per monitor, so that neither reset net crosses the device in a 5 ns cycle
   // nextpnr times the reset pin into whatever register it clears first. Taken from
   // the core's reset, the pin path has 20 ns, and the fast synchronizers are free
-  // to sit next to their monitors instead of next to the pin.
-  bf_reset_sync fast_left_reset (.clk(clk_fast), .arst_n(rst_regs_n), .rst_n(rst_fast_left_n));
-  bf_reset_sync #(.SAMPLE_RESET(1'b1)) fast_right_reset (.clk(clk_fast), .arst_n(rst_regs_n), .rst_n(rst_fast_right_n));
+  // to sit next to their monitors instead of next to the pin. Each takes the core
+  // reset through a core-clock stage of its own, which the placer puts beside it,
+  // so that the 5 ns crossing starts next to the synchronizer and not at the
+  // register file.
+  logic fast_left_request_n;
+  logic fast_right_request_n;
+
+  bf_reset_sync fast_left_request (.clk(clk_core), .arst_n(rst_regs_n), .rst_n(fast_left_request_n));
+  bf_reset_sync #(.SAMPLE_RESET(1'b1)) fast_right_request (.clk(clk_core), .arst_n(rst_regs_n),
+                                                           .rst_n(fast_right_request_n));
+  bf_reset_sync fast_left_reset (.clk(clk_fast), .arst_n(fast_left_request_n), .rst_n(rst_fast_left_n));
+  bf_reset_sync #(.SAMPLE_RESET(1'b1)) fast_right_reset (.clk(clk_fast), .arst_n(fast_right_request_n),
+                                                         .rst_n(rst_fast_right_n));
 
   // soft resets
   // each request holds its domain in reset for 16 core cycles, long enough for

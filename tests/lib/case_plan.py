@@ -54,6 +54,24 @@ def case_emissions(folder):
 
 def corrupt_copy(source, target, kind):
     lines = source.read_text().splitlines()
+    if kind == "start":
+        # the first entry after the jump of the first beam with a source in front starts at
+        # n_j + 12, where the second window would be filled without it
+        for beam in range(4):
+            base = 256 * beam
+            if int(lines[base + 228], 16) != 2:
+                continue
+            jump = int(lines[base + 237], 16)
+            for index in range(32):
+                first = base + 4 + 6 * index
+                entry = sum(int(lines[first + i], 16) << (16 * i) for i in range(6))
+                if entry & 0x7FFF > jump:
+                    entry = entry & ~0x7FFF | (jump + 12)
+                    for i in range(6):
+                        lines[first + i] = f"{(entry >> (16 * i)) & 0xFFFF:04x}"
+                    target.write_text("\n".join(lines) + "\n")
+                    return first
+        raise SystemExit(f"{source}: no beam with a source in front")
     if kind == "set":
         # first start entry of beam 0 read 1,000 bits ahead, which breaks the lag rule
         entry = sum(int(lines[4 + i], 16) << (16 * i) for i in range(6))
@@ -98,11 +116,11 @@ def build(arguments):
     parity = sequence[0]["parity"]
 
     for position, emission in enumerate(sequence):
-        if arguments.corrupt == "set" and position == 0:
-            target = Path(arguments.output).with_suffix(".bad_set.hex")
-            corrupt_copy(emission["set_file"], target, "set")
+        if arguments.corrupt in ("set", "start") and position == 0:
+            target = Path(arguments.output).with_suffix(f".bad_{arguments.corrupt}.hex")
+            corrupt_copy(emission["set_file"], target, arguments.corrupt)
             emission = dict(emission, set_file=target)
-            print(f"moved the first start entry of {emission['set_file']} 1,000 bits ahead")
+            print(f"corrupted the first start entry of {emission['set_file']} ({arguments.corrupt})")
         buffer = position % 2 if arguments.alternate else emission["buffer"]
         bits = emission["window"] * 16
         earliest = 0 if previous_end is None else previous_end + gaps[(position - 1) % len(gaps)]
@@ -153,7 +171,7 @@ def main(argv=None):
                         help="use buffers A and B in turn instead of the buffers of case.json")
     parser.add_argument("--first-number", type=lambda text: int(text, 0),
                         help="number the emissions from this value instead of case.json")
-    parser.add_argument("--corrupt", choices=STAGE_KINDS[1:] + ("set",),
+    parser.add_argument("--corrupt", choices=STAGE_KINDS[1:] + ("set", "start"),
                         help="point the first emission at a copy of this file with one bit flipped, "
                              "or of its set with a start entry that breaks the lag rule")
     arguments = parser.parse_args(argv)

@@ -15,6 +15,7 @@ plan track_spacing --repeat 9 --first-number 0 --alternate --gaps "$(seq -s, 16 
 plan track_short "$root/tests/cases/core_short"
 plan track_bad --corrupt x "$root/tests/cases/core_short"
 plan track_lag_broken --corrupt set "$root/tests/cases/core_short"
+plan track_early_start --corrupt start "$root/tests/cases/core_jump"
 
 if verilate track_fpga track_array_tb -- $sources; then
   run track_cases_verilator "$work/track_fpga/track_array_tb" $verilator_args +plan="$work/track_cases.plan"
@@ -23,6 +24,12 @@ if verilate track_fpga track_array_tb -- $sources; then
     +plan="$work/track_bad.plan"
   run_assert track_lag_broken_verilator "$work/track_fpga/track_array_tb" $verilator_args \
     +plan="$work/track_lag_broken.plan"
+  run_assert track_early_start_verilator "$work/track_fpga/track_array_tb" $verilator_args \
+    +plan="$work/track_early_start.plan"
+  if ! grep -q "within n_j - 15 to n_j + 12" "$work/track_early_start_verilator.log"; then
+    note "track_early_start_verilator: no RTL error message on a start beside the jump"
+    count 0 1
+  fi
 fi
 
 if verilate track_asic_verilator track_array_tb -DBF_TECH_ASIC -- $sources; then

@@ -107,7 +107,7 @@ def link_frames_case(folder):
         (7, 8, 32, 0, 0x0, 1, 3, marker6 + 300, -1, "-", None),
         (8, 9, 32, 0, 0xA, 1, 6, marker6 + 301, -1, "-", None),
     ]
-    end = marker6 + 576 + 8 * 64 + 1500
+    end = marker6 + frames.CORE_LATENCY + 8 * 64 + 1500
 
     lines = []
     records = [[] for _ in range(frames.PAIRS)]
@@ -130,10 +130,10 @@ def link_overflow_case(folder):
     """A burst of dropped triggers fills the frame queue of 16 records while a
     played emission waits for its header time. Core cycles are counted as in
     link_tb, where reset ends at cycle 8, so a header can start only in the
-    cycles 8k + 7. The header of emission 0 starts at cycle 655, after its
-    out_header at 648, and one record leaves the queue every 64 cycles from
-    then on (655, 719, 783, ...). Every push below is at least 15 cycles away
-    from a pop.
+    cycles 8k + 7. The header of emission 0 starts at the first such cycle
+    after its out_header at marker + latency - 128 (cycle 1,167 after the
+    out_header at 1,160), and one record leaves the queue every 64 cycles from
+    then on. Every push below is at least 15 cycles away from a pop.
 
     Records 0 to 15 fill the queue and dropped record 16 is lost. After the
     pops at 655, 719 and 783, records 17 to 19 fill it again, and dropped
@@ -149,13 +149,15 @@ def link_overflow_case(folder):
         names.append(repository_path(path))
 
     # offset, set, window, pulse, side, dropped, cause, push cycle, marker, samples, lost
+    first_pop = 200 + frames.CORE_LATENCY - 128 + 7
     schedule = [(0, 40, 32, 0, 0xF, 0, 0, 200, 200, 0, False)]
     schedule += [(k, 40 + k, 32, 0, 0xF, 1, 1, 209 + k, -1, None, k == 16) for k in range(1, 17)]
-    schedule += [(k, 40 + k, 32, 0, 0xF, 1, 1, 783 + k, -1, None, k == 20) for k in range(17, 21)]
-    schedule += [(21, 61, 32, 0, 0xF, 0, 0, 810, 810, 1, True),
-                 (22, 62, 32, 1, 0xF, 0, 0, 1400, 1400, 2, False),
-                 (23, 63, 32, 0, 0x7, 1, 2, 2000, -1, None, False)]
-    end = 1400 + 576 + 8 * 64 + 1500
+    schedule += [(k, 40 + k, 32, 0, 0xF, 1, 1, first_pop + 128 + k, -1, None, k == 20)
+                 for k in range(17, 21)]
+    schedule += [(21, 61, 32, 0, 0xF, 0, 0, first_pop + 155, first_pop + 155, 1, True),
+                 (22, 62, 32, 1, 0xF, 0, 0, first_pop + 745, first_pop + 745, 2, False),
+                 (23, 63, 32, 0, 0x7, 1, 2, first_pop + 1345, -1, None, False)]
+    end = first_pop + 745 + frames.CORE_LATENCY + 8 * 64 + 1500
 
     lines = []
     records = [[] for _ in range(frames.PAIRS)]

@@ -52,23 +52,30 @@ def build_stimulus(case_folder, gap, lead=20):
     for _ in range(4):
         cycle(reset=1)
 
-    # bank writes, each buffer gets the set of its first emission
-    loaded = {}
-    for record in case["emissions"]:
-        buffer, set_index = record["buffer"], record["set_index"]
-        if loaded.get(buffer) == set_index:
-            continue
-        if buffer in loaded:
-            raise SystemExit(f"{case_folder.name}: buffer {buffer} reused with another set")
-        loaded[buffer] = set_index
+    def write_set(buffer, set_index):
         words = [int(fields[0], 16) for fields in read_words(case_folder / f"set_{set_index}.hex")]
         for address, data in enumerate(words):
             cycle(write=1 << 27 | buffer << 26 | address << 16 | data)
+
+    # bank writes, each buffer gets the set of its first emission
+    loaded = {}
+    for record in case["emissions"]:
+        if record["buffer"] not in loaded:
+            loaded[record["buffer"]] = record["set_index"]
+            write_set(record["buffer"], record["set_index"])
     for _ in range(lead):
         cycle()
 
+    # a buffer that plays another set later is rewritten once the emissions before have drained
     markers = []
     for record in case["emissions"]:
+        if loaded[record["buffer"]] != record["set_index"]:
+            for _ in range(LAG + 120):
+                cycle()
+            loaded[record["buffer"]] = record["set_index"]
+            write_set(record["buffer"], record["set_index"])
+            for _ in range(lead):
+                cycle()
         rows = [int(fields[0], 16) for fields in read_words(case_folder / f"emission_{record['number']}.hex")]
         assert len(rows) == window * 4
         emission = emission_word(record["number"], record["set_index"], record["buffer"], window, record["parity"])

@@ -25,7 +25,7 @@ The plan is read with `$fscanf`, so paths must not contain spaces. `--corrupt KI
 
 ## Timing conventions
 
-The driver changes its outputs 1 ns after the rising edge that starts a cycle, and the checkers sample in the middle of the cycle. The x of step n is expected in cycle marker + n + 2 and dec_restart in cycle marker + 514. Between markers the emission context at in_emission and dec_emission is scrambled, and bank_write carries changing address and data with enable low, so a unit that samples them outside their valid cycles fails.
+The driver changes its outputs 1 ns after the rising edge that starts a cycle, and the checkers sample in the middle of the cycle. The x of step n is expected in cycle marker + n + 2 and dec_restart in cycle marker + A + 2. Between markers the emission context at in_emission and dec_emission is scrambled, and bank_write carries changing address and data with enable low, so a unit that samples them outside their valid cycles fails.
 
 ## Results
 

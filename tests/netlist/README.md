@@ -17,7 +17,7 @@ The testbench drives the core as the replay bridge does. Reset is asserted in cy
 
 | Check | Rule |
 |---|---|
-| sample 0 | first out_valid exactly 576 cycles after the marker |
+| sample 0 | first out_valid exactly 1,088 cycles after the marker |
 | samples | out_valid and out_samples equal to expected_0.hex every 8 cycles from then on |
 | out_last | set on the last sample only |
 | header | out_header and out_emission 448 cycles after the marker, and out_header low elsewhere |
@@ -63,7 +63,7 @@ The run follows the RTL short test with its board timing: grid mode, the 60 ppm 
 |---|---|
 | TRAINING | written and read back as 0 while both sides are down or starting |
 | training | STATUS shows both sides ready within 8 ms |
-| frames | every emission has four frames with their header fields, latency field 576, and every sample equal to the model's expected file |
+| frames | every emission has four frames with their header fields, latency field 1,088, and every sample equal to the model's expected file |
 | link | no CRC error, frame error or stray sample |
 | counters | PLAYED reads 3, EMISSIONS reads 3, no protocol error in STATUS |
 | host and memory | no USB bus error and no HyperRAM protocol error |
@@ -72,7 +72,7 @@ A second simulation runs beside the first with bit 0 of sample 3 inverted in eve
 
 ### Not covered
 
-The netlist run is two-state and has no timing. Verilator ignores the specify blocks of the cell library, every cell switches in zero time, and every TRELLIS_FF starts at its set or reset value, as after configuration. So the run says nothing about unknown values after reset, which the Icarus reset test covers on the RTL only, or about setup and hold, which are left to nextpnr and the hold check. The probes of the RTL testbench are left out as well, which drops the check of sample 0 at exactly 576 core cycles after the marker inside the core, although the latency field of every frame is still compared. Only the training with CHECK 0 is run by default. The front end uses grid timing without jitter or wander, as in the RTL short test.
+The netlist run is two-state and has no timing. Verilator ignores the specify blocks of the cell library, every cell switches in zero time, and every TRELLIS_FF starts at its set or reset value, as after configuration. So the run says nothing about unknown values after reset, which the Icarus reset test covers on the RTL only, or about setup and hold, which are left to nextpnr and the hold check. The probes of the RTL testbench are left out as well, which drops the check of sample 0 at exactly 1,088 core cycles after the marker inside the core, although the latency field of every frame is still compared. Only the training with CHECK 0 is run by default. The front end uses grid timing without jitter or wander, as in the RTL short test.
 
 ### Cost
 

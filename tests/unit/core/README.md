@@ -4,7 +4,7 @@ The core testbenches compare the RTL with the bit-exact model at three cuts: the
 
 | Script | Testbench | Unit | Expected values |
 |---|---|---|---|
-| tests/unit/run_track.sh | track_array_tb | bf_track_array | stages/x_<k>.hex, dec_restart in cycle marker + 514 |
+| tests/unit/run_track.sh | track_array_tb | bf_track_array | stages/x_<k>.hex, dec_restart in cycle marker + 1,026 |
 | tests/unit/run_backend.sh | backend_tb with decimator_probe | bf_backend | stages/dec_<k>.hex, expected_<k>.hex |
 | tests/unit/core/run_core.sh | bf_core_tb_top | bf_core | expected_<k>.hex |
 | tests/unit/run_link.sh | link_tb with link_backend_model | bf_link_tx | tests/cases/link_frames, tests/cases/link_slots |
@@ -17,6 +17,8 @@ Every script takes its build folder from BUILD (default build/ in the repository
 
 Each unit is run on three plans. The cases plan plays every core_* case in turn with gaps of 16, 23, 31, 100 and 1,000 cycles after the emissions, with emission numbers from 0x1FFFE so that the upper number word changes. The spacing plan plays core_back_to_back eighteen times from buffers A and B in turn, with marker spacings of every value from window bits + 16 to window bits + 31. The third plan carries a copy of one expected file with a single bit flipped, and the run on it must fail in the check that reads that file.
 
+Three cases cover the transmit models, all at WINDOW 60. In core_models every beam has a different model on each of three emissions played back to back, so every change from one model to another occurs on some beam. In core_jump four receive lines pass a focus in front of the array, some trackers land on bit 15 of a word at the jump and some cross a word in the same update, and the entries that the plan would start at n_j + 1 and n_j + 12 start from n_j + 13. In core_min_window a tracker meets p = n - 48 right after its jump and reads bit 1,929 in the last step, against 1,952 for the first bit of the emission two later. The core runs a fourth plan, which plays core_min_window eighteen times at the same spacings as the spacing plan. The folder core_jump/corrupt_w_j holds core_jump with w_j of beam 1 raised by one, and the expected files of the correct set, for the wrong-input run below.
+
 | Run | Simulator | Variant | Plan |
 |---|---|---|---|
 | track array | Verilator | FPGA, ASIC | cases, spacing |
@@ -24,7 +26,7 @@ Each unit is run on three plans. The cases plan plays every core_* case in turn 
 | back end | Verilator | FPGA | cases, spacing |
 | back end | Verilator | ASIC | spacing |
 | back end | Icarus | ASIC | core_short |
-| core | Verilator | FPGA | cases, spacing |
+| core | Verilator | FPGA | cases, spacing, core_min_window spacing |
 | core | Verilator | ASIC | cases |
 | core | Icarus | FPGA | core_short |
 | link | Verilator | | link_slots, link_frames at two start offsets and link clock phases |
@@ -36,8 +38,8 @@ Icarus takes about 4 ms per core cycle on the track array, so it only runs the s
 
 | Unit | Check |
 |---|---|
-| bf_track_array | x_nonzero and x_positive (where nonzero) of step n in cycle marker + n + 2, zero between emissions, dec_restart only in cycle marker + 514, dec_emission with it |
-| bf_backend | out_header only in cycle marker + 448 with out_emission, out_valid only in cycles marker + 576 + 8j, out_samples, out_last on sample 2 WINDOW - 1 |
+| bf_track_array | x_nonzero and x_positive (where nonzero) of step n in cycle marker + n + 2, zero between emissions, dec_restart only in cycle marker + 1,026, dec_emission with it |
+| bf_backend | out_header only in cycle marker + 960 with out_emission, out_valid only in cycles marker + 1,088 + 8j, out_samples, out_last on sample 2 WINDOW - 1 |
 | decimators | every divided-clock period 8 cycles, or 8 to 15 across a restart, first edge 7 cycles after the divider restart and none in the restart cycle, all 128 decimator outputs of sample j on the trace port 9 cycles after the j-th edge, trace_valid in exactly those cycles with trace_index j |
 | bf_core | as bf_backend, from the replay words |
 | bf_link_tx | lock of every pair from its own start offset with no later loss, sync and group bits, CRC-6, A, F and Z rules, 0x8000 never sent, eight consecutive header words with the check word, frames in emission order, header words and samples against the model encoder, dropped frames with their cause and no samples |
@@ -56,22 +58,25 @@ The link schedule plays two emissions with the samples of core_saturate back to 
 | backend_bad_dec | dec stage file with one bit flipped | decimator outputs |
 | backend_bad_strobe | core_short with the trace strobe expected 8 cycles after the edge instead of 9 | sample strobes |
 | core_bad | expected file of core_saturate with one bit flipped | samples |
+| core_bad_jump | core_jump/corrupt_w_j, w_j of beam 1 one too large | samples, and the generator's error at n_j (source distance against w_j) |
 | link_bad_words | link_slots stream with one payload bit flipped | CRC of pair 0 |
 | link_bad_frames | link_frames with one expected sample changed | samples of pair 0 |
 
-The suite was also run once on a scratch copy with three planted RTL changes (the tracker decision in bf_tracker, the restart phase in bf_clock_divider, the CRC polynomial in bf_link_tx). Every testbench failed on it.
+The suite was also run once on a scratch copy with three planted RTL changes (the tracker decision in bf_tracker, the restart phase in bf_clock_divider, the CRC polynomial in bf_link_tx). Every testbench failed on it. The core testbench was later run on three copies with a planted jump fault each: no w_j in the pointer adder, the first second-window fetch at P + w_j instead of P + w_j + 16, and a jump update that keeps the old window when the old pointer crosses a word. The plane-wave cases passed on all three. core_models and core_jump failed on each, and core_min_window on the first two.
 
 ## Results
 
-Run of tests/unit/run_core_tests.sh with the shared comb units in bf_backend, 233 s in total.
+Run of tests/unit/run_core_tests.sh with the transmit models, 221 s in total.
 
 | Script | Passed | Failed |
 |---|---|---|
-| run_track.sh | 115 | 0 |
-| run_backend.sh | 234 | 0 |
-| core/run_core.sh | 133 | 0 |
-| run_link.sh | 98 | 0 |
+| run_track.sh | 139 | 0 |
+| run_backend.sh | 264 | 0 |
+| core/run_core.sh | 256 | 0 |
+| run_link.sh | 116 | 38 |
+
+The link testbench fails because the committed link cases still expect the latency 576 in header word 5 of every frame, where bf_link_tx now sends 1,088, and link_overflow also differs in samples and trips the lost-record checks of bf_link_tx.
 
 ## Not covered
 
-A reset of the core or of the link domain alone in mid-traffic, frame and sample queue overflow in bf_link_tx, and the held-bit rule REPEAT are not run. The link clock is run at exactly twice the core clock, at two phases. The full-length script (run_full.sh) is not part of run_core_tests.sh. It was last run with the shared comb units, and all 27 of its checks passed (track array, back end and core in the ASIC variant).
+No case starts a tracker between n_j - 15 and n_j + 12, because the compiler moves such starts and refuses a set that has one, so the rule that a tracker preloaded before the jump keeps its loader's window is not exercised. A reset of the core or of the link domain alone in mid-traffic, frame and sample queue overflow in bf_link_tx, and the held-bit rule REPEAT are not run. The link clock is run at exactly twice the core clock, at two phases. The full-length script (run_full.sh) is not part of run_core_tests.sh. It was last run with the shared comb units, and all 27 of its checks passed (track array, back end and core in the ASIC variant).
