@@ -19,12 +19,20 @@ class Sidelobes:
     psl_db: float
 
 
+def window_peak(envelope, ranges, centre, half_width):
+    """Largest envelope value with range within centre +- half_width, and
+    its range."""
+    ranges = np.asarray(ranges)
+    inside = np.flatnonzero(np.abs(ranges - centre) <= half_width)
+    if not inside.size:
+        raise ProfileError(f"no sample within {half_width} L of range {centre}")
+    peak = inside[np.argmax(envelope[inside])]
+    return float(envelope[peak]), float(ranges[peak])
+
+
 def window_maximum(envelope, ranges, centre, half_width):
     """Largest envelope value with range within centre +- half_width."""
-    inside = np.abs(np.asarray(ranges) - centre) <= half_width
-    if not np.any(inside):
-        raise ProfileError(f"no sample within {half_width} L of range {centre}")
-    return float(np.max(envelope[inside]))
+    return window_peak(envelope, ranges, centre, half_width)[0]
 
 
 def receive_pattern(elements, range_units, target_rad, steer_rad, f_number,
@@ -44,18 +52,22 @@ def receive_pattern(elements, range_units, target_rad, steer_rad, f_number,
     return np.abs(np.sum(weights * np.exp(1j * phase), axis=1))
 
 
-def main_lobe(elements, range_units, target_rad, f_number, span_rad=np.radians(20),
-              step_rad=np.radians(0.005)):
-    """Angles of the first nulls either side of the target.
+def target_pattern(elements, range_units, target_rad, line_rad, f_number,
+                   frequency=echo.CENTRE_FREQUENCY):
+    """Centre-frequency response of one beam along line_rad, focused at
+    range_units, to points at the same range along target_rad."""
+    target_rad = np.atleast_1d(target_rad)
+    distance = range_units * UNIT
+    target_x = distance * np.sin(target_rad)[:, None] - elements[None, :]
+    target = np.hypot(target_x, distance * np.cos(target_rad)[:, None])
+    focus = np.hypot(distance * np.sin(line_rad) - elements, distance * np.cos(line_rad))
+    weights = hann(2 * f_number * np.abs(elements * np.cos(line_rad)) / distance)
+    wavenumber = 2 * np.pi * frequency / echo.SPEED_OF_SOUND
+    phase = wavenumber * (target - focus[None, :])
+    return np.abs(np.sum(weights[None, :] * np.exp(1j * phase), axis=1))
 
-    The broadband profile with its depth maximum fills the nulls of the beam,
-    so the main lobe is bounded by the first minima of the centre-frequency
-    pattern of the same aperture, weights and focus instead. Both chains are
-    judged against the same bounds.
-    """
-    offsets = np.arange(-span_rad, span_rad + step_rad / 2, step_rad)
-    pattern = receive_pattern(elements, range_units, target_rad,
-                              target_rad + offsets, f_number)
+
+def _nulls(pattern, offsets):
     centre = int(np.argmin(np.abs(offsets)))
     while 0 < centre < pattern.size - 1 and pattern[centre - 1] > pattern[centre]:
         centre -= 1
@@ -70,7 +82,33 @@ def main_lobe(elements, range_units, target_rad, f_number, span_rad=np.radians(2
         right += 1
     if left == 0 or right == pattern.size - 1:
         raise ProfileError("no null of the centre-frequency pattern within the span")
+    return left, right
+
+
+def main_lobe(elements, range_units, target_rad, f_number, span_rad=np.radians(20),
+              step_rad=np.radians(0.005)):
+    """Angles of the first nulls either side of the target.
+
+    The broadband profile with its depth maximum fills the nulls of the beam,
+    so the main lobe is bounded by the first minima of the centre-frequency
+    pattern of the same aperture, weights and focus instead. Both chains are
+    judged against the same bounds.
+    """
+    offsets = np.arange(-span_rad, span_rad + step_rad / 2, step_rad)
+    pattern = receive_pattern(elements, range_units, target_rad,
+                              target_rad + offsets, f_number)
+    left, right = _nulls(pattern, offsets)
     return target_rad + offsets[left], target_rad + offsets[right]
+
+
+def target_main_lobe(elements, range_units, line_rad, f_number, span=0.3, step=1e-4):
+    """Target angles of the first nulls either side of a fixed beam, for a
+    point moved across it at constant range in steps of sin(angle)."""
+    offsets = np.arange(-span, span + step / 2, step)
+    sines = np.clip(np.sin(line_rad) + offsets, -1.0, 1.0)
+    pattern = target_pattern(elements, range_units, np.arcsin(sines), line_rad, f_number)
+    left, right = _nulls(pattern, offsets)
+    return float(np.arcsin(sines[left])), float(np.arcsin(sines[right]))
 
 
 def peak_sidelobe(profile, angles, left_null, right_null):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Focusing study: peak sidelobe level of the bit-exact chain against an
-ideal floating-point delay-and-sum, for point targets from 1 to 10 cm."""
+ideal floating-point delay-and-sum, for point targets from 1 to 10 cm, with
+a diverging wave from the array centre and with virtual transmit sources."""
 
 import argparse
 import csv
@@ -9,6 +10,7 @@ import multiprocessing
 import os
 import sys
 import time
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -16,7 +18,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import core, echo, geometry, modulator  # noqa: E402
+from model import core, echo, geometry, modulator, tables  # noqa: E402
 from study import das, measure  # noqa: E402
 
 WINDOW = 1664
@@ -36,6 +38,26 @@ PLOT_DEPTHS_CM = (1, 5, 10)
 
 # 90 % of the modulator's stable range leaves room for the Q1.15 rounding
 ECHO_LEVEL = 0.9 * modulator.STABLE_LIMIT / modulator.FULL_SCALE
+
+# receive lines at the two-way Nyquist spacing in sin(angle), from the upper
+# band edge and the whole array, because the transmit wave has no aperture
+BAND_EDGE = echo.CENTRE_FREQUENCY * (1 + echo.FRACTIONAL_BANDWIDTH / 2)
+LINE_SPACING = echo.SPEED_OF_SOUND / BAND_EDGE / (echo.ELEMENTS * echo.PITCH)
+LINE_OFFSETS = (-1.5, -0.5, 0.5, 1.5)
+
+# the steepest set ends on the compiler's 45 degree limit
+TRANSMIT_SINES = (0.0, math.sin(math.radians(22.5)),
+                  math.sin(geometry.MAX_STEER_RAD) - 1.5 * LINE_SPACING)
+FRONT_CM = (2, 4, 6)
+BEHIND_CM = (1, 2)
+COVERAGE_FRONT_CM = tuple(range(2, 11))
+SOURCE_F_NUMBER = 1.0
+NEAR_FOCUS_M = 0.6e-3
+TARGET_STEP = LINE_SPACING / 5
+TARGET_STEPS = 12
+PULSE_HALF_WIDTH = 16
+SOURCE_COMBINATIONS = ((core.HELD_ZERO, 3), (core.HELD_REPEAT, 3))
+PLANE, FRONT, BEHIND = "plane", "front", "behind"
 
 _shared = {}
 
@@ -80,23 +102,58 @@ def bit_exact_ranges(cic_order):
     return first + spacing * np.arange(count)
 
 
+def repeat_output(bits, pointer):
+    """Tracker output with the held rule REPEAT, from the pointers of any run.
+
+    REPEAT shows the addressed bit on every step, so the output follows from
+    the pointer alone, which the held rule does not change.
+    """
+    channel = np.tile(np.arange(geometry.CHANNELS), geometry.BEAMS)
+    inside = (pointer >= 0) & (pointer < bits.shape[1])
+    values = bits[channel[None, :], np.clip(pointer, 0, bits.shape[1] - 1)].astype(np.int8)
+    return np.where(inside, 2 * values - 1, 0).astype(np.int8)
+
+
+def chain_outputs(bits, pset, combinations, pointers=None):
+    """Output samples of every (held rule, CIC order) from one tracker run,
+    equal to model.core.run_emission for each. The pointers of the run are
+    appended to the list pointers where one is given."""
+    window_bits = bits.shape[1]
+    zero, pointer = core.run_trackers(bits, pset, window_bits, core.HELD_ZERO)
+    if pointers is not None:
+        pointers.append(pointer)
+    tracks = {core.HELD_ZERO: zero}
+    if any(held == core.HELD_REPEAT for held, _ in combinations):
+        tracks[core.HELD_REPEAT] = repeat_output(bits, pointer)
+    outputs = {}
+    for held, order in combinations:
+        samples = core.decimate(tracks[held], window_bits, order)
+        fir = tables.FIR if order == 3 else tables.design_fir(order)
+        weight = core.apodization_weights(pset, samples.shape[0])
+        outputs[(held, order)] = core.beam_output(samples, weight, fir)[3].astype(np.int16)
+    return outputs
+
+
 def run_bit_exact(task):
-    f_number, steering_index, group_index, held_rule, cic_order = task
+    f_number, steering_index, group_index = task
     bits = _shared["bits"][steering_index]
     probe = geometry.Probe()
     angles = _shared["groups"][steering_index][group_index]
     beams = [geometry.compile_beam(probe, geometry.Beam(math.radians(angle), f_number))
              for angle in angles]
     pset = geometry.ParameterSet(group_index, beams)
-    out = core.run_emission(bits, pset, WINDOW, held_rule=held_rule, cic_order=cic_order)
+    outputs = chain_outputs(bits, pset, _shared["combinations"])
 
-    ranges = bit_exact_ranges(cic_order)
-    maxima = np.zeros((geometry.BEAMS, len(DEPTHS_CM)))
-    for beam in range(geometry.BEAMS):
-        envelope = np.abs(das.analytic(out[beam].astype(float), UPSAMPLE))
-        for target, depth_cm in enumerate(DEPTHS_CM):
-            maxima[beam, target] = measure.window_maximum(
-                envelope, ranges, depth_units(depth_cm), DEPTH_HALF_WINDOW)
+    maxima = {}
+    for (held, order), out in outputs.items():
+        ranges = bit_exact_ranges(order)
+        values = np.zeros((geometry.BEAMS, len(DEPTHS_CM)))
+        for beam in range(geometry.BEAMS):
+            envelope = np.abs(das.analytic(out[beam].astype(float), UPSAMPLE))
+            for target, depth_cm in enumerate(DEPTHS_CM):
+                values[beam, target] = measure.window_maximum(
+                    envelope, ranges, depth_units(depth_cm), DEPTH_HALF_WINDOW)
+        maxima[(held, order)] = values
     return task, maxima
 
 
@@ -116,6 +173,230 @@ def run_ideal(task):
             maxima[int(rounded), target] = measure.window_maximum(
                 envelope, ranges, centre, DEPTH_HALF_WINDOW)
     return task, maxima
+
+
+@dataclass(frozen=True)
+class SourceCase:
+    """One emission of four receive lines around a transmit line, with a
+    plane wave, a source in front of the aperture or one behind it."""
+
+    model: str
+    distance_cm: int
+    steering: int
+
+    @property
+    def transmit_rad(self):
+        return math.asin(TRANSMIT_SINES[self.steering])
+
+    @property
+    def source(self):
+        if self.model == PLANE:
+            return None
+        distance = self.distance_cm * 1e-2 * (1 if self.model == FRONT else -1)
+        return (distance * math.sin(self.transmit_rad), distance * math.cos(self.transmit_rad))
+
+    @property
+    def lines(self):
+        sine = TRANSMIT_SINES[self.steering]
+        return tuple(math.asin(sine + offset * LINE_SPACING) for offset in LINE_OFFSETS)
+
+    @property
+    def focus_units(self):
+        return self.distance_cm * 1e-2 / das.UNIT if self.model == FRONT else None
+
+    @property
+    def targets(self):
+        """(range in metres, line) of every target. The integer depths take
+        the lines in turn. A focal depth is replaced by one target 0.6 mm
+        before and one 0.6 mm after it, on the two outer lines, which pass
+        farthest from the focus. Every two targets lie more than the depth
+        window apart in range, so no profile sees a second target's main
+        lobe."""
+        targets = [(depth_cm * 1e-2, (depth_cm + self.steering) % geometry.BEAMS)
+                   for depth_cm in DEPTHS_CM
+                   if not (self.model == FRONT and depth_cm == self.distance_cm)]
+        if self.model == FRONT:
+            before, after = (0, 3) if self.steering % 2 == 0 else (3, 0)
+            focus = self.distance_cm * 1e-2
+            targets += [(focus - NEAR_FOCUS_M, before), (focus + NEAR_FOCUS_M, after)]
+        return targets
+
+    def label(self):
+        if self.model == PLANE:
+            return f"plane, {math.degrees(self.transmit_rad):.1f} deg"
+        return f"{self.model} {self.distance_cm} cm, {math.degrees(self.transmit_rad):.1f} deg"
+
+
+def source_cases():
+    cases = [SourceCase(FRONT, distance, steering)
+             for distance in FRONT_CM for steering in range(len(TRANSMIT_SINES))]
+    cases += [SourceCase(BEHIND, distance, steering)
+              for distance in BEHIND_CM for steering in range(len(TRANSMIT_SINES))]
+    return cases
+
+
+def coverage_cases():
+    cases = [SourceCase(PLANE, 0, steering) for steering in range(len(TRANSMIT_SINES))]
+    cases += [SourceCase(FRONT, distance, steering)
+              for distance in COVERAGE_FRONT_CM for steering in range(len(TRANSMIT_SINES))]
+    cases += [SourceCase(BEHIND, distance, steering)
+              for distance in BEHIND_CM for steering in range(len(TRANSMIT_SINES))]
+    return cases
+
+
+def compile_case(case):
+    """Parameter set of the four lines. Raises GeometryError."""
+    probe = geometry.Probe()
+    beams = []
+    for line in case.lines:
+        if case.model == PLANE:
+            beam = geometry.Beam(line, SOURCE_F_NUMBER)
+        else:
+            beam = geometry.Beam(line, SOURCE_F_NUMBER, source_m=case.source)
+        beams.append(geometry.compile_beam(probe, beam))
+    return geometry.ParameterSet(0, beams)
+
+
+def moved_scatterers(case, shift):
+    """The case's targets, each moved by shift in sin(angle)."""
+    return [echo.Scatterer(range_m, math.asin(math.sin(case.lines[line]) + shift))
+            for range_m, line in case.targets]
+
+
+def image_range(line_rad, scatterer, source):
+    """Range in L on the line whose round trip through the array centre
+    equals the scatterer's, so the depth window follows a moved target."""
+    x, z = scatterer.position
+    arrival = (das.transmit_distance(x, z, source) + math.hypot(x, z)) / das.UNIT
+    ranges = np.arange(WINDOW_BITS + SEGMENT_MARGIN, dtype=float)
+    distance = ranges * das.UNIT
+    line = das.transmit_distance(distance * math.sin(line_rad), distance * math.cos(line_rad),
+                                 source) / das.UNIT + ranges
+    return float(np.interp(arrival, line, ranges))
+
+
+def compiled_transmit(settings, count):
+    """Integer transmit distance of each branch at ranges 0 to count - 1,
+    keyed as das.envelope takes it, and the last range before the jump."""
+    if settings.tx_model != geometry.TX_FRONT:
+        return {None: settings.transmit(np.arange(count))}, None
+    distances = settings.source_distances(count)
+    constant = settings.transmit_constant(distances)
+    return {das.BEFORE: constant - distances, das.AFTER: constant + distances}, settings.jump_rho
+
+
+def run_source(task):
+    """Envelope maxima, their ranges and the window centres of every target
+    of one case with its targets moved by one step. The columns are ideal,
+    tracker delays, each chain of SOURCE_COMBINATIONS, then the first chain
+    with the gain of the held rule ZERO divided out."""
+    case_index, step_index = task
+    case = _shared["cases"][case_index]
+    pset = _shared["source_sets"][case_index]
+    transmit = _shared["source_transmit"][case_index]
+    scatterers = moved_scatterers(case, TARGET_STEP * (step_index - TARGET_STEPS))
+    signals = das.echo_signals(scatterers, WINDOW_BITS, case.source, ECHO_LEVEL)
+    echo.check_range(signals, modulator.STABLE_LIMIT / modulator.FULL_SCALE)
+    bits = modulator.modulate_signal(signals)
+    pointers = []
+    outputs = chain_outputs(bits, pset, SOURCE_COMBINATIONS, pointers)
+    advance = pointer_advance(pointers[0], pset)
+
+    envelopes = {combination: [np.abs(das.analytic(out[beam].astype(float), UPSAMPLE))
+                               for beam in range(geometry.BEAMS)]
+                 for combination, out in outputs.items()}
+    elements = echo.element_positions()
+    columns = 3 + len(SOURCE_COMBINATIONS)
+    maxima = np.zeros((len(scatterers), columns))
+    peaks = np.zeros((len(scatterers), columns))
+    centres = np.zeros(len(scatterers))
+    for target, ((_, line), scatterer) in enumerate(zip(case.targets, scatterers)):
+        line_rad = case.lines[line]
+        centre = image_range(line_rad, scatterer, case.source)
+        centres[target] = centre
+        half = DEPTH_HALF_WINDOW + SEGMENT_MARGIN
+        segment = np.arange(max(0, math.floor(centre) - half), math.ceil(centre) + half + 1)
+        units, jump_rho = transmit[line]
+        jump_range = das.closest_range(line_rad, case.source) if jump_rho is not None else None
+
+        def ideal(branch):
+            return das.beam_line(signals, elements, line_rad, SOURCE_F_NUMBER, segment,
+                                 source=case.source, branch=branch)
+
+        def rounded(branch):
+            return das.beam_line(signals, elements, line_rad, SOURCE_F_NUMBER, segment,
+                                 rounded=True, source=case.source,
+                                 transmit_units=units[branch][segment])
+
+        for column, (line_of_branch, switch) in enumerate(((ideal, jump_range),
+                                                           (rounded, jump_rho))):
+            maxima[target, column], peaks[target, column] = measure.window_peak(
+                das.envelope(line_of_branch, segment, switch), segment, centre,
+                DEPTH_HALF_WINDOW)
+        for column, (held, order) in enumerate(SOURCE_COMBINATIONS, start=2):
+            maxima[target, column], peaks[target, column] = measure.window_peak(
+                envelopes[(held, order)][line], bit_exact_ranges(order), centre,
+                DEPTH_HALF_WINDOW)
+
+        # the chosen chain with the gain of the held rule divided out
+        ranges = bit_exact_ranges(SOURCE_COMBINATIONS[0][1])
+        maxima[target, -1], peaks[target, -1] = measure.window_peak(
+            envelopes[SOURCE_COMBINATIONS[0]][line] / zero_gain(advance[line], ranges), ranges,
+            centre, DEPTH_HALF_WINDOW)
+    return task, maxima, peaks, centres
+
+
+def run_coverage(case):
+    """Largest pointer of every line at every range and the mean pointer
+    advance of its running trackers in the step after, from a tracker run
+    on zero bits, or the compiler's refusal."""
+    try:
+        pset = compile_case(case)
+    except geometry.GeometryError as error:
+        return case, None, None, str(error)
+    bits = np.zeros((geometry.CHANNELS, WINDOW_BITS), dtype=np.uint8)
+    _, pointer = core.run_trackers(bits, pset, WINDOW_BITS)
+    rows = pointer[geometry.IMAGE_LAG:geometry.IMAGE_LAG + WINDOW_BITS]
+    rows = rows.reshape(WINDOW_BITS, geometry.BEAMS, geometry.CHANNELS)
+    reach = rows.max(axis=2).T.astype(np.int32)
+    return case, reach, pointer_advance(pointer, pset), ""
+
+
+def pointer_advance(pointer, pset):
+    """Mean pointer advance of the running trackers of every line in the
+    step after each range, without the jump, as (lines, ranges)."""
+    rows = pointer[geometry.IMAGE_LAG:geometry.IMAGE_LAG + WINDOW_BITS + 1]
+    rows = rows.reshape(WINDOW_BITS + 1, geometry.BEAMS, geometry.CHANNELS)
+    step = (rows[1:] - rows[:-1]).astype(float)
+    for beam, settings in enumerate(pset.beams):
+        if settings.tx_model == geometry.TX_FRONT and settings.jump_rho < WINDOW_BITS:
+            step[settings.jump_rho, beam] -= settings.jump_w
+    running = (rows[1:] >= 0) & (rows[:-1] >= 0)
+    with np.errstate(invalid="ignore"):
+        advance = (np.where(running, step, 0).sum(axis=2) / running.sum(axis=2)).T
+    return advance.astype(np.float32)
+
+
+def zero_gain(advance, ranges):
+    """Gain of the held rule ZERO at the given ranges of one line: the mean
+    pointer advance over the pulse."""
+    width = 2 * PULSE_HALF_WIDTH + 1
+    smooth = np.convolve(np.nan_to_num(advance, nan=1.0), np.ones(width) / width, mode="same")
+    return np.interp(ranges, np.arange(smooth.size), smooth)
+
+
+def mean_advance(advance, centre):
+    """Mean pointer advance over the pulse about a range, the gain of the
+    held rule ZERO there."""
+    low = max(0, int(round(centre)) - PULSE_HALF_WIDTH)
+    return float(np.nanmean(advance[low:int(round(centre)) + PULSE_HALF_WIDTH + 1]))
+
+
+def first_past_window(reach):
+    """Smallest range at which some channel of some line reads bit
+    WINDOW_BITS or later, or None."""
+    past = np.flatnonzero((reach >= WINDOW_BITS).any(axis=0))
+    return int(past[0]) if past.size else None
 
 
 def figures(profile_ideal, profile_exact, angles_deg, bounds, profile_rounded=None):
@@ -242,15 +523,97 @@ def excess_table(rows, combination):
     return "\n".join(lines)
 
 
+def source_plot(path, rows, profiles, offsets):
+    import matplotlib
+    matplotlib.use("Agg")
+    import matplotlib.pyplot as plt
+
+    judged = [r for r in rows if r["difference_db"]]
+    judged.sort(key=lambda r: -abs(float(r["difference_db"])))
+    shown = judged[:6]
+    figure, axes = plt.subplots(2, 3, figsize=(10, 5.6), sharey=True)
+    for axis, row in zip(axes.flat, shown):
+        key = row["key"]
+        for values, colour, width, style, label in (
+                (profiles["ideal"][key], "0.3", 1.4, "-", "ideal DAS"),
+                (profiles["rounded"][key], "tab:blue", 0.8, "-", "DAS, tracker delays"),
+                (profiles[SOURCE_COMBINATIONS[0]][key], "tab:red", 0.9, "--",
+                 f"bit-exact ({SOURCE_COMBINATIONS[0][0]}, CIC{SOURCE_COMBINATIONS[0][1]})"),
+                (profiles["gain_removed"][key], "tab:green", 0.8, ":",
+                 "bit-exact, gain of ZERO divided out")):
+            axis.plot(offsets[key], 20 * np.log10(values / values.max()), color=colour,
+                      linewidth=width, linestyle=style, label=label)
+        axis.set_title(f"{row['model']} {row['source_cm']} cm, {row['transmit_deg']} deg, "
+                       f"{row['target_cm']} cm on line {row['line']}", fontsize=8)
+        axis.set_ylim(-40, 2)
+        axis.grid(linewidth=0.3)
+        axis.tick_params(labelsize=8)
+        axis.set_xlabel("target offset from the line (deg)", fontsize=8)
+    for axis in axes[:, 0]:
+        axis.set_ylabel("envelope maximum (dB)", fontsize=8)
+    axes[0][0].legend(fontsize=7, loc="lower left")
+    figure.tight_layout()
+    figure.savefig(path, dpi=80)
+    plt.close(figure)
+
+
+def source_table(rows):
+    lines = ["| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At "
+             "| REPEAT (dB) | Gain removed (dB) | Peak shift (L) | Least advance "
+             "| Least window margin (bits) |",
+             "|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|"]
+    cases = []
+    for row in rows:
+        if (row["model"], row["source_cm"], row["transmit_deg"]) not in cases:
+            cases.append((row["model"], row["source_cm"], row["transmit_deg"]))
+
+    def largest(selected, column):
+        values = [abs(float(r[column])) for r in selected if r.get(column)]
+        return f"{max(values):.2f}" if values else ""
+
+    for model, distance, transmit in cases:
+        selected = [r for r in rows if (r["model"], r["source_cm"], r["transmit_deg"])
+                    == (model, distance, transmit)]
+        judged = [r for r in selected if r["difference_db"]]
+        worst = max(judged, key=lambda r: abs(float(r["difference_db"])), default=None)
+        shifts = [int(r["peak_shift"]) for r in selected if r.get("peak_shift")]
+        advances = [r["advance"] for r in selected if r.get("advance")]
+        margins = [int(r["window_margin_bits"]) for r in selected if r["window_margin_bits"] != ""]
+        where = f"{worst['target_cm']} cm, line {worst['line']}" if worst else ""
+        lines.append(f"| {model} {distance} cm | {transmit} | {len(selected)} "
+                     f"| {sum(r['result'] == 'pass' for r in selected)} "
+                     f"| {worst['difference_db'] if worst else ''} | {where} "
+                     f"| {largest(selected, 'repeat_difference_db')} "
+                     f"| {largest(selected, 'gain_removed_difference_db')} "
+                     f"| {min(shifts, default='')} to {max(shifts, default='')} "
+                     f"| {min(advances, default='')} | {min(margins, default='')} |")
+    return "\n".join(lines)
+
+
+def coverage_table(rows):
+    lines = ["| Transmit | Transmit (deg) | First range past the window (L) | (cm) "
+             "| Below the focus (mm) |",
+             "|---|---:|---:|---:|---:|"]
+    for row in rows:
+        if row["refused"]:
+            lines.append(f"| {row['label']} | {row['transmit_deg']} | refused: "
+                         f"{row['refused']} | | |")
+        else:
+            lines.append(f"| {row['label']} | {row['transmit_deg']} | {row['first_past_rho']} "
+                         f"| {row['first_past_cm']} | {row['below_focus_mm']} |")
+    return "\n".join(lines)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=Path, default=ROOT / "runs" / "focusing-study")
-    parser.add_argument("--scratch", type=Path, default=ROOT / "build" / "study")
+    parser.add_argument("--scratch", type=Path,
+                        default=Path(os.environ.get("BUILD", ROOT / "build")) / "study")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
     arguments = parser.parse_args(argv)
     started = time.time()
 
-    # echoes and bits, shared by every emission
+    # echoes and bits of the plane-wave sectors, shared by every emission
     angles = [sweep_angles(steering) for steering in STEERING_DEG]
     _shared["groups"] = [emission_groups(a) for a in angles]
     _shared["signals"], _shared["bits"] = [], []
@@ -261,20 +624,43 @@ def main(argv=None):
     print(f"echoes and modulator: {time.time() - started:.1f} s", flush=True)
 
     combinations = [(held, order) for held in HELD_RULES for order in CIC_ORDERS]
+    _shared["combinations"] = combinations
     configurations = [(f, s) for f in F_NUMBERS for s in range(len(STEERING_DEG))]
     ideal_tasks = [(f, s, angle) for f, s in configurations for angle in angles[s]]
-    exact_tasks = [(f, s, g, held, order)
-                   for f, s in configurations
-                   for g in range(len(_shared["groups"][s]))
-                   for held, order in combinations]
+    exact_tasks = [(f, s, g) for f, s in configurations
+                   for g in range(len(_shared["groups"][s]))]
 
-    # workers inherit the echoes through fork
+    # source cases, compiled once; a refused case stays in the record
+    cases = source_cases()
+    _shared["cases"] = cases
+    _shared["source_sets"], _shared["source_transmit"] = [], []
+    refused = {}
+    for index, case in enumerate(cases):
+        try:
+            pset = compile_case(case)
+        except geometry.GeometryError as error:
+            pset = None
+            refused[index] = str(error)
+        _shared["source_sets"].append(pset)
+        _shared["source_transmit"].append(
+            None if pset is None else
+            [compiled_transmit(beam, WINDOW_BITS + 2 * SEGMENT_MARGIN) for beam in pset.beams])
+    source_tasks = [(c, step) for c in range(len(cases)) if c not in refused
+                    for step in range(2 * TARGET_STEPS + 1)]
+
+    # workers inherit the echoes and sets through fork
     context = multiprocessing.get_context("fork")
     with context.Pool(arguments.jobs) as pool:
         ideal_results = pool.map(run_ideal, ideal_tasks)
         print(f"ideal DAS, {len(ideal_tasks)} beams: {time.time() - started:.1f} s", flush=True)
         exact_results = pool.map(run_bit_exact, exact_tasks)
-        print(f"bit-exact chain, {len(exact_tasks)} emissions: "
+        print(f"bit-exact chain, {len(exact_tasks)} emissions, {len(combinations)} chains each: "
+              f"{time.time() - started:.1f} s", flush=True)
+        coverage_results = pool.map(run_coverage, coverage_cases())
+        print(f"window coverage, {len(coverage_results)} sets: {time.time() - started:.1f} s",
+              flush=True)
+        source_results = pool.map(run_source, source_tasks, chunksize=1)
+        print(f"virtual sources, {len(source_tasks)} emissions: "
               f"{time.time() - started:.1f} s", flush=True)
 
     # profiles per configuration, beam and target
@@ -286,11 +672,12 @@ def main(argv=None):
         profiles_rounded[(f, s)][index] = maxima[1]
     profiles_exact = {k: {c: np.zeros((len(angles[c[1]]), len(DEPTHS_CM)))
                           for c in configurations} for k in combinations}
-    for (f, s, g, held, order), maxima in exact_results:
-        for beam in range(geometry.BEAMS):
-            index = g * geometry.BEAMS + beam
-            if index < len(angles[s]):
-                profiles_exact[(held, order)][(f, s)][index] = maxima[beam]
+    for (f, s, g), maxima in exact_results:
+        for combination, values in maxima.items():
+            for beam in range(geometry.BEAMS):
+                index = g * geometry.BEAMS + beam
+                if index < len(angles[s]):
+                    profiles_exact[combination][(f, s)][index] = values[beam]
 
     # figures per target and combination
     elements = echo.element_positions()
@@ -310,6 +697,100 @@ def main(argv=None):
                                    angles[s], bounds, profiles_rounded[(f, s)][:, target]))
                 rows.append(row)
 
+    # window coverage per transmit
+    reaches, advances = {}, {}
+    coverage_rows = []
+    for case, reach, advance, refusal in coverage_results:
+        reaches[case], advances[case] = reach, advance
+        row = {"label": case.label().rsplit(",", 1)[0], "model": case.model,
+               "source_cm": case.distance_cm,
+               "transmit_deg": f"{math.degrees(case.transmit_rad):.1f}",
+               "first_past_rho": "", "first_past_cm": "", "below_focus_mm": "",
+               "refused": refusal}
+        if reach is not None:
+            first = first_past_window(reach)
+            if first is None:
+                row["first_past_rho"] = "none"
+            else:
+                row["first_past_rho"] = first
+                row["first_past_cm"] = f"{first * das.UNIT * 100:.2f}"
+                if case.focus_units is not None:
+                    row["below_focus_mm"] = f"{(first - case.focus_units) * das.UNIT * 1e3:.2f}"
+        coverage_rows.append(row)
+
+    # source profiles per case and target
+    steps = 2 * TARGET_STEPS + 1
+    shifts = TARGET_STEP * (np.arange(steps) - TARGET_STEPS)
+    kinds = ["ideal", "rounded"] + list(SOURCE_COMBINATIONS) + ["gain_removed"]
+    profiles = {kind: {} for kind in kinds}
+    peak_ranges, centres = {}, {}
+    for (c, step), maxima, peaks, window_centres in source_results:
+        for target in range(maxima.shape[0]):
+            for column, kind in enumerate(kinds):
+                profiles[kind].setdefault((c, target), np.zeros(steps))[step] = \
+                    maxima[target, column]
+            centres.setdefault((c, target), np.zeros(steps))[step] = window_centres[target]
+            if step == TARGET_STEPS:
+                peak_ranges[(c, target)] = peaks[target]
+
+    source_rows = []
+    offsets = {}
+    chosen_source = SOURCE_COMBINATIONS[0]
+    for c, case in enumerate(cases):
+        for target, (range_m, line) in enumerate(case.targets):
+            line_rad = case.lines[line]
+            row = {"model": case.model, "source_cm": case.distance_cm,
+                   "transmit_deg": f"{math.degrees(case.transmit_rad):.1f}", "line": line,
+                   "line_deg": f"{math.degrees(line_rad):.2f}",
+                   "target_cm": f"{range_m * 100:.2f}"}
+            if c in refused:
+                row.update(result=f"miss (refused by the compiler: {refused[c]})",
+                           difference_db="", repeat_difference_db="",
+                           gain_removed_difference_db="", window_margin_bits="")
+                source_rows.append(row)
+                continue
+            key = (c, target)
+            offsets[key] = np.degrees(np.arcsin(np.sin(line_rad) + shifts) - line_rad)
+            bounds = measure.target_main_lobe(elements, range_m / das.UNIT, line_rad,
+                                              SOURCE_F_NUMBER)
+            bounds = (bounds[0] - line_rad, bounds[1] - line_rad)
+            row.update({"null_left_deg": f"{math.degrees(bounds[0]):.2f}",
+                        "null_right_deg": f"{math.degrees(bounds[1]):.2f}"})
+            row.update(figures(profiles["ideal"][key], profiles[chosen_source][key],
+                               offsets[key], bounds, profiles["rounded"][key]))
+            row["peak_shift"] = f"{peak_ranges[key][2] - peak_ranges[key][0]:+.0f}"
+            for kind, name in ((SOURCE_COMBINATIONS[1], "repeat"),
+                               ("gain_removed", "gain_removed")):
+                try:
+                    other = measure.peak_sidelobe(profiles[kind][key], np.radians(offsets[key]),
+                                                  *bounds)
+                    row[f"{name}_psl_db"] = f"{other.psl_db:.2f}"
+                    row[f"{name}_difference_db"] = \
+                        f"{other.psl_db - float(row['ideal_psl_db']):+.2f}"
+                except measure.ProfileError as error:
+                    row[f"{name}_psl_db"], row[f"{name}_difference_db"] = f"({error})", ""
+
+            # the image points of the depth window against the end of the window
+            reach = reaches[case][line]
+            centre = int(round(range_m / das.UNIT))
+            low = max(0, centre - DEPTH_HALF_WINDOW)
+            high = min(WINDOW_BITS, centre + DEPTH_HALF_WINDOW + 1)
+            margin = WINDOW_BITS - 1 - int(reach[low:high].max()) if high > low else -1
+            row["window_margin_bits"] = margin
+
+            # held rule ZERO weights each image point by its pointer advance
+            advance = advances[case][line]
+            row["advance"] = f"{mean_advance(advance, range_m / das.UNIT):.2f}"
+            along = [mean_advance(advance, window) for window in centres[key]]
+            row["advance_profile"] = f"{min(along):.2f} to {max(along):.2f}"
+            jump_rho = _shared["source_transmit"][c][line][1]
+            if jump_rho is not None and abs(jump_rho - range_m / das.UNIT) <= DEPTH_HALF_WINDOW:
+                row["jump_offset"] = f"{jump_rho - range_m / das.UNIT:+.0f}"
+            if margin < 0:
+                row["result"] = f"miss (reads {-margin} bits past the window)"
+            row["key"] = key
+            source_rows.append(row)
+
     # record
     arguments.output.mkdir(parents=True, exist_ok=True)
     arguments.scratch.mkdir(parents=True, exist_ok=True)
@@ -317,6 +798,25 @@ def main(argv=None):
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
+    fields = ["model", "source_cm", "transmit_deg", "line", "line_deg", "target_cm",
+              "null_left_deg", "null_right_deg", "ideal_psl_db", "ideal_sidelobe_deg",
+              "rounded_psl_db", "rounded_excess_db", "bit_exact_psl_db",
+              "bit_exact_sidelobe_deg", "difference_db", "excess_db", "rms_db",
+              "repeat_psl_db", "repeat_difference_db", "gain_removed_psl_db",
+              "gain_removed_difference_db", "peak_shift", "advance", "advance_profile",
+              "jump_offset", "window_margin_bits", "result"]
+    with open(arguments.output / "sources.csv", "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=fields, extrasaction="ignore")
+        writer.writeheader()
+        writer.writerows(source_rows)
+    with open(arguments.output / "coverage.csv", "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=["model", "source_cm", "transmit_deg",
+                                                    "first_past_rho", "first_past_cm",
+                                                    "below_focus_mm", "refused"],
+                                extrasaction="ignore")
+        writer.writeheader()
+        writer.writerows(coverage_rows)
+
     arrays = {"angles": np.array(angles)}
     for f, s in configurations:
         arrays[f"ideal_f{f:g}_s{STEERING_DEG[s]:g}"] = profiles_ideal[(f, s)]
@@ -324,11 +824,19 @@ def main(argv=None):
         for held, order in combinations:
             arrays[f"{held}_cic{order}_f{f:g}_s{STEERING_DEG[s]:g}"] = \
                 profiles_exact[(held, order)][(f, s)]
+    for (c, target), values in profiles["ideal"].items():
+        name = f"source{c}_target{target}"
+        arrays[f"{name}_offsets"] = offsets[(c, target)]
+        for kind in kinds:
+            label = kind if isinstance(kind, str) else f"{kind[0]}_cic{kind[1]}"
+            arrays[f"{name}_{label}"] = profiles[kind][(c, target)]
     np.savez_compressed(arguments.scratch / "profiles.npz", **arrays)
 
     chosen = (core.HELD_RULE, core.CIC_ORDER)
     plot(arguments.output / "profiles.png", angles, profiles_ideal, profiles_rounded,
          profiles_exact[chosen], F_NUMBERS[-1], f"bit-exact ({chosen[0]}, CIC{chosen[1]})")
+    source_plot(arguments.output / "sources.png", [r for r in source_rows if "key" in r],
+                profiles, offsets)
 
     others = [c for c in combinations if c != chosen]
     print()
@@ -345,15 +853,29 @@ def main(argv=None):
     print(excess_table(rows, chosen))
     print()
 
+    print(f"virtual sources, held rule {chosen_source[0]}, CIC order {chosen_source[1]}")
+    print(source_table(source_rows))
+    print()
+    print("first range at which a line reads past the window")
+    print(coverage_table(coverage_rows))
+    print()
+
     failed = [r for r in rows if (r["held_rule"], r["cic_order"]) == chosen
               and r["result"] != "pass"]
     for row in failed:
         print(f"MISS F {row['f_number']:g} {row['steering_deg']:g} deg "
               f"{row['depth_cm']} cm: {row['result']}")
+    failed_sources = [r for r in source_rows if r["result"] != "pass"]
+    for row in failed_sources:
+        print(f"MISS {row['model']} {row['source_cm']} cm {row['transmit_deg']} deg, "
+              f"{row['target_cm']} cm on line {row['line']}: {row['difference_db']} dB, "
+              f"{row['result']}")
     print(f"run time {time.time() - started:.0f} s on {arguments.jobs} processes")
-    print(("FAIL" if failed else "PASS") + f": {chosen[0]} held bits, CIC{chosen[1]}, "
-          f"{len(failed)} of {len(rows) // len(combinations)} targets outside {BAR_DB:g} dB")
-    return 1 if failed else 0
+    print(("FAIL" if failed or failed_sources else "PASS")
+          + f": {chosen[0]} held bits, CIC{chosen[1]}, {len(failed)} of "
+          f"{len(rows) // len(combinations)} plane-wave targets and {len(failed_sources)} of "
+          f"{len(source_rows)} source targets outside {BAR_DB:g} dB")
+    return 1 if failed or failed_sources else 0
 
 
 if __name__ == "__main__":

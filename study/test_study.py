@@ -33,6 +33,102 @@ class EchoTest(unittest.TestCase):
             echo.check_range(signals, modulator.STABLE_LIMIT / modulator.FULL_SCALE)
 
 
+class SourceDelayTest(unittest.TestCase):
+
+    front = (0.004, 0.03)
+    behind = (-0.006, -0.01)
+
+    def test_front_branches_on_the_source_line(self):
+        reach = math.hypot(*self.front)
+        direction = np.array(self.front) / reach
+        for fraction in (0.3, 0.99, 1.01, 1.7):
+            point = fraction * reach * direction
+            to_source = abs(1 - fraction) * reach
+            expected = reach - to_source if fraction <= 1 else reach + to_source
+            self.assertAlmostEqual(float(das.transmit_distance(*point, self.front)), expected,
+                                   delta=1e-12)
+
+    def test_front_switches_at_closest_point_of_each_line(self):
+        for angle in np.radians([-10.0, 2.0, 7.6, 20.0]):
+            line = np.array([math.sin(angle), math.cos(angle)])
+            closest = float(np.dot(self.front, line))
+            near = das.transmit_distance(*((closest - 1e-7) * line), self.front)
+            far = das.transmit_distance(*((closest + 1e-7) * line), self.front)
+            miss = math.sqrt(math.hypot(*self.front) ** 2 - closest ** 2)
+            self.assertAlmostEqual(float(far - near), 2 * miss, delta=1e-6)
+
+    def test_behind(self):
+        x = np.linspace(-0.01, 0.03, 9)
+        z = np.linspace(0.005, 0.1, 9)
+        expected = np.hypot(x - self.behind[0], z - self.behind[1]) - math.hypot(*self.behind)
+        np.testing.assert_allclose(das.transmit_distance(x, z, self.behind), expected)
+        self.assertTrue(np.all(das.transmit_distance(x, z, self.behind) <= np.hypot(x, z)))
+        self.assertFalse(np.allclose(das.transmit_distance(x, z, self.behind), np.hypot(x, z)))
+
+    def test_plane_echoes_equal_model(self):
+        scatterers = [echo.Scatterer(0.004, math.radians(10)), echo.Scatterer(0.007)]
+        np.testing.assert_array_equal(das.echo_signals(scatterers, 4000, level=0.4),
+                                      echo.echo_signals(scatterers, 4000, level=0.4))
+
+    def test_source_arrival(self):
+        elements = echo.element_positions()
+        for source in (self.front, self.behind):
+            scatterer = echo.Scatterer(0.02, math.radians(12))
+            x, z = scatterer.position
+            signals = das.echo_signals([scatterer], 28000, source, level=0.4)
+            expected = ((das.transmit_distance(x, z, source) + np.hypot(x - elements, z))
+                        / echo.SPEED_OF_SOUND * echo.SAMPLE_RATE)
+            plane = echo.round_trip(scatterer, elements) * echo.SAMPLE_RATE
+            for channel in (0, 31):
+                envelope = np.abs(das.analytic(signals[channel]))
+                self.assertAlmostEqual(np.argmax(envelope), expected[channel], delta=1.0)
+                self.assertGreater(abs(np.argmax(envelope) - plane[channel]), 10)
+
+    def test_image_range_follows_the_arrival(self):
+        line = math.radians(12)
+        for source in (None, self.front, self.behind):
+            on_line = echo.Scatterer(0.029, line)
+            self.assertAlmostEqual(run_study.image_range(line, on_line, source), 0.029 / das.UNIT,
+                                   delta=1.0)
+        moved = echo.Scatterer(0.029, line + math.radians(2))
+        self.assertAlmostEqual(run_study.image_range(line, moved, None), 0.029 / das.UNIT,
+                               delta=1.0)
+        self.assertGreater(abs(run_study.image_range(line, moved, self.front)
+                               - 0.029 / das.UNIT), 50)
+
+
+class SourceCaseTest(unittest.TestCase):
+
+    def test_line_spacing(self):
+        # 205.3 um at the band edge over a 4.928 mm aperture
+        self.assertAlmostEqual(run_study.LINE_SPACING, 1 / 24, delta=1e-12)
+        case = run_study.SourceCase(run_study.FRONT, 4, 1)
+        sines = np.sin(case.lines)
+        np.testing.assert_allclose(np.diff(sines), run_study.LINE_SPACING)
+        self.assertAlmostEqual(np.mean(sines), math.sin(case.transmit_rad), delta=1e-12)
+
+    def test_steepest_line_at_the_limit(self):
+        steepest = max(max(case.lines) for case in run_study.source_cases())
+        self.assertAlmostEqual(steepest, geometry.MAX_STEER_RAD, delta=1e-12)
+
+    def test_targets_apart_by_more_than_the_depth_window(self):
+        for case in run_study.source_cases():
+            ranges = np.sort([r for r, _ in case.targets]) / das.UNIT
+            self.assertGreater(np.diff(ranges).min(), run_study.DEPTH_HALF_WINDOW + 45,
+                               case.label())
+            if case.model == run_study.FRONT:
+                near = [line for r, line in case.targets
+                        if abs(r - case.distance_cm * 1e-2) <= 1e-3]
+                self.assertEqual(sorted(near), [0, 3], case.label())
+
+    def test_first_past_window(self):
+        reach = np.zeros((geometry.BEAMS, run_study.WINDOW_BITS), dtype=np.int32)
+        reach[:] = np.arange(run_study.WINDOW_BITS) + 100
+        reach[2, 500:] += 30000
+        self.assertEqual(run_study.first_past_window(reach), 500)
+        self.assertIsNone(run_study.first_past_window(reach - 30200))
+
+
 class DelayAndSumTest(unittest.TestCase):
 
     def test_focus_depth(self):
@@ -55,6 +151,21 @@ class DelayAndSumTest(unittest.TestCase):
     def test_hann(self):
         np.testing.assert_allclose(das.hann([0.0, 0.5, 1.0, 2.0]), [1.0, 0.5, 0.0, 0.0])
 
+    def test_envelope_of_a_jumping_line(self):
+        # a slow tone cut at its crest, as near the closest point of a line
+        ranges = np.arange(600)
+        tone = np.cos(2 * np.pi * 0.02 * (ranges - 300))
+
+        def line(branch):
+            if branch is None:
+                return np.where(ranges <= 300, tone, 0.0)
+            return tone if branch == das.BEFORE else np.zeros(ranges.size)
+
+        self.assertGreater(das.envelope(line, ranges)[295:306].max(), 1.2)
+        envelope = das.envelope(line, ranges, 300)
+        self.assertLess(envelope.max(), 1.01)
+        np.testing.assert_allclose(envelope[301:], 0.0)
+
     def test_upsampled_analytic(self):
         line = np.cos(2 * np.pi * 0.125 * np.arange(256))
         envelope = np.abs(das.analytic(line, 8))
@@ -76,6 +187,15 @@ class MeasureTest(unittest.TestCase):
         null = math.degrees(math.asin(1 / 16))
         self.assertAlmostEqual(math.degrees(right), null, delta=0.02)
         self.assertAlmostEqual(math.degrees(left), -null, delta=0.02)
+
+    def test_target_swept_null(self):
+        null = math.degrees(math.asin(1 / 16))
+        left, right = measure.target_main_lobe(echo.element_positions(), 26000, 0.0, 1.0)
+        self.assertAlmostEqual(math.degrees(right), null, delta=0.02)
+        self.assertAlmostEqual(math.degrees(left), -null, delta=0.02)
+        left, right = measure.target_main_lobe(echo.element_positions(), 26000,
+                                               math.radians(40), 1.0)
+        self.assertAlmostEqual(math.sin(right) - math.sin(math.radians(40)), 1 / 16, delta=5e-4)
 
     def test_sinc_profile(self):
         result = measure.peak_sidelobe(self.profile(), self.angles, *self.bounds)
@@ -148,6 +268,21 @@ class ChainTest(unittest.TestCase):
         row = run_study.figures(self.ideal, self.bit_exact(self.bits), self.angles, self.bounds)
         self.assertEqual(row["result"], "pass", row)
 
+    def test_chain_outputs_equal_run_emission(self):
+        probe = geometry.Probe()
+        beams = [geometry.compile_beam(probe, geometry.Beam(math.radians(a), self.f_number))
+                 for a in (-20, -3, 0, 41)]
+        pset = geometry.ParameterSet(0, beams)
+        combinations = [(held, order) for held in run_study.HELD_RULES
+                        for order in run_study.CIC_ORDERS]
+        outputs = run_study.chain_outputs(self.bits, pset, combinations)
+        for held, order in combinations:
+            expected = core.run_emission(self.bits, pset, self.window, held_rule=held,
+                                         cic_order=order)
+            np.testing.assert_array_equal(outputs[(held, order)], expected)
+        self.assertFalse(np.array_equal(outputs[(core.HELD_ZERO, 3)],
+                                        outputs[(core.HELD_REPEAT, 3)]))
+
     def test_slipped_side_misses(self):
         # a 20 ns slip of the right-side lanes
         slipped = self.bits.copy()
@@ -155,6 +290,126 @@ class ChainTest(unittest.TestCase):
         slipped[16:, :4] = 0
         row = run_study.figures(self.ideal, self.bit_exact(slipped), self.angles, self.bounds)
         self.assertEqual(row["result"], "miss", row)
+
+
+class SourceChainTest(unittest.TestCase):
+    """One target before the focus of a source in front at 1 cm, on the
+    outer line, moved across it in coarse steps on a short window."""
+
+    window = 200
+    case = run_study.SourceCase(run_study.FRONT, 1, 0)
+    line = 0
+    depth = 0.008
+    shifts = np.arange(-7, 8) * run_study.LINE_SPACING / 3
+
+    @classmethod
+    def setUpClass(cls):
+        cls.window_bits = cls.window * core.WINDOW_UNIT
+        cls.line_rad = cls.case.lines[cls.line]
+        cls.scatterers = [echo.Scatterer(cls.depth, math.asin(math.sin(cls.line_rad) + shift))
+                          for shift in cls.shifts]
+        cls.signals = [das.echo_signals([s], cls.window_bits, cls.case.source,
+                                        level=run_study.ECHO_LEVEL) for s in cls.scatterers]
+        cls.bits = [modulator.modulate_signal(s) for s in cls.signals]
+        cls.centres = [run_study.image_range(cls.line_rad, s, cls.case.source)
+                       for s in cls.scatterers]
+        cls.offsets = np.degrees(np.arcsin(np.sin(cls.line_rad) + cls.shifts) - cls.line_rad)
+        left, right = measure.target_main_lobe(echo.element_positions(), cls.depth / das.UNIT,
+                                               cls.line_rad, run_study.SOURCE_F_NUMBER)
+        cls.bounds = (left - cls.line_rad, right - cls.line_rad)
+        cls.ideal = np.array([cls.ideal_peak(i)[0] for i in range(cls.shifts.size)])
+        cls.pset = run_study.compile_case(cls.case)
+
+    @classmethod
+    def ideal_peak(cls, index, signals=None, centre=None):
+        signals = cls.signals[index] if signals is None else signals
+        centre = cls.centres[index] if centre is None else centre
+        ranges = np.arange(int(centre) - 800, int(centre) + 800)
+
+        def line(branch):
+            return das.beam_line(signals, echo.element_positions(), cls.line_rad,
+                                 run_study.SOURCE_F_NUMBER, ranges, source=cls.case.source,
+                                 branch=branch)
+
+        envelope = das.envelope(line, ranges, das.closest_range(cls.line_rad, cls.case.source))
+        return measure.window_peak(envelope, ranges, centre, run_study.DEPTH_HALF_WINDOW)
+
+    def bit_exact_peak(self, bits, index, pset, centre=None):
+        combination = (core.HELD_ZERO, 3)
+        out = run_study.chain_outputs(bits, pset, [combination])[combination]
+        envelope = np.abs(das.analytic(out[self.line].astype(float), run_study.UPSAMPLE))
+        ranges = run_study.bit_exact_ranges(3)[:envelope.size]
+        centre = self.centres[index] if centre is None else centre
+        return measure.window_peak(envelope, ranges, centre, run_study.DEPTH_HALF_WINDOW)
+
+    def test_within_bar(self):
+        exact = [self.bit_exact_peak(b, i, self.pset)[0] for i, b in enumerate(self.bits)]
+        row = run_study.figures(self.ideal, np.array(exact), self.offsets, self.bounds)
+        self.assertEqual(row["result"], "pass", row)
+
+    def test_slipped_side_misses(self):
+        exact = []
+        for index, bits in enumerate(self.bits):
+            slipped = bits.copy()
+            slipped[16:, 4:] = bits[16:, :-4]
+            slipped[16:, :4] = 0
+            exact.append(self.bit_exact_peak(slipped, index, self.pset)[0])
+        row = run_study.figures(self.ideal, np.array(exact), self.offsets, self.bounds)
+        self.assertEqual(row["result"], "miss", row)
+
+    def test_peak_range_shows_the_transmit_model(self):
+        # just past the focus, where u differs most from the range; the
+        # profile cannot see a transmit error, which is common to the line
+        scatterer = echo.Scatterer(0.0102, self.line_rad)
+        signals = das.echo_signals([scatterer], self.window_bits, self.case.source,
+                                   level=run_study.ECHO_LEVEL)
+        bits = modulator.modulate_signal(signals)
+        centre = run_study.image_range(self.line_rad, scatterer, self.case.source)
+        ideal_range = self.ideal_peak(None, signals, centre)[1]
+        exact_range = self.bit_exact_peak(bits, None, self.pset, centre)[1]
+        self.assertLessEqual(abs(exact_range - ideal_range), 8)
+
+        plane = run_study.compile_case(run_study.SourceCase(run_study.PLANE, 0, 0))
+        plane_range = self.bit_exact_peak(bits, None, plane, centre)[1]
+        self.assertGreater(abs(plane_range - ideal_range), 40)
+
+    def test_compiled_branches(self):
+        count = 3000
+        for settings in self.pset.beams:
+            units, jump = run_study.compiled_transmit(settings, count)
+            rho = np.arange(count)
+            u = np.where(rho <= jump, units[das.BEFORE], units[das.AFTER])
+            np.testing.assert_array_equal(u, settings.transmit(rho))
+        closest = das.closest_range(self.line_rad, self.case.source)
+        self.assertLessEqual(abs(self.pset.beams[self.line].jump_rho - closest), 1.0)
+
+
+class CoverageTest(unittest.TestCase):
+
+    def test_advance_stalls_at_the_focus(self):
+        case = run_study.SourceCase(run_study.FRONT, 4, 0)
+        _, reach, advance, refusal = run_study.run_coverage(case)
+        self.assertEqual(refusal, "")
+        closest = das.closest_range(case.lines[0], case.source)
+        self.assertLess(run_study.mean_advance(advance[0], closest), 0.55)
+        self.assertGreater(run_study.mean_advance(advance[0], closest - 3000), 0.95)
+        self.assertGreater(run_study.mean_advance(advance[1], closest - 3000), 0.95)
+        self.assertEqual(run_study.first_past_window(reach),
+                         int(np.flatnonzero((reach >= run_study.WINDOW_BITS).any(axis=0))[0]))
+
+    def test_zero_gain(self):
+        advance = np.ones(1000)
+        advance[400:600] = 0.5
+        advance[700] = np.nan
+        gain = run_study.zero_gain(advance, np.array([100.0, 500.0, 700.0, 399.5]))
+        np.testing.assert_allclose(gain[:3], [1.0, 0.5, 1.0])
+        self.assertAlmostEqual(gain[3], 0.75, delta=0.02)
+
+    def test_refused_set_is_reported(self):
+        case = run_study.SourceCase(run_study.FRONT, 10, 2)
+        _, reach, advance, refusal = run_study.run_coverage(case)
+        self.assertIsNone(reach)
+        self.assertIn("w_j", refusal)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-The focusing study compares the lateral peak sidelobe level (PSL) of the bit-exact model with that of an ideal floating-point delay-and-sum (DAS) of the same echoes. Every point target from 1 to 10 cm must have a bit-exact PSL within 2 dB of the ideal PSL. The study also fixes the held-bit rule and the decimator order. It runs on the model alone with ``make study`` (study/run_study.py), and its record is kept in runs/focusing-study/.
+The focusing study compares the lateral peak sidelobe level (PSL) of the bit-exact model with that of an ideal floating-point delay-and-sum (DAS) of the same echoes. Every point target from 1 to 10 cm must have a bit-exact PSL within 2 dB of the ideal PSL, with the plane transmit model (a diverging wave from the array centre) and with a virtual transmit source in front of or behind the aperture. The study also fixes the held-bit rule and the decimator order. It runs on the model alone with ``make study`` (study/run_study.py), and its record is kept in runs/focusing-study/.
 
 Echoes and beams
 ~~~~~~~~~~~~~~~~
@@ -7,7 +7,7 @@ Echoes and beams
 Quantity                    Value
 ==========================  ==========================================================================
 probe                       32 elements, 154 um pitch, omnidirectional
-transmit                    diverging wave from the array centre, fired at bit 0
+transmit                    diverging wave from the array centre, fired at bit 0 (model PLANE)
 pulse                       two-way, Gaussian envelope on a 5 MHz carrier, -6 dB band 2.5 to 7.5 MHz
 targets                     1, 2, ... 10 cm from the array centre, at 0 and at 30 degrees
 echo level                  0.45 of full scale at each echo's peak (90 % of the stable range)
@@ -57,3 +57,68 @@ REPEAT     4      40    0.87                             3.22                   
 The bar does not separate the four, so the choice rests on the sidelobe excess. REPEAT raises the sidelobes more than ZERO at either order. Order 4 gains 0.02 dB of PSL difference and 0.04 dB of RMS excess over order 3. That does not pay for a fourth integrator and comb in each of the 128 decimators and registers widened from 11 to 14 bits.
 
 The largest excess of the chosen chain (2.18 dB at 1 cm, 30 degrees, F = 2) comes mostly from the whole-bit delays of the trackers. A DAS that reads the sample (u + v + 1) div 2 with v rounded to L, and has no other quantization, already shows 1.65 dB there.
+
+Virtual sources
+~~~~~~~~~~~~~~~
+
+Each source case is one emission whose four receive lines lie around a transmit line, and every line is compiled with ``Beam(steer_rad, 1, source_m=S)``. The echo of a scatterer at P reaches element e at (u(P) + \|P - e\|) / c. For a source behind the aperture u(P) = \|P - S\| - \|S\|. For a source in front u(P) = \|S\| - \|P - S\| inside the circle on the diameter from the array centre to S, and \|S\| + \|P - S\| outside it. A beam line from the array centre crosses that circle at its point closest to S, so this is the delay model that the compiler and the ideal DAS apply along every line, and each chain sees an echo that it would focus exactly at the scatterer. Echo level, modulator and window are those of the plane-wave cases.
+
+The transmit wave of the study has no aperture, because every echo leaves one point (the array centre or S) with the same amplitude in every direction. The two-way lateral response is then that of the receive aperture alone. A focused aperture of width D = 32 x 154 um = 4.928 mm passes spatial frequencies up to D / (2 lambda) in sin(angle), and the shortest wavelength of the 100 % band is lambda = 1,540 m/s / 7.5 MHz = 205.3 um. Lines are therefore at the two-way Nyquist spacing when they lie lambda / D = 1/24 apart in sin(angle), which is 2.39 degrees at broadside and 3.38 degrees at 45 degrees. A transmit aperture as wide as the array would halve this spacing.
+
+==================  =====================================================================
+Quantity            Value
+==================  =====================================================================
+sources in front    2, 4 and 6 cm from the array centre on the transmit line
+sources behind      1 and 2 cm behind the array centre on the transmit line
+transmit lines      0, 22.5 and 40.1 degrees (the outer line of the last at the 45 degree limit)
+receive lines       1.5 and 0.5 spacings either side of the transmit line, f-number 1
+targets             1 to 10 cm on the lines in turn, with each focal depth replaced by targets
+                    0.6 mm before and 0.6 mm after it on the two outer lines
+profile             25 target positions per case, 1/120 apart in sin(angle)
+emissions           375 (15 cases)
+==================  =====================================================================
+
+The compiler refuses a line steered beyond 45 degrees or one that passes too far from the focus of a source in front (lag after the jump, w_j beyond 11 bits). The lines of a case therefore stay fixed and the targets move. Every emission of a case carries all its targets moved by the same step in sin(angle), and the profile of a target holds the envelope maximum on its own line at each step. The main lobe is bounded by the first nulls of the 5 MHz response of the fixed line to a point moved at constant range. Every two targets of a case lie more than the depth window apart in range, so no profile contains the main lobe of another target.
+
+Near a focus the transmit distance changes across the beam, so a moved target is imaged at another range. The depth window (plus or minus 260 L) is therefore centred at the range where the line's round trip u + rho equals the target's u(P) + \|P\|, or at the jump when that time falls inside it. The ideal line of a source in front steps at the jump, and an analytic signal taken across the step peaks there (up to 20.6 in this study, against 14.4 for all 32 echoes in phase). Each branch of the line therefore gets the envelope of its own line continued across the jump, in the ideal DAS and in the DAS with tracker delays. The bit-exact line passes the decimator and the compensation filter and is taken as it is.
+
+The PSL cannot see an error of the transmit term, because u is common to the 32 channels of a line and only moves the image in range. The study therefore also records the range of the bit-exact peak less that of the ideal peak for each target in its own position, of which the modulator delay accounts for 2 L. A line compiled as a plane wave puts a target 0.2 mm past a 1 cm focus about 60 L too deep, and study/test_study.py keeps that case.
+
+Result with virtual sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 141 source targets that are not near a focus meet the bar, with a largest difference of 0.73 dB. Of the 18 targets 0.6 mm from a focus, on lines that pass it at 1.5 spacings, 14 miss the bar by 2.06 to 3.40 dB. The DAS with tracker delays stays within 0.44 dB of the ideal on every target, and every bit-exact peak lies -2 to 6 L from the ideal one.
+
+The cause is the held-bit rule. Along a line that passes a source in front at a distance d, u grows more and more slowly toward the point closest to S (du / drho = (a - rho) / \|P - S\|, with a that point's range), so there the pointer advances on about every second step only. With the rule ZERO every step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. It falls from 1 to one half at the jump and returns to 1 within a few d on either side. A moved target is imaged at another range and so with another gain. Along the profiles of the 18 targets the advance runs from 0.50 to 0.93, and the sidelobes rise on the side that moves the target away from the jump. With that gain divided out of the bit-exact envelope every one of the 18 is within 1.07 dB. REPEAT keeps the gain at 1 but repeats bits, which raises the noise floor, and misses 5 of the 18 by up to 3.82 dB.
+
+=============  ===============  ============  ===================================  ========================
+Source         Targets          Pass          Largest difference, ZERO (dB)        Gain divided out (dB)
+=============  ===============  ============  ===================================  ========================
+front 2 cm     33               31            2.23                                 1.07
+front 4 cm     33               27            2.85                                 0.77
+front 6 cm     33               27            3.40                                 0.70
+behind 1 cm    30               30            0.55                                 0.55
+behind 2 cm    30               30            0.56                                 0.56
+=============  ===============  ============  ===================================  ========================
+
+Window coverage
+~~~~~~~~~~~~~~~
+
+An image point at range rho reads bit (u + v + 1) div 2. Just after the jump of a source in front u exceeds rho by about d, so below a deep focus the pointer reaches the end of the window (26,624 bits) at a smaller range than elsewhere. The study runs the trackers of each transmit on zero bits and gives the smallest range at which some channel of one of its four lines reads past the window. No target of the study reads past it. The least margin is 146 bits.
+
+===============  ==================  ==================  ==================
+Transmit         0 degrees (cm)      22.5 degrees (cm)   40.1 degrees (cm)
+===============  ==================  ==================  ==================
+plane            10.24               10.20               10.17
+front 2 cm       10.24               10.19               10.16
+front 4 cm       10.23               10.19               10.15
+front 6 cm       10.23               10.18               10.14
+front 7 cm       10.22               10.17               refused
+front 8 cm       10.21               10.15               refused
+front 9 cm       10.17               10.11               refused
+front 10 cm      9.98                refused             refused
+behind 1 cm      10.24               10.20               10.17
+behind 2 cm      10.24               10.20               10.17
+===============  ==================  ==================  ==================
+
+Below a focus at 9 cm the window covers 11.7 mm at 0 degrees and 11.1 mm at 22.5 degrees. With a focus at 10 cm the outer lines jump 0.19 mm before the focal depth and read past the window from there on. The compiler refuses the 40.1 degree set at 7 to 9 cm and the 22.5 degree set at 10 cm, because the lag after the jump breaks p <= n - 48, and the 40.1 degree set at 10 cm because w_j = 2,055 does not fit 11 bits. Foci of 3, 5 and 7 to 10 cm enter only this table.

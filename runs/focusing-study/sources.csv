@@ -1,0 +1,160 @@
+model,source_cm,transmit_deg,line,line_deg,target_cm,null_left_deg,null_right_deg,ideal_psl_db,ideal_sidelobe_deg,rounded_psl_db,rounded_excess_db,bit_exact_psl_db,bit_exact_sidelobe_deg,difference_db,excess_db,rms_db,repeat_psl_db,repeat_difference_db,gain_removed_psl_db,gain_removed_difference_db,peak_shift,advance,advance_profile,jump_offset,window_margin_bits,result
+front,2,0.0,1,-1.19,1.00,-4.16,4.15,-14.82,-4.31,-14.86,+0.26,-14.89,-4.31,-0.06,+0.26,0.15,-14.82,-0.00,-14.87,-0.05,+2,1.00,1.00 to 1.00,,23727,pass
+front,2,0.0,3,3.58,3.00,-3.63,3.65,-13.93,3.84,-13.94,+0.11,-13.71,-3.82,+0.22,+0.74,0.32,-13.87,+0.06,-13.80,+0.13,+2,0.99,0.99 to 1.00,,18525,pass
+front,2,0.0,0,-3.58,4.00,-3.63,3.61,-13.90,-3.84,-13.86,+0.09,-13.41,3.82,+0.49,+0.54,0.27,-13.44,+0.46,-13.47,+0.43,+2,0.99,0.99 to 1.00,,15934,pass
+front,2,0.0,1,-1.19,5.00,-3.60,3.60,-13.93,-3.83,-13.82,+0.11,-13.71,3.82,+0.22,+0.44,0.23,-13.66,+0.27,-13.71,+0.22,+2,1.00,1.00 to 1.00,,13361,pass
+front,2,0.0,2,1.19,6.00,-3.59,3.60,-13.93,3.83,-13.75,+0.29,-13.19,3.83,+0.73,+0.73,0.38,-13.20,+0.73,-13.20,+0.73,+2,1.00,1.00 to 1.00,,10765,pass
+front,2,0.0,3,3.58,7.00,-3.59,3.61,-13.92,3.84,-13.88,+0.10,-13.77,3.84,+0.14,+0.34,0.18,-13.75,+0.17,-13.77,+0.15,+2,1.00,1.00 to 1.00,,8149,pass
+front,2,0.0,0,-3.58,8.00,-3.60,3.59,-13.91,-3.84,-13.91,+0.08,-13.49,-3.84,+0.43,+0.43,0.24,-13.47,+0.44,-13.49,+0.42,+2,1.00,1.00 to 1.00,,5553,pass
+front,2,0.0,1,-1.19,9.00,-3.59,3.59,-13.93,-3.83,-13.64,+0.31,-13.61,3.82,+0.33,+0.45,0.31,-13.59,+0.34,-13.61,+0.32,+2,1.00,1.00 to 1.00,,2974,pass
+front,2,0.0,2,1.19,10.00,-3.59,3.59,-13.94,3.83,-13.69,+0.45,-13.64,3.83,+0.30,+0.41,0.30,-13.61,+0.33,-13.64,+0.30,+2,1.00,1.00 to 1.00,,378,pass
+front,2,0.0,0,-3.58,1.94,-3.73,3.72,-13.33,-3.84,-13.30,+0.21,-12.04,-3.84,+1.29,+2.06,2.08,-12.66,+0.67,-12.67,+0.66,+2,0.71,0.50 to 0.91,+146,21167,pass
+front,2,0.0,3,3.58,2.06,-3.70,3.71,-13.63,-3.82,-13.28,+0.46,-11.96,3.84,+1.67,+1.78,1.80,-12.52,+1.11,-13.51,+0.12,+4,0.73,0.50 to 0.91,-166,20915,pass
+front,2,22.5,2,23.80,1.00,-4.33,4.46,-13.53,4.79,-13.60,+0.30,-13.39,-4.62,+0.14,+0.51,0.35,-13.45,+0.08,-13.35,+0.18,+2,1.00,0.99 to 1.00,,23616,pass
+front,2,22.5,0,18.67,3.00,-3.79,3.88,-13.56,4.08,-13.43,+0.26,-13.32,4.08,+0.24,+0.39,0.21,-12.98,+0.58,-13.27,+0.29,+2,1.00,0.98 to 1.00,,18445,pass
+front,2,22.5,1,21.21,4.00,-3.82,3.92,-13.63,4.16,-13.65,+0.06,-13.38,4.16,+0.25,+0.55,0.30,-13.35,+0.28,-13.38,+0.25,+2,1.00,1.00 to 1.00,,15851,pass
+front,2,22.5,2,23.80,5.00,-3.88,4.00,-13.67,4.25,-13.59,+0.08,-13.46,4.25,+0.21,+0.57,0.29,-13.43,+0.24,-13.46,+0.21,+2,1.00,1.00 to 1.00,,13244,pass
+front,2,22.5,3,26.44,6.00,-3.95,4.09,-13.69,4.35,-13.37,+0.32,-13.31,4.35,+0.38,+0.61,0.31,-13.33,+0.36,-13.31,+0.38,+2,1.00,1.00 to 1.00,,10627,pass
+front,2,22.5,0,18.67,7.00,-3.75,3.83,-13.78,4.08,-13.70,+0.19,-13.41,-3.99,+0.37,+0.40,0.26,-13.41,+0.37,-13.41,+0.37,+2,1.00,1.00 to 1.00,,8069,pass
+front,2,22.5,1,21.21,8.00,-3.80,3.90,-13.78,4.16,-13.75,+0.12,-13.31,4.16,+0.47,+0.47,0.17,-13.30,+0.48,-13.32,+0.46,+2,1.00,1.00 to 1.00,,5467,pass
+front,2,22.5,2,23.80,9.00,-3.87,3.98,-13.79,4.25,-13.77,+0.14,-13.63,-4.11,+0.15,+0.51,0.21,-13.62,+0.17,-13.63,+0.16,+2,1.00,1.00 to 1.00,,2856,pass
+front,2,22.5,3,26.44,10.00,-3.94,4.08,-13.79,4.35,-13.35,+0.49,-13.37,-4.19,+0.43,+0.59,0.37,-13.35,+0.44,-13.37,+0.42,+2,1.00,1.00 to 1.00,,240,pass
+front,2,22.5,3,26.44,1.94,-4.04,4.18,-12.75,4.35,-12.66,+0.50,-11.51,4.91,+1.25,+2.36,2.52,-10.89,+1.86,-11.68,+1.07,+0,0.70,0.50 to 0.91,+144,21036,pass
+front,2,22.5,0,18.67,2.06,-3.85,3.93,-13.01,4.08,-13.00,+0.31,-11.43,-3.99,+1.59,+1.99,1.86,-10.64,+2.37,-12.90,+0.11,+4,0.72,0.50 to 0.91,-168,20830,pass
+front,2,40.1,3,45.00,1.00,-5.11,5.58,-11.62,5.69,-11.67,+0.05,-11.27,5.69,+0.35,+0.70,0.33,-11.08,+0.54,-11.35,+0.27,+2,0.99,0.98 to 1.00,,23544,pass
+front,2,40.1,1,38.59,3.00,-4.48,4.78,-13.25,5.07,-13.21,+0.09,-12.89,-4.74,+0.37,+0.40,0.24,-12.93,+0.32,-12.89,+0.36,+2,1.00,1.00 to 1.00,,18367,pass
+front,2,40.1,2,41.72,4.00,-4.65,5.01,-13.39,5.35,-13.38,+0.06,-13.45,5.35,-0.07,+0.04,0.30,-13.44,-0.05,-13.45,-0.06,+2,1.00,1.00 to 1.00,,15760,pass
+front,2,40.1,3,45.00,5.00,-4.87,5.33,-13.47,5.69,-13.43,+0.07,-13.21,-5.18,+0.26,+0.40,0.24,-13.22,+0.25,-13.21,+0.26,+2,1.00,1.00 to 1.00,,13138,pass
+front,2,40.1,0,35.60,6.00,-4.30,4.54,-13.60,4.85,-13.54,+0.08,-13.65,4.85,-0.04,+0.25,0.21,-13.67,-0.07,-13.65,-0.05,+2,1.00,1.00 to 1.00,,10582,pass
+front,2,40.1,1,38.59,7.00,-4.46,4.75,-13.64,5.07,-13.60,+0.06,-13.50,5.07,+0.14,+0.39,0.22,-13.50,+0.14,-13.50,+0.14,+2,1.00,1.00 to 1.00,,7983,pass
+front,2,40.1,2,41.72,8.00,-4.64,5.00,-13.66,5.35,-13.53,+0.14,-13.71,-4.93,-0.05,+0.61,0.28,-13.71,-0.05,-13.71,-0.05,+2,1.00,1.00 to 1.00,,5373,pass
+front,2,40.1,3,45.00,9.00,-4.86,5.32,-13.67,5.69,-13.67,+0.22,-13.54,5.69,+0.13,+0.37,0.21,-13.54,+0.13,-13.54,+0.13,+2,1.00,1.00 to 1.00,,2753,pass
+front,2,40.1,0,35.60,10.00,-4.29,4.54,-13.74,4.85,-13.54,+0.36,-13.43,4.85,+0.31,+0.65,0.30,-13.44,+0.30,-13.43,+0.31,+2,1.00,1.00 to 1.00,,195,pass
+front,2,40.1,0,35.60,1.94,-4.38,4.63,-13.53,-4.57,-13.26,+1.14,-11.47,-4.57,+2.06,+18.33,6.65,-11.41,+2.12,-13.80,-0.27,-0,0.65,0.50 to 0.90,+140,20970,miss
+front,2,40.1,3,45.00,2.06,-4.92,5.37,-13.10,5.69,-13.15,+0.57,-10.87,5.69,+2.23,+11.91,4.51,-12.11,+0.99,-12.94,+0.16,+2,0.68,0.50 to 0.93,-175,20683,miss
+front,4,0.0,1,-1.19,1.00,-4.16,4.15,-14.86,-4.31,-14.77,+0.10,-14.27,-4.31,+0.58,+0.58,0.37,-14.47,+0.39,-14.28,+0.58,+2,0.99,0.99 to 1.00,,23726,pass
+front,4,0.0,2,1.19,2.00,-3.71,3.71,-13.87,3.83,-13.70,+0.28,-13.65,3.83,+0.22,+0.45,0.24,-13.81,+0.06,-13.62,+0.25,+2,1.00,1.00 to 1.00,,21145,pass
+front,4,0.0,3,3.58,3.00,-3.63,3.65,-13.77,3.84,-13.76,+0.25,-13.63,-3.82,+0.14,+0.34,0.27,-13.30,+0.47,-13.63,+0.14,+2,0.99,0.98 to 1.00,,18574,pass
+front,4,0.0,1,-1.19,5.00,-3.60,3.60,-13.96,-3.83,-13.67,+0.35,-13.77,-3.83,+0.19,+0.51,0.23,-13.83,+0.13,-13.77,+0.19,+2,1.00,0.99 to 1.00,,13357,pass
+front,4,0.0,2,1.19,6.00,-3.59,3.60,-13.94,3.83,-13.74,+0.21,-13.69,3.83,+0.25,+0.66,0.32,-13.65,+0.29,-13.69,+0.25,+2,1.00,1.00 to 1.00,,10763,pass
+front,4,0.0,3,3.58,7.00,-3.59,3.61,-13.92,3.84,-13.84,+0.25,-13.36,3.84,+0.56,+0.69,0.41,-13.49,+0.43,-13.36,+0.56,+2,1.00,0.99 to 1.00,,8133,pass
+front,4,0.0,0,-3.58,8.00,-3.60,3.59,-13.92,-3.84,-13.85,+0.09,-13.70,3.82,+0.22,+0.43,0.28,-13.69,+0.23,-13.70,+0.22,+2,1.00,1.00 to 1.00,,5540,pass
+front,4,0.0,1,-1.19,9.00,-3.59,3.59,-13.93,-3.83,-13.64,+0.31,-13.31,3.82,+0.63,+0.64,0.30,-13.31,+0.62,-13.31,+0.62,+2,1.00,1.00 to 1.00,,2973,pass
+front,4,0.0,2,1.19,10.00,-3.59,3.59,-13.94,3.83,-13.69,+0.45,-13.45,3.83,+0.48,+0.48,0.28,-13.47,+0.47,-13.45,+0.49,+2,1.00,1.00 to 1.00,,377,pass
+front,4,0.0,0,-3.58,3.94,-3.63,3.61,-13.60,-3.84,-13.51,+0.89,-11.35,-3.84,+2.25,+22.74,11.81,-12.98,+0.62,-13.81,-0.21,+2,0.61,0.53 to 0.89,+135,15822,miss
+front,4,0.0,3,3.58,4.06,-3.61,3.63,-13.78,3.84,-13.72,+0.45,-11.37,3.84,+2.41,+23.28,12.17,-11.93,+1.85,-14.09,-0.31,+4,0.62,0.52 to 0.89,-176,15606,miss
+front,4,22.5,2,23.80,1.00,-4.33,4.46,-13.56,4.79,-13.59,+0.30,-13.43,-4.62,+0.13,+0.56,0.36,-13.08,+0.48,-13.40,+0.16,+2,1.00,0.99 to 1.00,,23616,pass
+front,4,22.5,3,26.44,2.00,-4.03,4.17,-13.13,4.35,-13.09,+0.19,-13.10,-4.19,+0.03,+0.31,0.19,-13.15,-0.02,-13.10,+0.03,+2,1.00,0.98 to 1.00,,21030,pass
+front,4,22.5,0,18.67,3.00,-3.79,3.88,-13.61,4.08,-13.57,+0.19,-13.47,4.08,+0.14,+0.23,0.19,-12.50,+1.11,-13.48,+0.13,+2,0.98,0.97 to 0.99,,18500,pass
+front,4,22.5,2,23.80,5.00,-3.88,4.00,-13.70,4.25,-13.73,+0.13,-13.54,-4.11,+0.15,+0.33,0.15,-13.49,+0.21,-13.54,+0.16,+2,1.00,0.99 to 1.00,,13238,pass
+front,4,22.5,3,26.44,6.00,-3.95,4.09,-13.71,4.35,-13.57,+0.28,-13.28,-4.19,+0.43,+0.87,0.38,-13.37,+0.34,-13.32,+0.39,+2,0.98,0.98 to 1.00,,10600,pass
+front,4,22.5,0,18.67,7.00,-3.75,3.83,-13.78,4.08,-13.70,+0.19,-13.55,-3.99,+0.23,+0.69,0.27,-13.58,+0.20,-13.55,+0.23,+2,1.00,1.00 to 1.00,,8050,pass
+front,4,22.5,1,21.21,8.00,-3.80,3.90,-13.78,4.16,-13.76,+0.07,-13.58,-4.05,+0.20,+0.52,0.26,-13.52,+0.26,-13.59,+0.19,+2,1.00,1.00 to 1.00,,5465,pass
+front,4,22.5,2,23.80,9.00,-3.87,3.98,-13.79,4.25,-13.66,+0.14,-13.74,-4.11,+0.05,+0.46,0.23,-13.73,+0.06,-13.74,+0.05,+2,1.00,1.00 to 1.00,,2855,pass
+front,4,22.5,3,26.44,10.00,-3.94,4.08,-13.79,4.35,-13.64,+0.16,-13.60,4.35,+0.20,+0.48,0.25,-13.60,+0.19,-13.60,+0.19,+2,1.00,1.00 to 1.00,,227,pass
+front,4,22.5,3,26.44,3.94,-3.96,4.10,-13.30,4.35,-13.22,+0.19,-10.92,4.35,+2.39,+20.79,13.13,-11.66,+1.64,-13.77,-0.47,-2,0.59,0.50 to 0.88,+131,15673,miss
+front,4,22.5,0,18.67,4.06,-3.77,3.85,-13.48,-3.99,-13.48,+0.08,-10.64,-3.99,+2.85,+21.63,12.42,-11.59,+1.89,-12.88,+0.60,+4,0.62,0.50 to 0.89,-178,15508,miss
+front,4,40.1,3,45.00,1.00,-5.11,5.58,-11.65,5.69,-11.67,+0.08,-11.75,-5.18,-0.10,+0.35,0.19,-11.75,-0.10,-11.76,-0.11,+2,1.00,0.99 to 1.00,,23539,pass
+front,4,40.1,0,35.60,2.00,-4.37,4.62,-13.01,4.85,-13.13,-0.04,-13.01,-4.57,-0.01,+0.31,0.17,-12.86,+0.15,-12.90,+0.11,+2,1.00,0.98 to 1.00,,20994,pass
+front,4,40.1,1,38.59,3.00,-4.48,4.78,-13.23,5.07,-13.43,+0.29,-13.29,-4.74,-0.06,+0.40,0.22,-13.00,+0.23,-13.28,-0.05,+2,1.00,0.98 to 1.00,,18377,pass
+front,4,40.1,3,45.00,5.00,-4.87,5.33,-13.51,5.69,-13.40,+0.29,-13.26,-5.18,+0.25,+0.26,0.25,-11.93,+1.58,-13.26,+0.25,+2,0.97,0.97 to 0.99,,13069,pass
+front,4,40.1,0,35.60,6.00,-4.30,4.54,-13.60,4.85,-13.59,+0.09,-13.60,4.85,-0.01,+0.24,0.20,-13.60,+0.00,-13.48,+0.12,+2,1.00,0.98 to 1.00,,10547,pass
+front,4,40.1,1,38.59,7.00,-4.46,4.75,-13.64,5.07,-13.60,+0.06,-13.23,-4.74,+0.41,+0.59,0.27,-13.23,+0.41,-13.23,+0.41,+2,1.00,1.00 to 1.00,,7980,pass
+front,4,40.1,2,41.72,8.00,-4.64,5.00,-13.66,5.35,-13.59,+0.17,-13.39,-4.93,+0.27,+0.53,0.27,-13.40,+0.26,-13.39,+0.27,+2,1.00,1.00 to 1.00,,5371,pass
+front,4,40.1,3,45.00,9.00,-4.86,5.32,-13.68,5.69,-13.72,+0.23,-12.99,5.69,+0.69,+0.83,0.54,-12.94,+0.74,-13.14,+0.54,+2,0.98,0.98 to 1.00,,2731,pass
+front,4,40.1,0,35.60,10.00,-4.29,4.54,-13.74,4.85,-13.54,+0.35,-13.20,4.85,+0.54,+0.68,0.42,-13.25,+0.49,-13.20,+0.54,+2,1.00,0.98 to 1.00,,179,pass
+front,4,40.1,0,35.60,3.94,-4.31,4.56,-13.74,-4.57,-13.47,+0.59,-10.99,-4.57,+2.76,+27.81,16.34,-12.02,+1.72,-14.51,-0.77,+2,0.58,0.50 to 0.85,+123,15578,miss
+front,4,40.1,3,45.00,4.06,-4.88,5.33,-13.52,5.69,-13.37,+0.17,-11.29,5.69,+2.23,+37.02,17.14,-12.66,+0.86,-13.66,-0.14,+2,0.62,0.50 to 0.91,-193,15307,miss
+front,6,0.0,1,-1.19,1.00,-4.16,4.15,-14.86,-4.31,-14.91,+0.30,-14.68,4.30,+0.19,+0.42,0.28,-14.46,+0.40,-14.68,+0.18,+2,1.00,1.00 to 1.00,,23727,pass
+front,6,0.0,2,1.19,2.00,-3.71,3.71,-13.89,3.83,-13.69,+0.29,-13.59,-3.82,+0.30,+0.42,0.26,-13.73,+0.16,-13.58,+0.31,+2,1.00,1.00 to 1.00,,21145,pass
+front,6,0.0,3,3.58,3.00,-3.63,3.65,-13.82,3.84,-13.70,+0.16,-13.88,3.84,-0.06,+0.58,0.21,-13.78,+0.04,-13.81,+0.01,+2,1.00,0.98 to 1.00,,18556,pass
+front,6,0.0,0,-3.58,4.00,-3.63,3.61,-13.83,-3.84,-13.91,+0.03,-13.84,-3.84,-0.01,+0.32,0.22,-13.91,-0.08,-13.70,+0.13,+2,1.00,0.98 to 1.00,,15977,pass
+front,6,0.0,1,-1.19,5.00,-3.60,3.60,-13.87,-3.83,-13.63,+0.25,-13.66,3.82,+0.22,+0.65,0.30,-13.60,+0.27,-13.65,+0.22,+2,1.00,0.98 to 1.00,,13372,pass
+front,6,0.0,3,3.58,7.00,-3.59,3.61,-13.94,3.84,-13.76,+0.27,-13.33,3.84,+0.61,+0.66,0.43,-12.56,+1.38,-13.47,+0.47,+2,0.97,0.95 to 0.99,,8061,pass
+front,6,0.0,0,-3.58,8.00,-3.60,3.59,-13.94,-3.84,-13.92,+0.13,-13.83,3.82,+0.12,+0.20,0.14,-13.32,+0.62,-13.67,+0.27,+2,1.00,0.98 to 1.00,,5502,pass
+front,6,0.0,1,-1.19,9.00,-3.59,3.59,-13.94,-3.83,-13.63,+0.32,-13.56,3.82,+0.38,+0.60,0.37,-13.52,+0.42,-13.56,+0.38,+2,1.00,1.00 to 1.00,,2970,pass
+front,6,0.0,2,1.19,10.00,-3.59,3.59,-13.94,3.83,-13.69,+0.45,-13.60,3.83,+0.35,+0.79,0.40,-13.68,+0.26,-13.59,+0.35,+2,1.00,1.00 to 1.00,,375,pass
+front,6,0.0,0,-3.58,5.94,-3.61,3.59,-13.70,-3.84,-13.32,+0.39,-10.30,-3.84,+3.40,+105.39,39.90,-11.26,+2.44,-13.00,+0.70,-0,0.56,0.50 to 0.85,+125,10469,miss
+front,6,0.0,3,3.58,6.06,-3.59,3.61,-13.83,3.84,-13.54,+0.32,-11.13,3.84,+2.70,+52.49,24.99,-12.82,+1.01,-13.93,-0.10,+4,0.59,0.50 to 0.89,-186,10270,miss
+front,6,22.5,2,23.80,1.00,-4.33,4.46,-13.56,4.79,-13.59,+0.30,-13.30,-4.62,+0.26,+0.59,0.39,-13.11,+0.45,-13.27,+0.29,+2,1.00,0.99 to 1.00,,23616,pass
+front,6,22.5,3,26.44,2.00,-4.03,4.17,-13.14,4.35,-13.06,+0.18,-12.82,4.35,+0.33,+0.42,0.21,-12.77,+0.37,-12.82,+0.32,+2,1.00,0.99 to 1.00,,21026,pass
+front,6,22.5,0,18.67,3.00,-3.79,3.88,-13.60,4.08,-13.41,+0.31,-13.42,4.08,+0.18,+0.70,0.39,-13.21,+0.39,-13.33,+0.27,+2,1.00,0.98 to 1.00,,18480,pass
+front,6,22.5,1,21.21,4.00,-3.82,3.92,-13.62,4.16,-13.58,+0.09,-13.27,4.16,+0.35,+0.40,0.23,-13.12,+0.50,-13.27,+0.35,+2,1.00,1.00 to 1.00,,15857,pass
+front,6,22.5,2,23.80,5.00,-3.88,4.00,-13.61,4.25,-13.76,+0.18,-13.47,4.25,+0.15,+0.34,0.18,-13.45,+0.16,-13.47,+0.14,+2,1.00,0.98 to 1.00,,13256,pass
+front,6,22.5,0,18.67,7.00,-3.75,3.83,-13.75,-3.99,-13.84,+0.17,-13.75,4.08,+0.00,+0.59,0.23,-12.65,+1.10,-13.56,+0.19,+2,0.97,0.95 to 0.99,,7969,pass
+front,6,22.5,1,21.21,8.00,-3.80,3.90,-13.79,4.16,-13.78,+0.07,-13.77,-4.05,+0.02,+0.65,0.27,-13.77,+0.02,-13.77,+0.02,+2,1.00,1.00 to 1.00,,5460,pass
+front,6,22.5,2,23.80,9.00,-3.87,3.98,-13.79,4.25,-13.76,+0.14,-13.54,-4.11,+0.26,+0.41,0.26,-13.57,+0.22,-13.54,+0.25,+2,1.00,0.99 to 1.00,,2852,pass
+front,6,22.5,3,26.44,10.00,-3.94,4.08,-13.80,4.35,-13.92,-0.10,-13.83,-4.19,-0.02,+0.20,0.21,-13.75,+0.05,-13.83,-0.03,+2,1.00,0.99 to 1.00,,203,pass
+front,6,22.5,3,26.44,5.94,-3.95,4.09,-13.86,4.35,-13.76,+0.10,-11.32,4.35,+2.55,+137.13,58.71,-10.04,+3.82,-14.25,-0.39,+4,0.56,0.50 to 0.87,+119,10304,miss
+front,6,22.5,0,18.67,6.06,-3.75,3.84,-13.63,-3.99,-13.61,+0.01,-10.51,-3.99,+3.12,+45.47,24.53,-12.08,+1.55,-13.14,+0.49,+4,0.59,0.50 to 0.89,-190,10160,miss
+front,6,40.1,3,45.00,1.00,-5.11,5.58,-11.66,5.69,-11.57,+0.09,-11.69,5.69,-0.03,+0.05,0.07,-11.36,+0.30,-11.53,+0.13,+4,1.00,0.98 to 1.00,,23539,pass
+front,6,40.1,0,35.60,2.00,-4.37,4.62,-13.00,4.85,-12.71,+0.37,-12.53,4.85,+0.48,+0.72,0.47,-12.33,+0.67,-12.53,+0.47,+2,1.00,0.98 to 1.00,,20990,pass
+front,6,40.1,1,38.59,3.00,-4.48,4.78,-13.24,5.07,-13.22,+0.24,-13.12,-4.74,+0.12,+0.57,0.31,-13.18,+0.06,-13.13,+0.11,+2,1.00,1.00 to 1.00,,18373,pass
+front,6,40.1,2,41.72,4.00,-4.65,5.01,-13.35,5.35,-13.19,+0.17,-12.84,5.35,+0.50,+0.50,0.22,-12.86,+0.49,-12.84,+0.51,+2,1.00,1.00 to 1.00,,15768,pass
+front,6,40.1,3,45.00,5.00,-4.87,5.33,-13.38,5.69,-13.34,+0.14,-13.26,5.69,+0.12,+0.50,0.28,-13.24,+0.14,-13.37,+0.01,+2,0.94,0.94 to 0.96,,13303,pass
+front,6,40.1,1,38.59,7.00,-4.46,4.75,-13.63,-4.74,-13.55,+0.09,-13.32,-4.74,+0.31,+0.31,0.21,-13.22,+0.41,-13.32,+0.31,+2,1.00,0.98 to 1.00,,7966,pass
+front,6,40.1,2,41.72,8.00,-4.64,5.00,-13.67,5.35,-13.68,-0.00,-13.58,-4.93,+0.09,+0.25,0.16,-13.43,+0.24,-13.53,+0.14,+2,1.00,0.99 to 1.00,,5364,pass
+front,6,40.1,3,45.00,9.00,-4.86,5.32,-13.69,5.69,-13.68,+0.18,-13.59,5.69,+0.10,+0.28,0.21,-12.22,+1.47,-13.48,+0.21,+2,1.00,0.98 to 1.00,,2683,pass
+front,6,40.1,0,35.60,10.00,-4.29,4.54,-13.74,4.85,-13.53,+0.34,-13.41,-4.57,+0.33,+0.42,0.33,-13.29,+0.45,-13.41,+0.33,+2,1.00,0.98 to 1.00,,146,pass
+front,6,40.1,0,35.60,5.94,-4.30,4.54,-13.48,-4.57,-13.25,+nan,-10.79,-4.57,+2.69,+inf,inf,-10.26,+3.22,-13.32,+0.16,+2,0.54,0.50 to 0.85,+107,10181,miss
+front,6,40.1,3,45.00,6.06,-4.87,5.33,-13.66,5.69,-13.56,+0.13,-11.32,5.69,+2.34,+109.67,43.06,-14.12,-0.46,-14.32,-0.66,+6,0.58,0.50 to 0.91,-212,9907,miss
+behind,1,0.0,1,-1.19,1.00,-4.16,4.15,-14.90,-4.31,-14.76,+0.14,-14.40,-4.31,+0.50,+0.50,0.36,-14.41,+0.49,-14.42,+0.48,+2,0.99,0.99 to 1.00,,23726,pass
+behind,1,0.0,2,1.19,2.00,-3.71,3.71,-13.91,3.83,-13.68,+0.31,-13.47,-3.82,+0.44,+0.67,0.36,-13.57,+0.34,-13.46,+0.45,+2,1.00,1.00 to 1.00,,21144,pass
+behind,1,0.0,3,3.58,3.00,-3.63,3.65,-13.87,3.84,-13.84,+0.15,-13.61,3.84,+0.26,+0.64,0.29,-13.62,+0.25,-13.61,+0.26,+2,1.00,1.00 to 1.00,,18541,pass
+behind,1,0.0,0,-3.58,4.00,-3.63,3.61,-13.88,-3.84,-13.88,+0.30,-13.81,3.82,+0.07,+0.78,0.27,-13.83,+0.05,-13.81,+0.07,+2,1.00,1.00 to 1.00,,15946,pass
+behind,1,0.0,1,-1.19,5.00,-3.60,3.60,-13.93,-3.83,-13.82,+0.11,-13.78,3.82,+0.15,+0.23,0.11,-13.88,+0.05,-13.77,+0.16,+2,1.00,1.00 to 1.00,,13362,pass
+behind,1,0.0,2,1.19,6.00,-3.59,3.60,-13.92,3.83,-13.75,+0.29,-13.65,3.83,+0.28,+0.50,0.25,-13.87,+0.05,-13.65,+0.27,+2,1.00,1.00 to 1.00,,10766,pass
+behind,1,0.0,3,3.58,7.00,-3.59,3.61,-13.91,3.84,-13.88,+0.10,-13.67,3.84,+0.24,+0.36,0.21,-13.66,+0.25,-13.67,+0.24,+2,1.00,1.00 to 1.00,,8158,pass
+behind,1,0.0,0,-3.58,8.00,-3.60,3.59,-13.91,-3.84,-13.91,+0.08,-13.61,-3.84,+0.31,+0.44,0.24,-13.59,+0.32,-13.61,+0.30,+2,1.00,1.00 to 1.00,,5562,pass
+behind,1,0.0,1,-1.19,9.00,-3.59,3.59,-13.93,-3.83,-13.64,+0.31,-13.69,3.82,+0.23,+0.55,0.30,-13.68,+0.25,-13.69,+0.24,+2,1.00,1.00 to 1.00,,2975,pass
+behind,1,0.0,2,1.19,10.00,-3.59,3.59,-13.94,3.83,-13.69,+0.45,-13.64,3.83,+0.30,+0.58,0.31,-13.62,+0.32,-13.64,+0.30,+2,1.00,1.00 to 1.00,,379,pass
+behind,1,22.5,2,23.80,1.00,-4.33,4.46,-13.59,4.79,-13.29,+0.30,-13.20,4.79,+0.39,+0.70,0.35,-13.25,+0.34,-13.19,+0.40,+2,1.00,1.00 to 1.00,,23615,pass
+behind,1,22.5,3,26.44,2.00,-4.03,4.17,-13.19,4.35,-13.13,+0.18,-12.93,-4.19,+0.26,+0.40,0.24,-12.82,+0.37,-12.93,+0.26,+2,1.00,1.00 to 1.00,,21018,pass
+behind,1,22.5,0,18.67,3.00,-3.79,3.88,-13.58,4.08,-13.55,+0.17,-13.31,4.08,+0.27,+0.55,0.28,-13.13,+0.45,-13.30,+0.28,+2,1.00,1.00 to 1.00,,18463,pass
+behind,1,22.5,1,21.21,4.00,-3.82,3.92,-13.63,4.16,-13.56,+0.07,-13.50,-4.05,+0.14,+0.66,0.25,-13.51,+0.12,-13.49,+0.14,+2,1.00,1.00 to 1.00,,15853,pass
+behind,1,22.5,2,23.80,5.00,-3.88,4.00,-13.66,4.25,-13.59,+0.07,-13.33,4.25,+0.33,+0.33,0.21,-13.35,+0.31,-13.33,+0.33,+2,1.00,1.00 to 1.00,,13245,pass
+behind,1,22.5,3,26.44,6.00,-3.95,4.09,-13.68,4.35,-13.37,+0.31,-13.42,4.35,+0.27,+0.43,0.31,-13.40,+0.28,-13.42,+0.26,+2,1.00,1.00 to 1.00,,10638,pass
+behind,1,22.5,0,18.67,7.00,-3.75,3.83,-13.78,4.08,-13.57,+0.21,-13.47,4.08,+0.31,+0.40,0.27,-13.47,+0.31,-13.47,+0.31,+2,1.00,1.00 to 1.00,,8079,pass
+behind,1,22.5,1,21.21,8.00,-3.80,3.90,-13.79,4.16,-13.82,+0.12,-13.41,-4.05,+0.38,+0.41,0.24,-13.47,+0.32,-13.42,+0.37,+2,1.00,1.00 to 1.00,,5468,pass
+behind,1,22.5,2,23.80,9.00,-3.87,3.98,-13.78,4.25,-13.78,+0.15,-13.38,-4.11,+0.41,+0.43,0.26,-13.38,+0.40,-13.38,+0.40,+0,1.00,1.00 to 1.00,,2857,pass
+behind,1,22.5,3,26.44,10.00,-3.94,4.08,-13.79,4.35,-13.64,+0.16,-13.45,4.35,+0.34,+0.58,0.31,-13.45,+0.34,-13.45,+0.34,+2,1.00,1.00 to 1.00,,250,pass
+behind,1,40.1,3,45.00,1.00,-5.11,5.58,-11.70,5.69,-11.63,+0.10,-11.58,5.69,+0.12,+0.21,0.13,-11.60,+0.10,-11.57,+0.13,+2,1.00,1.00 to 1.00,,23535,pass
+behind,1,40.1,0,35.60,2.00,-4.37,4.62,-12.99,4.85,-12.72,+0.35,-12.71,4.85,+0.27,+0.56,0.38,-12.70,+0.29,-12.71,+0.28,+2,1.00,1.00 to 1.00,,20979,pass
+behind,1,40.1,1,38.59,3.00,-4.48,4.78,-13.24,5.07,-13.21,+0.45,-13.02,-4.74,+0.22,+0.72,0.35,-12.97,+0.27,-13.01,+0.23,+2,1.00,1.00 to 1.00,,18370,pass
+behind,1,40.1,2,41.72,4.00,-4.65,5.01,-13.37,5.35,-13.38,-0.01,-12.82,5.35,+0.55,+0.55,0.27,-12.81,+0.56,-12.82,+0.55,+0,1.00,1.00 to 1.00,,15762,pass
+behind,1,40.1,3,45.00,5.00,-4.87,5.33,-13.46,5.69,-13.43,+0.14,-13.34,5.69,+0.12,+0.46,0.20,-13.35,+0.11,-13.34,+0.12,+2,1.00,1.00 to 1.00,,13157,pass
+behind,1,40.1,0,35.60,6.00,-4.30,4.54,-13.61,4.85,-13.54,+0.09,-13.22,4.85,+0.38,+0.38,0.22,-13.23,+0.38,-13.22,+0.39,+2,1.00,1.00 to 1.00,,10598,pass
+behind,1,40.1,1,38.59,7.00,-4.46,4.75,-13.63,5.07,-13.55,+0.12,-13.26,-4.74,+0.37,+0.41,0.19,-13.26,+0.37,-13.26,+0.37,+2,1.00,1.00 to 1.00,,7984,pass
+behind,1,40.1,2,41.72,8.00,-4.64,5.00,-13.66,5.35,-13.53,+0.14,-13.36,5.35,+0.30,+0.45,0.28,-13.36,+0.30,-13.36,+0.30,+2,1.00,1.00 to 1.00,,5375,pass
+behind,1,40.1,3,45.00,9.00,-4.86,5.32,-13.67,5.69,-13.68,+0.22,-13.62,5.69,+0.05,+0.38,0.21,-13.63,+0.04,-13.62,+0.05,+2,1.00,1.00 to 1.00,,2769,pass
+behind,1,40.1,0,35.60,10.00,-4.29,4.54,-13.74,4.85,-13.54,+0.35,-13.44,4.85,+0.30,+0.39,0.25,-13.43,+0.31,-13.44,+0.30,+2,1.00,1.00 to 1.00,,209,pass
+behind,2,0.0,1,-1.19,1.00,-4.16,4.15,-14.89,-4.31,-15.07,+0.31,-14.89,4.30,-0.00,+0.21,0.17,-15.09,-0.20,-14.89,-0.00,+2,1.00,1.00 to 1.00,,23727,pass
+behind,2,0.0,2,1.19,2.00,-3.71,3.71,-13.90,3.83,-13.67,+0.30,-13.48,3.83,+0.42,+0.44,0.30,-13.53,+0.37,-13.47,+0.43,+2,1.00,1.00 to 1.00,,21144,pass
+behind,2,0.0,3,3.58,3.00,-3.63,3.65,-13.86,3.84,-13.83,+0.45,-13.76,3.84,+0.10,+0.56,0.31,-13.70,+0.16,-13.76,+0.10,+2,1.00,1.00 to 1.00,,18543,pass
+behind,2,0.0,0,-3.58,4.00,-3.63,3.61,-13.88,-3.84,-13.88,+0.16,-13.44,3.82,+0.44,+0.51,0.32,-13.46,+0.42,-13.44,+0.44,+2,1.00,1.00 to 1.00,,15948,pass
+behind,2,0.0,1,-1.19,5.00,-3.60,3.60,-13.92,-3.83,-13.72,+0.31,-13.78,-3.83,+0.14,+0.40,0.21,-13.77,+0.15,-13.78,+0.14,+2,1.00,1.00 to 1.00,,13363,pass
+behind,2,0.0,2,1.19,6.00,-3.59,3.60,-13.92,3.83,-13.74,+0.21,-13.70,-3.82,+0.22,+0.45,0.24,-13.73,+0.19,-13.70,+0.22,+2,1.00,1.00 to 1.00,,10767,pass
+behind,2,0.0,3,3.58,7.00,-3.59,3.61,-13.91,3.84,-13.88,+0.10,-13.62,-3.82,+0.29,+0.50,0.31,-13.61,+0.30,-13.62,+0.29,+2,1.00,1.00 to 1.00,,8160,pass
+behind,2,0.0,0,-3.58,8.00,-3.60,3.59,-13.91,-3.84,-13.91,+0.07,-13.65,-3.84,+0.26,+0.26,0.19,-13.64,+0.27,-13.65,+0.26,+2,1.00,1.00 to 1.00,,5564,pass
+behind,2,0.0,1,-1.19,9.00,-3.59,3.59,-13.93,-3.83,-13.61,+0.33,-13.59,-3.83,+0.35,+0.61,0.37,-13.58,+0.35,-13.59,+0.34,+2,1.00,1.00 to 1.00,,2976,pass
+behind,2,0.0,2,1.19,10.00,-3.59,3.59,-13.93,3.83,-13.83,+0.22,-13.64,-3.82,+0.29,+0.35,0.23,-13.63,+0.30,-13.64,+0.29,+2,1.00,1.00 to 1.00,,379,pass
+behind,2,22.5,2,23.80,1.00,-4.33,4.46,-13.58,4.79,-13.57,+0.31,-13.56,4.79,+0.03,+0.31,0.20,-13.51,+0.07,-13.56,+0.02,+2,1.00,1.00 to 1.00,,23616,pass
+behind,2,22.5,3,26.44,2.00,-4.03,4.17,-13.18,4.35,-13.11,+0.19,-13.05,-4.19,+0.13,+0.40,0.30,-13.21,-0.03,-13.04,+0.14,+2,1.00,1.00 to 1.00,,21020,pass
+behind,2,22.5,0,18.67,3.00,-3.79,3.88,-13.58,4.08,-13.44,+0.27,-13.26,4.08,+0.32,+0.54,0.30,-13.27,+0.31,-13.26,+0.32,+2,1.00,1.00 to 1.00,,18465,pass
+behind,2,22.5,1,21.21,4.00,-3.82,3.92,-13.63,4.16,-13.64,+0.07,-13.63,4.16,-0.00,+0.28,0.21,-13.62,+0.01,-13.63,-0.00,+2,1.00,1.00 to 1.00,,15853,pass
+behind,2,22.5,2,23.80,5.00,-3.88,4.00,-13.66,4.25,-13.60,+0.11,-13.42,-4.11,+0.24,+0.42,0.21,-13.41,+0.25,-13.42,+0.24,+2,1.00,1.00 to 1.00,,13245,pass
+behind,2,22.5,3,26.44,6.00,-3.95,4.09,-13.68,4.35,-13.37,+0.31,-13.26,4.35,+0.42,+0.42,0.27,-13.25,+0.43,-13.26,+0.42,+2,1.00,1.00 to 1.00,,10640,pass
+behind,2,22.5,0,18.67,7.00,-3.75,3.83,-13.79,4.08,-13.57,+0.21,-13.58,4.08,+0.21,+0.50,0.26,-13.58,+0.21,-13.58,+0.21,+2,1.00,1.00 to 1.00,,8081,pass
+behind,2,22.5,1,21.21,8.00,-3.80,3.90,-13.79,4.16,-13.78,+0.06,-13.59,4.16,+0.20,+0.55,0.24,-13.59,+0.20,-13.59,+0.20,+2,1.00,1.00 to 1.00,,5468,pass
+behind,2,22.5,2,23.80,9.00,-3.87,3.98,-13.79,4.25,-13.67,+0.14,-13.56,-4.11,+0.22,+0.38,0.28,-13.56,+0.23,-13.56,+0.23,+2,1.00,1.00 to 1.00,,2858,pass
+behind,2,22.5,3,26.44,10.00,-3.94,4.08,-13.79,4.35,-13.35,+0.49,-13.60,-4.19,+0.18,+0.55,0.37,-13.59,+0.20,-13.60,+0.19,+2,1.00,1.00 to 1.00,,253,pass
+behind,2,40.1,3,45.00,1.00,-5.11,5.58,-11.69,5.69,-11.63,+0.09,-11.55,5.69,+0.15,+0.30,0.20,-11.24,+0.45,-11.54,+0.15,+2,1.00,1.00 to 1.00,,23536,pass
+behind,2,40.1,0,35.60,2.00,-4.37,4.62,-12.99,4.85,-12.89,+0.30,-12.94,-4.57,+0.05,+0.61,0.36,-12.74,+0.25,-12.94,+0.05,+2,1.00,1.00 to 1.00,,20981,pass
+behind,2,40.1,1,38.59,3.00,-4.48,4.78,-13.24,5.07,-13.09,+0.23,-12.91,-4.74,+0.34,+0.46,0.26,-12.90,+0.34,-12.91,+0.33,+2,1.00,1.00 to 1.00,,18371,pass
+behind,2,40.1,2,41.72,4.00,-4.65,5.01,-13.37,5.35,-13.28,+0.17,-13.23,-4.93,+0.14,+0.53,0.24,-13.25,+0.12,-13.23,+0.14,+2,1.00,1.00 to 1.00,,15762,pass
+behind,2,40.1,3,45.00,5.00,-4.87,5.33,-13.45,5.69,-13.47,+0.16,-12.99,-5.18,+0.46,+0.51,0.36,-12.98,+0.47,-12.99,+0.46,+2,1.00,1.00 to 1.00,,13160,pass
+behind,2,40.1,0,35.60,6.00,-4.30,4.54,-13.61,4.85,-13.61,+0.05,-13.32,-4.57,+0.29,+0.40,0.21,-13.31,+0.30,-13.32,+0.29,+2,1.00,1.00 to 1.00,,10600,pass
+behind,2,40.1,1,38.59,7.00,-4.46,4.75,-13.63,5.07,-13.56,+0.12,-13.15,-4.74,+0.48,+0.52,0.27,-13.15,+0.48,-13.15,+0.48,+2,1.00,1.00 to 1.00,,7985,pass
+behind,2,40.1,2,41.72,8.00,-4.64,5.00,-13.65,5.35,-13.59,+0.17,-13.48,-4.93,+0.17,+0.37,0.31,-13.48,+0.17,-13.48,+0.17,+2,1.00,1.00 to 1.00,,5376,pass
+behind,2,40.1,3,45.00,9.00,-4.86,5.32,-13.67,5.69,-13.65,+0.04,-13.11,-5.18,+0.56,+0.59,0.29,-13.12,+0.55,-13.11,+0.56,+2,1.00,1.00 to 1.00,,2773,pass
+behind,2,40.1,0,35.60,10.00,-4.29,4.54,-13.74,4.85,-13.67,+0.24,-13.63,-4.57,+0.11,+0.50,0.27,-13.61,+0.13,-13.63,+0.11,+2,1.00,1.00 to 1.00,,213,pass

@@ -1,22 +1,147 @@
 # Focusing study
 
-The study compares the lateral peak sidelobe level (PSL) of the bit-exact model with an ideal floating-point delay-and-sum (DAS) of the same echoes, for point targets at 1 to 10 cm on axis and at 30 degrees, with f-numbers 1 and 2. Each sector of 121 beams (0.25 degree steps over plus or minus 15 degrees) is formed in 31 emissions of four parallel beams. The bar is a bit-exact PSL within 2 dB of the ideal PSL for every target. The method is given in the Receive beamformer prototype specification, section Focusing study.
+The study compares the lateral peak sidelobe level (PSL) of the bit-exact model with an ideal floating-point delay-and-sum (DAS) of the same echoes, against a bar of 2 dB for every target. This run adds the virtual transmit sources of the second release to the plane-wave cases of the first. There are 15 source cases: sources in front at 2, 4 and 6 cm and behind at 1 and 2 cm, each with transmit lines at 0, 22.5 and 40.1 degrees. Every case has four receive lines at the two-way Nyquist spacing of 1/24 in sin(angle) and 10 or 11 point targets from 1 to 10 cm, with targets 0.6 mm before and after each focal depth on the two outer lines. The method is given in the Receive beamformer prototype specification, section Focusing study.
 
-Command (from the repository root, model commit e164947):
+Command (from the repository root, on the second-release model with A = 1,024, before its commit on top of 81915bd):
 
 ```
 make study        # python3 study/run_study.py
 ```
 
-It writes figures.csv and profiles.png here and the raw profiles to build/study/profiles.npz. The run took 5 min 11 s on 15 processes, most of it in the 496 full-length emissions of model.core (about 9 s each with 15 in parallel on a loaded host). The plot needs matplotlib, which was installed from PyPI for it. The last lines of the run:
+It writes figures.csv (plane-wave cases), sources.csv, coverage.csv, profiles.png and sources.png here and the raw profiles to $(BUILD)/study/profiles.npz. The recorded run took 9 min 40 s on 15 processes (46.7 CPU minutes) while other jobs kept the load average between 22 and 48. A second run into a scratch folder, at a load average of 13 to 20, took 5 min 53 s and wrote the same three tables byte for byte. The 124 plane-wave emissions now take one tracker run each for all four chains, and the 375 source emissions take about two thirds of the time. The last lines of the recorded run:
 
 ```
-bit-exact chain, 496 emissions: 303.9 s
-run time 310 s on 15 processes
-PASS: zero held bits, CIC3, 0 of 40 targets outside 2 dB
+virtual sources, 375 emissions: 568.9 s
+MISS front 6 cm 0.0 deg, 5.94 cm on line 0: +3.40 dB, miss
+run time 579 s on 15 processes
+FAIL: zero held bits, CIC3, 0 of 40 plane-wave targets and 14 of 159 source targets outside 2 dB
 ```
 
 ## Result
+
+| Cases | Targets | Pass | Miss | Largest difference (dB) | At |
+|---|---:|---:|---:|---:|---|
+| plane wave | 40 | 40 | 0 | 0.72 | F = 2, 0 deg, 1 cm |
+| sources, away from a focus | 141 | 141 | 0 | 0.73 | front 2 cm, 0 deg, 6 cm on line 2 |
+| sources, 0.6 mm from a focus | 18 | 4 | 14 | 3.40 | front 6 cm, 0 deg, 5.94 cm on line 0 |
+
+The plane-wave figures did not move with A = 1,024. figures.csv and profiles.png are byte for byte those of the first release's run, because the lag only shifts the steps. No target reads past the window, and the DAS with the trackers' integer delays stays within 0.44 dB of the ideal PSL on every source target. The bit-exact peak of every source target lies 2 to 6 L deeper than the ideal one, of which 2 L is the modulator's delay. `make study` therefore exits with a failure for the 14 targets below, which are listed, not removed.
+
+| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At | REPEAT (dB) | Gain removed (dB) | Peak shift (L) | Least advance | Least window margin (bits) |
+|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|
+| front 2 cm | 0.0 | 11 | 11 | +1.67 | 2.06 cm, line 3 | 1.11 | 0.73 | 2 to 4 | 0.71 | 378 |
+| front 2 cm | 22.5 | 11 | 11 | +1.59 | 2.06 cm, line 0 | 2.37 | 1.07 | 0 to 4 | 0.70 | 240 |
+| front 2 cm | 40.1 | 11 | 9 | +2.23 | 2.06 cm, line 3 | 2.12 | 0.36 | 0 to 2 | 0.65 | 195 |
+| front 4 cm | 0.0 | 11 | 9 | +2.41 | 4.06 cm, line 3 | 1.85 | 0.62 | 2 to 4 | 0.61 | 377 |
+| front 4 cm | 22.5 | 11 | 9 | +2.85 | 4.06 cm, line 0 | 1.89 | 0.60 | -2 to 4 | 0.59 | 227 |
+| front 4 cm | 40.1 | 11 | 9 | +2.76 | 3.94 cm, line 0 | 1.72 | 0.77 | 2 to 2 | 0.58 | 179 |
+| front 6 cm | 0.0 | 11 | 9 | +3.40 | 5.94 cm, line 0 | 2.44 | 0.70 | 0 to 4 | 0.56 | 375 |
+| front 6 cm | 22.5 | 11 | 9 | +3.12 | 6.06 cm, line 0 | 3.82 | 0.49 | 2 to 4 | 0.56 | 203 |
+| front 6 cm | 40.1 | 11 | 9 | +2.69 | 5.94 cm, line 0 | 3.22 | 0.66 | 2 to 6 | 0.54 | 146 |
+| behind 1 cm | 0.0 | 10 | 10 | +0.50 | 1.00 cm, line 1 | 0.49 | 0.48 | 2 to 2 | 0.99 | 379 |
+| behind 1 cm | 22.5 | 10 | 10 | +0.41 | 9.00 cm, line 2 | 0.45 | 0.40 | 0 to 2 | 1.00 | 250 |
+| behind 1 cm | 40.1 | 10 | 10 | +0.55 | 4.00 cm, line 2 | 0.56 | 0.55 | 0 to 2 | 1.00 | 209 |
+| behind 2 cm | 0.0 | 10 | 10 | +0.44 | 4.00 cm, line 0 | 0.42 | 0.44 | 2 to 2 | 1.00 | 379 |
+| behind 2 cm | 22.5 | 10 | 10 | +0.42 | 6.00 cm, line 3 | 0.43 | 0.42 | 2 to 2 | 1.00 | 253 |
+| behind 2 cm | 40.1 | 10 | 10 | +0.56 | 9.00 cm, line 3 | 0.55 | 0.56 | 2 to 2 | 1.00 | 213 |
+
+REPEAT and gain removed give the largest difference of the case with the held rule REPEAT and with the gain of ZERO divided out of the bit-exact envelope. The advance is the mean pointer advance per step of the target's line over its pulse, and the window margin is the distance of the largest pointer of its depth window from the last bit of the window.
+
+## Misses near a focus
+
+Every miss is a target 0.6 mm from a focus in front, on an outer line, which passes the focus at 1.5 line spacings (w_j = 325 to 441 at 2 cm and 974 to 1,321 at 6 cm). On such a line u grows ever more slowly toward the point closest to S and stops there, so near the jump the pointers advance on about every second step. With the held rule ZERO a step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. A target moved across its line is imaged at another range, where that fraction differs (0.50 to 0.93 along these profiles), and the sidelobes on the side that moves it away from the jump rise by up to 3.4 dB against the ideal DAS. Dividing the gain, taken from the pointers of the same run, out of the bit-exact envelope brings all 18 within 1.07 dB. REPEAT keeps the gain but repeats bits, which raises the noise, and misses 5 of the 18. The cause is the held-bit rule, and neither rule meets the bar there. A fix would have to weight each image point by its advance (for example through the beam's own transmit increments), which is a change of the model and the RTL, not of the study.
+
+| Source | Transmit (deg) | Target (cm) | Line | Jump from target (L) | Advance along the profile | ZERO (dB) | REPEAT (dB) | ZERO, gain divided out (dB) | Result |
+|---|---:|---:|---:|---:|---|---:|---:|---:|---|
+| front 2 cm | 0.0 | 1.94 | 0 | +146 | 0.50 to 0.91 | +1.29 | +0.67 | +0.66 | pass |
+| front 2 cm | 0.0 | 2.06 | 3 | -166 | 0.50 to 0.91 | +1.67 | +1.11 | +0.12 | pass |
+| front 2 cm | 22.5 | 1.94 | 3 | +144 | 0.50 to 0.91 | +1.25 | +1.86 | +1.07 | pass |
+| front 2 cm | 22.5 | 2.06 | 0 | -168 | 0.50 to 0.91 | +1.59 | +2.37 | +0.11 | pass |
+| front 2 cm | 40.1 | 1.94 | 0 | +140 | 0.50 to 0.90 | +2.06 | +2.12 | -0.27 | miss |
+| front 2 cm | 40.1 | 2.06 | 3 | -175 | 0.50 to 0.93 | +2.23 | +0.99 | +0.16 | miss |
+| front 4 cm | 0.0 | 3.94 | 0 | +135 | 0.53 to 0.89 | +2.25 | +0.62 | -0.21 | miss |
+| front 4 cm | 0.0 | 4.06 | 3 | -176 | 0.52 to 0.89 | +2.41 | +1.85 | -0.31 | miss |
+| front 4 cm | 22.5 | 3.94 | 3 | +131 | 0.50 to 0.88 | +2.39 | +1.64 | -0.47 | miss |
+| front 4 cm | 22.5 | 4.06 | 0 | -178 | 0.50 to 0.89 | +2.85 | +1.89 | +0.60 | miss |
+| front 4 cm | 40.1 | 3.94 | 0 | +123 | 0.50 to 0.85 | +2.76 | +1.72 | -0.77 | miss |
+| front 4 cm | 40.1 | 4.06 | 3 | -193 | 0.50 to 0.91 | +2.23 | +0.86 | -0.14 | miss |
+| front 6 cm | 0.0 | 5.94 | 0 | +125 | 0.50 to 0.85 | +3.40 | +2.44 | +0.70 | miss |
+| front 6 cm | 0.0 | 6.06 | 3 | -186 | 0.50 to 0.89 | +2.70 | +1.01 | -0.10 | miss |
+| front 6 cm | 22.5 | 5.94 | 3 | +119 | 0.50 to 0.87 | +2.55 | +3.82 | -0.39 | miss |
+| front 6 cm | 22.5 | 6.06 | 0 | -190 | 0.50 to 0.89 | +3.12 | +1.55 | +0.49 | miss |
+| front 6 cm | 40.1 | 5.94 | 0 | +107 | 0.50 to 0.85 | +2.69 | +3.22 | +0.16 | miss |
+| front 6 cm | 40.1 | 6.06 | 3 | -212 | 0.50 to 0.91 | +2.34 | -0.46 | -0.66 | miss |
+
+sources.png shows the six source targets with the largest difference, each with the ideal DAS, the DAS with tracker delays, the bit-exact chain and the bit-exact chain with the gain divided out.
+
+The jump itself was ruled out with a scratch script that is not kept. For the two targets of front 6 cm at 0 degrees it rebuilt each channel's bits after the jump from the modulator state that the stream would have had without it. That state differs by 0.8 to 1.1 of full scale (RMS over the channels), yet the differences stayed at +3.41 and +2.85 dB. For the target moved 0.95 to 3.8 degrees into the jump, carrying the state over lowered the largest bit-exact value of the window from 22.6 to 27.4 dB below the target's peak to 25.9 to 29.9 dB below it.
+
+On the side that moves a target into the jump, the ideal profile falls below -40 dB, because no image point of the line has that arrival time. The bit-exact profile keeps a floor 15 to 29 dB below its peak there (sources.png). It does not set the PSL of these 18 targets, and its parts (held bits at half rate, the splice, the decimator's spread across the jump) were not separated further.
+
+## Ideal envelope across the jump
+
+The first version of the source cases took the envelope of the ideal line over the jump in one analytic signal. The line steps there, and the envelope of front 6 cm at 0 degrees, 5.94 cm on line 0, reached 20.58 for the target moved 0.48 degrees toward the focus, above the 14.4 that all 32 echoes can sum to. Each branch now gets the envelope of its own line continued across the jump. The ideal PSL changed for five of the 18 near-focus targets and for no other target, in both directions, and the number of misses stayed at 14.
+
+| Target | Ideal PSL, one envelope (dB) | Ideal PSL, per branch (dB) | Difference before (dB) | Difference after (dB) |
+|---|---:|---:|---:|---:|
+| front 2 cm, 0 deg, 1.94 cm | -12.26 | -13.33 | +0.22 | +1.29 |
+| front 2 cm, 0 deg, 2.06 cm | -12.98 | -13.63 | +1.02 | +1.67 |
+| front 2 cm, 22.5 deg, 1.94 cm | -12.70 | -12.75 | +1.19 | +1.25 |
+| front 2 cm, 22.5 deg, 2.06 cm | -11.76 | -13.01 | +0.33 | +1.59 |
+| front 6 cm, 0 deg, 5.94 cm | -16.86 | -13.70 | +6.56 | +3.40 |
+
+## Line spacing and window coverage
+
+The study's transmit has no aperture, so the two-way Nyquist spacing is that of the receive aperture at the 7.5 MHz band edge, 205.3 um / 4.928 mm = 1/24 in sin(angle) (2.39 degrees at broadside). The second-release plan assumed 1.8 degrees, the figure for a transmit aperture as wide as the array at 5 MHz. With the study's spacing the outer lines of the 40.1 degree set pass the focus 4.5 and 4.9 degrees away, and the compiler refuses that set from a focus at 7 cm on. No studied case is refused.
+
+The smallest range at which some channel of one of the four lines reads past the window of 26,624 bits, from the trackers of each transmit on zero bits:
+
+| Transmit | Transmit (deg) | First range past the window (L) | (cm) | Below the focus (mm) |
+|---|---:|---:|---:|---:|
+| plane | 0.0 | 26601 | 10.24 |  |
+| plane | 22.5 | 26483 | 10.20 |  |
+| plane | 40.1 | 26403 | 10.17 |  |
+| front 2 cm | 0.0 | 26594 | 10.24 | 82.39 |
+| front 2 cm | 22.5 | 26475 | 10.19 | 81.93 |
+| front 2 cm | 40.1 | 26391 | 10.16 | 81.61 |
+| front 3 cm | 0.0 | 26590 | 10.24 | 72.37 |
+| front 3 cm | 22.5 | 26470 | 10.19 | 71.91 |
+| front 3 cm | 40.1 | 26383 | 10.16 | 71.57 |
+| front 4 cm | 0.0 | 26584 | 10.23 | 62.35 |
+| front 4 cm | 22.5 | 26462 | 10.19 | 61.88 |
+| front 4 cm | 40.1 | 26372 | 10.15 | 61.53 |
+| front 5 cm | 0.0 | 26576 | 10.23 | 52.32 |
+| front 5 cm | 22.5 | 26453 | 10.18 | 51.84 |
+| front 5 cm | 40.1 | 26357 | 10.15 | 51.47 |
+| front 6 cm | 0.0 | 26564 | 10.23 | 42.27 |
+| front 6 cm | 22.5 | 26438 | 10.18 | 41.79 |
+| front 6 cm | 40.1 | 26335 | 10.14 | 41.39 |
+| front 7 cm | 0.0 | 26545 | 10.22 | 32.20 |
+| front 7 cm | 22.5 | 26414 | 10.17 | 31.69 |
+| front 7 cm | 40.1 | refused: channel 3 breaks the lag rule after the jump: p = 19099 > n - 48 = 19093 | | |
+| front 8 cm | 0.0 | 26508 | 10.21 | 22.06 |
+| front 8 cm | 22.5 | 26370 | 10.15 | 21.52 |
+| front 8 cm | 40.1 | refused: channel 5 breaks the lag rule after the jump: p = 21693 > n - 48 = 21691 | | |
+| front 9 cm | 0.0 | 26413 | 10.17 | 11.69 |
+| front 9 cm | 22.5 | 26250 | 10.11 | 11.06 |
+| front 9 cm | 40.1 | refused: channel 14 breaks the lag rule after the jump: p = 24283 > n - 48 = 24280 | | |
+| front 10 cm | 0.0 | 25924 | 9.98 | -0.19 |
+| front 10 cm | 22.5 | refused: channel 3 breaks the lag rule after the jump: p = 26894 > n - 48 = 26893 | | |
+| front 10 cm | 40.1 | refused: w_j = 2055 does not fit 11 bits | | |
+| behind 1 cm | 0.0 | 26603 | 10.24 |  |
+| behind 1 cm | 22.5 | 26485 | 10.20 |  |
+| behind 1 cm | 40.1 | 26407 | 10.17 |  |
+| behind 2 cm | 0.0 | 26605 | 10.24 |  |
+| behind 2 cm | 22.5 | 26488 | 10.20 |  |
+| behind 2 cm | 40.1 | 26411 | 10.17 |  |
+
+Up to a focus of 8 cm the lines read past the window at most 0.5 mm shallower than with a plane wave. A focus at 9 cm leaves 11.7 mm below it at 0 degrees, and with a focus at 10 cm the outer lines jump 0.19 mm before the focal depth and read past the window from there on.
+
+## Plane-wave cases
+
+These are the cases of the first release, unchanged. The tables below are those of its run, which this run reproduced.
+
+### Result
 
 Every target meets the bar with every combination of held-bit rule and decimator order. The chosen chain (ZERO, order 3) is at most 0.72 dB from the ideal PSL.
 
@@ -29,7 +154,7 @@ Every target meets the bar with every combination of held-bit rule and decimator
 
 The difference is the bit-exact PSL less the ideal PSL. The excess is the largest rise of the bit-exact profile over the ideal one on the sidelobe beams, with each profile relative to its own peak, and the RMS excess is the RMS of that difference. Neither excess enters the bar.
 
-### Held rule ZERO, decimator order 3
+#### Held rule ZERO, decimator order 3
 
 | F | Steering (deg) | Depth (cm) | Ideal PSL (dB) | Bit-exact PSL (dB) | Difference (dB) | Result |
 |---:|---:|---:|---:|---:|---:|---|
@@ -74,7 +199,7 @@ The difference is the bit-exact PSL less the ideal PSL. The excess is the larges
 | 2 | 30 | 9 | -13.27 | -13.34 | -0.07 | pass |
 | 2 | 30 | 10 | -13.29 | -13.25 | +0.04 | pass |
 
-### Other combinations
+#### Other combinations
 
 Bit-exact PSL in dB, with the difference from the ideal PSL in parentheses.
 
@@ -121,11 +246,11 @@ Bit-exact PSL in dB, with the difference from the ideal PSL in parentheses.
 | 2 | 30 | 9 | -13.27 | -13.34 (-0.07) | -13.35 (-0.07) | -13.35 (-0.08) |
 | 2 | 30 | 10 | -13.29 | -13.34 (-0.04) | -13.25 (+0.04) | -13.34 (-0.04) |
 
-## Decision
+### Decision
 
 The bar does not separate the combinations, so the choice rests on the sidelobe excess. REPEAT raises the sidelobes by up to 3.85 dB against 2.18 dB for ZERO. Order 4 improves the largest PSL difference by 0.02 dB and the mean RMS excess by 0.04 dB over order 3, which does not justify a fourth integrator and comb and 14-bit registers in 128 decimators. ZERO and order 3 stay, and the model's defaults (`HELD_RULE`, `CIC_ORDER`) already name them.
 
-## Sidelobe excess and delay rounding
+### Sidelobe excess and delay rounding
 
 The excess of the chosen chain is largest at 1 cm with F = 2, where the aperture is still growing and the weights fall to zero at its edge. To separate the trackers' whole-bit delays from the modulator and the decimation, the run also forms a DAS that reads the sample (u + v + 1) div 2 with v rounded to L and has no other quantization (the blue line in the plot). Its excess over the ideal DAS accounts for most of the bit-exact excess at 1 cm with F = 2 and for about half of it elsewhere. The rest comes from the modulator, the held bits and the decimation, which were not separated further. With no echo at all, the modulator's idle noise gives an envelope 49 dB below the 1 cm peak (one beam set with F = 2, checked with a scratch script).
 
@@ -136,11 +261,11 @@ The excess of the chosen chain is largest at 1 cm with F = 2, where the aperture
 | 2 | 30 | 1 | +2.18 | +1.65 |
 | 2 | 30 | 5 | +1.56 | +0.61 |
 
-## Profiles
+### Profiles
 
 profiles.png shows the lateral profiles at 1, 5 and 10 cm for F = 2, on axis and at 30 degrees: the ideal DAS, the DAS with tracker delays and the bit-exact chain (ZERO, order 3). The 1 cm profiles show the raised far sidelobes of the table above.
 
-## Measurement method
+### Measurement method
 
 The first version of the measurement took each profile's own first minimum on each side of the peak as the null. It could not judge any target:
 
@@ -155,7 +280,7 @@ With 100 % bandwidth and a maximum over a 2 mm depth window, the profile falls f
 | first minimum of the profile | 0 of 40 | none |
 | first null of the 5 MHz pattern | 40 of 40 | -13.79 dB, 3.75 degrees off axis |
 
-## What the bar detects
+### What the bar detects
 
 The PSL is taken at the first beam beyond a null, on the steep edge of the main lobe, so it reacts mainly to a change of the main lobe. Where a null falls close to a beam of the 0.25 degree grid, a small shift moves the PSL to the next beam. At 7 cm and 30 degrees the ideal PSL is -13.22 dB with F = 1 and -13.62 dB with F = 2 for this reason.
 
@@ -173,7 +298,8 @@ The ideal PSL of this case is -15.56 dB. A bit slip must therefore be caught by 
 ## Not covered
 
 - The echoes have no noise, attenuation or element directivity, and the modulator runs from a zero state, so each figure comes from one deterministic noise realization. The ranking of ZERO over REPEAT rests on that realization.
-- Only steering of 0 and 30 degrees, f-numbers 1 and 2, and beams from the array centre (no lateral offset) were run.
+- The plane-wave cases were run only at 0 and 30 degrees with f-numbers 1 and 2. The source cases were run only at f-number 1, three transmit lines and the chosen decimator order (with both held rules). All beams start at the array centre (no lateral offset).
+- Near a focus only targets 0.6 mm from it were placed, because two targets of one case must lie more than the depth window apart. Foci of 3, 5 and 7 to 10 cm enter only the window coverage, not the PSL.
+- The floor of the bit-exact profiles on the far side of a jump was not separated into its parts, and the check of the modulator state at the jump was a scratch script.
 - Each emission runs alone in model.core, so back-to-back emissions and short windows are not part of the study.
-- The virtual transmit source of the later release is not modelled.
 - The study runs on the model only. The RTL is compared with the model elsewhere.
