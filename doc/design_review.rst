@@ -143,4 +143,57 @@ Second review
      - moderate, later release
      - Specified for the later release: a second two-word window per read port, filled before the jump and swapped in at its step, and a jump broadcast to every tracker of the beam.
      - Later release's tests.
-     - not built yet
+     - built in the second release (see V-3 and V-4 below)
+
+Review of the second release
+----------------------------
+
+The plan for the virtual transmit source was reviewed in the same way before its RTL was written. The status column gives the result on the commits of this change, with the run named in each row. Release 2.0 has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V-1
+     - A transmit line focused at 6 cm and steered 30 degrees, with four receive lines at the two-way Nyquist spacing: the outer line passes 731 L from the focus, so right after the jump p - n = +34, against the -48 that the delay line needs with A = 512. Such sets would be refused beyond about 13 degrees at 6 cm.
+     - serious
+     - A = 1,024. The core latency grows by 512 cycles to 1,088, the bank hold after a playback by the same amount, and the smallest WINDOW becomes 60 so that a tracker reading past its window never reaches the emission two later. The replay window stays 133.12 us, and the depth covered below a focus is given by the study.
+     - Focusing study with sources in front at 2, 4 and 6 cm, steered to 40.1 degrees (the outer line at 45); compiler tests of the lag rule after the jump at its limit; core_min_window at the new lag.
+     - compiler and core tests pass (tests/model, tests/unit, CI); the study compiled every set and no target read past the window, but 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar for another cause (held-bit rule, listed in the README)
+   * - V-2
+     - With each accepted trigger taking the next set, a dropped trigger would shift every later focused emission onto its neighbour's set.
+     - serious, already handled
+     - The first release names the set on the trigger line (indexed trigger mode). Pulse mode keeps the shift and says so.
+     - Top-level pull_left (first release) and a cable pull between two focused emissions.
+     - pull_left passes (runs/release-1.0); the pull between focused emissions is in the top-level review group
+   * - V-3
+     - A start moved to n_j + 1 is preloaded at n_j - 11 with the jumped pointer. Filled by the shadow rule it would get words w_j bits ahead and read outside its window until about n_j + 9.
+     - moderate
+     - Changed from the plan: no tracker starts from n_j - 15 to n_j + 12. The compiler moves such starts to n_j + 13, so every tracker that is open while the second window is filled is running, the read port needs no per-tracker rule, and the trackers keep no second set of flags. The weight lost at the aperture edge is below 7 x 10^-5 at a 2 cm focus.
+     - core_jump (starts that the plan puts at n_j + 1 and n_j + 12), the window assertions of every tracker (valid word and the word it holds), the track array's assertion on a start beside a jump and its bad-input row track_early_start.
+     - passed (tests/unit/run_core_tests.sh, CI)
+   * - V-4
+     - The read ports need w_j from the announcement on, while the generator's live w differs from it before the jump (26 against 20 for a line 20 L from the focus).
+     - moderate
+     - w_j is an 11-bit beam setting on the beam's bus, and the generator asserts in step n_j - 1 that its own w equals it.
+     - The assertion, and core_jump/corrupt_w_j, whose w_j is one too high and must fail on its samples and the assertion message.
+     - passed (core_bad_jump fails as it must, CI)
+   * - V-5
+     - A tenth of 234 cells is 23 per tracker, and the plan's shadow adder and beam select, window flags, jump operand and generators add up to about 30.
+     - moderate
+     - Changed from the plan: the second window is the other half of the tracker's window LUT RAM, selected by a bank bit per beam; the second-window words are fetched in two fixed slots of the beam for every tracker, so no tracker keeps a shadow pointer, crossing logic or second flags; one adder per read port replaces its incrementer and adds the beam's offset; the jump enters the pointer's adder as an operand; and one recurrence in the generator serves the plane wave and both sources.
+     - Out-of-context runs of one tracker, one read port and one generator, and make unit-area (the whole design synthesized with the tracking unit kept apart) against the first release.
+     - met: one tracker 245 cells (limit 257) at 170.8 MHz out of context; tracking unit 29,806 against 27,359 cells, 8.9 % (make unit-area on commit ed1432c)
+   * - V-6
+     - w_j is about d, not 2 d, and the plan's limit dropped the transmit excess before the jump, so it allowed only 0.7 mm. w_j reaches about 1,900 at A = 1,024.
+     - minor
+     - The lag rule is checked exactly in step n_j + 1, w_j has 11 bits, and the compiler refuses a wider one.
+     - Compiler tests at 2,047 and 2,048 and at the lag limit after the jump (margin 0 passes, -1 fails).
+     - passed (tests/model/test_source.py, CI)
+

@@ -324,14 +324,14 @@ module tb_host;
 
     $display("registers");
     reg_expect(16'h000, 32'h5042_4631);
-    reg_expect(16'h004, 32'h0001_0000);
+    reg_expect(16'h004, 32'h0002_0000);
     reg_expect(16'h00C, 32'd1664);
     reg_expect(16'h010, 32'd1);
     reg_write(16'h00C, 32'd100, 0);
     reg_expect(16'h00C, 32'd100);
     if (window != 11'd100) fail("window output");
     reg_write(16'h00C, 32'd5, 0);
-    if (window != 11'd32) fail("window not clamped to 32");
+    if (window != 11'd60) fail("window not clamped to 60");
     reg_write(16'h010, 32'd2000, 0);
     if (sequence_length != 11'd1024) fail("sequence length not clamped");
     reg_write(16'h008, 32'h0000_0007, 0);
