@@ -103,7 +103,8 @@ netlist-top: synth
 release:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
-	$(MAKE) -k -j8 pnr-seeds coverage top-long netlist-top netlist-smoke model study TOP_JOBS=3; \
+	$(MAKE) -k -j8 pnr-seeds coverage top-long netlist-top netlist-smoke model study unit-area ooc-bf_tracker \
+	    TOP_JOBS=3; \
 	    status=$$?; $(MAKE) -k pack placement-png && exit $$status
 
 model:

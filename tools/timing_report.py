@@ -141,10 +141,13 @@ def main():
     parser.add_argument("--log", help="nextpnr --log file, cross-checked against the report")
     parser.add_argument("--estimate", action="append", default=[], metavar="RESOURCE=COUNT")
     parser.add_argument("--output", help="also write the table to this file")
+    parser.add_argument("--limit", action="append", default=[], metavar="RESOURCE=COUNT",
+                        help="fail when more than COUNT of RESOURCE are used")
     args = parser.parse_args()
 
     try:
         estimates = parse_estimates(args.estimate)
+        limits = parse_estimates(args.limit)
         with open(args.report) as handle:
             report = json.load(handle)
         log_text = None
@@ -172,6 +175,15 @@ def main():
     if failed:
         print("timing_report: FAIL, setup not met on " + ", ".join(failed))
         return 1
+    used = {row[0]: int(row[1]) for row in utilisation}
+    for resource, limit in limits.items():
+        if resource not in used:
+            print(f"timing_report: FAIL, no figure for {resource}")
+            return 1
+        if used[resource] > limit:
+            print(f"timing_report: FAIL, {used[resource]} {resource} above the limit of {limit}")
+            return 1
+        print(f"timing_report: {used[resource]} {resource}, limit {limit}")
     return 0
 
 

@@ -1,6 +1,6 @@
 # plateau-bf
 
-Pre-silicon prototype of a 32-channel, four-beam sigma-delta receive beamformer on an LFE5U-85F-8BG756 (ECP5-85, speed grade 8). The chip's core (delay-line SRAMs, 128 focusing-delay trackers, 128 decimators, apodization, beam sums and compensation filters) runs at exactly 50 MHz, a quarter of silicon speed, at full width. A replay bridge captures each emission from 32 LVDS lanes at 200 Mb/s and plays it into the core at a quarter rate. The output leaves on four LVDS pairs in fixed 64-bit slots, parameter sets and a bounded trace live in a HyperRAM, and a USB FIFO bridge carries the host protocol.
+Pre-silicon prototype of a 32-channel, four-beam sigma-delta receive beamformer on an LFE5U-85F-8BG756 (ECP5-85, speed grade 8). The chip's core (delay-line SRAMs, 128 focusing-delay trackers, 128 decimators, apodization, beam sums and compensation filters) runs at exactly 50 MHz, a quarter of silicon speed, at full width. Each beam of an emission's parameter set takes a plane wave or a virtual transmit source in front of or behind the aperture. A replay bridge captures each emission from 32 LVDS lanes at 200 Mb/s and plays it into the core at a quarter rate. The output leaves on four LVDS pairs in fixed 64-bit slots, parameter sets and a bounded trace live in a HyperRAM, and a USB FIFO bridge carries the host protocol.
 
 The design is specified in doc/spec.rst (behaviour) and doc/interface.rst (ports, registers, host protocol, memory layouts, link format, concurrent requests, interface timing). The review findings and their status are in doc/design_review.rst, the pin plan in doc/pinplan.rst, the clock and reset plan in doc/clocks.rst and the floorplan, with the placement of the committed seed, in doc/floorplan.rst.
 
@@ -33,7 +33,7 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | Target | Runs |
 |---|---|
 | make model | Murphi model of the replay protocol (needs the Debian package rumur) |
-| make study | focusing study, about 5 minutes on 15 cores |
+| make study | focusing study, about 6 minutes on 15 cores (10 minutes under load) |
 | make cases | regenerates tests/cases from the model |
 | make top-review | the top-level review cases and Murphi counterexamples, run side by side (in the release run the ci and review groups took about 2 h 20 min under coverage beside the other stages; the full trace region alone took 103 minutes) |
 | make top-full | one full-length emission through the top level, about 10 minutes |
@@ -42,7 +42,9 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | make netlist-smoke | the core testbench on the synthesized bf_core netlist, about an hour |
 | make netlist-top | the top-level short test on the synthesized bf_top netlist, about 40 minutes with synthesis |
 | make pnr-seeds | place and route of the full design on four seeds, then the timing report, the hold check, the routed crossing check and the HyperRAM read path measurement of each seed |
-| make release | every result from committed files: cases (which must equal the committed ones), model, study, full-length and rate runs, coverage (which runs the ci and review groups), both netlist smoke tests, place and route of four seeds with their checks, bitstream and placement picture, the long runs side by side |
+| make unit-area | the whole design synthesized twice with the tracking unit's modules kept apart, this tree and the first release (commit 1425ea7, from git), and the growth of trackers, read ports and transmit-term generators against the limit of a tenth; about 12 minutes |
+| make ooc-bf_tracker | one tracker placed and routed out of context at 67 MHz, failing above 257 logic cells |
+| make release | every result from committed files: cases (which must equal the committed ones), model, study, full-length and rate runs, coverage (which runs the ci and review groups), both netlist smoke tests, place and route of four seeds with their checks, the tracking unit's growth and the tracker out of context, bitstream and placement picture, the long runs side by side |
 
 The coverage figure counts the lines that Verilator instruments, which are those inside procedural blocks. The run fails if a test misses its expected outcome (the table is still written, without that test), a coverage file is missing, or a file with a procedural block has no data. The hold check (tools/check_hold.py) compares nextpnr's least arrival time at every same-clock endpoint with the hold time of that pin in the Trellis timing database for speed grade 8, less a clock spread of 0.3 ns between any two tiles of one global clock (an assumed figure, because nextpnr and the database give no clock tree delays). The crossing check (tools/check_crossings.py) fails on any crossing path that constraints/crossings.txt does not list, that passes through logic before a synchronizer, or whose routed delay exceeds its row's bound, on a Gray pointer whose bits differ in delay by more than the shorter clock period, and on a reset row that does not end on the first stage of a reset synchronizer (rows marked reset-direct excepted). tools/io_paths.py measures the routed RWDS clock path against the eight DQ data paths of the HyperRAM read capture, adds the strobe delay setting's offset from a quarter clock, and fails beyond the plus or minus 0.725 ns that the read budget leaves.
 
