@@ -30,4 +30,4 @@ tracking unit                            29806      27359      +8.9%
 PASS: the tracking unit grows by 8.9 %, at most 10.0 %
 ```
 
-The tracker modules include their clock gates. The beam-level offset, bank and fill registers of bf_track_array (a few dozen cells) are flattened into the top and not counted. The loaders grow by 476 cells for the two bank copies of the generator words and are listed apart, because the unit's definition does not include them. The whole packed design grew from 58,067 to 61,540 logic cells (runs/pnr-10-virtual-source).
+The tracker modules include their clock gates. The beam-level offset and fill registers and the second-window slot flags in bf_track_array are flattened into the top and not counted. The loaders grow by 476 cells for the two bank copies of the generator words and are listed apart, because the unit's definition does not include them. The whole packed design grew from 58,067 to 61,540 logic cells (runs/pnr-10-virtual-source).
