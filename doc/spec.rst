@@ -138,7 +138,13 @@ A capture takes window bits / 200 MHz (133.12 us for the full window) and a play
 
   f_max = 50 MHz x (1 - 100 ppm) / (window bits + 16)
 
-which is 1,876.69 Hz for the full window, a quarter of the chip's rate for the same depth. A shorter window raises it. A trigger that arrives while both buffers are taken is dropped with cause NO_BUFFER, and the next trigger that finds a buffer free is captured.
+which is 1,876.69 Hz for the full window, a quarter of the chip's rate for the same depth. A trigger that arrives while both buffers are taken is dropped with cause NO_BUFFER, and the next trigger that finds a buffer free is captured.
+
+A short window is bound by the parameter fetch instead. The set of emission k+2 goes into the bank of buffer k, which the fetch may write only from A + 80 = 1,104 cycles after playback k ends (see `Parameter sets`_), and the fetch then takes F, about 1,050 cycles. Playback k+2 waits for it, so 2P >= (window bits + 16) + 1,104 + F in core cycles, and
+
+  f_max = 50 MHz x (1 - 100 ppm) / max(window bits + 16, (window bits + 16 + 1,104 + F) / 2)
+
+The bank condition binds below about 2,140 bits (134 words). For WINDOW 60 it gives about 31.9 kHz, against the 51.2 kHz that playback alone would allow. Triggers faster than this fill both buffers, and the later ones are dropped with cause NO_BUFFER. In the first release, whose bank hold was 592 cycles, the bound applied below about 102 words.
 
 Parameter sets
 --------------
