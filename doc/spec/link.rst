@@ -26,7 +26,7 @@ Word  Content
 2     set index (9:0), beam (13:12), pulse mode (14), dropped (15)
 3     drop cause (3:0), side status at the trigger (7:4), 0 (15:8)
 4     sample count / 2 (15:0), 0 for a dropped emission
-5     core latency in core cycles (576)
+5     core latency in core cycles (1,088)
 6     window length in units of 16 bits
 7     XOR of words 0 to 6
 ====  ===================================================================

@@ -20,7 +20,7 @@ The testbench drives the core as the replay bridge does. Reset is asserted in cy
 | sample 0 | first out_valid exactly 1,088 cycles after the marker |
 | samples | out_valid and out_samples equal to expected_0.hex every 8 cycles from then on |
 | out_last | set on the last sample only |
-| header | out_header and out_emission 448 cycles after the marker, and out_header low elsewhere |
+| header | out_header and out_emission 960 cycles after the marker, and out_header low elsewhere |
 | stray samples | out_valid low outside the sample cycles |
 
 The script repeats the simulation with a copy of expected_0.hex that has one bit flipped in sample 100, and that run must fail in the sample check.
