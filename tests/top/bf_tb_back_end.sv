@@ -318,7 +318,7 @@ module bf_tb_back_end #(
     end
     if (set != expected_set[slot] && expected_set[slot] >= 0) text = {text, $sformatf(" set %0d", set)};
     if (window != expected_window[slot]) text = {text, $sformatf(" window %0d", window)};
-    if (latency != 576) text = {text, $sformatf(" latency %0d", latency)};
+    if (latency != CORE_LATENCY) text = {text, $sformatf(" latency %0d", latency)};
     if (count != (dropped ? 0 : 2 * window)) text = {text, $sformatf(" sample count %0d", count)};
     if (pulse != expected_pulse[slot]) text = {text, $sformatf(" pulse mode %0d", pulse)};
     if (!dropped && expected_status[slot] >= 0 && status != expected_status[slot])
@@ -406,8 +406,8 @@ module bf_tb_back_end #(
                cause_name(frame_cause[slot]));
     end else if (frames_seen[slot] == PAIRS && frames_good[slot] == PAIRS) begin
       if (frame_cause[slot] == 0)
-        pass($sformatf("link emission %0d: played on 4 beams, %0d samples matched, latency field 576",
-                       number, samples_matched[slot]));
+        pass($sformatf("link emission %0d: played on 4 beams, %0d samples matched, latency field %0d",
+                       number, samples_matched[slot], CORE_LATENCY));
       else
         pass($sformatf("link emission %0d: dropped with %s on 4 beams", number, cause_name(frame_cause[slot])));
     end else begin

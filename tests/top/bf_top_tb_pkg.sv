@@ -83,4 +83,10 @@ package bf_top_tb_pkg;
   localparam int SET_BYTES = 2048;
   localparam int SET_WORDS = 1024;
 
+  // emission timeline of the specification, in core cycles and WINDOW units
+  localparam int PLAYBACK_GAP = 16;
+  localparam int CORE_LATENCY = 1088;
+  localparam int WINDOW_MIN = 60;
+  localparam int WINDOW_MAX = 1664;
+
 endpackage

@@ -18,7 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", type=pathlib.Path, help="the core_short case folder")
     parser.add_argument("folder", type=pathlib.Path)
-    parser.add_argument("--window", type=int, default=32)
+    parser.add_argument("--window", type=int, default=core.WINDOW_MIN)
     arguments = parser.parse_args()
 
     bits = read_emission(arguments.case / "emission_0.hex")[:, :arguments.window * 16]

@@ -141,27 +141,39 @@ build() {
   touch "$target.ok"
 }
 
-# inputs made at run time
+# inputs made at run time, made again when the model, a generator or a
+# committed case that they come from is newer
+made_after() {
+  output=$1
+  shift
+  [ -f "$output" ] && [ -z "$(find model tests/top -name '*.py' -newer "$output" 2>/dev/null)" ] \
+    && { [ $# -eq 0 ] || [ -z "$(find "$@" -newer "$output" 2>/dev/null)" ]; }
+}
+
 prepare() {
   case $1 in
     link)
-      [ -f "$work/link.hex" ] && return 0
+      made_after "$work/link_bad.hex" tests/cases/core_back_to_back && return 0
       python3 tests/top/make_link_stream.py tests/cases/core_back_to_back "$work/link.hex" > "$work/link.gen.log" 2>&1 \
         && python3 tests/top/make_link_stream.py tests/cases/core_back_to_back "$work/link_bad.hex" \
              --corrupt-slot 40 >> "$work/link.gen.log" 2>&1
       ;;
     top)
-      [ -f "$work/steering/case.json" ] && [ -f "$work/window32/expected_0.hex" ] && return 0
+      made_after "$work/short_window/expected_0.hex" tests/cases/core_short && return 0
       python3 tests/top/make_steering.py "$work/steering" > "$work/steering.gen.log" 2>&1 \
-        && python3 tests/top/make_short_window.py tests/cases/core_short "$work/window32" >> "$work/steering.gen.log" 2>&1
+        && python3 tests/top/make_short_window.py tests/cases/core_short "$work/short_window" >> "$work/steering.gen.log" 2>&1
       ;;
     full)
-      [ -f "$work/full/core_full/case.json" ] && return 0
+      made_after "$work/full/core_full/case.json" && return 0
       python3 -m model.gen_cases --output "$work/full/committed" --full "$work/full" > "$work/full.gen.log" 2>&1
       ;;
     full_rate)
-      [ -f "$work/full/full_rate/case.json" ] && return 0
+      made_after "$work/full/full_rate/case.json" && return 0
       python3 tests/top/make_full_rate.py "$work/full/full_rate" > "$work/full_rate.gen.log" 2>&1
+      ;;
+    sources)
+      made_after "$work/sources/window_min/case.json" && return 0
+      python3 tests/top/make_sources.py "$work/sources" > "$work/sources.gen.log" 2>&1
       ;;
   esac
 }
@@ -184,7 +196,10 @@ command_for() {
       extra="$extra +window=128 +first_set=7 +second_set=300"
       ;;
     front) extra="$extra +case=tests/cases/core_short" ;;
-    top) extra="$extra +cases=tests/cases +full_cases=$work/full +steering=$work/steering +window32=$work/window32" ;;
+    top)
+      extra="$extra +cases=tests/cases +full_cases=$work/full +steering=$work/steering +short_window=$work/short_window"
+      extra="$extra +sources=$work/sources"
+      ;;
   esac
   if [ "$simulator" = verilator ]; then
     echo "$work/$bench_name.verilator.obj/$(bench_top "$bench_name") $extra"
@@ -204,6 +219,7 @@ test_inputs() {
   case $1 in
     full) echo full ;;
     full_rate*) echo full_rate ;;
+    focus_*|models*|window_min*) echo sources ;;
   esac
 }
 

@@ -71,6 +71,7 @@ module tb_host_check;
   logic [31:0] value;
   logic [7:0]  status;
   logic [15:0] reference [4096];
+  int          short_windows [2] = '{5, WINDOW_MIN - 1};
 
   task automatic register_checks(string pass_name);
     usb.read_register(REG_ID, value);
@@ -80,9 +81,16 @@ module tb_host_check;
     usb.read_register(REG_WINDOW, value);
     check(value == 32'd128 && window == 11'd128, $sformatf("host %s: WINDOW written and read", pass_name));
 
-    usb.write_register(REG_WINDOW, 32'd5);
+    foreach (short_windows[i]) begin
+      usb.write_register(REG_WINDOW, 32'(short_windows[i]));
+      usb.read_register(REG_WINDOW, value);
+      check(window == 11'(WINDOW_MIN), $sformatf("host %s: WINDOW %0d acts as %0d (reads %0d), %0d wanted", pass_name,
+                                                 short_windows[i], window, value, WINDOW_MIN));
+    end
+    usb.write_register(REG_WINDOW, 32'(WINDOW_MIN));
     usb.read_register(REG_WINDOW, value);
-    check(window == 11'd32, $sformatf("host %s: WINDOW 5 acts as 32 (reads %0d)", pass_name, value));
+    check(window == 11'(WINDOW_MIN) && value == 32'(WINDOW_MIN),
+          $sformatf("host %s: WINDOW %0d written and read", pass_name, WINDOW_MIN));
 
     usb.read_register(REG_EMISSIONS, value);
     check(value == 32'd12345, $sformatf("host %s: EMISSIONS reads the core count", pass_name));

@@ -143,6 +143,21 @@ module tb_top;
       while (front.training(0, front.bit_now()) || front.training(1, front.bit_now())) #1us;
   endtask
 
+  // WINDOW of a case folder, as its case.json gives it
+  function automatic int case_window(string folder);
+    int file, window, found;
+    string line;
+    window = 0;
+    found = 0;
+    file = $fopen({folder, "/case.json"}, "r");
+    if (file != 0) begin
+      while (found != 1 && $fgets(line, file) > 0) found = $sscanf(line, " \"window\": %d", window);
+      $fclose(file);
+    end
+    if (found != 1) fail($sformatf("%s: no window in %s/case.json", test_name, folder));
+    return window;
+  endfunction
+
   task automatic load_case(int slot, string case_name, int emission, int window);
     string folder;
     folder = {cases, "/", case_name};
@@ -243,7 +258,7 @@ module tb_top;
     #1 release dut.right_fifo.pointer_sync.stage;
   endtask
 
-  // sample 0 of every played emission exactly 576 core cycles after its marker
+  // sample 0 of every played emission exactly CORE_LATENCY core cycles after its marker
   bit latency_watch = 1'b0;
   int latency_checked = 0;
   int latency_errors = 0;
@@ -252,15 +267,15 @@ module tb_top;
     realtime marked;
     bit early;
     marked = $realtime;
-    repeat (568) @(negedge dut.clk_core);
+    repeat (CORE_LATENCY - 8) @(negedge dut.clk_core);
     early = dut.out_valid;
     repeat (8) @(negedge dut.clk_core);
     latency_checked++;
     if (early || !dut.out_valid) begin
       latency_errors++;
       if (latency_errors <= 4)
-        fail($sformatf("%s: marker at %0.1f us, out_valid %0d at 568 and %0d at 576 cycles", test_name,
-                       marked / 1000.0, early, dut.out_valid));
+        fail($sformatf("%s: marker at %0.1f us, out_valid %0d at %0d and %0d at %0d cycles", test_name,
+                       marked / 1000.0, early, CORE_LATENCY - 8, dut.out_valid, CORE_LATENCY));
     end
   endtask
 
@@ -373,26 +388,27 @@ module tb_top;
     closing_checks();
   endtask
 
-  // every committed core case in turn, the saturating one among them
+  // every committed core case in turn, the saturating one among them, each
+  // at the window of its case
   task automatic test_cases();
+    string names [3] = '{"core_saturate", "core_min_lag", "core_steep"};
+    int sets [3] = '{3, 2, 1};
+    int windows [3];
     power_up();
-    write_set(1, {cases, "/core_steep/set_1.hex"});
-    write_set(2, {cases, "/core_min_lag/set_2.hex"});
-    write_set(3, {cases, "/core_saturate/set_3.hex"});
-    configure(128, 1024, 1'b0);
-    load_case(0, "core_saturate", 0, 128);
-    load_case(1, "core_min_lag", 0, 128);
-    load_case(2, "core_steep", 0, 384);
+    foreach (names[i]) begin
+      windows[i] = case_window({cases, "/", names[i]});
+      write_set(sets[i], $sformatf("%s/%s/set_%0d.hex", cases, names[i], sets[i]));
+      load_case(i, names[i], 0, windows[i]);
+    end
+    configure(windows[0], 1024, 1'b0);
     wait_trained("cases", 30ms);
 
-    fire_played(0, 3, 128);
-    wait_frames(0, 300us);
-    fire_played(1, 2, 128);
-    wait_frames(1, 300us);
-    write_register(REG_WINDOW, 384);
-    #5us;
-    fire_played(2, 1, 384);
-    wait_frames(2, 600us);
+    foreach (names[i]) begin
+      write_register(REG_WINDOW, windows[i]);
+      #5us;
+      fire_played(i, sets[i], windows[i]);
+      wait_frames(i, 600us);
+    end
     closing_checks();
   endtask
 
@@ -653,11 +669,11 @@ module tb_top;
     #50us front.pulled[0] = 1'b0;
     wait_trained("m4: after the first reset", 30ms);
 
-    if (!$value$plusargs("window32=%s", folder)) folder = "build/verif-top/window32";
+    if (!$value$plusargs("short_window=%s", folder)) folder = "build/verif-top/short_window";
     back_end.load_samples(1, {folder, "/expected_0.hex"});
-    write_register(REG_WINDOW, 32);
+    write_register(REG_WINDOW, WINDOW_MIN);
     #5us;
-    back_end.expect_played(next_number, 0, 32, 1);
+    back_end.expect_played(next_number, 0, WINDOW_MIN, 1);
     front.fire(0, 0, start);
     next_number++;
     wait_event(2'd2);
@@ -786,8 +802,8 @@ module tb_top;
     usb.read_register(REG_DROPS + 16'd4 * (CAUSE_FIFO_FAULT - 1), faults);
     check(faults == 0, $sformatf("phase sweep: FIFO_FAULT counter reads %0d", faults));
     check(latency_checked == count && latency_errors == 0,
-          $sformatf("phase sweep: sample 0 at 576 cycles in %0d of %0d emissions", latency_checked - latency_errors,
-                    count));
+          $sformatf("phase sweep: sample 0 at %0d cycles in %0d of %0d emissions", CORE_LATENCY,
+                    latency_checked - latency_errors, count));
     closing_checks();
   endtask
 
@@ -833,8 +849,8 @@ module tb_top;
       wait_frames(next_number - 1, 300us);
     end
     check(latency_checked == count && latency_errors == 0,
-          $sformatf("trigger sweep: sample 0 at 576 cycles in %0d of %0d emissions", latency_checked - latency_errors,
-                    count));
+          $sformatf("trigger sweep: sample 0 at %0d cycles in %0d of %0d emissions", CORE_LATENCY,
+                    latency_checked - latency_errors, count));
     closing_checks();
   endtask
 
@@ -952,8 +968,8 @@ module tb_top;
              event_peak);
     check(both_held_cycles > 0, "rate: both replay buffers held an emission at once");
     check(latency_checked == played && latency_errors == 0,
-          $sformatf("rate: sample 0 at 576 cycles in %0d of %0d played emissions", latency_checked - latency_errors,
-                    played));
+          $sformatf("rate: sample 0 at %0d cycles in %0d of %0d played emissions", CORE_LATENCY,
+                    latency_checked - latency_errors, played));
     closing_checks();
   endtask
 
@@ -1023,22 +1039,22 @@ module tb_top;
     void'($value$plusargs("variant=%s", variant));
     power_up();
     load_four_cases();
-    configure(variant == "basic" ? 32 : 128, 1024, 1'b0);
+    configure(variant == "basic" ? WINDOW_MIN : 128, 1024, 1'b0);
     wait_trained("m3", 30ms);
     bank_watch = 1'b1;
     latency_watch = 1'b1;
 
     if (!$test$plusargs("fast_fetch")) write_register(REG_COMMAND, 32'h1 << COMMAND_RESET_HRAM);
     if (variant == "basic") begin
-      back_end.expect_dropped(next_number, CAUSE_SET_NOT_READY, 3, 32);
+      back_end.expect_dropped(next_number, CAUSE_SET_NOT_READY, 3, WINDOW_MIN);
       front.fire(3, 3, start);
       next_number++;
       wait_capture_end();
-      back_end.expect_dropped(next_number, CAUSE_SET_NOT_READY, 3, 32);
+      back_end.expect_dropped(next_number, CAUSE_SET_NOT_READY, 3, WINDOW_MIN);
       front.fire(3, 3, start);
       next_number++;
       wait_capture_end();
-      back_end.expect_dropped(next_number, CAUSE_NO_BUFFER, 3, 32);
+      back_end.expect_dropped(next_number, CAUSE_NO_BUFFER, 3, WINDOW_MIN);
       front.fire(3, 3, start);
       next_number++;
 
@@ -1047,7 +1063,7 @@ module tb_top;
         #100;
       check(dut.buffer_state[0] == 3'd0 && dut.buffer_state[1] == 3'd0 && dut.bank_pending == 2'b11,
             $sformatf("m3: both dropped, fetches pending %b", dut.bank_pending));
-      back_end.expect_dropped(next_number, CAUSE_NO_BUFFER, 3, 32);
+      back_end.expect_dropped(next_number, CAUSE_NO_BUFFER, 3, WINDOW_MIN);
       front.fire(3, 3, start);
       next_number++;
       #2us check(dut.bank_pending == 2'b11, $sformatf("m3: fetches still pending %b after the fourth trigger", dut.bank_pending));
@@ -1377,12 +1393,12 @@ module tb_top;
     folder = {folder, "/core_full"};
     power_up();
     write_set(0, {folder, "/set_0.hex"});
-    configure(1664, 1024, 1'b0);
-    front.load_emission(0, {folder, "/emission_0.hex"}, 6656);
+    configure(WINDOW_MAX, 1024, 1'b0);
+    front.load_emission(0, {folder, "/emission_0.hex"}, 4 * WINDOW_MAX);
     back_end.load_samples(0, {folder, "/expected_0.hex"});
     wait_trained("full", 30ms);
     started = $realtime;
-    fire_played(0, 0, 1664);
+    fire_played(0, 0, WINDOW_MAX);
     wait_frames(0, 2ms);
     $display("full: trigger to last frame %0.1f us of simulated time", ($realtime - started) / 1000.0);
     closing_checks();
@@ -1413,6 +1429,7 @@ module tb_top;
   `include "tb_top_ci.svh"
   `include "tb_top_paths.svh"
   `include "tb_top_rates.svh"
+  `include "tb_top_sources.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1448,6 +1465,7 @@ module tb_top;
       run_ci_tests(test_name, found);
       if (!found) run_path_tests(test_name, found);
       if (!found) run_rate_tests(test_name, found);
+      if (!found) run_source_tests(test_name, found);
       if (!found) fail($sformatf("no test named %s", test_name));
     end
     summary();

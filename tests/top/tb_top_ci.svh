@@ -131,8 +131,8 @@
     read_drops(CAUSE_SIDE_RESET, drops);
     check(drops == 1, $sformatf("ci traffic: SIDE_RESET counter reads %0d", drops));
     check(latency_errors == 0 && latency_checked >= 6,
-          $sformatf("ci traffic: sample 0 at 576 cycles in %0d of %0d emissions", latency_checked - latency_errors,
-                    latency_checked));
+          $sformatf("ci traffic: sample 0 at %0d cycles in %0d of %0d emissions", CORE_LATENCY,
+                    latency_checked - latency_errors, latency_checked));
     check(grants_while_fetching == 0 && bank_writes_while_playing == 0,
           $sformatf("ci traffic: %0d grants during a fetch, %0d bank writes during playback", grants_while_fetching,
                     bank_writes_while_playing));

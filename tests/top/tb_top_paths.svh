@@ -77,7 +77,8 @@
     wait_frames(next_number - 1, 300us);
     fire_played(1, 7, 128);
     wait_frames(next_number - 1, 300us);
-    check(latency_checked == 2 && latency_errors == 0, "retry: sample 0 at 576 cycles in both emissions");
+    check(latency_checked == 2 && latency_errors == 0,
+          $sformatf("retry: sample 0 at %0d cycles in both emissions", CORE_LATENCY));
     closing_checks();
   endtask
 
@@ -242,9 +243,9 @@
 
       // FIFO_FAULT: the left cable walks later during a full-length capture
       // until the right words overrun the FIFO, with both clocks good
-      write_register(REG_WINDOW, 1664);
+      write_register(REG_WINDOW, WINDOW_MAX);
       #2us;
-      expect_drop(CAUSE_FIFO_FAULT, 300, 1664);
+      expect_drop(CAUSE_FIFO_FAULT, 300, WINDOW_MAX);
       front.fire(2, 300, start);
       next_number++;
       while (front.bit_now() < start + 400) #5;
@@ -277,8 +278,8 @@
 
     check_drop_counters($sformatf("drops: end of part %s", part));
     check(latency_checked == played_expected && latency_errors == 0,
-          $sformatf("drops: sample 0 at 576 cycles in %0d of %0d played emissions", latency_checked - latency_errors,
-                    played_expected));
+          $sformatf("drops: sample 0 at %0d cycles in %0d of %0d played emissions", CORE_LATENCY,
+                    latency_checked - latency_errors, played_expected));
     check(grants_while_fetching == 0 && bank_writes_while_playing == 0,
           $sformatf("drops: %0d grants during a fetch into the bank, %0d bank writes during playback",
                     grants_while_fetching, bank_writes_while_playing));
@@ -345,8 +346,8 @@
     #10us;
     check_trace_state("trace full: four emissions after the stop", 3'b010, region);
     check(latency_checked == next_number && latency_errors == 0,
-          $sformatf("trace full: sample 0 at 576 cycles in %0d of %0d emissions", latency_checked - latency_errors,
-                    next_number));
+          $sformatf("trace full: sample 0 at %0d cycles in %0d of %0d emissions", CORE_LATENCY,
+                    latency_checked - latency_errors, next_number));
     closing_checks();
   endtask
 

@@ -1,5 +1,5 @@
   // full-length cases of make_full_rate.py
-  localparam int FULL_WINDOW = 1664;
+  localparam int FULL_WINDOW = WINDOW_MAX;
   localparam int FULL_BITS = FULL_WINDOW * 16;
   localparam int FULL_SAMPLES = FULL_WINDOW * 2;
   localparam int FULL_CASES = 6;
@@ -274,8 +274,8 @@
     end
     check(drops_total == 0, $sformatf("full rate: %0d drops with other causes", drops_total));
     check(latency_checked == played_numbers.size() && latency_errors == 0,
-          $sformatf("full rate: sample 0 at 576 cycles in %0d of %0d played emissions", latency_checked - latency_errors,
-                    played_numbers.size()));
+          $sformatf("full rate: sample 0 at %0d cycles in %0d of %0d played emissions", CORE_LATENCY,
+                    latency_checked - latency_errors, played_numbers.size()));
 
     // playback spacing: the trigger period is window bits + 16 core cycles and a part in 10^8
     begin
