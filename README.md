@@ -54,60 +54,58 @@ The tools are those on the machine's PATH: Yosys 0.69 with read_slang, nextpnr-e
 
 ## Status
 
-This is release 1.0 (VERSION register 0x00010000). Its RTL, flow and constraints are those of commit 1425ea7, which the release run (runs/release-1.0) built with `make release` from a clean checkout: cases, model, focusing study, four seeds of place and route with their checks, coverage over the ci and review groups, the full-length and rate runs, both netlist smoke tests, the bitstream and the placement picture. The commits after it change only documents, run records and, in tests/unit/capture_smoke/tb_capture.sv, two shared tasks in place of repeated lines with the same checks. The release target ended with a failure for three reasons, each listed below: the Murphi tool was not yet installed on the machine (installed, then `make model` passed in the same folder), the crossing check of seed 2 misses one row, and the coverage run counts the listed miss reset_link.
+The second release, which adds a virtual transmit source per beam, is built and tested but not yet released: `make release` has not been run on it, and one target of the focusing study is not met (below). The RTL reports VERSION 0x00020000. The last release is 1.0 (VERSION 0x00010000), commit 1425ea7, whose full record is runs/release-1.0. Rows that quote the first release name its run and commit, and they were not repeated on the second release's RTL unless another row says so.
 
-Figures below name the commit and the run that gave them. Run records are in runs/. Rows marked CI are checked by every CI run, and the CI time is that of the clean-clone run named in its row.
+The second release sets the image-point lag to 1,024 core cycles, so the core latency is 1,088 cycles, the smallest WINDOW is 60 and the bank hold after a playback is 1,104 cycles. The specification (doc/spec.rst) and the interface (doc/interface.rst, beam block bytes 456 to 477) give the new behaviour, and doc/design_review.rst gives the review of the plan (V-1 to V-6) with the design changes that it led to.
+
+Figures below name the commit and the run that gave them. Run records are in runs/. Rows marked CI are checked by every CI run.
 
 ### Met
 
 | Item | Figure | From |
 |---|---|---|
-| Bit-exact model | 69 unit tests, each check with a failing case | tests/model, CI |
-| Focusing study | 40 of 40 targets within 2 dB of the ideal delay-and-sum, largest difference 0.72 dB (held rule ZERO, CIC3); the release run rewrote the committed figures and plot unchanged | runs/focusing-study, runs/release-1.0, commit 1425ea7 |
-| Replay protocol model | no error, every cover point hit, 1,374,640 states in 25 s; four broken variants fail | make model, runs/release-1.0, commit 1425ea7 |
-| Core against the model | every tracker step, decimator output and sample of five cases equal, latency exactly 576 cycles, markers at every spacing modulo 8 | tests/unit/run_core_tests.sh (580 passed), CI |
-| ASIC and FPGA wrapper variants | equal cycle for cycle on ten runs | tests/equiv, CI |
-| Top level against the model in CI | short test: three emissions matched on four beams at the link; ci_traffic: USB stalls both ways, a trigger-frame parity error, a link soft reset and a cable pull mid-capture with the board oscillator ramped between -100 and +100 ppm, every later emission matched with no host action | tests/top ci group, CI |
+| Bit-exact model | 108 unit tests, 39 of them for the transmit models, the generator, the jump, the moved starts and every rejection of the compiler at its limit; each check with a failing case | tests/model, CI |
+| Plane-wave samples of the first release | equal at the new latency: the committed cases regenerate with the same samples and stages, only shifted by 512 steps, and the study's plane-wave figures and plot are byte for byte those of the first release | tests/model/test_source.py, runs/focusing-study |
+| Core against the model | every tracker step, decimator output and sample of eight cases equal, latency exactly 1,088 cycles, markers at every spacing modulo 8; the new cases change the transmit model on every emission, land jumps on bit 15 and in a word crossing, start trackers at n_j + 13, and play WINDOW 60 back to back at the new lag; a corrupted w_j and a start beside a jump fail | tests/unit/run_core_tests.sh (812 passed), CI |
+| ASIC and FPGA wrapper variants | equal cycle for cycle on 16 runs | tests/equiv, CI |
+| Tracking unit growth | 29,806 against 27,359 cells of the first release, +8.9 % (limit 10 %) | make unit-area, runs/tracking-unit-area, commit 4b7e16b |
+| One tracker out of context | 245 logic cells (limit 257, first release 234), 170.8 MHz at a 67 MHz target; one read port 82 cells, one generator 264 | make ooc-bf_tracker, runs/tracking-unit-area, commit 3858253 |
+| Focusing study away from a focus | 40 of 40 plane-wave targets (largest 0.72 dB) and 141 of 141 source targets (largest 0.73 dB) within 2 dB of the ideal delay-and-sum; every source behind passes | runs/focusing-study, model of commit ed1432c |
+| Every clock on every seed | every clock met on all four seeds, clk_core 63.72 to 70.89 MHz against exactly 50, clk_fast 249.75 to 278.09 MHz against 200, clk_hram 109.70 to 119.82 MHz against 100, clk_link 128.80 to 148.70 MHz against 100 | runs/pnr-11-fast-reset-stage, commit 386e6c6 (RTL of 3858253), seed 3 committed |
+| Hold | met on all four seeds with an assumed clock spread of 0.3 ns between tiles, worst slack 0.027 ns | tools/check_hold.py, runs/pnr-11-fast-reset-stage |
+| Every crossing listed, synchronized and bounded | 4,505 routed crossing paths in 84 table lines, Gray pointer skew and reset destinations included, no failure on any of the four seeds; the fast_reset rows, which seed 2 missed in the first release and in run 10, are 0.913 to 1.629 ns against 5 ns | tools/check_crossings.py, runs/pnr-11-fast-reset-stage |
+| HyperRAM read capture | the strobe lies -0.316 to +0.110 ns from the middle of the byte on all four seeds, inside plus or minus 0.725 ns | tools/io_paths.py, runs/pnr-11-fast-reset-stage |
+| Full design fits | 61,282 of 83,640 logic cells (73 %), 31,791 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/pnr-11-fast-reset-stage, seed 3 |
+| Bitstream | ecppack packs the routed seed-3 design (1,602,618 bytes) | runs/pnr-11-fast-reset-stage |
+| Top level against the model in CI | short test: three emissions matched on four beams at the link; ci_traffic: USB stalls both ways, a trigger-frame parity error, a link soft reset and a cable pull mid-capture with the board oscillator ramped between -100 and +100 ppm; focus_short: four beams past a source in front at WINDOW 60, every jump in its step n_j, 480 samples matched | tests/top ci group (29 of 29 on the RTL of commit 3858253), CI |
 | Each reset alone, access in its first cycle | usb, hram, core, left, right and board reset each in mid-traffic, a transfer at the port behind it in the first cycle after the reset ends, each with a late-access row that fails | tests/top reset_<domain>, CI |
-| Full-length emissions at the highest rate | six full-window sets at 1,876.689 Hz with the core clock 100 ppm slow, every beam 3,328 samples at 6.24938 MS/s, 26,624 trace records equal to the model at 50.00 MB/s, one NO_BUFFER drop and later triggers played; the phase walk with the right side ahead (DR-5); each bad-input row fails | make top-long, runs/release-1.0, commit 1425ea7 |
-| Full-length emission | 13,312 samples matched on four beams, latency field 576 | make top-long, runs/release-1.0, commit 1425ea7 |
-| Four-state run | every output of bf_top is 0 or 1 after reset, button held from power-up and pressed after lock | tests/top reset_values, CI |
-| Review cases at the top level | a trace read against the model and read-ahead while tracing (DR-12), cable pull mid-capture (DR-2, R-1), new steering every emission with host writes (DR-6), saturating sample next to a header (DR-8), extra and missing clock edges (R-3, DR-4), a soft reset of each domain in mid-traffic (DR-1), retraining with the right-to-left FIFO starting at 3, 4 and 5 words and the trigger swept over 5 ns in 0.5 ns steps (DR-3), the right side walking 25 ns over 40 emissions (DR-5), 20 triggers at exactly the highest rate with no drop and one early trigger dropped (DR-10), untrained triggers, model cases TC-M1 to TC-M5 | make coverage (ci and review groups), runs/release-1.0, commit 1425ea7 |
-| Paths that no earlier test reached | a training that fails and retries (three kinds of failure), all ten drop causes each with its counter and frame, a trace that stops on a full region (3,076 emissions, 786,432 records), left-side aborts and a full trace FIFO in unit testbenches | tests/top training_retry, drop_causes and trace_full, runs/release-1.0, commit 1425ea7; tests/unit/replay_left and trace_fifo, CI |
-| Review and ci groups on the release commit | 71 tests: 44 passed, 24 bad-input rows failed as they must, 2 Icarus runs passed; resets failed only on its listed miss reset_link | make coverage, runs/release-1.0, commit 1425ea7 |
-| Line coverage | 97.8 % of 2,225 procedural lines by the 44 passing tests of the ci and review groups | make coverage, runs/release-1.0, commit 1425ea7 |
-| Withdrawn host write and kept training request | a host write already waiting for the HyperRAM when a fetch of its set starts is written after the fetch; a training request during a training or a capture gives one more training once the side is idle; each with bad-input rows that fail | tests/unit/host_smoke and tests/unit/capture_smoke, CI |
-| Word-clock runts | every runt case of the monitor testbench flagged at five phases by the word count check | tests/unit/capture_smoke, CI |
-| Netlist smoke tests | core: core_short equal on the bf_core netlist; top: training and three emissions matched at the link on the bf_top netlist; each fails on a wrong expected file | make netlist-smoke and make netlist-top, runs/release-1.0, commit 1425ea7 |
-| One tracker out of context | 234 logic cells, 169.6 MHz at a 67 MHz target | tracker area run, commit be7ad75 |
-| Every clock on every seed | every clock met on all four seeds; clk_fast 210.26 to 260.01 MHz against 200, clk_core 66.55 to 72.24 MHz against exactly 50, clk_hram 106.22 to 118.11 MHz against 100, clk_link 133.39 to 155.57 MHz against 100 | runs/release-1.0, commit 1425ea7, seed 3 committed |
-| Hold | met on all four seeds with an assumed clock spread of 0.3 ns between tiles, worst slack 0.163 ns | tools/check_hold.py, runs/release-1.0, commit 1425ea7 |
-| Every crossing listed, synchronized and bounded | 4,490 routed crossing paths in 84 table lines, Gray pointer skew and reset destinations included, no failure on seeds 1, 3 (committed) and 4; seed 2 misses one row (known issues) | tools/check_crossings.py, runs/release-1.0, commit 1425ea7 |
-| Output link clocking | edge clock on ECLK1 of bank 7 through the left edge clock bridge, word clock from CLKDIV_L1 of that edge clock, divider and serializers released while the edge clock is stopped | runs/pnr-07-link-divider and pnr-08-monitor-reset; gearing probe of tests/top with a bad-input row |
-| Full design fits | 58,067 of 83,640 logic cells (69 %), 30,502 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/release-1.0, commit 1425ea7, seed 3 |
-| HyperRAM read capture | the strobe lies -0.133 to +0.110 ns from the middle of the byte on all four seeds, inside the plus or minus 0.725 ns that the read budget leaves, with the byte registers next to their pins and the strobe delay at 85 taps | tools/io_paths.py, runs/release-1.0, commit 1425ea7 |
-| Bitstream | ecppack packs the routed seed-3 design (1,548,168 bytes) | runs/release-1.0, commit 1425ea7 |
+| Four-state run | every output of bf_top is 0 or 1 after reset in Icarus, button held from power-up and pressed after lock | tests/top reset_values, CI |
+| Focused and diverging emissions at the top level | models: six sets back to back at the highest rate for WINDOW 256 with the transmit model changing on every trigger; focus_pull: a cable pull between two focused emissions, after which the next sets play with their own samples; window_min_paced: WINDOW 60 at 1.65 times the playback period, 16 emissions without a drop; each with a row that must fail | tests/top review group, run by hand on the RTL of commit 3858253 (tests/top/README.rst) |
+| Full-length runs with sources | six full-window sets (two plane, two in front, two behind) at 1,876.689 Hz with the core clock 100 ppm slow, 26,624 trace records equal to the model; the rates group 9 of 9 as expected, and one full-length emission matched | tests/top rates group and full, run by hand on the RTL of commit 3858253 |
 | Every port has its pin and I/O standard | 75 ports, 114 pins, checked against the interface table | tools/check_constraints.py, CI |
-| Interface timing budgets | one per external interface, assumed figures marked; USB input 1.117 ns of setup and 1.100 ns of hold margin with the 80-tap input delay | doc/interface.rst, section Interface timing |
-| Hand-off documents | pin and bank plan, clock and reset plan, floorplan of the committed seed, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst, doc/interface.rst |
-| Planted bugs | every listed fault caught (two RTL, four constraints) | tests/mutants/table.csv, CI |
-| CI time | 16 min 51 s for .ci/run on a clean clone of commit 2b14e6b (the release RTL and tests) with an empty HOME on a quiet machine; 27 min 46 s for commit 1425ea7 with the release run beside it (load about 30 on 15 cores) | clean-clone runs of commits 2b14e6b and 1425ea7 |
+| Interface timing budgets | one per external interface, assumed figures marked | doc/interface.rst, section Interface timing |
+| Hand-off documents | pin and bank plan, clock and reset plan, floorplan, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst (first release's placement), doc/interface.rst |
+| Planted bugs | every listed fault caught (one RTL, six constraints) | tests/mutants/table.csv, CI |
+| Replay protocol model | no error, every cover point hit, 1,374,640 states; four broken variants fail (the protocol did not change) | make model, runs/release-1.0, commit 1425ea7 |
+| First release's long runs | six full-window sets at the highest rate, a full-length emission, 97.8 % line coverage by the ci and review groups, both netlist smoke tests | runs/release-1.0, commit 1425ea7 |
 
 ### Open
 
-Everything in the known issues below is open. The main items are the resource estimates, the crossing row that seed 2 misses by 0.170 ns, the link reset's first slot (reset_link), and the virtual transmit source, which a later release builds.
+- Focusing near a focus in front: 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar, by up to 3.40 dB (runs/focusing-study). Two held-bit rules have been tried (ZERO 14 misses, REPEAT 5), and dividing the chain's gain out of the model's envelope brings all 18 within 1.07 dB. A gain correction in the model and RTL is not built.
+- window_min, WINDOW 60 triggered at the first release's playback-only rate, drops every third trigger with NO_BUFFER (a listed miss of the review group). The specification's highest rate now includes the parameter fetch, which binds below about 134 words.
+- Release 2.0 has not been run: coverage, the netlist smoke tests, the full-length runs with focused and diverging emissions, the bitstream and four seeds from a clean checkout are still to be made on the second release's RTL.
+- Everything in the known issues below.
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Resource estimates | missed | logic cells 58,067 against 50,600; one tracker 234 cells against 140; DP16KD 160 against 154 (runs/release-1.0, commit 1425ea7, seed 3) |
+| Resource estimates | missed | logic cells 61,282 against 50,600; one tracker 245 cells against 140; DP16KD 160 against 154 (runs/pnr-11-fast-reset-stage, seed 3; runs/tracking-unit-area) |
 | HyperRAM read strobe | clock tree not in the figure | the routed figures of tools/io_paths.py leave out the DCC and global tree delay of the strobe, which nextpnr does not give, and the latency count is assumed; not measured on a board |
 | Trigger not trained | 0.135 ns of margin in the budget | the host must know the board's skew to place TRIGGER_TAP |
 | LVDS lanes cut by the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit; training now reports a cut eye (LANE bit 24, STATUS bit 12), which most lanes are, and the margin follows from the eye width in LANE; placing the sampling point of a cut eye away from the seen edge would raise the worst case to about 0.43 ns and is not built |
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
-| Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.163 ns (runs/release-1.0, commit 1425ea7, seed 2); DELAYF LOADN and MOVE hold taken as 0 ns |
-| Crossing check on seed 2 | fast_reset row 5.170 ns against its 5.000 ns bound | the register-file reset on clk_core sits beside the register file (X117/Y17) and reaches the left fast reset synchronizer (X60/Y55) in 5.170 ns, over the one fast period that the specification gives a reset request; seeds 1, 3 and 4 pass with 4.723, 4.089 and 4.763 ns. The path ends on a two-stage reset synchronizer, so a late release costs a fast cycle and no wrong state. A register stage of its own per fast synchronizer would shorten it and is not built (runs/release-1.0, commit 1425ea7) |
+| Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (runs/pnr-11-fast-reset-stage, seed 2, usb_clk); DELAYF LOADN and MOVE hold taken as 0 ns |
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
 | Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI), so the resets test and the coverage run of the release report a failure (runs/release-1.0) |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
@@ -123,4 +121,6 @@ Everything in the known issues below is open. The main items are the resource es
 | Testbench models | edge-free | the DELAYF and IDDRX2F models have no setup and hold window and the front ends no jitter, so an eye edge is seen only as a slipped bit; the capture testbench closes the taps at each lane's edge; the capture testbench's clocks do not drift (timescale rounding) |
 | ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DELAYG and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document; the DELAYF model steps once on an unknown MOVE before reset |
 | Focusing bar | weak | a 2-bit slip of one side stays within 2 dB; slips are caught only by the sample comparison |
-| Virtual transmit source | not built | later release (DR-11, R-6) |
+| Focusing near a focus in front | 14 of 18 targets 0.6 mm from the focus outside 2 dB, largest 3.40 dB | on the outer receive lines u almost stops growing near the point closest to the source, the pointers advance on about every second step, and with held rule ZERO the chain's gain follows that fraction (0.50 to 0.93); REPEAT misses 5 of the 18; a gain correction per image point, which brings all 18 within 1.07 dB in the model, is not built (runs/focusing-study) |
+| Highest rate of short windows | bound by the parameter fetch | a bank takes the set of its next emission only A + 80 = 1,104 cycles after its playback, so below about 134 words the rate is set by the fetch (about 31.9 kHz at WINDOW 60); window_min at the playback-only rate fails and stays in the review group (tests/top/README.rst, Limits) |
+| Tracking unit growth | counted before packing | make unit-area counts Yosys cells of the kept modules; the loaders' bank copies of the generator words (+476 cells) and the array-level slot logic are outside the unit's definition and listed apart (runs/tracking-unit-area) |
