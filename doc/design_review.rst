@@ -165,13 +165,13 @@ The plan for the virtual transmit source was reviewed in the same way before its
      - serious
      - A = 1,024. The core latency grows by 512 cycles to 1,088, the bank hold after a playback by the same amount, and the smallest WINDOW becomes 60 so that a tracker reading past its window never reaches the emission two later. The replay window stays 133.12 us, and the depth covered below a focus is given by the study.
      - Focusing study with sources in front at 2, 4 and 6 cm, steered to 40.1 degrees (the outer line at 45); compiler tests of the lag rule after the jump at its limit; core_min_window at the new lag.
-     - compiler and core tests pass (tests/model, tests/unit, CI); the study compiled every set and no target read past the window, but 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar for another cause (held-bit rule, listed in the README)
+     - compiler and core tests pass (tests/model, tests/unit, CI); the study compiled every set and no target read past the window, but 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar for another cause (held-bit rule, listed in the README); the longer bank hold makes short windows fetch-bound, which the specification's highest rate now states (window_min at the old rate is a listed miss)
    * - V-2
      - With each accepted trigger taking the next set, a dropped trigger would shift every later focused emission onto its neighbour's set.
      - serious, already handled
      - The first release names the set on the trigger line (indexed trigger mode). Pulse mode keeps the shift and says so.
      - Top-level pull_left (first release) and a cable pull between two focused emissions.
-     - pull_left passes (runs/release-1.0); the pull between focused emissions is in the top-level review group
+     - passed: pull_left (runs/release-1.0), and focus_pull in the top-level review group on the RTL of commit 3858253, run by hand (the emission after the pull plays its own set, and its wrong-set row fails)
    * - V-3
      - A start moved to n_j + 1 is preloaded at n_j - 11 with the jumped pointer. Filled by the shadow rule it would get words w_j bits ahead and read outside its window until about n_j + 9.
      - moderate
