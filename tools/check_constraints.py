@@ -11,7 +11,7 @@ import sys
 # clocks of the specification, MHz
 PORT_CLOCKS = {"osc_clk": 25.0, "left_clk": 100.0, "right_clk": 100.0, "usb_clk": 60.0}
 NET_CLOCKS = {"clk_core": 50.0, "clk_hram": 100.0, "clk_hram_90": 100.0, "host.hram_ctrl.rwds_strobe": 100.0,
-              "clk_fast": 200.0,
+              "clk_fast": 200.0, "clk_link": 100.0,
               "left_word_clock": 50.0, "right_word_clock": 50.0}
 
 STANDARDS = {"LVDS25": "LVDS", "LVCMOS25": "LVCMOS25", "LVCMOS33": "LVCMOS33"}
@@ -94,6 +94,9 @@ def check(interface, lpf):
         values = frequency.get(clock, [])
         if values != [mhz]:
             errors.append("%s: FREQUENCY %s, expected [%s]" % (clock, values, mhz))
+    for clock in frequency:
+        if clock not in PORT_CLOCKS and clock not in NET_CLOCKS:
+            errors.append("%s: FREQUENCY for a clock that the specification does not list" % clock)
     return len(ports), errors
 
 
