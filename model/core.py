@@ -9,7 +9,7 @@ emissions, so an emission is modelled alone from its own bits and set.
 import numpy as np
 
 from . import tables
-from .geometry import BEAMS, CHANNELS, IMAGE_LAG, MIN_WINDOW, ParameterSet
+from .geometry import BEAMS, CHANNELS, IMAGE_LAG, MIN_WINDOW, TX_FRONT, ParameterSet
 
 HELD_ZERO = "zero"
 HELD_REPEAT = "repeat"
@@ -24,6 +24,9 @@ SAMPLE_LIMIT = 32767
 WINDOW_UNIT = 16
 WINDOW_MIN = MIN_WINDOW
 WINDOW_MAX = 1664
+GAIN_ONE = 1 << 14
+GAIN_SPAN = 24
+SCALED_LIMIT = 1 << 17
 
 _HANN = np.array(tables.HANN + (0,), dtype=np.int64)
 
@@ -141,12 +144,44 @@ def apodization_weights(pset, samples):
     return weight
 
 
-def beam_output(s, weight, fir=tables.FIR):
-    """Y, y, z and out of the four beams, each (4, samples)."""
+def advance_gain(pset, samples, span=GAIN_SPAN):
+    """Q14 factor (4, samples) of every beam with a source in front, and the
+    beams that take it.
+
+    With the held rule ZERO the chain's gain is the fraction of steps whose
+    pointer advances, about (1 + mean du) / 2 when v grows on nearly every
+    step. The factor is its inverse from the count of du = 1 over the span
+    of steps that ends with the block of each sample. Steps before A count
+    as du = 1.
+    """
+    gain = np.full((BEAMS, samples), GAIN_ONE, dtype=np.int64)
+    corrected = np.zeros(BEAMS, dtype=bool)
+    for b, settings in enumerate(pset.beams):
+        if settings.tx_model != TX_FRONT:
+            continue
+        du, _, _ = settings.transmit_increments(samples * DECIMATION)
+        padded = np.concatenate([np.ones(span - DECIMATION, dtype=np.int64),
+                                 du.astype(np.int64)])
+        total = np.concatenate([[0], np.cumsum(padded)])
+        first = DECIMATION * np.arange(samples)
+        count = total[first + span] - total[first]
+        gain[b] = (4 * span * GAIN_ONE + span + count) // (2 * (span + count))
+        corrected[b] = True
+    return gain, corrected
+
+
+def beam_output(s, weight, fir=tables.FIR, gain=None):
+    """Y, y, z and out of the four beams, each (4, samples). gain is None or
+    the pair that advance_gain returns, applied to y ahead of the filter."""
     samples = s.shape[0]
     product = (weight * s).reshape(samples, BEAMS, CHANNELS)
     big_y = product.sum(axis=2).T
     small_y = (big_y + 2048) >> 12
+    if gain is not None:
+        factor, corrected = gain
+        scaled = np.clip((small_y * factor + (GAIN_ONE >> 1)) >> 14,
+                         -SCALED_LIMIT, SCALED_LIMIT - 1)
+        small_y = np.where(corrected[:, None], scaled, small_y)
     z = np.zeros_like(small_y)
     for i, h in enumerate(fir):
         z[:, i:] += h * small_y[:, :samples - i]
@@ -155,13 +190,16 @@ def beam_output(s, weight, fir=tables.FIR):
 
 
 def run_emission(bits, pset, window, held_rule=HELD_RULE, cic_order=CIC_ORDER,
-                 emission_parity=0, stages=False):
+                 emission_parity=0, stages=False, advance_gain_span=None):
     """Output samples of one emission.
 
     bits is a (32, window * 16) array of 0/1, bit 0 being the trigger bit.
     pset is a ParameterSet. window is in units of 16 bits. Returns out as
     (4, window * 2) int16, and with stages=True also a dict of the internal
     values (p, x per step; s, w per sample and tracker; Y, y, z per beam).
+    advance_gain_span (steps, a multiple of 8) scales y of every beam with a
+    source in front by the inverse of its estimated advance fraction, and is
+    off by default.
     """
     if not WINDOW_MIN <= window <= WINDOW_MAX:
         raise ValueError("window must be 60 to 1,664")
@@ -180,10 +218,18 @@ def run_emission(bits, pset, window, held_rule=HELD_RULE, cic_order=CIC_ORDER,
     s = decimate(x, window_bits, cic_order)
     fir = tables.FIR if cic_order == 3 else tables.design_fir(cic_order)
     weight = apodization_weights(pset, s.shape[0])
-    big_y, small_y, z, out = beam_output(s, weight, fir)
+    gain = None
+    if advance_gain_span is not None:
+        if advance_gain_span < DECIMATION or advance_gain_span % DECIMATION:
+            raise ValueError("advance_gain_span must be a positive multiple of 8")
+        gain = advance_gain(pset, s.shape[0], advance_gain_span)
+    big_y, small_y, z, out = beam_output(s, weight, fir, gain)
     out = out.astype(np.int16)
     if not stages:
         return out
-    return out, {"p": pointer, "x": x, "s": s, "w": weight, "Y": big_y, "y": small_y,
-                 "z": z, "out": out, "parity": emission_parity, "held_rule": held_rule,
-                 "cic_order": cic_order}
+    result = {"p": pointer, "x": x, "s": s, "w": weight, "Y": big_y, "y": small_y,
+              "z": z, "out": out, "parity": emission_parity, "held_rule": held_rule,
+              "cic_order": cic_order}
+    if gain is not None:
+        result["gain"] = gain[0]
+    return out, result

@@ -114,10 +114,12 @@ def repeat_output(bits, pointer):
     return np.where(inside, 2 * values - 1, 0).astype(np.int8)
 
 
-def chain_outputs(bits, pset, combinations, pointers=None):
+def chain_outputs(bits, pset, combinations, pointers=None, gain_span=None):
     """Output samples of every (held rule, CIC order) from one tracker run,
     equal to model.core.run_emission for each. The pointers of the run are
-    appended to the list pointers where one is given."""
+    appended to the list pointers where one is given. With gain_span the
+    chains of the held rule ZERO take the advance gain of that span, and
+    each of them is also given without it under (held rule, order, None)."""
     window_bits = bits.shape[1]
     zero, pointer = core.run_trackers(bits, pset, window_bits, core.HELD_ZERO)
     if pointers is not None:
@@ -131,6 +133,11 @@ def chain_outputs(bits, pset, combinations, pointers=None):
         fir = tables.FIR if order == 3 else tables.design_fir(order)
         weight = core.apodization_weights(pset, samples.shape[0])
         outputs[(held, order)] = core.beam_output(samples, weight, fir)[3].astype(np.int16)
+        if gain_span is not None and held == core.HELD_ZERO:
+            gain = core.advance_gain(pset, samples.shape[0], gain_span)
+            outputs[(held, order, None)] = outputs[(held, order)]
+            outputs[(held, order)] = core.beam_output(samples, weight, fir,
+                                                      gain)[3].astype(np.int16)
     return outputs
 
 
@@ -299,8 +306,9 @@ def run_source(task):
     echo.check_range(signals, modulator.STABLE_LIMIT / modulator.FULL_SCALE)
     bits = modulator.modulate_signal(signals)
     pointers = []
-    outputs = chain_outputs(bits, pset, SOURCE_COMBINATIONS, pointers)
+    outputs = chain_outputs(bits, pset, SOURCE_COMBINATIONS, pointers, _shared.get("gain_span"))
     advance = pointer_advance(pointers[0], pset)
+    uncorrected = outputs.pop(SOURCE_COMBINATIONS[0] + (None,), outputs[SOURCE_COMBINATIONS[0]])
 
     envelopes = {combination: [np.abs(das.analytic(out[beam].astype(float), UPSAMPLE))
                                for beam in range(geometry.BEAMS)]
@@ -338,11 +346,11 @@ def run_source(task):
                 envelopes[(held, order)][line], bit_exact_ranges(order), centre,
                 DEPTH_HALF_WINDOW)
 
-        # the chosen chain with the gain of the held rule divided out
+        # the chosen chain without the advance gain, with the gain of the held rule divided out
         ranges = bit_exact_ranges(SOURCE_COMBINATIONS[0][1])
+        plain = np.abs(das.analytic(uncorrected[line].astype(float), UPSAMPLE))
         maxima[target, -1], peaks[target, -1] = measure.window_peak(
-            envelopes[SOURCE_COMBINATIONS[0]][line] / zero_gain(advance[line], ranges), ranges,
-            centre, DEPTH_HALF_WINDOW)
+            plain / zero_gain(advance[line], ranges), ranges, centre, DEPTH_HALF_WINDOW)
     return task, maxima, peaks, centres
 
 
@@ -610,7 +618,14 @@ def main(argv=None):
     parser.add_argument("--scratch", type=Path,
                         default=Path(os.environ.get("BUILD", ROOT / "build")) / "study")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
+    parser.add_argument("--advance-gain", type=int, metavar="STEPS",
+                        help="scale the source cases' chain of the held rule ZERO by the "
+                             "advance gain over this many steps (a multiple of 8)")
     arguments = parser.parse_args(argv)
+    if arguments.advance_gain is not None and (arguments.advance_gain < core.DECIMATION
+                                               or arguments.advance_gain % core.DECIMATION):
+        parser.error("--advance-gain must be a positive multiple of 8")
+    _shared["gain_span"] = arguments.advance_gain
     started = time.time()
 
     # echoes and bits of the plane-wave sectors, shared by every emission
@@ -853,7 +868,10 @@ def main(argv=None):
     print(excess_table(rows, chosen))
     print()
 
-    print(f"virtual sources, held rule {chosen_source[0]}, CIC order {chosen_source[1]}")
+    gain_note = ("" if arguments.advance_gain is None
+                 else f", advance gain over {arguments.advance_gain} steps")
+    print(f"virtual sources, held rule {chosen_source[0]}, CIC order {chosen_source[1]}"
+          f"{gain_note}")
     print(source_table(source_rows))
     print()
     print("first range at which a line reads past the window")
@@ -874,7 +892,7 @@ def main(argv=None):
     print(("FAIL" if failed or failed_sources else "PASS")
           + f": {chosen[0]} held bits, CIC{chosen[1]}, {len(failed)} of "
           f"{len(rows) // len(combinations)} plane-wave targets and {len(failed_sources)} of "
-          f"{len(source_rows)} source targets outside {BAR_DB:g} dB")
+          f"{len(source_rows)} source targets outside {BAR_DB:g} dB{gain_note}")
     return 1 if failed or failed_sources else 0
 
 

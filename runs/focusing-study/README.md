@@ -303,3 +303,30 @@ The ideal PSL of this case is -15.56 dB. A bit slip must therefore be caught by 
 - The floor of the bit-exact profiles on the far side of a jump was not separated into its parts, and the check of the modulator state at the jump was a scratch script.
 - Each emission runs alone in model.core, so back-to-back emissions and short windows are not part of the study.
 - The study runs on the model only. The RTL is compared with the model elsewhere.
+
+## Gain correction of beams with a source in front (candidate, not in the RTL)
+
+The model and the study now take a candidate correction of the misses above, off by default: `run_emission(..., advance_gain_span=24)` and `run_study.py --advance-gain 24`. For every beam with a source in front, the count c of steps with du = 1 over the 24 steps that end with the decimator block of sample j (steps before A counted as du = 1) gives the Q14 factor round(16,384 x 48 / (24 + c)), the inverse of the advance fraction (1 + c / 24) / 2 estimated with dv = 1. The beam's y is multiplied by it before the compensation filter, rounded and clamped to 18 bits. Plane-wave beams and sources behind are not touched, so their samples stay those of the first release. The hardware would need a du counter per generator and one multiplier per beam.
+
+Run from the commit that adds the option, into a scratch folder, at a load average near 15:
+
+```
+python3 study/run_study.py --jobs 12 --advance-gain 24 --output $(BUILD)/gain --scratch $(BUILD)/gain/scratch
+run time 285 s on 12 processes
+PASS: zero held bits, CIC3, 0 of 40 plane-wave targets and 0 of 159 source targets outside 2 dB, advance gain over 24 steps
+```
+
+| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At |
+|---|---:|---:|---:|---:|---|
+| front 2 cm | 0.0 | 11 | 11 | +0.80 | 1.94 cm, line 0 |
+| front 2 cm | 22.5 | 11 | 11 | +1.20 | 1.94 cm, line 3 |
+| front 2 cm | 40.1 | 11 | 11 | +0.36 | 3.00 cm, line 1 |
+| front 4 cm | 0.0 | 11 | 11 | +0.63 | 9.00 cm, line 1 |
+| front 4 cm | 22.5 | 11 | 11 | +0.63 | 4.06 cm, line 0 |
+| front 4 cm | 40.1 | 11 | 11 | -0.74 | 3.94 cm, line 0 |
+| front 6 cm | 0.0 | 11 | 11 | +0.80 | 5.94 cm, line 0 |
+| front 6 cm | 22.5 | 11 | 11 | +0.40 | 6.06 cm, line 0 |
+| front 6 cm | 40.1 | 11 | 11 | -0.53 | 6.06 cm, line 3 |
+
+Every source target passes, the 18 near a focus included, and the sources behind are unchanged. The plane-wave figures and coverage.csv were written again equal to the committed ones. The correction is not in the RTL, so the committed figures above, without it, remain the study's result. Headroom was checked only on the study's echoes (y at most 54,201 of 131,071, no saturation); a stronger echo near a focus with the factor near 2 could reach the clamp.
+
