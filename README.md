@@ -91,7 +91,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 ### Open
 
-- Focusing near a focus in front: 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar, by up to 3.40 dB (runs/focusing-study). Two held-bit rules have been tried (ZERO 14 misses, REPEAT 5), and dividing the chain's gain out of the model's envelope brings all 18 within 1.07 dB. A gain correction in the model and RTL is not built.
+- Focusing near a focus in front: 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar, by up to 3.40 dB (runs/focusing-study). Two held-bit rules have been tried (ZERO 14 misses, REPEAT 5). A per-beam gain correction from the generator's du count, now an option of the model and the study, passes all 159 source targets (largest 1.20 dB, runs/focusing-study, section Gain correction); it is not in the RTL yet.
 - window_min, WINDOW 60 triggered at the first release's playback-only rate, drops every third trigger with NO_BUFFER (a listed miss of the review group). The specification's highest rate now includes the parameter fetch, which binds below about 134 words.
 - Release 2.0 has not been run: coverage, the netlist smoke tests, the full-length runs with focused and diverging emissions, the bitstream and four seeds from a clean checkout are still to be made on the second release's RTL.
 - Everything in the known issues below.
@@ -121,6 +121,6 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Testbench models | edge-free | the DELAYF and IDDRX2F models have no setup and hold window and the front ends no jitter, so an eye edge is seen only as a slipped bit; the capture testbench closes the taps at each lane's edge; the capture testbench's clocks do not drift (timescale rounding) |
 | ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DELAYG and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document; the DELAYF model steps once on an unknown MOVE before reset |
 | Focusing bar | weak | a 2-bit slip of one side stays within 2 dB; slips are caught only by the sample comparison |
-| Focusing near a focus in front | 14 of 18 targets 0.6 mm from the focus outside 2 dB, largest 3.40 dB | on the outer receive lines u almost stops growing near the point closest to the source, the pointers advance on about every second step, and with held rule ZERO the chain's gain follows that fraction (0.50 to 0.93); REPEAT misses 5 of the 18; a gain correction per image point, which brings all 18 within 1.07 dB in the model, is not built (runs/focusing-study) |
+| Focusing near a focus in front | 14 of 18 targets 0.6 mm from the focus outside 2 dB, largest 3.40 dB | on the outer receive lines u almost stops growing near the point closest to the source, the pointers advance on about every second step, and with held rule ZERO the chain's gain follows that fraction (0.50 to 0.93); REPEAT misses 5 of the 18; a per-beam gain correction from the count of du over 24 steps passes all 159 source targets in the model (largest 1.20 dB) and is not in the RTL (runs/focusing-study) |
 | Highest rate of short windows | bound by the parameter fetch | a bank takes the set of its next emission only A + 80 = 1,104 cycles after its playback, so below about 134 words the rate is set by the fetch (about 31.9 kHz at WINDOW 60); window_min at the playback-only rate fails and stays in the review group (tests/top/README.rst, Limits) |
 | Tracking unit growth | counted before packing | make unit-area counts Yosys cells of the kept modules; the loaders' bank copies of the generator words (+476 cells) and the array-level slot logic are outside the unit's definition and listed apart (runs/tracking-unit-area) |
