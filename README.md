@@ -85,7 +85,9 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Every port has its pin and I/O standard | 75 ports, 114 pins, checked against the interface table | tools/check_constraints.py, CI |
 | Interface timing budgets | one per external interface, assumed figures marked | doc/interface.rst, section Interface timing |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst (first release's placement), doc/interface.rst |
-| Planted bugs | every listed fault caught (one RTL, six constraints) | tests/mutants/table.csv, CI |
+| Planted bugs | every listed fault caught (one RTL, six constraints); M08 was first missed, and the constraints check now covers clk_link | tests/mutants/table.csv, CI |
+| Netlist smoke test of the core | core_short equal on the synthesized bf_core netlist in Icarus (four-state), and the run fails on a wrong expected file | make netlist-smoke on the RTL of commit 3858253, run by hand |
+| CI time | 20 min 53 s for .ci/run on a clean clone of commit 96cf823 with an empty HOME, beside the netlist runs (load about 5 to 10 on 15 cores) | clean-clone run of commit 96cf823 |
 | Replay protocol model | no error, every cover point hit, 1,374,640 states; four broken variants fail (the protocol did not change) | make model, runs/release-1.0, commit 1425ea7 |
 | First release's long runs | six full-window sets at the highest rate, a full-length emission, 97.8 % line coverage by the ci and review groups, both netlist smoke tests | runs/release-1.0, commit 1425ea7 |
 
@@ -93,7 +95,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 - Focusing near a focus in front: 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar, by up to 3.40 dB (runs/focusing-study). Two held-bit rules have been tried (ZERO 14 misses, REPEAT 5). A per-beam gain correction from the generator's du count, now an option of the model and the study, passes all 159 source targets (largest 1.20 dB, runs/focusing-study, section Gain correction); it is not in the RTL yet.
 - window_min, WINDOW 60 triggered at the first release's playback-only rate, drops every third trigger with NO_BUFFER (a listed miss of the review group). The specification's highest rate now includes the parameter fetch, which binds below about 134 words.
-- Release 2.0 has not been run: coverage, the netlist smoke tests, the full-length runs with focused and diverging emissions, the bitstream and four seeds from a clean checkout are still to be made on the second release's RTL.
+- Release 2.0 has not been run: coverage, the top-level netlist test, and make release from a clean checkout (four seeds, the long runs, the bitstream) are still to be made on the second release's RTL. The core netlist test, four seeds, the bitstream and the long runs with sources were made by hand on the same RTL (rows above).
 - Everything in the known issues below.
 
 ## Known issues
