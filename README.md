@@ -86,7 +86,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Interface timing budgets | one per external interface, assumed figures marked | doc/interface.rst, section Interface timing |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst (first release's placement), doc/interface.rst |
 | Planted bugs | every listed fault caught (one RTL, six constraints); M08 was first missed, and the constraints check now covers clk_link | tests/mutants/table.csv, CI |
-| Netlist smoke test of the core | core_short equal on the synthesized bf_core netlist in Icarus (four-state), and the run fails on a wrong expected file | make netlist-smoke on the RTL of commit 3858253, run by hand |
+| Netlist smoke tests | core: core_short equal on the synthesized bf_core netlist in Icarus (four-state); top: training and three plane-wave emissions matched at the link on the bf_top netlist in Verilator (19 passed); each fails on a wrong expected file; no focused emission runs on a netlist | make netlist-smoke and make netlist-top on the RTL of commit 3858253, run by hand (the top netlist's Verilator build took 63 minutes) |
 | CI time | 20 min 53 s for .ci/run on a clean clone of commit 96cf823 with an empty HOME, beside the netlist runs (load about 5 to 10 on 15 cores) | clean-clone run of commit 96cf823 |
 | Replay protocol model | no error, every cover point hit, 1,374,640 states; four broken variants fail (the protocol did not change) | make model, runs/release-1.0, commit 1425ea7 |
 | First release's long runs | six full-window sets at the highest rate, a full-length emission, 97.8 % line coverage by the ci and review groups, both netlist smoke tests | runs/release-1.0, commit 1425ea7 |
@@ -95,7 +95,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 - Focusing near a focus in front: 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar, by up to 3.40 dB (runs/focusing-study). Two held-bit rules have been tried (ZERO 14 misses, REPEAT 5). A per-beam gain correction from the generator's du count, now an option of the model and the study, passes all 159 source targets (largest 1.20 dB, runs/focusing-study, section Gain correction); it is not in the RTL yet.
 - window_min, WINDOW 60 triggered at the first release's playback-only rate, drops every third trigger with NO_BUFFER (a listed miss of the review group). The specification's highest rate now includes the parameter fetch, which binds below about 134 words.
-- Release 2.0 has not been run: coverage, the top-level netlist test, and make release from a clean checkout (four seeds, the long runs, the bitstream) are still to be made on the second release's RTL. The core netlist test, four seeds, the bitstream and the long runs with sources were made by hand on the same RTL (rows above).
+- Release 2.0 has not been run: coverage and make release from a clean checkout (four seeds, the long runs, both netlist tests, the bitstream) are still to be made on the second release's RTL. Four seeds, the bitstream, both netlist tests and the long runs with sources were made by hand on the same RTL (rows above).
 - Everything in the known issues below.
 
 ## Known issues
