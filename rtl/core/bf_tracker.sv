@@ -131,6 +131,7 @@ module bf_tracker #(
   logic       current;
   logic       fill_stale;
   logic       fill_primary;
+  logic       fill_write;
   logic       fill_in_window;
 
   assign position = pointer;
@@ -142,10 +143,11 @@ module bf_tracker #(
   // a word that was fetched as current and left behind by a crossing must not become the next word
   assign fill_stale = (fill_word[1:0] == pointer[5:4] - 2'd1);
   assign fill_primary = fill & !fill_shadow & !fill_stale;
+  assign fill_write = fill & (fill_shadow | !fill_stale);
   assign fill_in_window = fill_data[17:16] == {1'b1, emission_parity};
 
   always_ff @(posedge gclk)
-    if (gen && (fill_primary || (fill && fill_shadow)))
+    if (gen && fill_write)
       slot[{fill_half, fill_word[0]}] <= {fill_in_window, fill_data[15:0]};
 
   // The second half gets the words at P + w_j + 16 and then at P + w_j. The pointer
@@ -213,12 +215,11 @@ module bf_tracker #(
 
   logic [13:0] last_pointer;
   logic        last_run;
-  logic        last_jump;
   logic [10:0] last_width;
   logic [9:0]  slot_word [0:3];
 
   always @(posedge clk)
-    if (gen && (fill_primary || (fill && fill_shadow)))
+    if (gen && fill_write)
       slot_word[{fill_half, fill_word[0]}] <= fill_word;
 
   always @(posedge clk) begin
@@ -234,8 +235,8 @@ module bf_tracker #(
       errors <= errors + 1;
       $error("%m: next word of %0d is marked valid and holds word %0d", word, slot_word[{bank, ~current}]);
     end
-    if (last_run && pointer != last_pointer + 14'(last_jump ? last_width : 11'd0)
-        && pointer != last_pointer + 14'(last_jump ? last_width : 11'd0) + 14'd1) begin
+    if (last_run && pointer != last_pointer + 14'(last_width)
+        && pointer != last_pointer + 14'(last_width) + 14'd1) begin
       errors <= errors + 1;
       $error("%m: pointer moved from %0d to %0d", last_pointer, pointer);
     end
@@ -245,8 +246,7 @@ module bf_tracker #(
     end
     last_pointer <= pointer;
     last_run <= open & ~preload;
-    last_jump <= run & jump;
-    last_width <= jump_width;
+    last_width <= (run & jump) ? jump_width : 11'd0;
   end
 
   initial

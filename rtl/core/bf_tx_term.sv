@@ -75,14 +75,18 @@ module bf_tx_term #(
       du <= change;
 
   // jump in the update of step n_j, halves swapped after it
+  logic jump_next;
+
+  assign jump_next = front && active && to_jump == 15'd1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       jump <= 1'b0;
       jump_width <= '0;
       bank <= 1'b0;
     end else begin
-      jump <= front && active && to_jump == 15'd1;
-      jump_width <= (front && active && to_jump == 15'd1) ? settings.jump_width : 11'd0;
+      jump <= jump_next;
+      jump_width <= jump_next ? settings.jump_width : 11'd0;
       if (handover)
         bank <= 1'b0;
       else if (front && active && to_jump == 15'd0)
