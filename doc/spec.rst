@@ -290,10 +290,22 @@ Each beam's apodization unit processes four channels per cycle, so sample j of a
 
 A channel whose apodization entry has its disable bit set gets w = 0. The beam sum of sample j is Y(j) = sum over c of w_c(j) x s_c(j), a 30-bit signed value (abs(Y) <= 32 x 512 x 32,767). It is scaled to y(j) = (Y(j) + 2,048) div 2^12 with arithmetic rounding toward minus infinity after the offset, which fits in 18 bits.
 
+Advance gain
+~~~~~~~~~~~~
+
+With the held-bit rule ZERO a chain's gain at an image point is the fraction of steps on which its pointers advance. On a plane-wave line and behind a source, u and v grow on nearly every step and the fraction stays close to 1. On a line that passes a source in front, u grows ever more slowly toward the line's closest point to S, and the fraction falls toward (1 + du) / 2 averaged over the steps, which is one half at the jump. Each beam whose transmit model is front therefore multiplies y by the inverse of that estimate, taken from its own generator's du. Beams with the plane or behind model pass y unchanged.
+
+For sample j the beam counts c(j), the number of steps with du = 1 among the 24 steps A + 8j - 16 to A + 8j + 7. These are the decimation block of sample j and the two blocks before it, and steps before A count as du = 1. The scaled value that enters the compensation filter is
+
+  g(j) = floor(786,432 / (24 + c(j)) + 1/2), from 32,768 at c = 0 to 16,384 at c = 24
+  y'(j) = min(131,071, max(-131,072, (y(j) x g(j) + 8,192) div 2^14))
+
+g is a Q14 factor, 786,432 is 2 x 24 x 16,384, and the division of the product rounds toward minus infinity after the offset, as for y. The jump itself is not a du = 1 step. The count is the same for the 32 channels of a beam, so the factor corrects the mean advance of the line and not the advance of each channel. The focusing study gives its effect (`Focusing study`_). The product needs one 18 x 17 multiplier per beam. y' keeps the 18 bits of y, so it is clamped where y exceeds 131,071 x 16,384 / g. In the study's echoes y' stays far below that, and the core test case core_gain reaches the clamp only with nearly every channel at full weight past a focus.
+
 Compensation filter and output format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compensation filter of each beam is an 11-tap symmetric FIR in Q14 with a DC gain of exactly 16,384, designed to flatten the CIC droop up to the 7.5 MHz band edge (0.3 of the 25 MS/s silicon output rate). It is causal and restarts with each emission: z(j) = sum for i = 0 to 10 of h_i y(j - i), with y(j) = 0 for j < 0. The coefficients come from the model (model/tables.py) and are listed in `Tables`_. The output is
+The compensation filter of each beam is an 11-tap symmetric FIR in Q14 with a DC gain of exactly 16,384, designed to flatten the CIC droop up to the 7.5 MHz band edge (0.3 of the 25 MS/s silicon output rate). It is causal and restarts with each emission: z(j) = sum for i = 0 to 10 of h_i y'(j - i), with y'(j) = 0 for j < 0, where y' is y after the advance gain (equal to y for a beam without a source in front). The coefficients come from the model (model/tables.py) and are listed in `Tables`_. The output is
 
   out(j) = min(32,767, max(-32,767, (z(j) + 2^15) div 2^16))
 

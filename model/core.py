@@ -170,27 +170,31 @@ def advance_gain(pset, samples, span=GAIN_SPAN):
     return gain, corrected
 
 
-def beam_output(s, weight, fir=tables.FIR, gain=None):
+def beam_output(s, weight, fir=tables.FIR, gain=None, gained=None):
     """Y, y, z and out of the four beams, each (4, samples). gain is None or
-    the pair that advance_gain returns, applied to y ahead of the filter."""
+    the pair that advance_gain returns, applied to y ahead of the filter, and
+    y after it is stored in the array gained where one is given."""
     samples = s.shape[0]
     product = (weight * s).reshape(samples, BEAMS, CHANNELS)
     big_y = product.sum(axis=2).T
     small_y = (big_y + 2048) >> 12
+    filter_in = small_y
     if gain is not None:
         factor, corrected = gain
         scaled = np.clip((small_y * factor + (GAIN_ONE >> 1)) >> 14,
                          -SCALED_LIMIT, SCALED_LIMIT - 1)
-        small_y = np.where(corrected[:, None], scaled, small_y)
+        filter_in = np.where(corrected[:, None], scaled, small_y)
+    if gained is not None:
+        gained[...] = filter_in
     z = np.zeros_like(small_y)
     for i, h in enumerate(fir):
-        z[:, i:] += h * small_y[:, :samples - i]
+        z[:, i:] += h * filter_in[:, :samples - i]
     out = np.clip((z + (1 << 15)) >> 16, -SAMPLE_LIMIT, SAMPLE_LIMIT)
     return big_y, small_y, z, out
 
 
 def run_emission(bits, pset, window, held_rule=HELD_RULE, cic_order=CIC_ORDER,
-                 emission_parity=0, stages=False, advance_gain_span=None):
+                 emission_parity=0, stages=False, advance_gain_span=GAIN_SPAN):
     """Output samples of one emission.
 
     bits is a (32, window * 16) array of 0/1, bit 0 being the trigger bit.
@@ -198,8 +202,8 @@ def run_emission(bits, pset, window, held_rule=HELD_RULE, cic_order=CIC_ORDER,
     (4, window * 2) int16, and with stages=True also a dict of the internal
     values (p, x per step; s, w per sample and tracker; Y, y, z per beam).
     advance_gain_span (steps, a multiple of 8) scales y of every beam with a
-    source in front by the inverse of its estimated advance fraction, and is
-    off by default.
+    source in front by the inverse of its estimated advance fraction. The RTL's
+    span is GAIN_SPAN, and None leaves y unscaled for the focusing study.
     """
     if not WINDOW_MIN <= window <= WINDOW_MAX:
         raise ValueError("window must be 60 to 1,664")
@@ -223,13 +227,18 @@ def run_emission(bits, pset, window, held_rule=HELD_RULE, cic_order=CIC_ORDER,
         if advance_gain_span < DECIMATION or advance_gain_span % DECIMATION:
             raise ValueError("advance_gain_span must be a positive multiple of 8")
         gain = advance_gain(pset, s.shape[0], advance_gain_span)
-    big_y, small_y, z, out = beam_output(s, weight, fir, gain)
+    gained = np.zeros((BEAMS, s.shape[0]), dtype=np.int64)
+    big_y, small_y, z, out = beam_output(s, weight, fir, gain, gained)
     out = out.astype(np.int16)
     if not stages:
         return out
     result = {"p": pointer, "x": x, "s": s, "w": weight, "Y": big_y, "y": small_y,
-              "z": z, "out": out, "parity": emission_parity, "held_rule": held_rule,
+              "y_gained": gained, "z": z, "out": out, "parity": emission_parity, "held_rule": held_rule,
               "cic_order": cic_order}
+    du = np.zeros((x.shape[0], BEAMS), dtype=np.int8)
+    for b, settings in enumerate(pset.beams):
+        du[IMAGE_LAG:IMAGE_LAG + window_bits, b] = settings.transmit_increments(window_bits)[0]
+    result["du"] = du
     if gain is not None:
         result["gain"] = gain[0]
     return out, result

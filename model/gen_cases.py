@@ -163,6 +163,7 @@ def case_definitions(probe):
                   [(7, echo_bits(probe, [along(-20, 3e-3), along(5, 5e-3)], bits)),
                    (300, echo_bits(probe, [along(0, 2.5e-3), along(30, 6e-3)], bits))]))
     cases += source_case_definitions(probe)
+    cases += gain_case_definitions(probe)
     return cases
 
 
@@ -306,6 +307,60 @@ def source_case_definitions(probe):
     return cases
 
 
+GAIN_F_NUMBER = 0.0001
+GAIN_SOURCES_M = (((0.65e-3, 0.8e-3), 0.0), ((0.65e-3, 1.4e-3), 0.1e-3))
+GAIN_BEHIND_M = (0.3e-3, -3e-3)
+GAIN_RUN_SAMPLES = (92, 96)
+
+
+class UngainedSet(ParameterSet):
+    """A set whose expected files leave out the advance gain. Its words are
+    those of the set itself."""
+
+    advance_gain_span = None
+
+
+def gain_case_definitions(probe):
+    window = SOURCE_WINDOW
+    bits = window * 16
+
+    # f-number 0.0001 gives every channel full weight, which y' needs to reach its clamp
+    beams = [Beam(0.0, GAIN_F_NUMBER, lateral_offset_m=offset, source_m=source)
+             for source, offset in GAIN_SOURCES_M]
+    beams += [Beam(0.0, GAIN_F_NUMBER), Beam(0.0, GAIN_F_NUMBER, source_m=GAIN_BEHIND_M)]
+    pset = beam_set(probe, 50, beams)
+
+    # ones over the bits that beam 0 reads for samples 92 to 96, zeros elsewhere
+    _, pointer = core.run_trackers(np.zeros((CHANNELS, bits), dtype=np.uint8), pset, bits)
+    first, last = (IMAGE_LAG + 8 * j for j in GAIN_RUN_SAMPLES)
+    emission_bits = np.zeros((CHANNELS, bits), dtype=np.uint8)
+    for channel in range(CHANNELS):
+        emission_bits[channel, pointer[first, channel]:pointer[last, channel]] = 1
+
+    _, stages = core.run_emission(emission_bits, pset, window, stages=True)
+    gained = stages["y_gained"]
+    high = np.flatnonzero(gained[0] == core.SCALED_LIMIT - 1).tolist()
+    low = np.flatnonzero(gained[1] == -core.SCALED_LIMIT).tolist()
+    if not high or not low:
+        raise GeometryError("y' of beams 0 and 1 no longer reaches the clamp")
+    if stages["gain"][1].max() != 2 * core.GAIN_ONE:
+        raise GeometryError("beam 1 has no sample without a du = 1 step in its span")
+    if not np.array_equal(gained[2:], stages["y"][2:]):
+        raise GeometryError("the plane and behind beams are scaled")
+
+    description = ("Two beams past a source in front (0.8 mm deep, and 1.4 mm deep from an origin "
+                   "moved by 0.1 mm), a plane wave and a source behind, all at f-number 0.0001 so "
+                   "that every channel has full weight. The echo is full scale, ones over the bits "
+                   "that beam 0 reads for samples %d to %d and zeros elsewhere. y' is clamped at "
+                   "131,071 in sample %d of beam 0 and at -131,072 in sample %d of beam 1, and "
+                   "beam 1 takes the factor 32,768 where its span has no du = 1 step."
+                   % (GAIN_RUN_SAMPLES + (high[0], low[0])))
+    return [("core_gain", description, window, [pset], [(50, emission_bits)]),
+            ("core_gain/no_gain", "core_gain with expected files from the model without the "
+             "advance gain, so the core must fail on it.",
+             window, [UngainedSet(50, pset.beams)], [(50, emission_bits)])]
+
+
 def full_case(probe):
     window = core.WINDOW_MAX
     bits = window * 16
@@ -347,8 +402,10 @@ def write_case(folder, name, description, window, sets, emissions):
     records = []
     for number, (set_index, emission_bits) in enumerate(emissions):
         buffer, parity = number % 2, number % 2
-        out, stages = core.run_emission(emission_bits, by_index[set_index], window,
-                                        emission_parity=parity, stages=True)
+        pset = by_index[set_index]
+        out, stages = core.run_emission(emission_bits, pset, window, emission_parity=parity,
+                                        stages=True, advance_gain_span=getattr(
+                                            pset, "advance_gain_span", core.GAIN_SPAN))
         records.append({"number": number, "set_index": set_index, "buffer": buffer,
                         "parity": parity})
 
@@ -362,8 +419,9 @@ def write_case(folder, name, description, window, sets, emissions):
         weights = 1 << np.arange(x.shape[1], dtype=object)
         nonzero = (x != 0).astype(object) @ weights
         positive = (x > 0).astype(object) @ weights
+        du = stages["du"].astype(object) @ (1 << np.arange(4, dtype=object))
         write_lines(os.path.join(folder, "stages", "x_%d.hex" % number),
-                    ["%032x %032x" % pair for pair in zip(nonzero, positive)])
+                    ["%032x %032x %x" % row for row in zip(nonzero, positive, du)])
         write_lines(os.path.join(folder, "stages", "dec_%d.hex" % number),
                     [" ".join("%03x" % twos(v, 11) for v in row) for row in stages["s"]])
         write_lines(os.path.join(folder, "stages", "beam_%d.hex" % number),

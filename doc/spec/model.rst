@@ -20,7 +20,7 @@ Core
 
 The step numbering follows `Read index and lag`_. A start entry's G0, D0, K0 and P are the tracker's state in step n0 itself, so x(n0) is the bit at (S0 + 1) div 2, and the recurrence of step n gives the state of step n + 1. The stop at step A + window bits takes effect in that step, so a tracker is running in steps n0 to A + window bits - 1. Each beam's du comes from ``BeamSettings.transmit_increments``. For a source in front, every tracker of the beam that is running in step n_j adds w_j to p in the update of that step, and the jump does not count as an advance for the held-bit rule. The decimator is modelled as the sinc^3 sum of x from step A on with a cleared state. Its 11-bit registers wrap, and since the output range is [-512, 512] the wrapped and the exact results agree.
 
-The module constants ``HELD_RULE`` (``"zero"``) and ``CIC_ORDER`` (3) are the rules that the RTL implements. The arguments ``held_rule`` and ``cic_order`` exist for the focusing study. An order other than 3 has its decimator output scaled by 8^(3 - N) with rounding, to keep the range of the later stages, and uses a filter designed for its own droop. Neither is part of the RTL.
+The module constants ``HELD_RULE`` (``"zero"``), ``CIC_ORDER`` (3) and ``GAIN_SPAN`` (24) are the rules that the RTL implements. The arguments ``held_rule``, ``cic_order`` and ``advance_gain_span`` exist for the focusing study, and ``advance_gain_span=None`` leaves out the advance gain of `Advance gain`_. An order other than 3 has its decimator output scaled by 8^(3 - N) with rounding, to keep the range of the later stages, and uses a filter designed for its own droop. Neither is part of the RTL. With ``stages=True`` the result also holds each beam's du of every step (``du``), y after the advance gain (``y_gained``, equal to ``y`` without it) and, with the advance gain, the Q14 factor of every beam and sample (``gain``).
 
 A full-length emission (WINDOW = 1,664) runs through ``run_emission`` in about 4 s on the build host.
 
@@ -140,9 +140,9 @@ case.json                    name, description, window, held_rule, cic_order, la
 set_<s>.hex                  1,024 lines of 4 digits, the words of set s, word 0 first
 emission_<k>.hex             window x 4 lines of 32 digits, one replay word each: bit 4c + i is bit i of channel c, bit 0 the earliest
 expected_<k>.hex             window x 2 lines of 16 digits, out_samples of each sample, beam b in bits 16b + 15 to 16b
-stages/x_<k>.hex             one line per step n = 0 to 1,024 + window x 16 + 15: x_nonzero then x_positive, 32 digits each, bit b x 32 + c for tracker (c, b)
+stages/x_<k>.hex             one line per step n = 0 to 1,024 + window x 16 + 15: x_nonzero then x_positive, 32 digits each, bit b x 32 + c for tracker (c, b), then one digit with bit b the du of beam b (0 before step A and after the window)
 stages/dec_<k>.hex           one line per sample: 128 decimator outputs of 3 digits (11 bits), tracker 0 first
-stages/beam_<k>.hex          one line per sample: Y (8 digits, 32 bits), y (5 digits, 20 bits), z (9 digits, 36 bits) and out (4 digits) for beam 0, then beams 1 to 3
+stages/beam_<k>.hex          one line per sample: Y (8 digits, 32 bits), y (5 digits, 20 bits, before the advance gain), z (9 digits, 36 bits) and out (4 digits) for beam 0, then beams 1 to 3
 README                       a note that the folder is generated
 ===========================  =====================================================================
 

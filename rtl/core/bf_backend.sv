@@ -5,6 +5,7 @@ module bf_backend (
   input  logic [127:0] x_positive,
   input  logic dec_restart,
   input  bf_pkg::emission_t dec_emission,
+  input  logic [3:0] transmit_du,
   input  bf_pkg::bank_write_t bank_write,
   output logic out_valid,
   output logic [63:0] out_samples,
@@ -52,14 +53,17 @@ module bf_backend (
 
   // tracker outputs one cycle later, so the integrator clear can precede x(A)
   logic [TRACKERS-1:0] x_nonzero_hold, x_positive_hold;
+  logic [BEAMS-1:0]    du_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_nonzero_hold <= '0;
       x_positive_hold <= '0;
+      du_hold <= '0;
     end else begin
       x_nonzero_hold <= x_nonzero;
       x_positive_hold <= x_positive;
+      du_hold <= transmit_du;
     end
   end
 
@@ -212,9 +216,96 @@ module bf_backend (
 
   always_ff @(posedge clk) inverse <= inverse_rom[sample_index];
 
-  // apodization, beam sums and compensation filters
   logic [BEAMS-1:0] y_valid, y_first;
   logic [BEAMS*SCALED_BITS-1:0] y;
+
+  // advance gain of beams with a source in front
+  // With zero held bits the gain of a chain is the fraction of steps whose
+  // pointer advances, about (1 + du) / 2 near a focus in front. Each beam counts
+  // du over the 24 steps that end with the block of a sample and scales y by the
+  // inverse; steps before A count as du = 1.
+  localparam int GAIN_SPAN = 24;
+
+  logic [15:0] gain_table [GAIN_SPAN + 1];
+
+  for (genvar k = 0; k <= GAIN_SPAN; k++) begin : gen_gain_table
+    assign gain_table[k] = 16'((4 * GAIN_SPAN * 16384 + GAIN_SPAN + k) / (2 * (GAIN_SPAN + k)));
+  end
+
+  logic [BEAMS-1:0] front_a, front_b;
+  logic [BEAMS-1:0] front;
+  logic             front_write;
+
+  assign front_write = bank_write.enable && bank_write.address[7:0] == 8'd228;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < BEAMS; k++)
+      if (front_write && bank_write.address[9:8] == 2'(k)) begin
+        if (bank_write.buffer) front_b[k] <= bank_write.data[1:0] == bf_pkg::TX_FRONT;
+        else                   front_a[k] <= bank_write.data[1:0] == bf_pkg::TX_FRONT;
+      end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           front <= '0;
+    else if (dec_restart) front <= dec_emission.buffer ? front_b : front_a;
+
+  // counts modulo 32 are enough, because a span holds at most 24 advances
+  logic [BEAMS-1:0][4:0]  advance_count;
+  logic [BEAMS-1:0][4:0]  block_end [3];
+  logic [BEAMS-1:0][15:0] gain_next;
+  logic [BEAMS-1:0][15:0] gain_queue [4];
+  logic [1:0]             gain_write, gain_read;
+
+  for (genvar b = 0; b < BEAMS; b++) begin : gen_advance
+    logic [4:0] window_count;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)           advance_count[b] <= '0;
+      else if (dec_restart) advance_count[b] <= '0;
+      else                  advance_count[b] <= advance_count[b] + 5'(du_hold[b]);
+
+    always_ff @(posedge clk)
+      if (divider_restart) begin
+        block_end[0][b] <= 5'd0;
+        block_end[1][b] <= -5'd8;
+        block_end[2][b] <= -5'd16;
+      end else if (sample_edge) begin
+        block_end[0][b] <= advance_count[b];
+        block_end[1][b] <= block_end[0][b];
+        block_end[2][b] <= block_end[1][b];
+      end
+
+    assign window_count = advance_count[b] - block_end[2][b];
+
+    always_ff @(posedge clk)
+      if (sample_edge) gain_next[b] <= front[b] ? gain_table[window_count] : 16'd16384;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      gain_write <= '0;
+      gain_read <= '0;
+    end else begin
+      if (group_valid && group == 3'd0) gain_write <= gain_write + 2'd1;
+      if (y_valid[0]) gain_read <= gain_read + 2'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (group_valid && group == 3'd0) gain_queue[gain_write] <= gain_next;
+
+`ifndef SYNTHESIS
+  // the queue has no reset between emissions, so one lost beam sum would shift every later factor
+  always @(posedge clk)
+    if (rst_n) begin
+      if (y_valid[0] && gain_read == gain_write)
+        $error("%m: beam sum without a gain factor");
+      if (group_valid && group == 3'd0 && gain_write + 2'd1 == gain_read && !y_valid[0])
+        $error("%m: gain queue overflow");
+    end
+`endif
+
+  // apodization, beam sums and compensation filters
+  logic [BEAMS*SCALED_BITS-1:0] y_gained;
   logic [BEAMS-1:0] z_valid;
   logic [BEAMS*Z_BITS-1:0] z;
 
@@ -230,10 +321,20 @@ module bf_backend (
       .y(y[b * SCALED_BITS +: SCALED_BITS])
     );
 
+    logic signed [SCALED_BITS+16:0] y_product;
+    logic signed [SCALED_BITS+2:0]  y_scaled;
+
+    assign y_product = $signed(y[b * SCALED_BITS +: SCALED_BITS]) * $signed({1'b0, gain_queue[gain_read][b]})
+                       + (SCALED_BITS + 17)'(8192);
+    assign y_scaled = y_product[SCALED_BITS+16:14];
+    assign y_gained[b * SCALED_BITS +: SCALED_BITS] =
+      y_scaled > (SCALED_BITS + 3)'(131071) ? SCALED_BITS'(131071)
+      : y_scaled < -(SCALED_BITS + 3)'(131072) ? SCALED_BITS'(-131072) : y_scaled[SCALED_BITS-1:0];
+
     bf_comp_filter #(.Z_BITS(Z_BITS)) comp_filter (
       .clk(clk), .rst_n(rst_n),
       .y_valid(y_valid[b]), .y_first(y_first[b]),
-      .y(y[b * SCALED_BITS +: SCALED_BITS]),
+      .y(y_gained[b * SCALED_BITS +: SCALED_BITS]),
       .z_valid(z_valid[b]),
       .z(z[b * Z_BITS +: Z_BITS])
     );

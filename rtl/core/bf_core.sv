@@ -55,6 +55,7 @@ module bf_core (
   logic [127:0] x_nonzero;
   logic [127:0] x_positive;
   logic dec_restart;
+  logic [3:0] transmit_du;
   bf_pkg::emission_t dec_emission;
 
   bf_track_array track_array (
@@ -67,7 +68,8 @@ module bf_core (
     .x_nonzero(x_nonzero),
     .x_positive(x_positive),
     .dec_restart(dec_restart),
-    .dec_emission(dec_emission)
+    .dec_emission(dec_emission),
+    .transmit_du(transmit_du)
   );
 
   bf_backend backend (
@@ -77,6 +79,7 @@ module bf_core (
     .x_positive(x_positive),
     .dec_restart(dec_restart),
     .dec_emission(dec_emission),
+    .transmit_du(transmit_du),
     .bank_write(bank_write),
     .out_valid(out_valid),
     .out_samples(out_samples),

@@ -10,7 +10,8 @@ module bf_track_array #(
   output logic [127:0] x_nonzero,
   output logic [127:0] x_positive,
   output logic dec_restart,
-  output bf_pkg::emission_t dec_emission
+  output bf_pkg::emission_t dec_emission,
+  output logic [3:0] transmit_du
 );
 
   import bf_pkg::*;
@@ -191,6 +192,11 @@ module bf_track_array #(
     assign early_start[b] = active && transmit.model == TX_FRONT && start[b] != '0
                             && step + 15'd15 >= transmit.jump_step && step <= transmit.jump_step + 15'd12;
   end
+
+  // each beam's du of step n, beside the tracker outputs of that step
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) transmit_du <= '0;
+    else        transmit_du <= du;
 
   // second-window slot of the beam in this cycle, shared by the 32 read ports
   logic        slot_shadow;

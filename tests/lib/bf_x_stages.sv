@@ -8,12 +8,13 @@ module bf_x_stages (
   output logic              covered,
   output logic              conflict,
   output logic              dec_restart,
-  output bf_pkg::emission_t dec_emission
+  output bf_pkg::emission_t dec_emission,
+  output logic [3:0]        transmit_du
 );
 
   import bf_tb_pkg::*;
 
-  localparam int X_WORDS = 1 << 18;
+  localparam int X_WORDS = 3 << 17;
   localparam int RESTART_STEP = bf_pkg::IMAGE_LAG + 2;
 
   logic [127:0] x_words [X_WORDS];
@@ -30,13 +31,13 @@ module bf_x_stages (
     offset = 0;
     for (int e = 0; e < emission_count; e++) begin
       x_offset[e] = offset;
-      if (offset + 2 * step_count(e) > X_WORDS) $fatal(1, "x stage memory too small for the plan");
-      $readmemh(x_file[e], x_words, offset, offset + 2 * step_count(e) - 1);
-      offset += 2 * step_count(e);
+      if (offset + 3 * step_count(e) > X_WORDS) $fatal(1, "x stage memory too small for the plan");
+      $readmemh(x_file[e], x_words, offset, offset + 3 * step_count(e) - 1);
+      offset += 3 * step_count(e);
     end
   end
 
-  // x of step n is presented in cycle marker + n + 2
+  // x and du of step n are presented in cycle marker + n + 2
   always @(posedge clk) begin
     int step, index;
     logic [127:0] nonzero, positive;
@@ -44,18 +45,20 @@ module bf_x_stages (
     #2;
     x_nonzero = '0;
     x_positive = '0;
+    transmit_du = '0;
     covered = 1'b0;
     conflict = 1'b0;
     dec_restart = 1'b0;
     for (int e = 0; e < emission_count; e++) begin
       step = int'(cycle) - marker_cycle[e] - 2;
       if (step >= 0 && step < step_count(e)) begin
-        index = x_offset[e] + 2 * step;
+        index = x_offset[e] + 3 * step;
         nonzero = x_words[index];
         positive = x_words[index + 1] & nonzero;
         if (covered && (nonzero & x_nonzero) != '0) conflict = 1'b1;
         x_nonzero = x_nonzero | nonzero;
         x_positive = x_positive | positive;
+        transmit_du = transmit_du | x_words[index + 2][3:0];
         covered = 1'b1;
       end
       if (int'(cycle) == marker_cycle[e] + RESTART_STEP) begin

@@ -83,9 +83,9 @@ def corrupt_copy(source, target, kind):
     if kind == "x":
         # first line with a running tracker, positive flag of its lowest tracker flipped
         index = next(i for i, line in enumerate(lines) if int(line.split()[0], 16))
-        nonzero, positive = (int(field, 16) for field in lines[index].split())
+        nonzero, positive, du = (int(field, 16) for field in lines[index].split())
         lowest = nonzero & -nonzero
-        lines[index] = f"{nonzero:032x} {positive ^ lowest:032x}"
+        lines[index] = f"{nonzero:032x} {positive ^ lowest:032x} {du:x}"
     else:
         index = min(10, len(lines) - 1)
         fields = lines[index].split()

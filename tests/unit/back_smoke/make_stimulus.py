@@ -70,6 +70,7 @@ def build(case_folder, repeats, corrupt):
     bank = [0] * total
     nonzero = [0] * total
     positive = [0] * total
+    du = [0] * total
     restart = [0] * total
     emission = [0] * total
     header = [0] * total
@@ -91,12 +92,13 @@ def build(case_folder, repeats, corrupt):
         source = entry["source"]
         m = entry["marker"]
         stages = os.path.join(case_folder, "stages")
-        for n, (nz, pos) in enumerate(read_lines(os.path.join(stages, "x_%d.hex" % source))):
+        for n, (nz, pos, beam_du) in enumerate(read_lines(os.path.join(stages, "x_%d.hex" % source))):
             nz, pos = int(nz, 16), int(pos, 16)
             if nonzero[m + n + 2] & nz:
                 raise ValueError("emissions overlap at cycle %d" % (m + n + 2))
             nonzero[m + n + 2] |= nz
             positive[m + n + 2] |= pos
+            du[m + n + 2] |= int(beam_du, 16)
         restart[m + RESTART_STEP] = 1
         word = emission_word(entry["number"], entry["set"], entry["buffer"], window,
                              entry["parity"])
@@ -128,7 +130,7 @@ def build(case_folder, repeats, corrupt):
         entry["emission_word"] = emission_expected
 
     return {"window": window, "plan": plan, "total": total, "bank": bank,
-            "nonzero": nonzero, "positive": positive, "restart": restart,
+            "nonzero": nonzero, "positive": positive, "du": du, "restart": restart,
             "emission": emission, "header": header, "valid": valid, "last": last,
             "out": out, "dec": dec_checks, "y": y_checks}
 
@@ -141,9 +143,9 @@ def write(stimulus, folder):
         header_emission[entry["marker"] + HEADER_CYCLE] = entry["emission_word"]
     with open(os.path.join(folder, "drive.hex"), "w") as handle:
         for c in range(total):
-            handle.write("%07x %032x %032x %x %016x\n" % (
+            handle.write("%07x %032x %032x %x %x %016x\n" % (
                 stimulus["bank"][c], stimulus["nonzero"][c], stimulus["positive"][c],
-                stimulus["restart"][c], stimulus["emission"][c]))
+                stimulus["du"][c], stimulus["restart"][c], stimulus["emission"][c]))
     with open(os.path.join(folder, "expect.hex"), "w") as handle:
         for c in range(total):
             handle.write("%x %016x %x %x %016x\n" % (

@@ -4,6 +4,7 @@ module tb_backend;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [127:0] x_nonzero = '0, x_positive = '0;
+  logic [3:0] transmit_du = '0;
   logic dec_restart = 1'b0;
   bf_pkg::emission_t dec_emission = '0;
   bf_pkg::bank_write_t bank_write = '0;
@@ -15,7 +16,7 @@ module tb_backend;
   bf_backend dut (
     .clk(clk), .rst_n(rst_n),
     .x_nonzero(x_nonzero), .x_positive(x_positive),
-    .dec_restart(dec_restart), .dec_emission(dec_emission),
+    .dec_restart(dec_restart), .dec_emission(dec_emission), .transmit_du(transmit_du),
     .bank_write(bank_write),
     .out_valid(out_valid), .out_samples(out_samples), .out_last(out_last),
     .trace_valid(trace_valid), .trace_samples(trace_samples), .trace_index(), .trace_number()
@@ -44,6 +45,7 @@ module tb_backend;
   // drive one line per cycle
   logic [27:0] bank_line;
   logic [127:0] nonzero_line, positive_line;
+  logic [3:0] du_line;
   logic restart_line;
   logic [63:0] emission_line;
 
@@ -51,11 +53,12 @@ module tb_backend;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     for (int c = 0; c < total; c++) begin
-      if ($fscanf(drive_file, "%h %h %h %h %h", bank_line, nonzero_line, positive_line,
-                  restart_line, emission_line) != 5)
+      if ($fscanf(drive_file, "%h %h %h %h %h %h", bank_line, nonzero_line, positive_line,
+                  du_line, restart_line, emission_line) != 6)
         $fatal(1, "short drive.hex at cycle %0d", c);
       x_nonzero <= nonzero_line;
       x_positive <= positive_line;
+      transmit_du <= du_line;
       bank_write <= bank_line;
       dec_restart <= restart_line;
       dec_emission <= emission_line[59:0];

@@ -23,6 +23,7 @@ module backend_tb;
   logic                covered, conflict;
   logic                dec_restart;
   bf_pkg::emission_t   dec_emission;
+  logic [3:0]          transmit_du;
   logic                out_header, out_valid, out_last;
   bf_pkg::emission_t   out_emission;
   logic [63:0]         out_samples;
@@ -37,12 +38,13 @@ module backend_tb;
 
   bf_x_stages stimulus (
     .clk(clk), .cycle(cycle), .x_nonzero(x_nonzero), .x_positive(x_positive),
-    .covered(covered), .conflict(conflict), .dec_restart(dec_restart), .dec_emission(dec_emission)
+    .covered(covered), .conflict(conflict), .dec_restart(dec_restart), .dec_emission(dec_emission),
+    .transmit_du(transmit_du)
   );
 
   bf_backend dut (
     .clk(clk), .rst_n(rst_n), .x_nonzero(x_nonzero), .x_positive(x_positive),
-    .dec_restart(dec_restart), .dec_emission(dec_emission), .bank_write(bank_write),
+    .dec_restart(dec_restart), .dec_emission(dec_emission), .transmit_du(transmit_du), .bank_write(bank_write),
     .out_valid(out_valid), .out_samples(out_samples), .out_last(out_last),
     .trace_valid(trace_valid), .trace_samples(trace_samples), .trace_index(trace_index), .trace_number()
   );

@@ -16,6 +16,7 @@ plan core_min_window --repeat 9 --first-number 0 --alternate --gaps "$(seq -s, 1
 plan core_short "$root/tests/cases/core_short"
 plan core_bad --corrupt expected "$root/tests/cases/core_saturate"
 plan core_bad_jump "$root/tests/cases/core_jump/corrupt_w_j"
+plan core_no_gain "$root/tests/cases/core_gain/no_gain"
 
 # a corrupted w_j must trip the generator's check at n_j as well as change the samples
 run_bad_jump() {
@@ -35,6 +36,8 @@ if verilate core_fpga bf_core_tb_top -- $sources; then
     +plan="$work/core_bad.plan"
   run_bad_jump core_bad_jump_verilator "emission [0-9]* samples" "$work/core_fpga/bf_core_tb_top" \
     $verilator_args +plan="$work/core_bad_jump.plan"
+  run_bad core_no_gain_verilator "emission [0-9]* samples" "$work/core_fpga/bf_core_tb_top" $verilator_args \
+    +plan="$work/core_no_gain.plan"
 fi
 
 if verilate core_asic bf_core_tb_top -DBF_TECH_ASIC -- $sources; then

@@ -15,6 +15,7 @@ module track_array_tb;
   bf_pkg::bank_write_t bank_write;
   logic [127:0]        x_nonzero, x_positive;
   logic                dec_restart;
+  logic [3:0]          transmit_du;
   bf_pkg::emission_t   dec_emission;
 
   bf_replay_driver driver (
@@ -25,20 +26,23 @@ module track_array_tb;
   bf_track_array dut (
     .clk(clk), .rst_n(rst_n), .in_bits(in_bits), .in_marker(in_marker), .in_emission(in_emission),
     .bank_write(bank_write), .x_nonzero(x_nonzero), .x_positive(x_positive),
-    .dec_restart(dec_restart), .dec_emission(dec_emission)
+    .dec_restart(dec_restart), .dec_emission(dec_emission), .transmit_du(transmit_du)
   );
 
   logic [127:0]      want_nonzero, want_positive;
+  logic [3:0]        want_du;
   logic              covered, conflict, want_restart;
   bf_pkg::emission_t want_emission;
 
   bf_x_stages expected (
     .clk(clk), .cycle(cycle), .x_nonzero(want_nonzero), .x_positive(want_positive),
-    .covered(covered), .conflict(conflict), .dec_restart(want_restart), .dec_emission(want_emission)
+    .covered(covered), .conflict(conflict), .dec_restart(want_restart), .dec_emission(want_emission),
+    .transmit_du(want_du)
   );
 
   int x_errors [MAX_EMISSIONS];
   int restart_errors [MAX_EMISSIONS];
+  int du_errors [MAX_EMISSIONS];
   int idle_errors = 0;
   int stray_restarts = 0;
   int plan_conflicts = 0;
@@ -60,7 +64,7 @@ module track_array_tb;
 
   // outputs of a cycle are compared in its second half
   always @(negedge clk) begin
-    int now, e;
+    int now, e, step;
     logic [127:0] got_positive, difference;
 
     now = int'(cycle);
@@ -80,6 +84,16 @@ module track_array_tb;
         end else begin
           idle_errors++;
           mismatch(now, $sformatf("outside every emission %s: x_nonzero %032h", tracker_name(difference), x_nonzero));
+        end
+      end
+
+      // du counts for the advance gain only inside the window
+      if (e >= 0) begin
+        step = now - marker_cycle[e] - 2;
+        if (step >= bf_pkg::IMAGE_LAG && step < bf_pkg::IMAGE_LAG + window_bits(e) && transmit_du !== want_du) begin
+          du_errors[e]++;
+          mismatch(now, $sformatf("emission %0d step %0d: transmit_du %b, expected %b", number[e], step,
+                                  transmit_du, want_du));
         end
       end
 
@@ -105,6 +119,7 @@ module track_array_tb;
     for (int e = 0; e < MAX_EMISSIONS; e++) begin
       x_errors[e] = 0;
       restart_errors[e] = 0;
+      du_errors[e] = 0;
     end
     wait (done === 1'b1);
     @(negedge clk);
@@ -112,6 +127,7 @@ module track_array_tb;
     for (int e = 0; e < emission_count; e++) begin
       tally($sformatf("emission %0d tracker outputs", number[e]), x_errors[e]);
       tally($sformatf("emission %0d dec_restart", number[e]), restart_errors[e]);
+      tally($sformatf("emission %0d transmit du", number[e]), du_errors[e]);
     end
     tally("tracker outputs between emissions", idle_errors);
     tally("dec_restart outside its cycle", stray_restarts);

@@ -139,10 +139,10 @@ def check_case(case_folder, case, markers, rows, assertion_errors, bad):
         if len(expected) != LAG + window_bits + 16:
             errors.append(f"x_{record['number']}.hex has {len(expected)} rows")
         if bad and record is case["emissions"][0]:
-            nonzero, positive = expected[LAG + 100]
-            expected[LAG + 100] = [f"{int(nonzero, 16) ^ 1 << 37:032x}", positive]
+            nonzero, positive, du = expected[LAG + 100]
+            expected[LAG + 100] = [f"{int(nonzero, 16) ^ 1 << 37:032x}", positive, du]
         # the early rows of an emission overlap the tail of the one before, which owns the outputs
-        for n, (nonzero, positive) in enumerate(expected):
+        for n, (nonzero, positive, _) in enumerate(expected):
             line = marker + n + 1
             if line <= last_line:
                 continue

@@ -21,6 +21,7 @@ module tb_track_array;
   logic [127:0]        x_positive;
   logic                dec_restart;
   bf_pkg::emission_t   dec_emission;
+  logic [3:0]          transmit_du;
 
   bf_track_array #(.HELD_RULE(RULE)) dut (.*);
 

@@ -19,6 +19,8 @@ Each unit is run on three plans. The cases plan plays every core_* case in turn 
 
 Three cases cover the transmit models, all at WINDOW 60. In core_models every beam has a different model on each of three emissions played back to back, so every change from one model to another occurs on some beam. In core_jump four receive lines pass a focus in front of the array, some trackers land on bit 15 of a word at the jump and some cross a word in the same update, and the entries that the plan would start at n_j + 1 and n_j + 12 start from n_j + 13. In core_min_window a tracker meets p = n - 48 right after its jump and reads bit 1,929 in the last step, against 1,952 for the first bit of the emission two later. The core runs a fourth plan, which plays core_min_window eighteen times at the same spacings as the spacing plan. The folder core_jump/corrupt_w_j holds core_jump with w_j of beam 1 raised by one, and the expected files of the correct set, for the wrong-input run below.
 
+The case core_gain exercises the advance gain, also at WINDOW 60. Its two beams past a source in front, a plane-wave beam and a beam behind a source all have f-number 0.0001, so every channel has full weight, and a full-scale echo drives y' to 131,071 in sample 94 of beam 0 and to -131,072 in sample 101 of beam 1. Beam 1 also takes the largest factor, 32,768, where its span holds no du = 1 step. The folder core_gain/no_gain holds the same set and echo with the expected files of the model without the advance gain, for the wrong-input run below.
+
 | Run | Simulator | Variant | Plan |
 |---|---|---|---|
 | track array | Verilator | FPGA, ASIC | cases, spacing |
@@ -59,6 +61,7 @@ The link schedule plays two emissions with the samples of core_saturate back to 
 | backend_bad_strobe | core_short with the trace strobe expected 8 cycles after the edge instead of 9 | sample strobes |
 | core_bad | expected file of core_saturate with one bit flipped | samples |
 | core_bad_jump | core_jump/corrupt_w_j, w_j of beam 1 one too large | samples, and the generator's error at n_j (source distance against w_j) |
+| core_no_gain | core_gain/no_gain, expected files without the advance gain | samples |
 | track_early_start | core_jump with one start of beam 0 moved to n_j + 12 | RTL error messages, and the track array's message on a start beside the jump |
 | link_bad_words | link_slots stream with one payload bit flipped | CRC of pair 0 |
 | link_bad_frames | link_frames with one expected sample changed | samples of pair 0 |
