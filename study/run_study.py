@@ -114,12 +114,20 @@ def repeat_output(bits, pointer):
     return np.where(inside, 2 * values - 1, 0).astype(np.int8)
 
 
-def chain_outputs(bits, pset, combinations, pointers=None, gain_span=None):
-    """Output samples of every (held rule, CIC order) from one tracker run,
-    equal to model.core.run_emission for each. The pointers of the run are
-    appended to the list pointers where one is given. With gain_span the
-    chains of the held rule ZERO take the advance gain of that span, and
-    each of them is also given without it under (held rule, order, None)."""
+def chain_outputs(bits, pset, combinations, pointers=None, gain_span=core.GAIN_SPAN,
+                  ungained=False, levels=None):
+    """Output samples of every (held rule, CIC order) from one tracker run.
+
+    The chains of the held rule ZERO take the advance gain over gain_span
+    steps, and None leaves it out. Every chain equals model.core.run_emission
+    with the same held rule, order and advance_gain_span, so (ZERO, 3) with
+    core.GAIN_SPAN is run_emission with its defaults, the RTL's chain. A
+    chain of the rule REPEAT equals run_emission with advance_gain_span=None,
+    because REPEAT has no zeros for the gain to make up. With ungained, each
+    chain of ZERO is also given without the gain under (held rule, order,
+    None). The pointers of the run are appended to pointers, and the largest
+    |y| after the gain of each chain that takes it to levels.
+    """
     window_bits = bits.shape[1]
     zero, pointer = core.run_trackers(bits, pset, window_bits, core.HELD_ZERO)
     if pointers is not None:
@@ -132,12 +140,18 @@ def chain_outputs(bits, pset, combinations, pointers=None, gain_span=None):
         samples = core.decimate(tracks[held], window_bits, order)
         fir = tables.FIR if order == 3 else tables.design_fir(order)
         weight = core.apodization_weights(pset, samples.shape[0])
-        outputs[(held, order)] = core.beam_output(samples, weight, fir)[3].astype(np.int16)
-        if gain_span is not None and held == core.HELD_ZERO:
+        gain = None
+        if held == core.HELD_ZERO and gain_span is not None:
             gain = core.advance_gain(pset, samples.shape[0], gain_span)
-            outputs[(held, order, None)] = outputs[(held, order)]
-            outputs[(held, order)] = core.beam_output(samples, weight, fir,
-                                                      gain)[3].astype(np.int16)
+        scaled = np.zeros((geometry.BEAMS, samples.shape[0]), dtype=np.int64)
+        out = core.beam_output(samples, weight, fir, gain, scaled)[3].astype(np.int16)
+        outputs[(held, order)] = out
+        if gain is not None and levels is not None:
+            levels.append(int(np.abs(scaled).max()))
+        if ungained and held == core.HELD_ZERO:
+            if gain is not None:
+                out = core.beam_output(samples, weight, fir)[3].astype(np.int16)
+            outputs[(held, order, None)] = out
     return outputs
 
 
@@ -149,7 +163,7 @@ def run_bit_exact(task):
     beams = [geometry.compile_beam(probe, geometry.Beam(math.radians(angle), f_number))
              for angle in angles]
     pset = geometry.ParameterSet(group_index, beams)
-    outputs = chain_outputs(bits, pset, _shared["combinations"])
+    outputs = chain_outputs(bits, pset, _shared["combinations"], gain_span=_shared["gain_span"])
 
     maxima = {}
     for (held, order), out in outputs.items():
@@ -294,9 +308,10 @@ def compiled_transmit(settings, count):
 
 def run_source(task):
     """Envelope maxima, their ranges and the window centres of every target
-    of one case with its targets moved by one step. The columns are ideal,
-    tracker delays, each chain of SOURCE_COMBINATIONS, then the first chain
-    with the gain of the held rule ZERO divided out."""
+    of one case with its targets moved by one step, and the largest |y|
+    after the advance gain. The columns are ideal, tracker delays, each
+    chain of SOURCE_COMBINATIONS, then the first chain without the advance
+    gain, as it is and with the gain of the held rule ZERO divided out."""
     case_index, step_index = task
     case = _shared["cases"][case_index]
     pset = _shared["source_sets"][case_index]
@@ -305,16 +320,17 @@ def run_source(task):
     signals = das.echo_signals(scatterers, WINDOW_BITS, case.source, ECHO_LEVEL)
     echo.check_range(signals, modulator.STABLE_LIMIT / modulator.FULL_SCALE)
     bits = modulator.modulate_signal(signals)
-    pointers = []
-    outputs = chain_outputs(bits, pset, SOURCE_COMBINATIONS, pointers, _shared.get("gain_span"))
+    pointers, levels = [], []
+    outputs = chain_outputs(bits, pset, SOURCE_COMBINATIONS, pointers, _shared["gain_span"],
+                            ungained=True, levels=levels)
     advance = pointer_advance(pointers[0], pset)
-    uncorrected = outputs.pop(SOURCE_COMBINATIONS[0] + (None,), outputs[SOURCE_COMBINATIONS[0]])
+    outputs["ungained"] = outputs.pop(SOURCE_COMBINATIONS[0] + (None,))
 
     envelopes = {combination: [np.abs(das.analytic(out[beam].astype(float), UPSAMPLE))
                                for beam in range(geometry.BEAMS)]
                  for combination, out in outputs.items()}
     elements = echo.element_positions()
-    columns = 3 + len(SOURCE_COMBINATIONS)
+    columns = 4 + len(SOURCE_COMBINATIONS)
     maxima = np.zeros((len(scatterers), columns))
     peaks = np.zeros((len(scatterers), columns))
     centres = np.zeros(len(scatterers))
@@ -341,17 +357,17 @@ def run_source(task):
             maxima[target, column], peaks[target, column] = measure.window_peak(
                 das.envelope(line_of_branch, segment, switch), segment, centre,
                 DEPTH_HALF_WINDOW)
-        for column, (held, order) in enumerate(SOURCE_COMBINATIONS, start=2):
+        for column, chain in enumerate(list(SOURCE_COMBINATIONS) + ["ungained"], start=2):
+            order = SOURCE_COMBINATIONS[0][1] if chain == "ungained" else chain[1]
             maxima[target, column], peaks[target, column] = measure.window_peak(
-                envelopes[(held, order)][line], bit_exact_ranges(order), centre,
-                DEPTH_HALF_WINDOW)
+                envelopes[chain][line], bit_exact_ranges(order), centre, DEPTH_HALF_WINDOW)
 
-        # the chosen chain without the advance gain, with the gain of the held rule divided out
+        # the chain without the advance gain, with the gain of the held rule ZERO divided out
         ranges = bit_exact_ranges(SOURCE_COMBINATIONS[0][1])
-        plain = np.abs(das.analytic(uncorrected[line].astype(float), UPSAMPLE))
+        plain = envelopes["ungained"][line]
         maxima[target, -1], peaks[target, -1] = measure.window_peak(
             plain / zero_gain(advance[line], ranges), ranges, centre, DEPTH_HALF_WINDOW)
-    return task, maxima, peaks, centres
+    return task, maxima, peaks, centres, max(levels, default=0)
 
 
 def run_coverage(case):
@@ -531,7 +547,7 @@ def excess_table(rows, combination):
     return "\n".join(lines)
 
 
-def source_plot(path, rows, profiles, offsets):
+def source_plot(path, rows, profiles, offsets, label):
     import matplotlib
     matplotlib.use("Agg")
     import matplotlib.pyplot as plt
@@ -542,15 +558,14 @@ def source_plot(path, rows, profiles, offsets):
     figure, axes = plt.subplots(2, 3, figsize=(10, 5.6), sharey=True)
     for axis, row in zip(axes.flat, shown):
         key = row["key"]
-        for values, colour, width, style, label in (
+        for values, colour, width, style, name in (
                 (profiles["ideal"][key], "0.3", 1.4, "-", "ideal DAS"),
                 (profiles["rounded"][key], "tab:blue", 0.8, "-", "DAS, tracker delays"),
-                (profiles[SOURCE_COMBINATIONS[0]][key], "tab:red", 0.9, "--",
-                 f"bit-exact ({SOURCE_COMBINATIONS[0][0]}, CIC{SOURCE_COMBINATIONS[0][1]})"),
-                (profiles["gain_removed"][key], "tab:green", 0.8, ":",
-                 "bit-exact, gain of ZERO divided out")):
+                (profiles[SOURCE_COMBINATIONS[0]][key], "tab:red", 0.9, "--", label),
+                (profiles["ungained"][key], "tab:green", 0.8, ":",
+                 "bit-exact without the advance gain")):
             axis.plot(offsets[key], 20 * np.log10(values / values.max()), color=colour,
-                      linewidth=width, linestyle=style, label=label)
+                      linewidth=width, linestyle=style, label=name)
         axis.set_title(f"{row['model']} {row['source_cm']} cm, {row['transmit_deg']} deg, "
                        f"{row['target_cm']} cm on line {row['line']}", fontsize=8)
         axis.set_ylim(-40, 2)
@@ -565,25 +580,43 @@ def source_plot(path, rows, profiles, offsets):
     plt.close(figure)
 
 
+def worst_row(rows, column):
+    """Row with the largest absolute value in column, or None."""
+    judged = [r for r in rows if r.get(column)]
+    return max(judged, key=lambda r: abs(float(r[column])), default=None)
+
+
+def within_bar(row, column):
+    return bool(row.get(column)) and abs(float(row[column])) <= BAR_DB
+
+
+def near_focus(row):
+    return row["model"] == FRONT and abs(float(row["target_cm"]) - row["source_cm"]) < 0.1
+
+
+def source_place(row):
+    return (f"{row['model']} {row['source_cm']} cm, {row['transmit_deg']} deg, "
+            f"{row['target_cm']} cm on line {row['line']}")
+
+
 def source_table(rows):
     lines = ["| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At "
-             "| REPEAT (dB) | Gain removed (dB) | Peak shift (L) | Least advance "
-             "| Least window margin (bits) |",
-             "|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|"]
+             "| Pass without gain | Without gain (dB) | REPEAT (dB) | Gain removed (dB) "
+             "| Peak shift (L) | Least advance | Least window margin (bits) |",
+             "|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|---:|---:|"]
     cases = []
     for row in rows:
         if (row["model"], row["source_cm"], row["transmit_deg"]) not in cases:
             cases.append((row["model"], row["source_cm"], row["transmit_deg"]))
 
     def largest(selected, column):
-        values = [abs(float(r[column])) for r in selected if r.get(column)]
-        return f"{max(values):.2f}" if values else ""
+        worst = worst_row(selected, column)
+        return f"{abs(float(worst[column])):.2f}" if worst else ""
 
     for model, distance, transmit in cases:
         selected = [r for r in rows if (r["model"], r["source_cm"], r["transmit_deg"])
                     == (model, distance, transmit)]
-        judged = [r for r in selected if r["difference_db"]]
-        worst = max(judged, key=lambda r: abs(float(r["difference_db"])), default=None)
+        worst = worst_row(selected, "difference_db")
         shifts = [int(r["peak_shift"]) for r in selected if r.get("peak_shift")]
         advances = [r["advance"] for r in selected if r.get("advance")]
         margins = [int(r["window_margin_bits"]) for r in selected if r["window_margin_bits"] != ""]
@@ -591,10 +624,45 @@ def source_table(rows):
         lines.append(f"| {model} {distance} cm | {transmit} | {len(selected)} "
                      f"| {sum(r['result'] == 'pass' for r in selected)} "
                      f"| {worst['difference_db'] if worst else ''} | {where} "
+                     f"| {sum(within_bar(r, 'ungained_difference_db') for r in selected)} "
+                     f"| {largest(selected, 'ungained_difference_db')} "
                      f"| {largest(selected, 'repeat_difference_db')} "
                      f"| {largest(selected, 'gain_removed_difference_db')} "
                      f"| {min(shifts, default='')} to {max(shifts, default='')} "
                      f"| {min(advances, default='')} | {min(margins, default='')} |")
+    return "\n".join(lines)
+
+
+def group_table(groups):
+    """Pass count and largest difference of each group of source targets,
+    with and without the advance gain and with the held rule REPEAT."""
+    lines = ["| Targets | Count | Pass | Largest difference (dB) | At | Pass without gain "
+             "| Without gain (dB) | Pass with REPEAT | REPEAT (dB) |",
+             "|---|---:|---:|---:|---|---:|---:|---:|---:|"]
+    for label, selected in groups:
+        worst = worst_row(selected, "difference_db")
+        cells = [label, str(len(selected)), str(sum(r["result"] == "pass" for r in selected)),
+                 worst["difference_db"] if worst else "", source_place(worst) if worst else ""]
+        for column in ("ungained_difference_db", "repeat_difference_db"):
+            worst = worst_row(selected, column)
+            cells += [str(sum(within_bar(r, column) for r in selected)),
+                      worst[column] if worst else ""]
+        lines.append("| " + " | ".join(cells) + " |")
+    return "\n".join(lines)
+
+
+def near_focus_table(rows):
+    lines = ["| Source | Transmit (deg) | Target (cm) | Line | Jump from target (L) "
+             "| Advance along the profile | With gain (dB) | Without gain (dB) | REPEAT (dB) "
+             "| Gain divided out (dB) | Result |",
+             "|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---|"]
+    for row in rows:
+        if near_focus(row) and "key" in row:
+            lines.append("| {model} {source_cm} cm | {transmit_deg} | {target_cm} | {line} "
+                         "| {jump_offset} | {advance_profile} | {difference_db} "
+                         "| {ungained_difference_db} | {repeat_difference_db} "
+                         "| {gain_removed_difference_db} | {result} |".format(
+                             **{"jump_offset": "", **row}))
     return "\n".join(lines)
 
 
@@ -612,20 +680,26 @@ def coverage_table(rows):
     return "\n".join(lines)
 
 
-def main(argv=None):
+def parse_arguments(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=Path, default=ROOT / "runs" / "focusing-study")
     parser.add_argument("--scratch", type=Path,
                         default=Path(os.environ.get("BUILD", ROOT / "build")) / "study")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
-    parser.add_argument("--advance-gain", type=int, metavar="STEPS",
-                        help="scale the source cases' chain of the held rule ZERO by the "
-                             "advance gain over this many steps (a multiple of 8)")
+    parser.add_argument("--advance-gain", type=int, default=core.GAIN_SPAN, metavar="STEPS",
+                        help="span of the advance gain of beams with a source in front, a "
+                             "multiple of 8 (default %(default)s, as in the RTL); 0 leaves "
+                             "the gain out")
     arguments = parser.parse_args(argv)
-    if arguments.advance_gain is not None and (arguments.advance_gain < core.DECIMATION
-                                               or arguments.advance_gain % core.DECIMATION):
-        parser.error("--advance-gain must be a positive multiple of 8")
-    _shared["gain_span"] = arguments.advance_gain
+    if arguments.advance_gain < 0 or arguments.advance_gain % core.DECIMATION:
+        parser.error("--advance-gain must be 0 or a positive multiple of 8")
+    arguments.gain_span = arguments.advance_gain or None
+    return arguments
+
+
+def main(argv=None):
+    arguments = parse_arguments(argv)
+    _shared["gain_span"] = arguments.gain_span
     started = time.time()
 
     # echoes and bits of the plane-wave sectors, shared by every emission
@@ -736,10 +810,10 @@ def main(argv=None):
     # source profiles per case and target
     steps = 2 * TARGET_STEPS + 1
     shifts = TARGET_STEP * (np.arange(steps) - TARGET_STEPS)
-    kinds = ["ideal", "rounded"] + list(SOURCE_COMBINATIONS) + ["gain_removed"]
+    kinds = ["ideal", "rounded"] + list(SOURCE_COMBINATIONS) + ["ungained", "gain_removed"]
     profiles = {kind: {} for kind in kinds}
     peak_ranges, centres = {}, {}
-    for (c, step), maxima, peaks, window_centres in source_results:
+    for (c, step), maxima, peaks, window_centres, _ in source_results:
         for target in range(maxima.shape[0]):
             for column, kind in enumerate(kinds):
                 profiles[kind].setdefault((c, target), np.zeros(steps))[step] = \
@@ -760,7 +834,7 @@ def main(argv=None):
                    "target_cm": f"{range_m * 100:.2f}"}
             if c in refused:
                 row.update(result=f"miss (refused by the compiler: {refused[c]})",
-                           difference_db="", repeat_difference_db="",
+                           difference_db="", ungained_difference_db="", repeat_difference_db="",
                            gain_removed_difference_db="", window_margin_bits="")
                 source_rows.append(row)
                 continue
@@ -774,14 +848,15 @@ def main(argv=None):
             row.update(figures(profiles["ideal"][key], profiles[chosen_source][key],
                                offsets[key], bounds, profiles["rounded"][key]))
             row["peak_shift"] = f"{peak_ranges[key][2] - peak_ranges[key][0]:+.0f}"
-            for kind, name in ((SOURCE_COMBINATIONS[1], "repeat"),
+            ideal = measure.peak_sidelobe(profiles["ideal"][key], np.radians(offsets[key]),
+                                          *bounds)
+            for kind, name in ((SOURCE_COMBINATIONS[1], "repeat"), ("ungained", "ungained"),
                                ("gain_removed", "gain_removed")):
                 try:
                     other = measure.peak_sidelobe(profiles[kind][key], np.radians(offsets[key]),
                                                   *bounds)
                     row[f"{name}_psl_db"] = f"{other.psl_db:.2f}"
-                    row[f"{name}_difference_db"] = \
-                        f"{other.psl_db - float(row['ideal_psl_db']):+.2f}"
+                    row[f"{name}_difference_db"] = f"{other.psl_db - ideal.psl_db:+.2f}"
                 except measure.ProfileError as error:
                     row[f"{name}_psl_db"], row[f"{name}_difference_db"] = f"({error})", ""
 
@@ -817,9 +892,10 @@ def main(argv=None):
               "null_left_deg", "null_right_deg", "ideal_psl_db", "ideal_sidelobe_deg",
               "rounded_psl_db", "rounded_excess_db", "bit_exact_psl_db",
               "bit_exact_sidelobe_deg", "difference_db", "excess_db", "rms_db",
-              "repeat_psl_db", "repeat_difference_db", "gain_removed_psl_db",
-              "gain_removed_difference_db", "peak_shift", "advance", "advance_profile",
-              "jump_offset", "window_margin_bits", "result"]
+              "ungained_psl_db", "ungained_difference_db", "repeat_psl_db",
+              "repeat_difference_db", "gain_removed_psl_db", "gain_removed_difference_db",
+              "peak_shift", "advance", "advance_profile", "jump_offset", "window_margin_bits",
+              "result"]
     with open(arguments.output / "sources.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=fields, extrasaction="ignore")
         writer.writeheader()
@@ -850,8 +926,11 @@ def main(argv=None):
     chosen = (core.HELD_RULE, core.CIC_ORDER)
     plot(arguments.output / "profiles.png", angles, profiles_ideal, profiles_rounded,
          profiles_exact[chosen], F_NUMBERS[-1], f"bit-exact ({chosen[0]}, CIC{chosen[1]})")
+    gain_note = (f", advance gain over {arguments.gain_span} steps" if arguments.gain_span
+                 else ", without the advance gain")
     source_plot(arguments.output / "sources.png", [r for r in source_rows if "key" in r],
-                profiles, offsets)
+                profiles, offsets,
+                f"bit-exact ({chosen_source[0]}, CIC{chosen_source[1]}{gain_note})")
 
     others = [c for c in combinations if c != chosen]
     print()
@@ -868,12 +947,25 @@ def main(argv=None):
     print(excess_table(rows, chosen))
     print()
 
-    gain_note = ("" if arguments.advance_gain is None
-                 else f", advance gain over {arguments.advance_gain} steps")
     print(f"virtual sources, held rule {chosen_source[0]}, CIC order {chosen_source[1]}"
           f"{gain_note}")
     print(source_table(source_rows))
     print()
+    print(group_table([("away from a focus", [r for r in source_rows if not near_focus(r)]),
+                       ("0.6 mm from a focus", [r for r in source_rows if near_focus(r)])]))
+    print()
+    by_source = {}
+    for row in source_rows:
+        by_source.setdefault(f"{row['model']} {row['source_cm']} cm", []).append(row)
+    print(group_table(list(by_source.items())))
+    print()
+    print("targets 0.6 mm from a focus")
+    print(near_focus_table(source_rows))
+    print()
+    if arguments.gain_span:
+        level = max(result[-1] for result in source_results)
+        print(f"largest |y| after the advance gain: {level} of {core.SCALED_LIMIT - 1}")
+        print()
     print("first range at which a line reads past the window")
     print(coverage_table(coverage_rows))
     print()

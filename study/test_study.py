@@ -1,3 +1,5 @@
+import contextlib
+import io
 import math
 import unittest
 
@@ -373,6 +375,23 @@ class SourceChainTest(unittest.TestCase):
         plane_range = self.bit_exact_peak(bits, None, plane, centre)[1]
         self.assertGreater(abs(plane_range - ideal_range), 40)
 
+    def test_chain_outputs_equal_run_emission(self):
+        bits = self.bits[self.shifts.size // 2]
+        combinations = [(core.HELD_ZERO, 3), (core.HELD_REPEAT, 3)]
+        levels = []
+        outputs = run_study.chain_outputs(bits, self.pset, combinations, ungained=True,
+                                          levels=levels)
+        out, stages = core.run_emission(bits, self.pset, self.window, stages=True)
+        np.testing.assert_array_equal(outputs[(core.HELD_ZERO, 3)], out)
+        self.assertEqual(levels, [int(np.abs(stages["y_gained"]).max())])
+
+        ungained = core.run_emission(bits, self.pset, self.window, advance_gain_span=None)
+        np.testing.assert_array_equal(outputs[(core.HELD_ZERO, 3, None)], ungained)
+        self.assertFalse(np.array_equal(out, ungained))
+        repeat = core.run_emission(bits, self.pset, self.window, held_rule=core.HELD_REPEAT,
+                                   advance_gain_span=None)
+        np.testing.assert_array_equal(outputs[(core.HELD_REPEAT, 3)], repeat)
+
     def test_compiled_branches(self):
         count = 3000
         for settings in self.pset.beams:
@@ -382,6 +401,17 @@ class SourceChainTest(unittest.TestCase):
             np.testing.assert_array_equal(u, settings.transmit(rho))
         closest = das.closest_range(self.line_rad, self.case.source)
         self.assertLessEqual(abs(self.pset.beams[self.line].jump_rho - closest), 1.0)
+
+
+class ArgumentTest(unittest.TestCase):
+
+    def test_advance_gain(self):
+        self.assertEqual(run_study.parse_arguments([]).gain_span, core.GAIN_SPAN)
+        self.assertEqual(run_study.parse_arguments(["--advance-gain", "16"]).gain_span, 16)
+        self.assertIsNone(run_study.parse_arguments(["--advance-gain", "0"]).gain_span)
+        for span in ("12", "-8"):
+            with contextlib.redirect_stderr(io.StringIO()), self.assertRaises(SystemExit):
+                run_study.parse_arguments(["--advance-gain", span])
 
 
 class CoverageTest(unittest.TestCase):

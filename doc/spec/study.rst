@@ -58,6 +58,8 @@ The bar does not separate the four, so the choice rests on the sidelobe excess. 
 
 The largest excess of the chosen chain (2.18 dB at 1 cm, 30 degrees, F = 2) comes mostly from the whole-bit delays of the trackers. A DAS that reads the sample (u + v + 1) div 2 with v rounded to L, and has no other quantization, already shows 1.65 dB there.
 
+The sources in front keep this choice only together with the advance gain (see `Result with virtual sources`_).
+
 Virtual sources
 ~~~~~~~~~~~~~~~
 
@@ -87,19 +89,21 @@ The PSL cannot see an error of the transmit term, because u is common to the 32 
 Result with virtual sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 141 source targets that are not near a focus meet the bar, with a largest difference of 0.73 dB. Of the 18 targets 0.6 mm from a focus, on lines that pass it at 1.5 spacings, 14 miss the bar by 2.06 to 3.40 dB. The DAS with tracker delays stays within 0.44 dB of the ideal on every target, and every bit-exact peak lies -2 to 6 L from the ideal one.
+The bit-exact chain of the source cases is that of the RTL: held rule ZERO, order 3 and the advance gain over 24 steps on every beam with a source in front (see `Advance gain`_), which is ``model.core.run_emission`` with its defaults. All 159 source targets meet the bar. The 141 targets away from a focus are within 0.73 dB of the ideal PSL, and the 18 targets 0.6 mm from a focus within 1.20 dB. The DAS with tracker delays stays within 0.44 dB of the ideal on every target, and every bit-exact peak lies -2 to 6 L from the ideal one. On the study's echoes y after the gain reaches 57,872, below the clamp at 131,071.
 
-The cause is the held-bit rule. Along a line that passes a source in front at a distance d, u grows more and more slowly toward the point closest to S (du / drho = (a - rho) / \|P - S\|, with a that point's range), so there the pointer advances on about every second step only. With the rule ZERO every step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. It falls from 1 to one half at the jump and returns to 1 within a few d on either side. A moved target is imaged at another range and so with another gain. Along the profiles of the 18 targets the advance runs from 0.50 to 0.93, and the sidelobes rise on the side that moves the target away from the jump. With that gain divided out of the bit-exact envelope every one of the 18 is within 1.07 dB. REPEAT keeps the gain at 1 but repeats bits, which raises the noise floor, and misses 5 of the 18 by up to 3.82 dB.
+The gain makes up for the held-bit rule. Along a line that passes a source in front at a distance d, u grows more and more slowly toward the point closest to S (du / drho = (a - rho) / \|P - S\|, with a that point's range), so there the pointer advances on about every second step only. With the rule ZERO every step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. It falls from 1 to one half at the jump and returns to 1 within a few d on either side. A moved target is imaged at another range and so with another gain. Along the profiles of the 18 targets near a focus, on lines that pass it at 1.5 spacings, the fraction runs from 0.50 to 0.93. Without the gain the sidelobes rise on the side that moves the target away from the jump, and 14 of the 18 miss the bar by 2.06 to 3.40 dB. With the fraction measured from the pointers divided out of the envelope every one of the 18 is within 1.07 dB, and the advance gain, which estimates the fraction from the beam's own du, brings them within 1.20 dB.
 
-=============  ===============  ============  ===================================  ========================
-Source         Targets          Pass          Largest difference, ZERO (dB)        Gain divided out (dB)
-=============  ===============  ============  ===================================  ========================
-front 2 cm     33               31            2.23                                 1.07
-front 4 cm     33               27            2.85                                 0.77
-front 6 cm     33               27            3.40                                 0.70
-behind 1 cm    30               30            0.55                                 0.55
-behind 2 cm    30               30            0.56                                 0.56
-=============  ===============  ============  ===================================  ========================
+REPEAT keeps the gain of the chain at 1 and needs no correction, but it repeats bits, which raises the noise floor, and it misses 5 of the 18 by up to 3.82 dB. The held-bit rule therefore stays ZERO, with the advance gain on every beam with a source in front.
+
+=============  =======  ====  ==========================  ====================  =====================  ====================  ====================
+Source         Targets  Pass  Largest difference (dB)     Pass without gain     Without gain (dB)      Pass with REPEAT      REPEAT (dB)
+=============  =======  ====  ==========================  ====================  =====================  ====================  ====================
+front 2 cm     33       33    1.20                        31                    2.23                   31                    2.38
+front 4 cm     33       33    0.74                        27                    2.85                   33                    1.89
+front 6 cm     33       33    0.80                        27                    3.40                   30                    3.82
+behind 1 cm    30       30    0.55                        30                    0.55                   30                    0.56
+behind 2 cm    30       30    0.56                        30                    0.56                   30                    0.55
+=============  =======  ====  ==========================  ====================  =====================  ====================  ====================
 
 Window coverage
 ~~~~~~~~~~~~~~~

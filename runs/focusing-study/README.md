@@ -1,86 +1,97 @@
 # Focusing study
 
-The study compares the lateral peak sidelobe level (PSL) of the bit-exact model with an ideal floating-point delay-and-sum (DAS) of the same echoes, against a bar of 2 dB for every target. This run adds the virtual transmit sources of the second release to the plane-wave cases of the first. There are 15 source cases: sources in front at 2, 4 and 6 cm and behind at 1 and 2 cm, each with transmit lines at 0, 22.5 and 40.1 degrees. Every case has four receive lines at the two-way Nyquist spacing of 1/24 in sin(angle) and 10 or 11 point targets from 1 to 10 cm, with targets 0.6 mm before and after each focal depth on the two outer lines. The method is given in the Receive beamformer prototype specification, section Focusing study.
+The study compares the lateral peak sidelobe level (PSL) of the bit-exact model with an ideal floating-point delay-and-sum (DAS) of the same echoes, against a bar of 2 dB for every target. The bit-exact chain is that of the RTL: held rule ZERO, a third-order decimator, and the advance gain over 24 steps on every beam with a source in front, which is `model.core.run_emission` with its defaults. The plane-wave cases are those of the first release. There are 15 source cases: sources in front at 2, 4 and 6 cm and behind at 1 and 2 cm, each with transmit lines at 0, 22.5 and 40.1 degrees. Every case has four receive lines at the two-way Nyquist spacing of 1/24 in sin(angle) and 10 or 11 point targets from 1 to 10 cm, with targets 0.6 mm before and after each focal depth on the two outer lines. The method is given in the Receive beamformer prototype specification, section Focusing study.
 
-Command (from the repository root, on the second-release model with A = 1,024, before its commit on top of 81915bd):
-
-```
-make study        # python3 study/run_study.py
-```
-
-It writes figures.csv (plane-wave cases), sources.csv, coverage.csv, profiles.png and sources.png here and the raw profiles to $(BUILD)/study/profiles.npz. The recorded run took 9 min 40 s on 15 processes (46.7 CPU minutes) while other jobs kept the load average between 22 and 48. A second run into a scratch folder, at a load average of 13 to 20, took 5 min 53 s and wrote the same three tables byte for byte. The 124 plane-wave emissions now take one tracker run each for all four chains, and the 375 source emissions take about two thirds of the time. The last lines of the recorded run:
+Command (from the repository root, on the model and study files of commit 172f33e and the study script of the commit that follows it, run from the working tree before either was committed):
 
 ```
-virtual sources, 375 emissions: 568.9 s
-MISS front 6 cm 0.0 deg, 5.94 cm on line 0: +3.40 dB, miss
-run time 579 s on 15 processes
-FAIL: zero held bits, CIC3, 0 of 40 plane-wave targets and 14 of 159 source targets outside 2 dB
+python3 study/run_study.py --jobs 12 --scratch $SCRATCH
+```
+
+$SCRATCH was a cache folder outside the tree. `make study` runs the same with up to 15 processes and the scratch folder $(BUILD)/study. The run writes figures.csv (plane-wave cases), sources.csv, coverage.csv, profiles.png and sources.png here and the raw profiles to profiles.npz in the scratch folder. It took 6 min 37 s on 12 processes (49 CPU minutes) while other jobs kept the load average between 14 and 20. Lines from the run, ending with its last two:
+
+```
+bit-exact chain, 124 emissions, 4 chains each: 78.2 s
+virtual sources, 375 emissions: 386.5 s
+largest |y| after the advance gain: 57872 of 131071
+run time 396 s on 12 processes
+PASS: zero held bits, CIC3, 0 of 40 plane-wave targets and 0 of 159 source targets outside 2 dB, advance gain over 24 steps
 ```
 
 ## Result
 
-| Cases | Targets | Pass | Miss | Largest difference (dB) | At |
-|---|---:|---:|---:|---:|---|
-| plane wave | 40 | 40 | 0 | 0.72 | F = 2, 0 deg, 1 cm |
-| sources, away from a focus | 141 | 141 | 0 | 0.73 | front 2 cm, 0 deg, 6 cm on line 2 |
-| sources, 0.6 mm from a focus | 18 | 4 | 14 | 3.40 | front 6 cm, 0 deg, 5.94 cm on line 0 |
+Every target meets the bar. The gain acts only on beams with a source in front, so the plane-wave figures are the same with and without it.
 
-The plane-wave figures did not move with A = 1,024. figures.csv and profiles.png are byte for byte those of the first release's run, because the lag only shifts the steps. No target reads past the window, and the DAS with the trackers' integer delays stays within 0.44 dB of the ideal PSL on every source target. The bit-exact peak of every source target lies 2 to 6 L deeper than the ideal one, of which 2 L is the modulator's delay. `make study` therefore exits with a failure for the 14 targets below, which are listed, not removed.
+| Cases | Targets | Pass | Largest difference (dB) | At | Pass without the gain | Without the gain (dB) | Pass with REPEAT | REPEAT (dB) |
+|---|---:|---:|---:|---|---:|---:|---:|---:|
+| plane wave | 40 | 40 | +0.72 | F = 2, 0 deg, 1 cm | 40 | +0.72 | 40 | +0.75 |
+| sources, away from a focus | 141 | 141 | +0.73 | front 2 cm, 0 deg, 6.00 cm on line 2 | 141 | +0.73 | 141 | +1.58 |
+| sources, 0.6 mm from a focus | 18 | 18 | +1.20 | front 2 cm, 22.5 deg, 1.94 cm on line 3 | 4 | +3.40 | 13 | +3.82 |
 
-| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At | REPEAT (dB) | Gain removed (dB) | Peak shift (L) | Least advance | Least window margin (bits) |
-|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|
-| front 2 cm | 0.0 | 11 | 11 | +1.67 | 2.06 cm, line 3 | 1.11 | 0.73 | 2 to 4 | 0.71 | 378 |
-| front 2 cm | 22.5 | 11 | 11 | +1.59 | 2.06 cm, line 0 | 2.37 | 1.07 | 0 to 4 | 0.70 | 240 |
-| front 2 cm | 40.1 | 11 | 9 | +2.23 | 2.06 cm, line 3 | 2.12 | 0.36 | 0 to 2 | 0.65 | 195 |
-| front 4 cm | 0.0 | 11 | 9 | +2.41 | 4.06 cm, line 3 | 1.85 | 0.62 | 2 to 4 | 0.61 | 377 |
-| front 4 cm | 22.5 | 11 | 9 | +2.85 | 4.06 cm, line 0 | 1.89 | 0.60 | -2 to 4 | 0.59 | 227 |
-| front 4 cm | 40.1 | 11 | 9 | +2.76 | 3.94 cm, line 0 | 1.72 | 0.77 | 2 to 2 | 0.58 | 179 |
-| front 6 cm | 0.0 | 11 | 9 | +3.40 | 5.94 cm, line 0 | 2.44 | 0.70 | 0 to 4 | 0.56 | 375 |
-| front 6 cm | 22.5 | 11 | 9 | +3.12 | 6.06 cm, line 0 | 3.82 | 0.49 | 2 to 4 | 0.56 | 203 |
-| front 6 cm | 40.1 | 11 | 9 | +2.69 | 5.94 cm, line 0 | 3.22 | 0.66 | 2 to 6 | 0.54 | 146 |
-| behind 1 cm | 0.0 | 10 | 10 | +0.50 | 1.00 cm, line 1 | 0.49 | 0.48 | 2 to 2 | 0.99 | 379 |
-| behind 1 cm | 22.5 | 10 | 10 | +0.41 | 9.00 cm, line 2 | 0.45 | 0.40 | 0 to 2 | 1.00 | 250 |
-| behind 1 cm | 40.1 | 10 | 10 | +0.55 | 4.00 cm, line 2 | 0.56 | 0.55 | 0 to 2 | 1.00 | 209 |
-| behind 2 cm | 0.0 | 10 | 10 | +0.44 | 4.00 cm, line 0 | 0.42 | 0.44 | 2 to 2 | 1.00 | 379 |
-| behind 2 cm | 22.5 | 10 | 10 | +0.42 | 6.00 cm, line 3 | 0.43 | 0.42 | 2 to 2 | 1.00 | 253 |
-| behind 2 cm | 40.1 | 10 | 10 | +0.56 | 9.00 cm, line 3 | 0.55 | 0.56 | 2 to 2 | 1.00 | 213 |
+figures.csv, coverage.csv and profiles.png were written byte for byte equal to the committed ones (cmp), which are those of the first release's run. No target reads past the window. The DAS with tracker delays stays within 0.44 dB of the ideal PSL on every source target, and the bit-exact peak of every source target lies -2 to +6 L from the ideal one (positive is deeper), of which 2 L is the modulator's delay. On the study's echoes y after the gain reaches 57,872, well inside the clamp at 131,071.
 
-REPEAT and gain removed give the largest difference of the case with the held rule REPEAT and with the gain of ZERO divided out of the bit-exact envelope. The advance is the mean pointer advance per step of the target's line over its pulse, and the window margin is the distance of the largest pointer of its depth window from the last bit of the window.
+| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At | Pass without gain | Without gain (dB) | REPEAT (dB) | Gain removed (dB) | Peak shift (L) | Least advance | Least window margin (bits) |
+|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|---:|---:|
+| front 2 cm | 0.0 | 11 | 11 | +0.80 | 1.94 cm, line 0 | 11 | 1.67 | 1.11 | 0.72 | 2 to 2 | 0.71 | 378 |
+| front 2 cm | 22.5 | 11 | 11 | +1.20 | 1.94 cm, line 3 | 11 | 1.59 | 2.38 | 1.07 | 0 to 2 | 0.70 | 240 |
+| front 2 cm | 40.1 | 11 | 11 | +0.36 | 3.00 cm, line 1 | 9 | 2.23 | 2.12 | 0.36 | 0 to 2 | 0.65 | 195 |
+| front 4 cm | 0.0 | 11 | 11 | +0.63 | 9.00 cm, line 1 | 9 | 2.41 | 1.85 | 0.63 | 2 to 4 | 0.61 | 377 |
+| front 4 cm | 22.5 | 11 | 11 | +0.63 | 4.06 cm, line 0 | 9 | 2.85 | 1.89 | 0.60 | -2 to 4 | 0.59 | 227 |
+| front 4 cm | 40.1 | 11 | 11 | -0.74 | 3.94 cm, line 0 | 9 | 2.76 | 1.73 | 0.77 | 2 to 4 | 0.58 | 179 |
+| front 6 cm | 0.0 | 11 | 11 | +0.80 | 5.94 cm, line 0 | 9 | 3.40 | 2.45 | 0.71 | 0 to 4 | 0.56 | 375 |
+| front 6 cm | 22.5 | 11 | 11 | +0.40 | 6.06 cm, line 0 | 9 | 3.12 | 3.82 | 0.49 | 2 to 6 | 0.56 | 203 |
+| front 6 cm | 40.1 | 11 | 11 | -0.53 | 6.06 cm, line 3 | 9 | 2.69 | 3.22 | 0.66 | 2 to 6 | 0.54 | 146 |
+| behind 1 cm | 0.0 | 10 | 10 | +0.50 | 1.00 cm, line 1 | 10 | 0.50 | 0.49 | 0.48 | 2 to 2 | 0.99 | 379 |
+| behind 1 cm | 22.5 | 10 | 10 | +0.41 | 9.00 cm, line 2 | 10 | 0.41 | 0.45 | 0.41 | 0 to 2 | 1.00 | 250 |
+| behind 1 cm | 40.1 | 10 | 10 | +0.55 | 4.00 cm, line 2 | 10 | 0.55 | 0.56 | 0.55 | 0 to 2 | 1.00 | 209 |
+| behind 2 cm | 0.0 | 10 | 10 | +0.44 | 4.00 cm, line 0 | 10 | 0.44 | 0.42 | 0.44 | 2 to 2 | 1.00 | 379 |
+| behind 2 cm | 22.5 | 10 | 10 | +0.42 | 6.00 cm, line 3 | 10 | 0.42 | 0.43 | 0.42 | 2 to 2 | 1.00 | 253 |
+| behind 2 cm | 40.1 | 10 | 10 | +0.56 | 9.00 cm, line 3 | 10 | 0.56 | 0.55 | 0.56 | 2 to 2 | 1.00 | 213 |
 
-## Misses near a focus
+The column Without gain is the same chain with the gain left out (`run_emission(..., advance_gain_span=None)`), and REPEAT is the held rule REPEAT, which takes no gain. Gain removed is the chain without the gain with its advance fraction, measured from the pointers of the same run, divided out of the envelope. The advance is the mean pointer advance per step of the target's line over its pulse, and the window margin is the distance of the largest pointer of its depth window from the last bit of the window. Sources behind are untouched by the gain, and their figures are those of the chain without it.
 
-Every miss is a target 0.6 mm from a focus in front, on an outer line, which passes the focus at 1.5 line spacings (w_j = 325 to 441 at 2 cm and 974 to 1,321 at 6 cm). On such a line u grows ever more slowly toward the point closest to S and stops there, so near the jump the pointers advance on about every second step. With the held rule ZERO a step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. A target moved across its line is imaged at another range, where that fraction differs (0.50 to 0.93 along these profiles), and the sidelobes on the side that moves it away from the jump rise by up to 3.4 dB against the ideal DAS. Dividing the gain, taken from the pointers of the same run, out of the bit-exact envelope brings all 18 within 1.07 dB. REPEAT keeps the gain but repeats bits, which raises the noise, and misses 5 of the 18. The cause is the held-bit rule, and neither rule meets the bar there. A fix would have to weight each image point by its advance (for example through the beam's own transmit increments), which is a change of the model and the RTL, not of the study.
+The chain without the gain gives exactly the PSL differences of the previous record (commit 386e6c6), in which it was the chosen chain, for all 159 source targets. The differences of REPEAT and of the gain removed are now taken against the unrounded ideal PSL, as those of the chosen chain always were, so 81 of them moved by 0.01 dB against that record (front 2 cm at 22.5 degrees, 2.06 cm: REPEAT +2.37 before and +2.38 now). No pass or miss changed.
 
-| Source | Transmit (deg) | Target (cm) | Line | Jump from target (L) | Advance along the profile | ZERO (dB) | REPEAT (dB) | ZERO, gain divided out (dB) | Result |
-|---|---:|---:|---:|---:|---|---:|---:|---:|---|
-| front 2 cm | 0.0 | 1.94 | 0 | +146 | 0.50 to 0.91 | +1.29 | +0.67 | +0.66 | pass |
-| front 2 cm | 0.0 | 2.06 | 3 | -166 | 0.50 to 0.91 | +1.67 | +1.11 | +0.12 | pass |
-| front 2 cm | 22.5 | 1.94 | 3 | +144 | 0.50 to 0.91 | +1.25 | +1.86 | +1.07 | pass |
-| front 2 cm | 22.5 | 2.06 | 0 | -168 | 0.50 to 0.91 | +1.59 | +2.37 | +0.11 | pass |
-| front 2 cm | 40.1 | 1.94 | 0 | +140 | 0.50 to 0.90 | +2.06 | +2.12 | -0.27 | miss |
-| front 2 cm | 40.1 | 2.06 | 3 | -175 | 0.50 to 0.93 | +2.23 | +0.99 | +0.16 | miss |
-| front 4 cm | 0.0 | 3.94 | 0 | +135 | 0.53 to 0.89 | +2.25 | +0.62 | -0.21 | miss |
-| front 4 cm | 0.0 | 4.06 | 3 | -176 | 0.52 to 0.89 | +2.41 | +1.85 | -0.31 | miss |
-| front 4 cm | 22.5 | 3.94 | 3 | +131 | 0.50 to 0.88 | +2.39 | +1.64 | -0.47 | miss |
-| front 4 cm | 22.5 | 4.06 | 0 | -178 | 0.50 to 0.89 | +2.85 | +1.89 | +0.60 | miss |
-| front 4 cm | 40.1 | 3.94 | 0 | +123 | 0.50 to 0.85 | +2.76 | +1.72 | -0.77 | miss |
-| front 4 cm | 40.1 | 4.06 | 3 | -193 | 0.50 to 0.91 | +2.23 | +0.86 | -0.14 | miss |
-| front 6 cm | 0.0 | 5.94 | 0 | +125 | 0.50 to 0.85 | +3.40 | +2.44 | +0.70 | miss |
-| front 6 cm | 0.0 | 6.06 | 3 | -186 | 0.50 to 0.89 | +2.70 | +1.01 | -0.10 | miss |
-| front 6 cm | 22.5 | 5.94 | 3 | +119 | 0.50 to 0.87 | +2.55 | +3.82 | -0.39 | miss |
-| front 6 cm | 22.5 | 6.06 | 0 | -190 | 0.50 to 0.89 | +3.12 | +1.55 | +0.49 | miss |
-| front 6 cm | 40.1 | 5.94 | 0 | +107 | 0.50 to 0.85 | +2.69 | +3.22 | +0.16 | miss |
-| front 6 cm | 40.1 | 6.06 | 3 | -212 | 0.50 to 0.91 | +2.34 | -0.46 | -0.66 | miss |
+A second run with `--advance-gain 0` into a scratch folder took 7 min 28 s at a load average near 22. It ended with `FAIL: zero held bits, CIC3, 0 of 40 plane-wave targets and 14 of 159 source targets outside 2 dB, without the advance gain`, and its figures.csv, coverage.csv and profiles.png and the chosen chain's columns of sources.csv equal the previous record.
 
-sources.png shows the six source targets with the largest difference, each with the ideal DAS, the DAS with tracker delays, the bit-exact chain and the bit-exact chain with the gain divided out.
+A repeat of the recorded command with the final script, into a scratch folder, took 4 min 46 s and wrote the same five files byte for byte.
 
-The jump itself was ruled out with a scratch script that is not kept. For the two targets of front 6 cm at 0 degrees it rebuilt each channel's bits after the jump from the modulator state that the stream would have had without it. That state differs by 0.8 to 1.1 of full scale (RMS over the channels), yet the differences stayed at +3.41 and +2.85 dB. For the target moved 0.95 to 3.8 degrees into the jump, carrying the state over lowered the largest bit-exact value of the window from 22.6 to 27.4 dB below the target's peak to 25.9 to 29.9 dB below it.
+## Why beams with a source in front take a gain
 
-On the side that moves a target into the jump, the ideal profile falls below -40 dB, because no image point of the line has that arrival time. The bit-exact profile keeps a floor 15 to 29 dB below its peak there (sources.png). It does not set the PSL of these 18 targets, and its parts (held bits at half rate, the splice, the decimator's spread across the jump) were not separated further.
+Without the gain the chain misses 14 of the 18 targets 0.6 mm from a focus in front, by 2.06 to 3.40 dB, while all 141 targets away from a focus pass. Every miss lies on an outer line, which passes the focus at 1.5 line spacings. On such a line u grows ever more slowly toward the point closest to S and stops there, so near the jump the pointers advance on about every second step. With the held rule ZERO a step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. A target moved across its line is imaged at another range, where that fraction differs (0.50 to 0.93 along these profiles), and the sidelobes on the side that moves it away from the jump rise by up to 3.4 dB against the ideal DAS. Dividing the measured fraction out of the envelope brings all 18 within 1.07 dB. REPEAT keeps the gain at 1 but repeats bits, which raises the noise, and misses 5 of the 18 by up to 3.82 dB.
+
+The advance gain estimates the fraction as (1 + c / 24) / 2 from the count c of du = 1 over the 24 steps that end with the decimation block of each sample, and multiplies y by its inverse ahead of the compensation filter. v advances on nearly every step of these lines, so the beam's own du is enough and no pointer is needed. With the gain all 18 pass, the largest difference being +1.20 dB. That target (front 2 cm, 22.5 degrees, 1.94 cm on line 3) is at +1.25 dB without the gain and +1.07 dB with the fraction divided out, so its difference does not come from the advance, and it was not separated further.
+
+| Source | Transmit (deg) | Target (cm) | Line | Jump from target (L) | Advance along the profile | With gain (dB) | Without gain (dB) | REPEAT (dB) | Gain divided out (dB) | Result |
+|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---|
+| front 2 cm | 0.0 | 1.94 | 0 | +146 | 0.50 to 0.91 | +0.80 | +1.29 | +0.67 | +0.66 | pass |
+| front 2 cm | 0.0 | 2.06 | 3 | -166 | 0.50 to 0.91 | +0.24 | +1.67 | +1.11 | +0.12 | pass |
+| front 2 cm | 22.5 | 1.94 | 3 | +144 | 0.50 to 0.91 | +1.20 | +1.25 | +1.86 | +1.07 | pass |
+| front 2 cm | 22.5 | 2.06 | 0 | -168 | 0.50 to 0.91 | +0.16 | +1.59 | +2.38 | +0.12 | pass |
+| front 2 cm | 40.1 | 1.94 | 0 | +140 | 0.50 to 0.90 | -0.20 | +2.06 | +2.12 | -0.27 | pass |
+| front 2 cm | 40.1 | 2.06 | 3 | -175 | 0.50 to 0.93 | +0.03 | +2.23 | +1.00 | +0.16 | pass |
+| front 4 cm | 0.0 | 3.94 | 0 | +135 | 0.53 to 0.89 | -0.29 | +2.25 | +0.63 | -0.21 | pass |
+| front 4 cm | 0.0 | 4.06 | 3 | -176 | 0.52 to 0.89 | -0.12 | +2.41 | +1.85 | -0.31 | pass |
+| front 4 cm | 22.5 | 3.94 | 3 | +131 | 0.50 to 0.88 | -0.56 | +2.39 | +1.64 | -0.47 | pass |
+| front 4 cm | 22.5 | 4.06 | 0 | -178 | 0.50 to 0.89 | +0.63 | +2.85 | +1.89 | +0.60 | pass |
+| front 4 cm | 40.1 | 3.94 | 0 | +123 | 0.50 to 0.85 | -0.74 | +2.76 | +1.73 | -0.77 | pass |
+| front 4 cm | 40.1 | 4.06 | 3 | -193 | 0.50 to 0.91 | -0.06 | +2.23 | +0.87 | -0.13 | pass |
+| front 6 cm | 0.0 | 5.94 | 0 | +125 | 0.50 to 0.85 | +0.80 | +3.40 | +2.45 | +0.71 | pass |
+| front 6 cm | 0.0 | 6.06 | 3 | -186 | 0.50 to 0.89 | +0.18 | +2.70 | +1.01 | -0.10 | pass |
+| front 6 cm | 22.5 | 5.94 | 3 | +119 | 0.50 to 0.87 | -0.18 | +2.55 | +3.82 | -0.38 | pass |
+| front 6 cm | 22.5 | 6.06 | 0 | -190 | 0.50 to 0.89 | +0.40 | +3.12 | +1.55 | +0.49 | pass |
+| front 6 cm | 40.1 | 5.94 | 0 | +107 | 0.50 to 0.85 | +0.32 | +2.69 | +3.22 | +0.16 | pass |
+| front 6 cm | 40.1 | 6.06 | 3 | -212 | 0.50 to 0.91 | -0.53 | +2.34 | -0.45 | -0.66 | pass |
+
+sources.png shows the six source targets with the largest difference, each with the ideal DAS, the DAS with tracker delays and the bit-exact chain with and without the gain.
+
+Before the gain stage was added, the jump itself was ruled out as a cause with a scratch script that is not kept. For the two targets of front 6 cm at 0 degrees it rebuilt each channel's bits after the jump from the modulator state that the stream would have had without it. That state differs by 0.8 to 1.1 of full scale (RMS over the channels), yet the differences of the chain without the gain stayed at +3.41 and +2.85 dB.
+
+On the side that moves a target into the jump, the ideal profile falls below -40 dB, because no image point of the line has that arrival time. This happens for the 12 near-focus targets at 4 and 6 cm. The bit-exact profile keeps a floor there, and its highest beam beyond the main-lobe bound lies 14.6 to 23.0 dB below the peak with the gain and about 16 to 24 dB below it without the gain (from this run's profiles.npz, with a scratch script). The gain raises the floor because it scales the image points near the jump by up to 2. The floor stays at least 1.4 dB below the PSL of each of these targets, so it does not set any PSL. Its parts (held bits at half rate, the splice, the decimator's spread across the jump) were not separated.
 
 ## Ideal envelope across the jump
 
-The first version of the source cases took the envelope of the ideal line over the jump in one analytic signal. The line steps there, and the envelope of front 6 cm at 0 degrees, 5.94 cm on line 0, reached 20.58 for the target moved 0.48 degrees toward the focus, above the 14.4 that all 32 echoes can sum to. Each branch now gets the envelope of its own line continued across the jump. The ideal PSL changed for five of the 18 near-focus targets and for no other target, in both directions, and the number of misses stayed at 14.
+The first version of the source cases took the envelope of the ideal line over the jump in one analytic signal. The line steps there, and the envelope of front 6 cm at 0 degrees, 5.94 cm on line 0, reached 20.58 for the target moved 0.48 degrees toward the focus, above the 14.4 that all 32 echoes can sum to. Each branch now gets the envelope of its own line continued across the jump. The ideal PSL changed for five of the 18 near-focus targets and for no other target, in both directions, and the number of misses of the chain without the gain stayed at 14. The differences below are those of the chain without the gain, before the change (from the first version's run) and after it (equal in this run).
 
 | Target | Ideal PSL, one envelope (dB) | Ideal PSL, per branch (dB) | Difference before (dB) | Difference after (dB) |
 |---|---:|---:|---:|---:|
@@ -297,36 +308,11 @@ The ideal PSL of this case is -15.56 dB. A bit slip must therefore be caught by 
 
 ## Not covered
 
-- The echoes have no noise, attenuation or element directivity, and the modulator runs from a zero state, so each figure comes from one deterministic noise realization. The ranking of ZERO over REPEAT rests on that realization.
+- The echoes have no noise, attenuation or element directivity, and the modulator runs from a zero state, so each figure comes from one deterministic noise realization. The ranking of ZERO with the gain over REPEAT rests on that realization.
+- The gain was run only with the RTL's span of 24 steps. Its headroom was seen only on the study's echoes (y at most 57,872 of 131,071). A stronger echo near a focus, where the factor approaches 2, can reach the clamp, and no case drives it there.
+- The gain corrects the mean advance of a line from its du alone. The advance of single channels, whose v can also pause, was not separated.
 - The plane-wave cases were run only at 0 and 30 degrees with f-numbers 1 and 2. The source cases were run only at f-number 1, three transmit lines and the chosen decimator order (with both held rules). All beams start at the array centre (no lateral offset).
 - Near a focus only targets 0.6 mm from it were placed, because two targets of one case must lie more than the depth window apart. Foci of 3, 5 and 7 to 10 cm enter only the window coverage, not the PSL.
-- The floor of the bit-exact profiles on the far side of a jump was not separated into its parts, and the check of the modulator state at the jump was a scratch script.
+- The floor of the bit-exact profiles on the far side of a jump was not separated into its parts, and the check of the modulator state at the jump was a scratch script on the chain without the gain.
 - Each emission runs alone in model.core, so back-to-back emissions and short windows are not part of the study.
 - The study runs on the model only. The RTL is compared with the model elsewhere.
-
-## Gain correction of beams with a source in front (candidate, not in the RTL)
-
-The model and the study now take a candidate correction of the misses above, off by default: `run_emission(..., advance_gain_span=24)` and `run_study.py --advance-gain 24`. For every beam with a source in front, the count c of steps with du = 1 over the 24 steps that end with the decimator block of sample j (steps before A counted as du = 1) gives the Q14 factor round(16,384 x 48 / (24 + c)), the inverse of the advance fraction (1 + c / 24) / 2 estimated with dv = 1. The beam's y is multiplied by it before the compensation filter, rounded and clamped to 18 bits. Plane-wave beams and sources behind are not touched, so their samples stay those of the first release. The hardware would need a du counter per generator and one multiplier per beam.
-
-Run from the commit that adds the option, into a scratch folder, at a load average near 15:
-
-```
-python3 study/run_study.py --jobs 12 --advance-gain 24 --output $(BUILD)/gain --scratch $(BUILD)/gain/scratch
-run time 285 s on 12 processes
-PASS: zero held bits, CIC3, 0 of 40 plane-wave targets and 0 of 159 source targets outside 2 dB, advance gain over 24 steps
-```
-
-| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At |
-|---|---:|---:|---:|---:|---|
-| front 2 cm | 0.0 | 11 | 11 | +0.80 | 1.94 cm, line 0 |
-| front 2 cm | 22.5 | 11 | 11 | +1.20 | 1.94 cm, line 3 |
-| front 2 cm | 40.1 | 11 | 11 | +0.36 | 3.00 cm, line 1 |
-| front 4 cm | 0.0 | 11 | 11 | +0.63 | 9.00 cm, line 1 |
-| front 4 cm | 22.5 | 11 | 11 | +0.63 | 4.06 cm, line 0 |
-| front 4 cm | 40.1 | 11 | 11 | -0.74 | 3.94 cm, line 0 |
-| front 6 cm | 0.0 | 11 | 11 | +0.80 | 5.94 cm, line 0 |
-| front 6 cm | 22.5 | 11 | 11 | +0.40 | 6.06 cm, line 0 |
-| front 6 cm | 40.1 | 11 | 11 | -0.53 | 6.06 cm, line 3 |
-
-Every source target passes, the 18 near a focus included, and the sources behind are unchanged. The plane-wave figures and coverage.csv were written again equal to the committed ones. The correction is not in the RTL, so the committed figures above, without it, remain the study's result. Headroom was checked only on the study's echoes (y at most 54,201 of 131,071, no saturation); a stronger echo near a focus with the factor near 2 could reach the clamp.
-
