@@ -70,13 +70,13 @@ The suite was also run once on a scratch copy with three planted RTL changes (th
 
 ## Results
 
-Run of tests/unit/run_core_tests.sh on commit 3858253, 171 s in total, 812 passed.
+Run of tests/unit/run_core_tests.sh in a clean-clone CI run of commit 558268e, 992 s in total under the load of a release run beside it, 893 passed.
 
 | Script | Passed | Failed |
 |---|---|---|
-| run_track.sh | 140 | 0 |
-| run_backend.sh | 264 | 0 |
-| core/run_core.sh | 256 | 0 |
+| run_track.sh | 207 | 0 |
+| run_backend.sh | 269 | 0 |
+| core/run_core.sh | 265 | 0 |
 | run_link.sh | 152 | 0 |
 
 ## Not covered
