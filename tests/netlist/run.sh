@@ -57,9 +57,9 @@ timeout 3600 iverilog -g2012 -DNO_INCLUDES -s tb_netlist -o "$work/netlist.vvp" 
 result $? "icarus build of the netlist (log $work/build.log)"
 echo "simulation build: $(($(date +%s) - start)) s"
 
-# case arguments
-case_dir=tests/cases/core_short
-arguments=$(python3 -c '
+# case arguments of emission 0
+case_arguments() {
+  python3 -c '
 import json, sys
 folder = sys.argv[1]
 case = json.load(open(folder + "/case.json"))
@@ -67,24 +67,31 @@ emission = case["emissions"][0]
 print("+window=%d +number=%d +set_index=%d +buffer=%d +parity=%d +emission=%s/emission_0.hex +set=%s/set_%d.hex" % (
     case["window"], emission["number"], emission["set_index"], emission["buffer"], emission["parity"],
     folder, folder, emission["set_index"]))
-' "$case_dir")
-result $? "case arguments from $case_dir/case.json"
+' "$1"
+}
+
+# netlist against the model, a plane-wave case and the advance gain case with sources
+for case_dir in tests/cases/core_short tests/cases/core_gain; do
+  name=$(basename "$case_dir")
+  arguments=$(case_arguments "$case_dir")
+  result $? "case arguments from $case_dir/case.json"
+  start=$(date +%s)
+  timeout 3600 vvp -n "$work/netlist.vvp" $arguments +expected=$case_dir/expected_0.hex > "$work/sim_$name.log" 2>&1
+  grep -E '^(FAIL|MISMATCH)' "$work/sim_$name.log" | head -n 8
+  grep -qE '^[0-9]+ passed, 0 failed$' "$work/sim_$name.log"
+  result $? "netlist matches $case_dir: $(grep -E '^[0-9]+ passed' "$work/sim_$name.log")"
+  echo "simulation of $name: $(($(date +%s) - start)) s"
+done
 
 # a copy of the expected samples with one bit flipped in sample 100
+case_dir=tests/cases/core_short
+arguments=$(case_arguments "$case_dir")
 python3 - "$case_dir/expected_0.hex" "$work/expected_wrong.hex" <<'EOF'
 import sys
 lines = open(sys.argv[1]).read().split()
 lines[100] = f"{int(lines[100], 16) ^ 0x10:016x}"
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 EOF
-
-# netlist against the model
-start=$(date +%s)
-timeout 3600 vvp -n "$work/netlist.vvp" $arguments +expected=$case_dir/expected_0.hex > "$work/sim.log" 2>&1
-grep -E '^(FAIL|MISMATCH)' "$work/sim.log" | head -n 8
-grep -qE '^[0-9]+ passed, 0 failed$' "$work/sim.log"
-result $? "netlist matches $case_dir: $(grep -E '^[0-9]+ passed' "$work/sim.log")"
-echo "simulation: $(($(date +%s) - start)) s"
 
 # the same run on a wrong expected file must fail in the samples
 timeout 3600 vvp -n "$work/netlist.vvp" $arguments +expected="$work/expected_wrong.hex" > "$work/sim_wrong.log" 2>&1

@@ -1,6 +1,6 @@
 # Netlist smoke test
 
-`run.sh` synthesizes bf_core from the core files of rtl/files.f with `synth_ecp5 -nowidelut`, writes the netlist with `write_verilog -noattr`, and replays the model case tests/cases/core_short through it in Icarus. The simulation is four-state, so an unknown value on a checked output fails the run. The build folder is `$BUILD/netlist` (default `build/netlist`). The script prints one line per step and ends with `N passed, N failed`, and it exits non-zero on any failure.
+`run.sh` synthesizes bf_core from the core files of rtl/files.f with `synth_ecp5 -nowidelut`, writes the netlist with `write_verilog -noattr`, and replays emission 0 of the model cases tests/cases/core_short (plane waves, WINDOW 128) and tests/cases/core_gain (two beams past a source in front with the advance gain and both clamps, a plane wave and a source behind, WINDOW 60) through it in Icarus. The simulation is four-state, so an unknown value on a checked output fails the run. The build folder is `$BUILD/netlist` (default `build/netlist`). The script prints one line per step and ends with `N passed, N failed`, and it exits non-zero on any failure.
 
 ## Cell models
 
@@ -13,7 +13,7 @@ The netlist contains TRELLIS_FF, LUT4, CCU2C, TRELLIS_DPR16X4, DP16KD and MULT18
 
 ## Stimulus and checks
 
-The testbench drives the core as the replay bridge does. Reset is asserted in cycles 0 to 7, and set_0.hex is written into the bank of the case's buffer one word per cycle from cycle 16. The marker is in cycle 1,056. Replay word w of emission_0.hex is presented in cycles 4w to 4w + 3 after the marker, bit 4c + i on channel c in cycle 4w + i, and the emission context is valid only with the marker. Inputs change 1 ns after the rising edge, and outputs are sampled at the falling edge.
+The testbench drives the core as the replay bridge does. Reset is asserted in cycles 0 to 7, and the case's set file is written into the bank of the case's buffer one word per cycle from cycle 16. The marker is in cycle 1,056. Replay word w of emission_0.hex is presented in cycles 4w to 4w + 3 after the marker, bit 4c + i on channel c in cycle 4w + i, and the emission context is valid only with the marker. Inputs change 1 ns after the rising edge, and outputs are sampled at the falling edge.
 
 | Check | Rule |
 |---|---|
@@ -34,6 +34,7 @@ The figures below come from one run of `run.sh` on the 15-core build host while 
 | synthesis | 6 min 5 s |
 | Icarus compile of the netlist | 19 min 37 s |
 | simulation of core_short | 15 min 17 s |
+| simulation of core_gain | 13 min 5 s (a later run, beside a release run) |
 | simulation on the wrong expected file | about 15 min |
 
 A full run therefore takes close to an hour, and the test is run as a release check rather than in CI. A Verilator build was tried as well. Verilation took about 8 min, but the C++ compile of the netlist had not finished after 35 min, so it was stopped.
