@@ -287,8 +287,9 @@
   endtask
 
   // The trace region fills from ARM with emissions at WINDOW 128 just below
-  // the highest trigger rate (256 records each, 3,072 emissions). Set 0 sits
-  // at word address 0, where a writer that ran past the region end would wrap.
+  // the first release's highest trigger rate (256 records each, 3,072
+  // emissions); spacing_bits sets another trigger period. Set 0 sits at word
+  // address 0, where a writer that ran past the region end would wrap.
   task automatic test_trace_full();
     int channel, region, emissions, spacing, mismatches;
     longint first, wanted, start;
@@ -299,6 +300,7 @@
     spacing = 8280;
     void'($value$plusargs("trace_channel=%d", channel));
     void'($value$plusargs("region_records=%d", region));
+    void'($value$plusargs("spacing_bits=%d", spacing));
     emissions = region / TRACE_SAMPLES;
     power_up();
     load_four_cases();
