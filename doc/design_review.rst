@@ -148,7 +148,7 @@ Second review
 Review of the second release
 ----------------------------
 
-The plan for the virtual transmit source was reviewed in the same way before its RTL was written. The status column gives the result on the commits of this change, with the run named in each row. Release 2.0 has not been run yet.
+The plan for the virtual transmit source was reviewed in the same way before its RTL was written. The status column gives the result in the release 2.0 run (runs/release-2.0, commit 558268e), or of CI on that commit, unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +165,13 @@ The plan for the virtual transmit source was reviewed in the same way before its
      - serious
      - A = 1,024. The core latency grows by 512 cycles to 1,088, the bank hold after a playback by the same amount, and the smallest WINDOW becomes 60 so that a tracker reading past its window never reaches the emission two later. The replay window stays 133.12 us, and the depth covered below a focus is given by the study.
      - Focusing study with sources in front at 2, 4 and 6 cm, steered to 40.1 degrees (the outer line at 45); compiler tests of the lag rule after the jump at its limit; core_min_window at the new lag.
-     - compiler and core tests pass (tests/model, tests/unit, CI); the study compiled every set and no target read past the window, but 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar for another cause (held-bit rule, listed in the README); the longer bank hold makes short windows fetch-bound, which the specification's highest rate now states (window_min at the old rate is a listed miss)
+     - compiler and core tests pass (tests/model, tests/unit, CI); the study compiled every set, no target read past the window, and all 159 source targets meet the 2 dB bar with the advance gain (C-1 below); the longer bank hold makes short windows fetch-bound, which the specification's highest rate now states (window_min and trace_full at the old rate are listed misses)
    * - V-2
      - With each accepted trigger taking the next set, a dropped trigger would shift every later focused emission onto its neighbour's set.
      - serious, already handled
      - The first release names the set on the trigger line (indexed trigger mode). Pulse mode keeps the shift and says so.
      - Top-level pull_left (first release) and a cable pull between two focused emissions.
-     - passed: pull_left (runs/release-1.0), and focus_pull in the top-level review group on the RTL of commit 3858253, run by hand (the emission after the pull plays its own set, and its wrong-set row fails)
+     - passed: pull_left and focus_pull (the emission after the pull plays its own set, and its wrong-set row fails)
    * - V-3
      - A start moved to n_j + 1 is preloaded at n_j - 11 with the jumped pointer. Filled by the shadow rule it would get words w_j bits ahead and read outside its window until about n_j + 9.
      - moderate
@@ -189,11 +189,33 @@ The plan for the virtual transmit source was reviewed in the same way before its
      - moderate
      - Changed from the plan: the second window is the other half of the tracker's window LUT RAM, selected by a bank bit per beam; the second-window words are fetched in two fixed slots of the beam for every tracker, so no tracker keeps a shadow pointer, crossing logic or second flags; one adder per read port replaces its incrementer and adds the beam's offset; the jump enters the pointer's adder as an operand; and one recurrence in the generator serves the plane wave and both sources.
      - Out-of-context runs of one tracker, one read port and one generator, and make unit-area (the whole design synthesized with the tracking unit kept apart) against the first release.
-     - met: one tracker 245 cells (limit 257) at 170.8 MHz out of context; tracking unit 29,806 against 27,359 cells, 8.9 % (make unit-area on commit ed1432c)
+     - met: one tracker 245 cells (limit 257) at 168.24 MHz out of context; tracking unit 29,806 against 27,359 cells, 8.9 % (make unit-area); the advance gain of C-1 lies in the back end, outside the unit
    * - V-6
      - w_j is about d, not 2 d, and the plan's limit dropped the transmit excess before the jump, so it allowed only 0.7 mm. w_j reaches about 1,900 at A = 1,024.
      - minor
      - The lag rule is checked exactly in step n_j + 1, w_j has 11 bits, and the compiler refuses a wider one.
      - Compiler tests at 2,047 and 2,048 and at the lag limit after the jump (margin 0 passes, -1 fails).
      - passed (tests/model/test_source.py, CI)
+
+Found during the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The focusing study of the second release found one fault that the review of the plan had not named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C-1
+     - A target 0.6 mm from a focus in front, on a receive line that passes the focus at 1.5 line spacings. Near the line's closest point to the source u grows on about every second step, so with the held-bit rule ZERO the chain's gain falls toward one half, and a target moved across the line is imaged with another gain. 14 of 18 such targets missed the 2 dB bar by up to 3.40 dB, and REPEAT missed 5 of them.
+     - serious
+     - Changed from the plan: every beam with a source in front scales y, ahead of the compensation filter, by a Q14 factor from its own count of du over the 24 steps that end with the sample's block (specification, Advance gain). Plane-wave and behind beams are not scaled, so their samples stay those of the first release. The cost is one multiplier, a 5-bit count and a small queue per beam in the back end.
+     - Focusing study with the chain of the RTL; core_gain (both clamps, the largest factor, unscaled plane and behind beams) and its row without the gain that must fail; tests/model/test_gain.py from the specification's formula.
+     - met: 18 of 18 targets near a focus within 1.20 dB, and all 159 source targets within 2 dB; core_gain passes in the core tests (CI) and on the bf_core netlist (run by hand on the netlist of the release run), and its row without the gain fails
 

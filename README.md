@@ -39,7 +39,7 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | make top-full | one full-length emission through the top level, about 10 minutes |
 | make top-rates | six full-window emissions at the highest trigger rate with a trace, and the right-to-left phase walk with the right side ahead; make top-long runs these and top-full in one call |
 | make coverage | line coverage of the RTL by the top-level groups ci and review, a per-file table in build/coverage/coverage.txt |
-| make netlist-smoke | the core testbench on the synthesized bf_core netlist, about an hour |
+| make netlist-smoke | the core testbench on the synthesized bf_core netlist with core_short and core_gain, about an hour and a quarter |
 | make netlist-top | the top-level short test on the synthesized bf_top netlist, about 40 minutes with synthesis |
 | make pnr-seeds | place and route of the full design on four seeds, then the timing report, the hold check, the routed crossing check and the HyperRAM read path measurement of each seed |
 | make unit-area | the whole design synthesized twice with the tracking unit's modules kept apart, this tree and the first release (commit 1425ea7, from git), and the growth of trackers, read ports and transmit-term generators against the limit of a tenth; about 12 minutes |
@@ -54,9 +54,9 @@ The tools are those on the machine's PATH: Yosys 0.69 with read_slang, nextpnr-e
 
 ## Status
 
-The second release, which adds a virtual transmit source per beam, is built and tested but not yet released: `make release` has not been run on it, and one target of the focusing study is not met (below). The RTL reports VERSION 0x00020000. The last release is 1.0 (VERSION 0x00010000), commit 1425ea7, whose full record is runs/release-1.0. Rows that quote the first release name its run and commit, and they were not repeated on the second release's RTL unless another row says so.
+Commit 558268e is release 2.0 (VERSION 0x00020000), and its release run is recorded in runs/release-2.0. It adds the per-emission virtual transmit source: each beam of a parameter set takes a plane wave, a source behind the aperture or a source in front with the jump at the beam line's closest point, and each beam with a source in front takes the advance gain ahead of its compensation filter. Release 1.0 is commit 1425ea7 (runs/release-1.0), and rows that quote it name its run.
 
-The second release sets the image-point lag to 1,024 core cycles, so the core latency is 1,088 cycles, the smallest WINDOW is 60 and the bank hold after a playback is 1,104 cycles. The specification (doc/spec.rst) and the interface (doc/interface.rst, beam block bytes 456 to 477) give the new behaviour, and doc/design_review.rst gives the review of the plan (V-1 to V-6) with the design changes that it led to.
+The second release sets the image-point lag to 1,024 core cycles, so the core latency is 1,088 cycles, the smallest WINDOW is 60 and the bank hold after a playback is 1,104 cycles. The specification (doc/spec.rst) and the interface (doc/interface.rst, beam block bytes 456 to 477) give the new behaviour, and doc/design_review.rst gives the review of the plan (V-1 to V-6) and the fault that the focusing study found (C-1), with the design changes that they led to.
 
 Figures below name the commit and the run that gave them. Run records are in runs/. Rows marked CI are checked by every CI run.
 
@@ -64,52 +64,53 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 | Item | Figure | From |
 |---|---|---|
-| Bit-exact model | 108 unit tests, 39 of them for the transmit models, the generator, the jump, the moved starts and every rejection of the compiler at its limit; each check with a failing case | tests/model, CI |
-| Plane-wave samples of the first release | equal at the new latency: the committed cases regenerate with the same samples and stages, only shifted by 512 steps, and the study's plane-wave figures and plot are byte for byte those of the first release | tests/model/test_source.py, runs/focusing-study |
-| Core against the model | every tracker step, decimator output and sample of eight cases equal, latency exactly 1,088 cycles, markers at every spacing modulo 8; the new cases change the transmit model on every emission, land jumps on bit 15 and in a word crossing, start trackers at n_j + 13, and play WINDOW 60 back to back at the new lag; a corrupted w_j and a start beside a jump fail | tests/unit/run_core_tests.sh (812 passed), CI |
-| ASIC and FPGA wrapper variants | equal cycle for cycle on 16 runs | tests/equiv, CI |
-| Tracking unit growth | 29,806 against 27,359 cells of the first release, +8.9 % (limit 10 %) | make unit-area, runs/tracking-unit-area, commit 4b7e16b |
-| One tracker out of context | 245 logic cells (limit 257, first release 234), 170.8 MHz at a 67 MHz target; one read port 82 cells, one generator 264 | make ooc-bf_tracker, runs/tracking-unit-area, commit 3858253 |
-| Focusing study away from a focus | 40 of 40 plane-wave targets (largest 0.72 dB) and 141 of 141 source targets (largest 0.73 dB) within 2 dB of the ideal delay-and-sum; every source behind passes | runs/focusing-study, model of commit ed1432c |
-| Every clock on every seed | every clock met on all four seeds, clk_core 63.72 to 70.89 MHz against exactly 50, clk_fast 249.75 to 278.09 MHz against 200, clk_hram 109.70 to 119.82 MHz against 100, clk_link 128.80 to 148.70 MHz against 100 | runs/pnr-11-fast-reset-stage, commit 386e6c6 (RTL of 3858253), seed 3 committed |
-| Hold | met on all four seeds with an assumed clock spread of 0.3 ns between tiles, worst slack 0.027 ns | tools/check_hold.py, runs/pnr-11-fast-reset-stage |
-| Every crossing listed, synchronized and bounded | 4,505 routed crossing paths in 84 table lines, Gray pointer skew and reset destinations included, no failure on any of the four seeds; the fast_reset rows, which seed 2 missed in the first release and in run 10, are 0.913 to 1.629 ns against 5 ns | tools/check_crossings.py, runs/pnr-11-fast-reset-stage |
-| HyperRAM read capture | the strobe lies -0.316 to +0.110 ns from the middle of the byte on all four seeds, inside plus or minus 0.725 ns | tools/io_paths.py, runs/pnr-11-fast-reset-stage |
-| Full design fits | 61,282 of 83,640 logic cells (73 %), 31,791 flip-flops, 160 DP16KD, 36 MULT18X18D | runs/pnr-11-fast-reset-stage, seed 3 |
-| Bitstream | ecppack packs the routed seed-3 design (1,602,618 bytes) | runs/pnr-11-fast-reset-stage |
-| Top level against the model in CI | short test: three emissions matched on four beams at the link; ci_traffic: USB stalls both ways, a trigger-frame parity error, a link soft reset and a cable pull mid-capture with the board oscillator ramped between -100 and +100 ppm; focus_short: four beams past a source in front at WINDOW 60, every jump in its step n_j, 480 samples matched | tests/top ci group (29 of 29 on the RTL of commit 3858253), CI |
+| Bit-exact model | 120 unit tests, 51 of them for the transmit models, the generator, the jump, the moved starts, every rejection of the compiler at its limit and the advance gain from the specification's formula; each check with a failing case | tests/model, CI |
+| Plane-wave samples of the first release | equal at the new latency: the committed cases regenerate with the same samples and stages, only shifted by 512 steps, the advance gain leaves plane-wave and behind beams unchanged, and the study's plane-wave figures and plot are byte for byte those of the first release | tests/model, runs/focusing-study |
+| Core against the model | every tracker step, each beam's du, every decimator output and sample of nine cases equal, latency exactly 1,088 cycles, markers at every spacing modulo 8; the new cases change the transmit model on every emission, land jumps on bit 15 and in a word crossing, start trackers at n_j + 13, play WINDOW 60 back to back at the new lag, and clamp y' at both ends with the largest gain factor; a corrupted w_j, a start beside a jump and a case without the advance gain fail | tests/unit/run_core_tests.sh (893 passed in the clean-clone CI run of commit 558268e), CI |
+| ASIC and FPGA wrapper variants | equal cycle for cycle on 18 runs | tests/equiv, CI |
+| Focusing study | every target within 2 dB of the ideal delay-and-sum: 40 of 40 plane-wave targets (largest 0.72 dB), 141 of 141 source targets away from a focus (0.73 dB) and 18 of 18 targets 0.6 mm from a focus (1.20 dB); without the advance gain 14 of those 18 miss | make study in the release run, runs/focusing-study |
+| Tracking unit growth | 29,806 against 27,359 cells of the first release, +8.9 % (limit 10 %) | make unit-area in the release run |
+| One tracker out of context | 245 logic cells (limit 257, first release 234), 168.24 MHz at a 67 MHz target | make ooc-bf_tracker in the release run |
+| Every clock on every seed | every clock met on all four seeds, clk_core 66.50 to 72.94 MHz against exactly 50, clk_fast 248.69 to 271.00 MHz against 200, clk_hram 114.51 to 121.09 MHz against 100, clk_link 126.60 to 149.52 MHz against 100 | runs/release-2.0, seed 3 committed |
+| Hold | met on all four seeds with an assumed clock spread of 0.3 ns between tiles, worst slack 0.027 ns (seed 1, usb_clk) | tools/check_hold.py, runs/release-2.0 |
+| Every crossing listed, synchronized and bounded | 4,505 routed crossing paths in 84 table lines, Gray pointer skew and reset destinations included, no failure on any of the four seeds; the fast_reset rows are 0.911 to 1.705 ns against 5 ns | tools/check_crossings.py, runs/release-2.0 |
+| HyperRAM read capture | the strobe lies -0.134 to +0.110 ns from the middle of the byte on all four seeds, inside plus or minus 0.725 ns | tools/io_paths.py, runs/release-2.0 |
+| Full design fits | 61,866 of 83,640 logic cells (73 %), 31,959 flip-flops, 160 DP16KD, 40 MULT18X18D | runs/release-2.0, seed 3 |
+| Bitstream | ecppack packs the routed seed-3 design (1,611,369 bytes) | runs/release-2.0 |
+| Line coverage | 97.9 % (2,289 of 2,339 procedural lines) by the 46 passing tests of the ci and review groups, 90 % required | make coverage in the release run |
+| Top level against the model in CI | short test: three emissions matched on four beams at the link; ci_traffic: USB stalls both ways, a trigger-frame parity error, a link soft reset and a cable pull mid-capture with the board oscillator ramped between -100 and +100 ppm; focus_short: four beams past a source in front at WINDOW 60, every jump in its step n_j, 480 samples matched | tests/top ci group (29 of 29 in the clean-clone CI run of commit 558268e), CI |
 | Each reset alone, access in its first cycle | usb, hram, core, left, right and board reset each in mid-traffic, a transfer at the port behind it in the first cycle after the reset ends, each with a late-access row that fails | tests/top reset_<domain>, CI |
-| Four-state run | every output of bf_top is 0 or 1 after reset in Icarus, button held from power-up and pressed after lock | tests/top reset_values, CI |
-| Focused and diverging emissions at the top level | models: six sets back to back at the highest rate for WINDOW 256 with the transmit model changing on every trigger; focus_pull: a cable pull between two focused emissions, after which the next sets play with their own samples; window_min_paced: WINDOW 60 at 1.65 times the playback period, 16 emissions without a drop; each with a row that must fail | tests/top review group, run by hand on the RTL of commit 3858253 (tests/top/README.rst) |
-| Full-length runs with sources | six full-window sets (two plane, two in front, two behind) at 1,876.689 Hz with the core clock 100 ppm slow, 26,624 trace records equal to the model; the rates group 9 of 9 as expected, and one full-length emission matched | tests/top rates group and full, run by hand on the RTL of commit 3858253 |
+| Four-state run | every output of bf_top is 0 or 1 after reset in Icarus, button held from power-up and pressed after lock | tests/top reset_values, CI and the release run |
+| Focused and diverging emissions at the top level | models: six sets back to back at the highest rate for WINDOW 256 with the transmit model changing on every trigger; focus_pull: a cable pull between two focused emissions, after which the next sets play with their own samples; window_min_paced: WINDOW 60 at 1.65 times the playback period, 16 emissions without a drop; each with a row that must fail | tests/top review group, in the coverage stage of the release run |
+| Full-length runs with sources | six full-window sets (two plane, two in front, two behind) at 1,876.689 Hz with the core clock 100 ppm slow, 26,624 trace records equal to the model; the rates group 9 of 9 as expected, and one full-length emission matched | make top-long in the release run |
+| Netlist smoke tests | core: core_short (7 passed) and, by hand on the same netlist, core_gain (7 passed, two beams past a source in front with both clamps of the advance gain) equal on the synthesized bf_core netlist in Icarus (four-state); top: training and three plane-wave emissions matched at the link on the bf_top netlist in Verilator (19 passed); each fails on a wrong expected file | make netlist-smoke and make netlist-top in the release run |
 | Every port has its pin and I/O standard | 75 ports, 114 pins, checked against the interface table | tools/check_constraints.py, CI |
 | Interface timing budgets | one per external interface, assumed figures marked | doc/interface.rst, section Interface timing |
-| Hand-off documents | pin and bank plan, clock and reset plan, floorplan, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst (first release's placement), doc/interface.rst |
-| Planted bugs | every listed fault caught (one RTL, six constraints); M08 was first missed, and the constraints check now covers clk_link | tests/mutants/table.csv, CI |
-| Netlist smoke tests | core: core_short equal on the synthesized bf_core netlist in Icarus (four-state); top: training and three plane-wave emissions matched at the link on the bf_top netlist in Verilator (19 passed); each fails on a wrong expected file; no focused emission runs on a netlist | make netlist-smoke and make netlist-top on the RTL of commit 3858253, run by hand (the top netlist's Verilator build took 63 minutes) |
-| CI time | 20 min 53 s for .ci/run on a clean clone of commit 96cf823 with an empty HOME, beside the netlist runs (load about 5 to 10 on 15 cores) | clean-clone run of commit 96cf823 |
-| Replay protocol model | no error, every cover point hit, 1,374,640 states; four broken variants fail (the protocol did not change) | make model, runs/release-1.0, commit 1425ea7 |
-| First release's long runs | six full-window sets at the highest rate, a full-length emission, 97.8 % line coverage by the ci and review groups, both netlist smoke tests | runs/release-1.0, commit 1425ea7 |
+| Hand-off documents | pin and bank plan, clock and reset plan, floorplan, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst (placement of the release run, seed 3), doc/interface.rst |
+| Planted bugs | every listed fault caught (one RTL, six constraints) | tests/mutants/table.csv, CI |
+| Replay protocol model | no error, every cover point hit, 1,374,640 states; four broken variants fail | make model in the release run |
+| CI time | 28 min 57 s for .ci/run on a clean clone of commit 558268e with an empty HOME, beside the release run (load 16 to 40 on 15 cores); 20 min 53 s alone on commit 96cf823 | clean-clone runs |
 
 ### Open
 
-- Focusing near a focus in front: 14 of 18 targets 0.6 mm from a focus in front miss the 2 dB bar, by up to 3.40 dB (runs/focusing-study). Two held-bit rules have been tried (ZERO 14 misses, REPEAT 5). A per-beam gain correction from the generator's du count, now an option of the model and the study, passes all 159 source targets (largest 1.20 dB, runs/focusing-study, section Gain correction); it is not in the RTL yet.
-- window_min, WINDOW 60 triggered at the first release's playback-only rate, drops every third trigger with NO_BUFFER (a listed miss of the review group). The specification's highest rate now includes the parameter fetch, which binds below about 134 words.
-- Release 2.0 has not been run: coverage and make release from a clean checkout (four seeds, the long runs, both netlist tests, the bitstream) are still to be made on the second release's RTL. Four seeds, the bitstream, both netlist tests and the long runs with sources were made by hand on the same RTL (rows above).
+- window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, reached 1,978 of its 3,072 emissions with no drop and no failed check before the per-test limit of 3,600 s stopped it (run by hand on the testbench of commit 6d67b1e); its limit is now that of trace_full, and it has not yet run to the end.
+- retrain fails: the training of its round 2, after the testbench's forced two-cycle hold of the right-to-left FIFO start, fails on the FIFO stream, and the test then fires a trigger into the training pattern. It passed in release 1.0, and the capture, training and FIFO RTL did not change. The cause was not found (runs/release-2.0, section retrain), and the test stays in the review group as a miss.
+- The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
 - Everything in the known issues below.
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Resource estimates | missed | logic cells 61,282 against 50,600; one tracker 245 cells against 140; DP16KD 160 against 154 (runs/pnr-11-fast-reset-stage, seed 3; runs/tracking-unit-area) |
+| Resource estimates | missed | logic cells 61,866 against 50,600; one tracker 245 cells against 140; DP16KD 160 against 154 (runs/release-2.0, seed 3) |
 | HyperRAM read strobe | clock tree not in the figure | the routed figures of tools/io_paths.py leave out the DCC and global tree delay of the strobe, which nextpnr does not give, and the latency count is assumed; not measured on a board |
 | Trigger not trained | 0.135 ns of margin in the budget | the host must know the board's skew to place TRIGGER_TAP |
 | LVDS lanes cut by the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit; training now reports a cut eye (LANE bit 24, STATUS bit 12), which most lanes are, and the margin follows from the eye width in LANE; placing the sampling point of a cut eye away from the seen edge would raise the worst case to about 0.43 ns and is not built |
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
-| Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (runs/pnr-11-fast-reset-stage, seed 2, usb_clk); DELAYF LOADN and MOVE hold taken as 0 ns |
+| Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (runs/release-2.0, seed 1, usb_clk); DELAYF LOADN and MOVE hold taken as 0 ns |
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
-| Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI), so the resets test and the coverage run of the release report a failure (runs/release-1.0) |
+| Retraining after a held FIFO start | training fails on the FIFO stream in retrain's round 2 | the top-level test retrain forces the right-to-left FIFO start two word clocks late before its third training, which then fails on stream 63 and retries; it passed in release 1.0 with the same capture RTL, and the cause was not found (runs/release-2.0) |
+| Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI), so the resets test and the coverage run of each release report a failure (runs/release-1.0, runs/release-2.0) |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
 | Kept training request after a failed training | waits for the retry | a host training request that arrives during a training that then fails starts nothing at once; the retry 21 ms later serves it (doc/interface.rst, Concurrent requests) |
 | Word count check | a runt that the capture registers take and the counter does not, and that the sampling misses, is not caught | counter and capture registers are different flip-flops on one net (doc/spec, Clock monitors, Limits) |
@@ -118,11 +119,14 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
 | LANE register crossing | about 1,950 flip-flops | every LANE word has its own two-flop synchronizer; a scanned read would cost about 100 |
-| Netlist smoke tests | outside CI | make netlist-smoke (bf_core, four-state in Icarus, about an hour) and make netlist-top (bf_top, two-state in Verilator, about 40 minutes with synthesis; its build alone took 38 minutes under the load of the release run); no timing, no internal probes |
+| Netlist smoke tests | outside CI | make netlist-smoke (bf_core, four-state in Icarus, core_short and core_gain, about an hour and a quarter) and make netlist-top (bf_top, two-state in Verilator, plane waves only, about 40 minutes with synthesis); no timing, no internal probes |
 | Bitstream in CI | packing only | CI runs nextpnr --pack-only; the bitstream comes from the full-size run |
 | Testbench models | edge-free | the DELAYF and IDDRX2F models have no setup and hold window and the front ends no jitter, so an eye edge is seen only as a slipped bit; the capture testbench closes the taps at each lane's edge; the capture testbench's clocks do not drift (timescale rounding) |
 | ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DELAYG and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document; the DELAYF model steps once on an unknown MOVE before reset |
 | Focusing bar | weak | a 2-bit slip of one side stays within 2 dB; slips are caught only by the sample comparison |
-| Focusing near a focus in front | 14 of 18 targets 0.6 mm from the focus outside 2 dB, largest 3.40 dB | on the outer receive lines u almost stops growing near the point closest to the source, the pointers advance on about every second step, and with held rule ZERO the chain's gain follows that fraction (0.50 to 0.93); REPEAT misses 5 of the 18; a per-beam gain correction from the count of du over 24 steps passes all 159 source targets in the model (largest 1.20 dB) and is not in the RTL (runs/focusing-study) |
-| Highest rate of short windows | bound by the parameter fetch | a bank takes the set of its next emission only A + 80 = 1,104 cycles after its playback, so below about 134 words the rate is set by the fetch (about 31.9 kHz at WINDOW 60); window_min at the playback-only rate fails and stays in the review group (tests/top/README.rst, Limits) |
+| Advance gain | an estimate per beam | the factor follows the beam's mean advance over 24 steps from its du, not the advance of each channel; the largest difference near a focus is 1.20 dB, and past the jump the gain raises the profile floor by 1 to 2 dB, which stays below every PSL (runs/focusing-study); y' is clamped to 18 bits, which the study's echoes do not reach (largest 57,872) and core_gain reaches only with nearly every channel at full weight |
+| Highest rate of short windows | bound by the parameter fetch | a bank takes the set of its next emission only A + 80 = 1,104 cycles after its playback, so below about 134 words the rate is set by the fetch (about 31.9 kHz at WINDOW 60); window_min and trace_full at the first release's rate fail and stay in the review group (tests/top/README.rst, Limits) |
 | Tracking unit growth | counted before packing | make unit-area counts Yosys cells of the kept modules; the loaders' bank copies of the generator words (+476 cells) and the array-level slot logic are outside the unit's definition and listed apart (runs/tracking-unit-area) |
+| Back-end growth | outside the growth limit | the advance gain lies in the back end: bf_backend alone out of context grows from 14,297 to 14,962 LUT4 and from 36 to 40 MULT18X18D, at 71.19 MHz against 76.15 MHz (target 67 MHz, make ooc-bf_backend on commits 852efca and 172f33e, run by hand), and the placed filters and format unit grows from 2,845 to 3,461 LUT4 (doc/floorplan, runs 11 and release-2.0) |
+| Place and route time | over 90 minutes for one seed | beside the release run's simulations seed 4 did not finish within 5,400 s on two threads; the flow's limit is now 9,000 s |
+| Model filter | needs 11 samples | model.core.beam_output fails for fewer than 11 samples, which run_emission never passes (WINDOW 60 gives 120) |
