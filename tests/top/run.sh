@@ -251,7 +251,7 @@ run_test() {
   log=$work/$test_name.log
   limit=900
   [ "$test_bench" = top ] && limit=3600
-  case $test_name in full|full_rate*|trace_full) limit=14400 ;; esac
+  case $test_name in full|full_rate*|trace_full*) limit=14400 ;; esac
   for input in "$test_bench" $(test_inputs "$test_name"); do
     if [ "${prepared[$input]:-}" != ok ]; then
       note "FAIL $test_name: inputs not made, see $work"
