@@ -89,12 +89,12 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan, concurrent requests | doc/pinplan.rst, doc/clocks.rst, doc/floorplan.rst (placement of the release run, seed 3), doc/interface.rst |
 | Planted bugs | every listed fault caught (one RTL, six constraints) | tests/mutants/table.csv, CI |
 | Replay protocol model | no error, every cover point hit, 1,374,640 states; four broken variants fail | make model in the release run |
-| CI time | 28 min 57 s for .ci/run on a clean clone of commit 558268e with an empty HOME, beside the release run (load 16 to 40 on 15 cores); 20 min 53 s alone on commit 96cf823 | clean-clone runs |
+| CI time | 15 min 59 s for .ci/run on a clean clone of commit c18e377 with an empty HOME, beside one top-level simulation; 28 min 57 s on commit 558268e beside the release run (load 16 to 40 on 15 cores) | clean-clone runs |
 
 ### Open
 
 - window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, reached 1,978 of its 3,072 emissions with no drop and no failed check before the per-test limit of 3,600 s stopped it (run by hand on the testbench of commit 6d67b1e); its limit is now that of trace_full, and it has not yet run to the end.
-- retrain fails: the training of its round 2, after the testbench's forced two-cycle hold of the right-to-left FIFO start, fails on the FIFO stream, and the test then fires a trigger into the training pattern. It passed in release 1.0, and the capture, training and FIFO RTL did not change. The cause was not found (runs/release-2.0, section retrain), and the test stays in the review group as a miss.
+- retrain fails. The right cable move after round 1 faults the right-to-left FIFO, which still runs with the four words of its forced start. The training that the test requests 0.24 us later times out waiting for the FIFO start, because the writer writes again only 328 us after the fault, and it retries 21 ms later. The test has fired its next trigger by then. It passed in release 1.0 with the same capture RTL, and why the move did not fault the FIFO there was not found (runs/release-2.0, section retrain). The test stays in the review group as a miss.
 - The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
 - Everything in the known issues below.
 
@@ -109,7 +109,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
 | Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (runs/release-2.0, seed 1, usb_clk); DELAYF LOADN and MOVE hold taken as 0 ns |
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
-| Retraining after a held FIFO start | training fails on the FIFO stream in retrain's round 2 | the top-level test retrain forces the right-to-left FIFO start two word clocks late before its third training, which then fails on stream 63 and retries; it passed in release 1.0 with the same capture RTL, and the cause was not found (runs/release-2.0) |
+| Training right after a FIFO fault | fails once on the FIFO stream and retries 21 ms later | the training waits 255 cycles for the right-to-left FIFO to start, and after a FIFO fault the right writer writes again only about 328 us later (retrain, round 2, runs/release-2.0); a training that waited for the writer is not built |
 | Link reset | first slot 19 link cycles after the reset ends | the slot FIFO's read side leaves reset two cycles after the link domain and then waits for a slot; reset_link, which requires the first slot in the first cycle, stays in the list as a miss (group resets, not CI), so the resets test and the coverage run of each release report a failure (runs/release-1.0, runs/release-2.0) |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
 | Kept training request after a failed training | waits for the retry | a host training request that arrives during a training that then fails starts nothing at once; the retry 21 ms later serves it (doc/interface.rst, Concurrent requests) |

@@ -105,7 +105,17 @@ Four tests failed:
 
 retrain trains both sides, plays an emission, then moves the right cable by 6.25 ns and retrains with COMMAND, four rounds in all. Before rounds 1 and 2 the testbench forces the right-to-left FIFO's synchronized write pointer to 0 for one and two more word clocks, so that the FIFO starts with 3, 4 and 5 words over the rounds. In release 1.0 it passed with lane 16 at taps 29, 25, 21 and 25 and the FIFO at 3, 4, 5 and 3 words. Here rounds 0 and 1 are as before, and the training of round 2 failed with STATUS 0x003f30fa (bit 13, stream 63, the FIFO stream), which the training gives when the FIFO does not run within 255 cycles of its start or stops during the training. The retry 21 ms later trained, but the test had already fired trigger 2 into the training pattern, and every later check follows from that. retrain_no_hold, which must fail because the FIFO then starts with 3 words in every round, failed as it must.
 
-The capture, training and FIFO RTL did not change between the releases. The RTL that did change and that acts before the FIFO starts is the reset of the fast clock-monitor domain (a core-clock stage ahead of each fast reset synchronizer, commit 3858253), which moves the release of the clock monitors and with it the side resets by a few cycles against the forwarded clocks. Whether that moves the forced hold of round 2 past what the FIFO allows, or whether the FIFO now fails at 5 words where it passed before, was not found: the test was not run again with a probe on the FIFO, and runs of retrain on the commits before and after that change (b018dde and 3858253) stopped before simulation, because the steering inputs that their run script writes first asked the model for a window below 60. It stays in the list as a miss.
+After this run the test was run again by hand on commit c18e377, without coverage and with a monitor of the FIFO and training states added to a scratch copy of tb_top.sv, and it failed in the same way:
+
+```
+dbg 24362.397 us fifo state 2 fill 6 fault 1 running 0 training 0
+dbg 24362.977 us fifo state 1 fill 0 fault 0 running 0 training 2
+dbg 24368.077 us fifo state 1 fill 0 fault 0 running 0 training 14
+dbg 24690.937 us fifo state 2 fill 3 fault 0 running 1 training 14
+dbg 45340.097 us fifo state 2 fill 1 fault 0 running 1 training 3
+```
+
+The right cable moves by 6.25 ns after the emission of round 1, while the FIFO still runs with the four words of its forced start. The move pushes the FIFO to a fill of 6 and it faults. The TRAIN command follows 0.24 us later. The training arms the FIFO, the testbench's hold keeps the reader from seeing the writer, and the writer does not write again until 328 us after the fault, so the FIFO start times out after 255 cycles and the training fails on stream 63. The retry 21 ms later trains. The failure is therefore the training's fixed wait for the FIFO start meeting a writer that restarts after a fault, and the first training request after a FIFO fault can fail in the same way on a board. Why the same move did not fault the FIFO in release 1.0, whose capture, training and FIFO RTL are the same, was not found. The RTL that changed and acts before the FIFO starts is the reset of the fast clock-monitor domain (a core-clock stage ahead of each fast reset synchronizer, commit 3858253), which moves the release of the sides by a few cycles against the forwarded clocks. The test was not run on release 1.0 with the monitor. It stays in the list as a miss.
 
 ## Not checked
 
