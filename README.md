@@ -93,7 +93,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 ### Open
 
-- window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, reached 1,978 of its 3,072 emissions with no drop and no failed check before the per-test limit of 3,600 s stopped it (run by hand on the testbench of commit 6d67b1e); its limit is now that of trace_full, and it has not yet run to the end.
+- window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, fills the region with 3,072 emissions and no drop, 3,098 checks passed in 5,206 s (run by hand on commit c18e377, not part of the release run).
 - retrain fails. The right cable move after round 1 faults the right-to-left FIFO, which still runs with the four words of its forced start. The training that the test requests 0.24 us later times out waiting for the FIFO start, because the writer writes again only 328 us after the fault, and it retries 21 ms later. The test has fired its next trigger by then. It passed in release 1.0 with the same capture RTL, and why the move did not fault the FIFO there was not found (runs/release-2.0, section retrain). The test stays in the review group as a miss.
 - The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
 - Everything in the known issues below.
