@@ -215,7 +215,7 @@ The focusing study of the second release found one fault that the review of the 
    * - C-1
      - A target 0.6 mm from a focus in front, on a receive line that passes the focus at 1.5 line spacings. Near the line's closest point to the source u grows on about every second step, so with the held-bit rule ZERO the chain's gain falls toward one half, and a target moved across the line is imaged with another gain. 14 of 18 such targets missed the 2 dB bar by up to 3.40 dB, and REPEAT missed 5 of them.
      - serious
-     - Changed from the plan: every beam with a source in front scales y, ahead of the compensation filter, by a Q14 factor from its own count of du over the 24 steps that end with the sample's block (specification, Advance gain). Plane-wave and behind beams are not scaled, so their samples stay those of the first release. The cost is one multiplier, a 5-bit count and a small queue per beam in the back end.
+     - Changed from the plan: every beam with a source in front scales y, ahead of the compensation filter, by a Q14 factor from its own count of du over the 24 steps that end with the sample's block (specification, Advance gain). Plane-wave and behind beams are not scaled, so their samples stay those of the first release. The cost in the back end is one multiplier and a 5-bit count per beam, and one four-entry queue of the factors of all four beams.
      - Focusing study with the chain of the RTL; core_gain (both clamps, the largest factor, unscaled plane and behind beams) and its row without the gain that must fail; tests/model/test_gain.py from the specification's formula.
      - met: 18 of 18 targets near a focus within 1.20 dB, and all 159 source targets within 2 dB; core_gain passes in the core tests (CI) and on the bf_core netlist (run by hand on the netlist of the release run), and its row without the gain fails
 
