@@ -47,7 +47,7 @@ Phase relations
 
 CLKOS2 has the divider of CLKOS and a phase setting 1.5 VCO periods later (coarse phase 2 against 1, fine phase 4 eighths against 0), which is 2.5 ns or 90 degrees at 100 MHz. clk_hram_90 clocks only the ODDRX1F of hram_ck and the falling-edge register of the CK enable, and that transfer from clk_hram is the one path between PLL clocks that the design times with a known phase (the specification, section Clocks and crossings). Every other transfer between clk_core, clk_hram, clk_link and clk_fast passes through a crossing of the specification's table as if the clocks were unrelated.
 
-The link's word clock is divided from its own edge clock by the CLKDIVF, so the ODDRX2F cells receive an edge clock and a word clock in the phase that the divider sets. The 200 MHz output reaches bank 7 through the left ECLKBRIDGECS, which nextpnr connects to ECLK1 of bank 7, so the link divider is CLKDIV_L1. The left capture side keeps ECLK0 of bank 6 and CLKDIV_L0. The bridge is placed next to the PLL that drives it, which is why the PLL has a fixed site (see the floorplan). The link's gearing has a start-up sequence of its own on clk_core, which runs after the board reset and after every link soft reset. The ECLKSYNCB is stopped and the CLKDIVF and the five ODDRX2F cells are held in reset from the reset on. The gearing reset is released 8 core cycles after the reset ends, the edge clock is started 8 cycles later, and the link domain (rst_link_n) is released 8 cycles after that, through its synchronizer on clk_link. The divider and the serializers therefore leave reset while no edge clock runs and start on the same edge clock cycle.
+The link's word clock is divided from its own edge clock by the CLKDIVF, so the ODDRX2F cells receive an edge clock and a word clock in the phase that the divider sets. The 200 MHz output reaches bank 7 through the left ECLKBRIDGECS, which nextpnr connects to ECLK1 of bank 7, so the link divider is CLKDIV_L1. The left capture side keeps ECLK0 of bank 6 and CLKDIV_L0. The bridge is placed next to the PLL that drives it, which is why the PLL has a fixed site (see the floorplan). The link's gearing has a start-up sequence of its own on clk_core, which runs after the board reset and after every link soft reset. The ECLKSYNCB is stopped and the CLKDIVF and the five ODDRX2F cells are held in reset from the reset on. The gearing reset is released 8 core cycles after the reset ends, the release of the link domain is requested 4 cycles later, and the edge clock is started 4 cycles after that. The divider and the serializers therefore leave reset while no edge clock runs and start on the same edge clock cycle, and rst_link_n leaves reset through its synchronizer on the second clk_link edge, with no clock running when its input changes. A link soft reset first waits for the end of the slot on the pairs, and the edge clock is stopped 2 core cycles before the gearing reset, so link_clk stops on its low phase (the specification, section Output link).
 
 The forwarded clocks come from the front end's modulator clock. They have one frequency and an unknown, slowly wandering phase, and they are unrelated to the PLL clocks. Each side's edge clock passes an ECLKSYNCB whose STOP input, together with the CLKDIVF reset, is driven by that side's clock monitor for the ECP5 start-up sequence of the X2 input gearing (the specification, section Clock monitors).
 
@@ -76,7 +76,7 @@ Reset                     Clock             Asserted by                         
 ========================  ================  ======================================  ========================================  ===========================================================================
 rst_regs_n                clk_core          board reset                             clocks.regs_reset                         register file, soft reset counters, training request toggle, LEDs, and the core ends of the register bridge, fetch and trace units
 rst_core_n                clk_core          board reset, COMMAND bit 8              clocks.core_reset                         replay core, core datapath, emission count, and both capture sides
-rst_link_n                clk_link          board reset, COMMAND bit 9              clocks.link_reset                         read side of the slot FIFO, after the gearing start-up sequence
+rst_link_n                clk_link          board reset, COMMAND bit 9              clocks.link_reset                         serializers and read side of the slot FIFO, after the gearing start-up sequence
 rst_hram_n                clk_hram          board reset, COMMAND bit 10             clocks.hram_reset                         HyperRAM controller and arbiter
 rst_usb_n                 usb_clk           board reset, COMMAND bit 11             clocks.usb_reset                          USB port, command parser and the usb end of the register bridge
 rst_fast_left_n           clk_fast          board reset                             clocks.fast_left_reset                    left clock monitor
@@ -97,7 +97,7 @@ Both ends of a crossing are reset together, each through its own synchronizer on
 =====================================  =================================  ==================================================================
 Crossing                               Asserted by                        Synchronizers
 =====================================  =================================  ==================================================================
-core to link slot FIFO                 rst_core_n, rst_link_n             link_tx.write_reset (clk_core), link_tx.read_reset (clk_link)
+core to link slot FIFO                 rst_core_n, rst_link_n             link_tx.core_clear_sync (clk_core level to clk_link), link_tx.write_reset (clk_core)
 fetch requests and words               rst_regs_n, rst_hram_n             host.fetch.core_side_reset, host.fetch.hram_side_reset
 trace records and control              rst_regs_n, rst_hram_n             host.trace.core_side_reset, host.trace.hram_side_reset
 host HyperRAM commands and data        rst_usb_n, rst_hram_n              host.hram_host.usb_side_reset, host.hram_host.hram_side_reset
@@ -106,7 +106,7 @@ event FIFO (left to core)              rst_core_n                         event_
 grant FIFO (core to left)              rst_core_n, left reset, clear      grant_fifo.write_reset, grant_fifo.read_reset
 =====================================  =================================  ==================================================================
 
-The grant FIFO's clear comes from the replay core, which raises it when it sees the left reset and holds it until it grants again. The behaviour of each domain reset at the ports and registers is given in the specification, section Resets, and in the board interface, section Concurrent requests.
+The read side of the slot FIFO is reset by rst_link_n and by the core reset through link_tx.core_clear_sync, a two-flop synchronizer, so a core reset clears it on a clk_link edge while the serializers run on. Its write side is reset from the read side's reset, so it is cleared after the read side. The grant FIFO's clear comes from the replay core, which raises it when it sees the left reset and holds it until it grants again. The behaviour of each domain reset at the ports and registers is given in the specification, section Resets, and in the board interface, section Concurrent requests.
 
 Start-up order
 ~~~~~~~~~~~~~~
@@ -116,4 +116,4 @@ Start-up order
 #. The HyperRAM controller holds RESET# low for 32 clocks and waits 16,000 clocks (160 us) before its first transaction. Host HyperRAM commands and parameter fetches wait for it.
 #. Each monitor waits for 2^16 fast cycles (328 us) of good word clock periods, then runs the gearing start-up sequence (ECLKSYNCB stop, CLKDIVF reset, release) and masks itself for 32 word clock edges. It then clears clock_lost, and the side leaves reset on its second word clock edge.
 #. With both sides out of reset and their clocks good, the left side raises the training requests and trains all lanes. The replay core grants buffers once it sees the left reset fall.
-#. The first trigger after training is captured if the host has set CONTROL.CAPTURE_ENABLE. The link sends idle slots from the release of the link and core resets, and the back end finds the slot boundary from them.
+#. The first trigger after training is captured if the host has set CONTROL.CAPTURE_ENABLE. The link sends idle slots from the first link cycle after rst_link_n rises, and the back end finds the slot boundary from them.

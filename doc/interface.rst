@@ -176,8 +176,8 @@ The host's commands are carried out one at a time and in order, so two host requ
    "trigger while both buffers are taken or during a capture", "The trigger is dropped with cause NO_BUFFER. It gets an emission number and a dropped frame."
    "frame record and a full link queue", "The record is dropped whole and STATUS.link frame lost is set (see `Register map`_)."
    "register read of a counter or status while it changes", "The register file answers in one core cycle, so every 32-bit value is read whole. The LANE words can change while the side is training (see `Register map`_)."
-   "COMMAND soft reset of the core and traffic", "The capture and playback in progress are lost and both sides are reset and train again. The output slot FIFO is emptied at both ends, so the frame in flight is cut and the back end must find the slot boundary again. EMISSIONS restarts at 0. The register file, its settings, the fetch unit and the trace are not in this reset. A fetch in progress goes on into its bank and holds back the grant of that buffer until it ends, a trace goes on with the samples of later emissions, and a register access is carried out at once. STATUS.protocol error and link frame lost are cleared, STATUS.fetch error is not. DROPS and PLAYED are cleared by a sweep of 16 core cycles after the reset ends, so a read in those cycles can return the old count of a cause that the sweep has not reached."
-   "COMMAND soft reset of the link and traffic", "The slot FIFO is emptied at both ends and the serializers restart, so every slot in flight or made during the reset is lost. The slot on the pairs when the reset starts is cut short and reaches the back end with its sync bits and a CRC error. The frame in flight is cut and the back end must find the slot boundary again. The first slot after the reset leaves about 19 link cycles after the link domain leaves reset, once the slot FIFO's read side is out of reset and holds a slot."
+   "COMMAND soft reset of the core and traffic", "The capture and playback in progress are lost and both sides are reset and train again. The output link keeps running and the back end keeps its lock. The slot FIFO is emptied at both ends, so the frame in flight is cut at a slot boundary without a CRC error, and idle slots follow until the core makes slots again. EMISSIONS restarts at 0. The register file, its settings, the fetch unit and the trace are not in this reset. A fetch in progress goes on into its bank and holds back the grant of that buffer until it ends, a trace goes on with the samples of later emissions, and a register access is carried out at once. STATUS.protocol error and link frame lost are cleared, STATUS.fetch error is not. DROPS and PLAYED are cleared by a sweep of 16 core cycles after the reset ends, so a read in those cycles can return the old count of a cause that the sweep has not reached."
+   "COMMAND soft reset of the link and traffic", "The reset takes effect at the end of the slot on the pairs, whether the request falls in the sync bits, in the header or data of a frame slot or in an idle slot. That slot reaches the back end whole, followed by ones until link_clk stops, so no slot is cut and none has a CRC error. The slots in the slot FIFO and those that the core makes until the FIFO leaves reset are lost, so the frame in flight loses header words or samples at a slot boundary. After the restart the pairs carry ones and then idle slots from the first link cycle until a slot is ready, and the back end must find the slot boundary again. A request during the link's own reset is taken at the end of the first slot after it. The specification (section Output link) gives the cycles and the number of ones."
    "COMMAND soft reset of the HyperRAM domain and traffic", "A fetch in progress fails, which sets STATUS.fetch error and drops its emission with SET_NOT_READY. The trace stops without setting full. A host HyperRAM command in progress ends with status 3. A HyperRAM command that arrives during the reset or the controller's start-up (160 us) waits and is then carried out."
    "COMMAND soft reset of the usb domain and traffic", "The parser, its queues and the host HyperRAM agent are cleared and the reply of the command in progress is lost, which can be the reply of the reset command itself. The next command is parsed normally."
 

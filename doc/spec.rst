@@ -49,7 +49,7 @@ clk_fast      PLL CLKOP on a global net                           200 MHz       
 clk_usb       usb_clk pin                                         60 MHz                        host port
 ============  ==================================================  ============================  ==========================================
 
-The link's edge clock is the PLL's 200 MHz output, brought to ECLK1 of bank 7 through the left edge clock bridge and an ECLKSYNCB, and its word clock comes from that edge clock through CLKDIV_L1, so the serializers get the pair of clocks that the X2 gearing expects. The left capture side keeps ECLK0 of bank 6 and CLKDIV_L0. nextpnr chooses ECLK1 for the link only because the bridge sits on the left, next to the PLL, which is why the PLL carries a location attribute. At start-up and at every link reset the divider and the serializers are reset while the edge clock is stopped, and the edge clock is started again before the link domain leaves reset, so they all start on one edge clock cycle (sequence in 20 ns core cycles: stop and reset from the reset, reset released after 8, edge clock started after 16, link domain released after 24). The two forwarded clocks come from the front end's modulator clock, so they have one frequency and an unknown, slowly wandering phase. Their frequency differs from the core clock by the two oscillators' tolerance, taken as plus or minus 50 ppm each (an assumed figure).
+The link's edge clock is the PLL's 200 MHz output, brought to ECLK1 of bank 7 through the left edge clock bridge and an ECLKSYNCB, and its word clock comes from that edge clock through CLKDIV_L1, so the serializers get the pair of clocks that the X2 gearing expects. The left capture side keeps ECLK0 of bank 6 and CLKDIV_L0. nextpnr chooses ECLK1 for the link only because the bridge sits on the left, next to the PLL, which is why the PLL carries a location attribute. At start-up and at every link reset the divider and the serializers are reset while the edge clock is stopped, and the gearing reset is released before the edge clock starts again, so they all start on one edge clock cycle. The sequence is given in section `Output link`_. The two forwarded clocks come from the front end's modulator clock, so they have one frequency and an unknown, slowly wandering phase. Their frequency differs from the core clock by the two oscillators' tolerance, taken as plus or minus 50 ppm each (an assumed figure).
 
 HyperRAM read data is clocked by its own strobe. The RWDS pin passes through a DELAYF onto a global net (host.hram_ctrl.rwds_strobe), which toggles at 100 MHz during a read burst and is quiet otherwise.
 
@@ -74,6 +74,8 @@ Every crossing is listed below. A crossing that is not in this table is a design
    left to core, left protocol error and reset level, two-flop synchronizers, < 1 core period
    core to left, "training request, settings", "two-flop synchronizers, a setting taken when two successive copies agree", < 1 left period
    core to link, output slots, "asynchronous FIFO, 16 deep, Gray pointers", data and pointer paths < 1 link period
+   core to link, "link stop request, core reset level", two-flop synchronizers, < 1 link period
+   link to core, link stopped, two-flop synchronizer, < 1 core period
    core to hram, "fetch requests, trace records", "asynchronous FIFO and dual-clock block RAM FIFO, Gray pointers", data and pointer paths < 1 hram period
    core to hram, "trace restart, trace running", "toggle and registered level, two-flop synchronizers", < 1 hram period
    hram to core, "parameter words, trace restart done, trace read-ahead", "dual-clock block RAM FIFO with Gray pointers, toggles", < 1 core period
@@ -99,8 +101,8 @@ Domain      Reset alone when                             Effect
 ==========  ===========================================  ==========================================================================
 left        left clock lost, or core reset               capture and alignment state cleared, held grants and grant FIFO dropped, event FIFO kept, training needed
 right       right clock lost, or core reset              capture and alignment state cleared, right-to-left FIFO write side cleared, training needed
-core        soft reset register                          core datapath, buffers, banks and counters cleared, emission number restarts at 0, the register file and the host units kept
-link        soft reset register                          output FIFO read side and serializers cleared after the gearing start-up sequence, back end must find the slot boundary again
+core        soft reset register                          core datapath, buffers, banks and counters cleared, slot FIFO emptied, emission number restarts at 0, the register file, the host units and the link serializers kept
+link        soft reset register                          taken at the end of the slot on the pairs, slot FIFO emptied, gearing start-up sequence, back end must find the slot boundary again
 hram        soft reset register                          controller, fetch and trace writer cleared, a fetch in progress fails, trace stops
 usb         soft reset register (from the core)          host port parser cleared, a transfer in progress is lost
 fast        never alone, PLL lock lost resets all        clock monitors cleared, both sides count as clock lost

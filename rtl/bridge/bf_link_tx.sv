@@ -13,6 +13,8 @@ module bf_link_tx (
   output logic frame_lost,
   input  logic clk_link,
   input  logic rst_link_n,
+  input  logic stop_request,
+  output logic stopped,
   output logic [15:0] link_words
 );
 
@@ -24,16 +26,24 @@ module bf_link_tx (
   localparam int QUEUE_DEPTH_LOG2 = 4;
 
   // crossing resets
-  // either reset clears both ends of the slot FIFO, so a reset of one domain
-  // alone never leaves stale pointers on the other side.
-  logic fifo_write_rst_n, fifo_read_rst_n;
+  // a core reset reaches the read side through a synchronizer, so the read
+  // side is cleared on a link clock edge and the serializers, which keep
+  // running, never sample it in mid-change. the write side is cleared after
+  // the read side, which then never sees the write pointer jump.
+  logic core_clearing, core_clear_seen;
+  logic fifo_read_rst_n, fifo_write_rst_n;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) core_clearing <= 1'b1;
+    else             core_clearing <= 1'b0;
+  end
+
+  bf_sync core_clear_sync (.clk(clk_link), .rst_n(rst_link_n), .d(core_clearing), .q(core_clear_seen));
+
+  assign fifo_read_rst_n = rst_link_n && !core_clear_seen;
 
   bf_reset_sync write_reset (
-    .clk(clk_core), .arst_n(rst_core_n && rst_link_n), .rst_n(fifo_write_rst_n)
-  );
-
-  bf_reset_sync read_reset (
-    .clk(clk_link), .arst_n(rst_core_n && rst_link_n), .rst_n(fifo_read_rst_n)
+    .clk(clk_core), .arst_n(fifo_read_rst_n), .rst_n(fifo_write_rst_n)
   );
 
   // slot timer, one slot per eight core cycles
@@ -245,17 +255,24 @@ module bf_link_tx (
   logic [PAIRS*PAYLOAD_BITS-1:0] link_payloads;
 
   bf_async_fifo #(.WIDTH(PAIRS * PAYLOAD_BITS), .DEPTH_LOG2(4)) slot_fifo (
-    .wclk(clk_core), .wrst_n(fifo_write_rst_n), .wen(slot_start && fifo_write_rst_n),
+    .wclk(clk_core), .wrst_n(fifo_write_rst_n), .wen(slot_start && rst_core_n && fifo_write_rst_n),
     .wdata(slot_payloads), .wfull(slot_full),
     .rclk(clk_link), .rrst_n(fifo_read_rst_n), .ren(slot_take), .rdata(link_payloads),
     .rempty(slot_empty)
   );
 
   // serializers, sixteen link words per slot
+  // word and slot register rest at ones, which the back end reads as part of
+  // the next sync. a stop request is taken only at a slot boundary, so the
+  // slot on the pairs is never cut.
   logic [3:0] word_count;
   logic [PAIRS*SLOT_BITS-1:0] slot_bits;
+  logic stop_seen, slot_begin;
 
-  assign slot_take = word_count == 4'd15 && !slot_empty;
+  bf_sync stop_sync (.clk(clk_link), .rst_n(rst_link_n), .d(stop_request), .q(stop_seen));
+
+  assign slot_begin = word_count == 4'd0 && !stopped && !stop_seen;
+  assign slot_take = slot_begin && !slot_empty;
 
   function automatic logic [SLOT_BITS-1:0] slot_layout(input logic [PAYLOAD_BITS-1:0] value);
     logic [SLOT_BITS-1:0] bits;
@@ -268,18 +285,23 @@ module bf_link_tx (
   endfunction
 
   // an empty FIFO sends an idle slot
-  always_ff @(posedge clk_link or negedge fifo_read_rst_n) begin
-    if (!fifo_read_rst_n) begin
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
       word_count <= '0;
-      slot_bits <= '0;
-      link_words <= '0;
+      slot_bits <= '1;
+      link_words <= '1;
+      stopped <= 1'b0;
     end else begin
       word_count <= word_count + 4'd1;
-      for (int p = 0; p < PAIRS; p++) begin
-        link_words[4 * p +: 4] <= slot_bits[p * SLOT_BITS + 4 * word_count +: 4];
-        if (word_count == 4'd15)
+      if (word_count == 4'd0) begin
+        link_words <= '1;
+        stopped <= stopped || stop_seen;
+        for (int p = 0; p < PAIRS; p++)
           slot_bits[p * SLOT_BITS +: SLOT_BITS] <=
-            slot_layout(slot_empty ? '0 : link_payloads[p * PAYLOAD_BITS +: PAYLOAD_BITS]);
+            !slot_begin ? '1 : slot_layout(slot_empty ? '0 : link_payloads[p * PAYLOAD_BITS +: PAYLOAD_BITS]);
+      end else begin
+        for (int p = 0; p < PAIRS; p++)
+          link_words[4 * p +: 4] <= slot_bits[p * SLOT_BITS + 4 * word_count +: 4];
       end
     end
   end

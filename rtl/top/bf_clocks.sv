@@ -17,6 +17,8 @@ module bf_clocks (
   input  logic soft_reset_link,
   input  logic soft_reset_hram,
   input  logic soft_reset_usb,
+  input  logic link_stopped,
+  output logic link_stop_request,
 
   output logic rst_regs_n,
   output logic rst_core_n,
@@ -151,8 +153,10 @@ module bf_clocks (
   logic [3:0] request;
   logic [3:0] held;
   logic [4:0] count [4];
+  logic       link_stop_done;
+  logic [1:0] link_halt;
 
-  assign request = {soft_reset_usb, soft_reset_hram, soft_reset_link, soft_reset_core};
+  assign request = {soft_reset_usb, soft_reset_hram, link_halt[1], soft_reset_core};
 
   for (genvar i = 0; i < 4; i++) begin : gen_soft
     always_ff @(posedge clk_core or negedge rst_regs_n)
@@ -167,10 +171,13 @@ module bf_clocks (
   end
 
   bf_reset_sync core_reset (.clk(clk_core), .arst_n(board_n & ~held[0]), .rst_n(rst_core_n));
+
   // link gearing start
   // The divider and the serializers leave reset while the edge clock is
   // stopped, so all of them start on the same edge clock cycle. The link
-  // domain leaves reset only after the edge clock runs again.
+  // domain's release is requested before the edge clock runs again, so it
+  // ends on the second link clock edge with no recovery race, and the
+  // serializers take only resting ones before the first slot.
   logic       link_start_n;
   logic [4:0] link_step;
   logic       link_ready;
@@ -186,11 +193,37 @@ module bf_clocks (
     end else begin
       if (link_step != 5'd31) link_step <= link_step + 5'd1;
       if (link_step == 5'd8) link_gearing_reset <= 1'b0;
+      if (link_step == 5'd12) link_ready <= 1'b1;
       if (link_step == 5'd16) link_edge_stop <= 1'b0;
-      if (link_step == 5'd24) link_ready <= 1'b1;
+      if (link_stop_done) link_edge_stop <= 1'b1;
     end
 
   bf_reset_sync link_reset (.clk(clk_link), .arst_n(link_ready), .rst_n(rst_link_n));
+
+  // link soft reset at the end of the slot on the pairs
+  // The request waits until the serializers report that their last slot is
+  // out. The report counts only while link_ready is set, because its
+  // synchronizer still shows the previous one for a few cycles after a reset
+  // starts. The edge clock is stopped two cycles ahead of the gearing reset,
+  // so link_clk ends on its low phase and the reset puts no edge on it.
+  logic link_stopped_seen;
+
+  bf_sync link_stopped_sync (.clk(clk_core), .rst_n(rst_regs_n), .d(link_stopped), .q(link_stopped_seen));
+
+  always_ff @(posedge clk_core or negedge rst_regs_n)
+    if (!rst_regs_n)
+      link_stop_request <= 1'b0;
+    else if (soft_reset_link)
+      link_stop_request <= 1'b1;
+    else if (link_stop_done)
+      link_stop_request <= 1'b0;
+
+  assign link_stop_done = link_stop_request && link_stopped_seen && link_ready;
+
+  always_ff @(posedge clk_core or negedge rst_regs_n)
+    if (!rst_regs_n) link_halt <= 2'b00;
+    else             link_halt <= {link_halt[0], link_stop_done};
+
   bf_reset_sync hram_reset (.clk(clk_hram), .arst_n(board_n & ~held[2]), .rst_n(rst_hram_n));
   bf_reset_sync usb_reset (.clk(clk_usb), .arst_n(board_n & ~held[3]), .rst_n(rst_usb_n));
 

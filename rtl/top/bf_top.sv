@@ -37,6 +37,7 @@ module bf_top (
   logic clk_fast, clk_hram, clk_hram_90, clk_core, clk_link, clk_link_edge, link_gearing_reset, pll_locked;
   logic rst_regs_n, rst_core_n, rst_fast_left_n, rst_fast_right_n, rst_hram_n, rst_usb_n, rst_link_n;
   logic soft_reset_core, soft_reset_link, soft_reset_hram, soft_reset_usb;
+  logic link_stop_request, link_stopped;
 
   bf_clocks clocks (
     .osc_clk(osc_clk), .reset_n(reset_n),
@@ -46,6 +47,7 @@ module bf_top (
     .clk_usb(usb_clk),
     .soft_reset_core(soft_reset_core), .soft_reset_link(soft_reset_link),
     .soft_reset_hram(soft_reset_hram), .soft_reset_usb(soft_reset_usb),
+    .link_stopped(link_stopped), .link_stop_request(link_stop_request),
     .rst_regs_n(rst_regs_n), .rst_core_n(rst_core_n),
     .rst_fast_left_n(rst_fast_left_n), .rst_fast_right_n(rst_fast_right_n),
     .rst_hram_n(rst_hram_n), .rst_usb_n(rst_usb_n), .rst_link_n(rst_link_n)
@@ -271,7 +273,8 @@ module bf_top (
     .out_valid(out_valid), .out_samples(out_samples), .out_last(out_last),
     .frame_push(frame_push), .frame_emission(frame_emission), .frame_dropped(frame_dropped),
     .frame_cause(frame_cause), .frame_lost(link_frame_lost),
-    .clk_link(clk_link), .rst_link_n(rst_link_n), .link_words(link_words)
+    .clk_link(clk_link), .rst_link_n(rst_link_n), .stop_request(link_stop_request),
+    .stopped(link_stopped), .link_words(link_words)
   );
 
   for (genvar p = 0; p < 4; p++) begin : gen_link_pair

@@ -16,7 +16,8 @@ module tb_link_tx;
     .out_valid(out_valid), .out_samples(out_samples), .out_last(out_last),
     .frame_push(frame_push), .frame_emission(frame_emission), .frame_dropped(frame_dropped),
     .frame_cause(frame_cause),
-    .clk_link(clk_link), .rst_link_n(rst_link_n), .link_words(link_words)
+    .clk_link(clk_link), .rst_link_n(rst_link_n), .stop_request(1'b0), .stopped(),
+    .link_words(link_words)
   );
 
   // link clock at twice the core clock, offset in phase
