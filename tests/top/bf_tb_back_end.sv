@@ -123,6 +123,38 @@ module bf_tb_back_end #(
   int  discarded = 0;
   int  allowed_lock_losses = 0;
 
+  // Pin check per pair, independent of the lock. After the first sync the
+  // stream must parse as complete slots (sync, group bits and CRC), each
+  // preceded by any number of ones. Ones beyond the sync are allowed only
+  // where the link clock paused in between, which is a link or board reset.
+  localparam realtime PAUSE = 4.0;
+  typedef enum int {PIN_SEARCH, PIN_ONES, PIN_SLOT} pin_state_t;
+
+  pin_state_t   pin_state [PAIRS];
+  logic [63:0]  pin_bits [PAIRS];
+  int           pin_fill [PAIRS];
+  int           pin_ones [PAIRS];
+  bit           pin_paused [PAIRS];
+  int           pin_short_sync [PAIRS];
+  int           pin_errors = 0;
+  int           cut_slots = 0;
+  int           allowed_cut_slots = 0;
+  int           pauses = 0;
+  realtime      edge_time = -1.0;
+  realtime      pause_start = 0.0;
+
+  // slots and ones around the last pause, for the reset tests
+  int           slots_complete [PAIRS];
+  logic [41:0]  last_payload [PAIRS];
+  int           slots_before_pause [PAIRS];
+  logic [41:0]  payload_before_pause [PAIRS];
+  int           bits_at_pause [PAIRS];
+  int           ones_at_pause [PAIRS];
+  int           ones_after_pause [PAIRS];
+  bit           slot_after_pause [PAIRS];
+  logic [41:0]  payload_after_pause [PAIRS];
+  int           busy_slots [PAIRS];
+
   // slot finder per pair
   logic [191:0] history [PAIRS];
   int  ones [PAIRS];
@@ -133,7 +165,24 @@ module bf_tb_back_end #(
   int  slot_bit [PAIRS];
 
   initial begin
-    for (int p = 0; p < PAIRS; p++) reset_pair(p);
+    for (int p = 0; p < PAIRS; p++) begin
+      reset_pair(p);
+      pin_state[p] = PIN_SEARCH;
+      pin_fill[p] = 0;
+      pin_ones[p] = 0;
+      pin_paused[p] = 1'b0;
+      pin_short_sync[p] = -1;
+      slots_complete[p] = 0;
+      last_payload[p] = '0;
+      slots_before_pause[p] = -1;
+      payload_before_pause[p] = '0;
+      bits_at_pause[p] = -1;
+      ones_at_pause[p] = -1;
+      ones_after_pause[p] = -1;
+      slot_after_pause[p] = 1'b0;
+      payload_after_pause[p] = '0;
+      busy_slots[p] = 0;
+    end
     for (int e = 0; e < EXPECTATIONS; e++) expected[e] = 1'b0;
   end
 
@@ -209,12 +258,11 @@ module bf_tb_back_end #(
     end
     crc = '0;
     for (int i = 41; i >= 6; i--) crc = {crc[4:0], 1'b0} ^ ((crc[5] ^ payload[i]) ? 6'h03 : 6'h00);
-    // a reset of the link or its FIFO can cut the slot in flight, which keeps
-    // its sync bits and fails its CRC, so a test that allows lost locks allows
-    // as many cut slots
+    // a slot cut by a stop of the link clock and completed by the ones after
+    // it can keep its sync and group bits and fail its CRC
     if (crc != payload[5:0]) begin
       crc_errors++;
-      if (crc_errors > allowed_lock_losses)
+      if (crc_errors > allowed_cut_slots)
         fail($sformatf("link pair %0d: CRC error in slot payload %011h", pair, payload));
       else
         $display("link pair %0d: cut slot with payload %011h at %0t", pair, payload, $realtime);
@@ -387,11 +435,130 @@ module bf_tb_back_end #(
     end
   endfunction
 
+  function automatic void pin_error(int pair, string text);
+    pin_errors++;
+    if (pin_errors <= 20) fail($sformatf("link pair %0d pins: %s", pair, text));
+    else if (pin_errors == 21) $display("further pin errors are only counted");
+  endfunction
+
+  function automatic logic [41:0] pin_payload(logic [63:0] bits);
+    logic [41:0] value;
+    for (int g = 0; g < 6; g++)
+      for (int i = 0; i < 7; i++) value[41 - 7 * g - i] = bits[17 + 8 * g + i];
+    return value;
+  endfunction
+
+  function automatic logic [5:0] pin_crc(logic [35:0] fields);
+    logic [5:0] crc;
+    crc = '0;
+    for (int i = 35; i >= 0; i--) crc = {crc[4:0], 1'b0} ^ ((crc[5] ^ fields[i]) ? 6'h03 : 6'h00);
+    return crc;
+  endfunction
+
+  // bits of the slot now on the pair, counted from its first sync bit
+  function automatic int slot_position(int pair);
+    if (pin_state[pair] == PIN_SLOT) return pin_fill[pair];
+    if (pin_state[pair] == PIN_ONES) return (pin_ones[pair] < 16) ? pin_ones[pair] : 16;
+    return -1;
+  endfunction
+
+  // the link clock stopped and started again
+  function automatic void pin_pause(int pair);
+    if (pin_short_sync[pair] >= 0) begin
+      pin_state[pair] = PIN_SLOT;
+      pin_fill[pair] = pin_short_sync[pair];
+      pin_short_sync[pair] = -1;
+    end
+    slots_before_pause[pair] = slots_complete[pair];
+    payload_before_pause[pair] = last_payload[pair];
+    bits_at_pause[pair] = (pin_state[pair] == PIN_SLOT) ? pin_fill[pair] : 0;
+    ones_at_pause[pair] = (pin_state[pair] == PIN_ONES) ? pin_ones[pair] : 0;
+    ones_after_pause[pair] = -1;
+    slot_after_pause[pair] = 1'b0;
+    if (pin_state[pair] == PIN_SLOT) begin
+      cut_slots++;
+      if (cut_slots > allowed_cut_slots)
+        pin_error(pair, $sformatf("slot cut after %0d of 64 bits by a stop of the link clock", pin_fill[pair]));
+      else
+        $display("link pair %0d pins: slot cut after %0d bits at %0.3f us", pair, pin_fill[pair],
+                 pause_start / 1000.0);
+    end
+    if (pin_state[pair] != PIN_SEARCH) pin_state[pair] = PIN_ONES;
+    pin_ones[pair] = 0;
+    pin_paused[pair] = 1'b1;
+  endfunction
+
+  // A zero after fewer than 16 ones is a sync cut short, which is a cut slot
+  // if the clock stops right after it and an error otherwise.
+  function automatic void pin_bit(int pair, logic value);
+    logic [41:0] payload;
+    if (pin_short_sync[pair] >= 0) begin
+      pin_error(pair, $sformatf("a zero after %0d ones where a slot must start", pin_short_sync[pair] - 1));
+      pin_short_sync[pair] = -1;
+    end
+    case (pin_state[pair])
+      PIN_SEARCH, PIN_ONES: begin
+        if (value === 1'b1) begin
+          pin_ones[pair]++;
+          return;
+        end
+        if (pin_paused[pair] && ones_after_pause[pair] < 0) ones_after_pause[pair] = pin_ones[pair];
+        if (pin_ones[pair] >= 16) begin
+          if (pin_state[pair] == PIN_ONES && pin_ones[pair] > 16 && !pin_paused[pair])
+            pin_error(pair, $sformatf("%0d ones between two slots with no stop of the link clock", pin_ones[pair] - 16));
+          pin_bits[pair] = '0;
+          pin_bits[pair][15:0] = '1;
+          pin_fill[pair] = 17;
+          pin_state[pair] = PIN_SLOT;
+        end else if (pin_state[pair] == PIN_ONES) begin
+          pin_short_sync[pair] = pin_ones[pair] + 1;
+          pin_state[pair] = PIN_SEARCH;
+        end
+        pin_ones[pair] = 0;
+      end
+      PIN_SLOT: begin
+        pin_bits[pair][pin_fill[pair]] = value;
+        if (pin_fill[pair] >= 16 && pin_fill[pair] % 8 == 0 && value !== 1'b0) begin
+          pin_error(pair, $sformatf("group bit %0d of a slot is %b", pin_fill[pair], value));
+          pin_state[pair] = PIN_SEARCH;
+          pin_ones[pair] = (value === 1'b1) ? 1 : 0;
+          return;
+        end
+        pin_fill[pair]++;
+        if (pin_fill[pair] < 64) return;
+        payload = pin_payload(pin_bits[pair]);
+        if (pin_crc(payload[41:6]) != payload[5:0])
+          pin_error(pair, $sformatf("CRC error in a complete slot, payload %011h", payload));
+        if (payload[41] || payload[40]) busy_slots[pair]++;
+        if (pin_paused[pair] && !slot_after_pause[pair]) begin
+          slot_after_pause[pair] = 1'b1;
+          payload_after_pause[pair] = payload;
+          $display("link pair %0d pins: %0d slots and %0d ones before the stop of the link clock, %0d ones after it, then a slot (payload %011h)",
+                   pair, slots_before_pause[pair], ones_at_pause[pair], ones_after_pause[pair], payload);
+        end
+        pin_paused[pair] = 1'b0;
+        slots_complete[pair]++;
+        last_payload[pair] = payload;
+        pin_state[pair] = PIN_ONES;
+        pin_ones[pair] = 0;
+      end
+    endcase
+  endfunction
+
   // bit sampling, half a bit after each clock edge
   always @(link_clk) begin
+    if (enabled && edge_time >= 0.0 && $realtime - edge_time > PAUSE) begin
+      pauses++;
+      pause_start = edge_time;
+      for (int p = 0; p < PAIRS; p++) pin_pause(p);
+    end
+    edge_time = $realtime;
     if (enabled) begin
       #(SAMPLE_DELAY);
-      for (int p = 0; p < PAIRS; p++) take_bit(p, link_data[p]);
+      for (int p = 0; p < PAIRS; p++) begin
+        pin_bit(p, link_data[p]);
+        take_bit(p, link_data[p]);
+      end
     end
   end
 
@@ -433,9 +600,17 @@ module bf_tb_back_end #(
     return 1'b1;
   endfunction
 
-  // after a core reset the numbers start again at 0
+  // After a core reset the numbers start again at 0. The slots keep their
+  // boundary, so the frames that the reset cut are closed here.
   function automatic void reset_numbers();
-    for (int p = 0; p < PAIRS; p++) last_number[p] = -1;
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int i = 0; i < open_count[p]; i++)
+        if (expected_outcomes[open_number[p][i] % EXPECTATIONS] != ANY_OUTCOME)
+          frame_error(p, $sformatf("frame %0d cut by a core reset", open_number[p][i]));
+      open_count[p] = 0;
+      header_count[p] = -1;
+      last_number[p] = -1;
+    end
   endfunction
 
   function automatic bit locked_all();
@@ -444,10 +619,13 @@ module bf_tb_back_end #(
 
   // after the last emission of a test
   function automatic void final_checks(string label);
-    check(crc_errors <= allowed_lock_losses && frame_errors == 0 && orphan_samples == 0
+    check(crc_errors <= allowed_cut_slots && frame_errors == 0 && orphan_samples == 0
           && lock_losses <= allowed_lock_losses,
           $sformatf("%s: link clean (%0d CRC errors, %0d frame errors, %0d stray samples, %0d lost locks)",
                     label, crc_errors, frame_errors, orphan_samples, lock_losses));
+    check(pin_errors == 0 && cut_slots <= allowed_cut_slots && slots_complete[0] > 0,
+          $sformatf("%s: link pins carry whole slots and ones only (%0d slots on pair 0, %0d clock stops, %0d cut slots, %0d errors)",
+                    label, slots_complete[0], pauses, cut_slots, pin_errors));
     if (discarded > 0) $display("%s: %0d words of cut frames discarded after a lost lock", label, discarded);
     if (startup_samples > 0) $display("%s: %0d samples before the first header", label, startup_samples);
   endfunction

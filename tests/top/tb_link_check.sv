@@ -15,6 +15,8 @@ module tb_link_check;
   int          start_bit;
   int          window, first_set, second_set;
   string       stream, case_folder;
+  string       disturbance = "";
+  int          tail;
 
   initial begin
     if (!$value$plusargs("stream=%s", stream)) $fatal(1, "no +stream=FILE");
@@ -42,8 +44,26 @@ module tb_link_check;
     start_bit = int'($urandom_range(0, 8 * 64 + 63));
     $display("back end starts at bit %0d", start_bit);
 
+    // A disturbance where the idle slots of the tail begin: rest is the
+    // pause and the ones of a link reset, which must pass, and blank, extra
+    // and cut must each fail the pin check.
+    void'($value$plusargs("disturb=%s", disturbance));
+    tail = word_count - 6 * 16;
+    if (disturbance == "rest") back_end.allowed_lock_losses = 4;
+
     #10;
     for (int w = 0; w < word_count; w++) begin
+      if (w == tail && disturbance == "rest") begin
+        #100;
+        send_words(16'hFFFF, 10);
+      end
+      if (w == tail && disturbance == "blank") send_words(16'h0000, 16);
+      if (w == tail && disturbance == "extra") send_words(16'hFFFF, 2);
+      if (w == tail - 8 && disturbance == "cut") begin
+        #100;
+        send_words(16'hFFFF, 10);
+        w = tail;
+      end
       for (int i = 0; i < 4; i++) begin
         if (4 * w + i == start_bit) back_end.enabled = 1'b1;
         for (int p = 0; p < 4; p++) link_data[p] = words[w][4 * p + i];
@@ -55,10 +75,27 @@ module tb_link_check;
 
     for (int number = 10; number <= 12; number++) back_end.report(number);
     back_end.final_checks("link self-test");
-    check(back_end.lock_losses == 0 && back_end.locks == 4,
-          $sformatf("link self-test: %0d locks, %0d lost", back_end.locks, back_end.lock_losses));
+    if (disturbance == "rest") begin
+      check(back_end.pauses == 1 && back_end.ones_after_pause[0] == 56 && back_end.slot_after_pause[0],
+            $sformatf("link self-test: %0d clock stops, %0d ones after it, then a slot %0d", back_end.pauses,
+                      back_end.ones_after_pause[0], back_end.slot_after_pause[0]));
+      check(back_end.lock_losses == 4 && back_end.locks == 8,
+            $sformatf("link self-test: %0d locks, %0d lost", back_end.locks, back_end.lock_losses));
+    end else begin
+      check(back_end.lock_losses == 0 && back_end.locks == 4,
+            $sformatf("link self-test: %0d locks, %0d lost", back_end.locks, back_end.lock_losses));
+    end
     summary();
     $finish;
   end
+
+  task automatic send_words(logic [15:0] word, int count);
+    for (int w = 0; w < count; w++)
+      for (int i = 0; i < 4; i++) begin
+        for (int p = 0; p < 4; p++) link_data[p] = word[4 * p + i];
+        link_clk = ~link_clk;
+        #2.5;
+      end
+  endtask
 
 endmodule

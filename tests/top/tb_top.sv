@@ -1430,6 +1430,7 @@ module tb_top;
   `include "tb_top_paths.svh"
   `include "tb_top_rates.svh"
   `include "tb_top_sources.svh"
+  `include "tb_top_link.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1466,6 +1467,7 @@ module tb_top;
       if (!found) run_path_tests(test_name, found);
       if (!found) run_rate_tests(test_name, found);
       if (!found) run_source_tests(test_name, found);
+      if (!found) run_link_tests(test_name, found);
       if (!found) fail($sformatf("no test named %s", test_name));
     end
     summary();

@@ -196,10 +196,12 @@
     hram_ready_before = dut.host.hram_ready;
   end
 
-  // link: word 0 of a slot (the start of its sync) leaves in the first cycle
+  // link: word 0 of a slot (the start of its sync) leaves in the first
+  // cycle, so the group bits of word 4 are seen in cycle 5
   logic link_reset_before = 1'b1;
   int   link_cycles = -1;
   int   link_first_sync = -1;
+  int   link_first_groups = -1;
   logic [15:0] link_history = '0;
 
   always @(posedge dut.clk_link) begin
@@ -208,12 +210,18 @@
         first_cycle(dut.link_words === 16'hFFFF, $sformatf("link word %04h in the first link cycle", dut.link_words));
         link_cycles = 0;
         link_first_sync = -1;
+        link_first_groups = -1;
       end else if (dut.rst_link_n && link_cycles >= 0) begin
         link_cycles++;
       end
       if (dut.rst_link_n && link_first_sync < 0 && link_cycles >= 0 && dut.link_words === 16'hFFFF) begin
         link_first_sync = link_cycles;
         $display("%s: first sync word %0d link cycles after the reset ended", test_name, link_first_sync);
+      end
+      if (dut.rst_link_n && link_first_groups < 0 && link_cycles >= 0 && dut.link_words[0] === 1'b0) begin
+        link_first_groups = link_cycles;
+        $display("%s: group bits of the first slot %0d link cycles after the reset ended", test_name,
+                 link_first_groups);
       end
       if (!dut.rst_link_n && link_data !== 4'b0000) taken_in_reset++;
     end
@@ -389,6 +397,7 @@
   // finds the slot boundary again from the stream.
   task automatic test_reset_link();
     longint start;
+    int pauses;
     probe_domain = PROBE_LINK;
     reset_setup("reset link");
     first_cycles = 0;
@@ -398,9 +407,13 @@
     back_end.allowed_lock_losses = 4;
     front.fire(1, 7, start);
     next_number++;
-    #30us write_register(REG_COMMAND, 32'h1 << COMMAND_RESET_LINK);
+    #30us pauses = back_end.pauses;
+    write_register(REG_COMMAND, 32'h1 << COMMAND_RESET_LINK);
     #5us;
     first_cycle_check(1);
+    check(link_first_groups == 5, $sformatf("reset link: group bits of the first slot in link cycle %0d",
+                                            link_first_groups));
+    check_link_restart("reset link", pauses, 1'b0);
     #45us fire_played(0, 0, 128);
     wait_frames(next_number - 1, 300us);
     check(back_end.locked_all(), "reset link: link locked again after its reset");
@@ -417,7 +430,8 @@
     bit ok, hit;
     realtime delay, fall, sent, latency;
     logic [63:0] data;
-    int attempt;
+    int attempt, pauses, losses;
+    int busy [4];
     void'($value$plusargs("access_cycle=%d", wanted_cycle));
     reset_setup("reset core");
     back_end.expect_any(next_number);
@@ -425,14 +439,22 @@
     next_number++;
     #30us;
 
+    // the first reset comes while samples leave on the pairs
+    fall = $realtime + 100us;
+    while (!back_end.last_payload[0][41] && $realtime < fall) #100;
+    check(back_end.last_payload[0][41] === 1'b1, "reset core: samples on the pairs before the first reset");
+
     probe_domain = PROBE_CORE;
     delay = 0.0;
     hit = 1'b0;
+    pauses = back_end.pauses;
+    losses = back_end.lock_losses;
     for (attempt = 0; attempt < 40 && !hit; attempt++) begin
       request_cycle = -2;
       send_reset(COMMAND_RESET_CORE);
       wait (dut.rst_core_n === 1'b0);
       fall = $realtime;
+      if (attempt == 0) foreach (busy[p]) busy[p] = back_end.busy_slots[p];
       #(delay);
       sent = $realtime;
       usb.send_byte(8'h11);
@@ -456,17 +478,32 @@
       if (delay < 0.0) delay = 0.0;
       #2us;
     end
-    back_end.allowed_lock_losses = 4 * attempt;
     first_cycles = 1;
     first_met = (request_cycle == 0) ? 1 : 0;
     first_cycle_check(1);
     probe_domain = PROBE_NONE;
     if (wanted_cycle != 0) return;
 
-    // numbers restart at 0, both sides retrain, the link restarts
+    // numbers restart at 0 and both sides retrain, while the link keeps its
+    // clock and slot boundary and sends idle slots
     next_number = 0;
     back_end.reset_numbers();
     wait_trained("reset core: after the resets", 30ms);
+    check(back_end.pauses == pauses && back_end.lock_losses == losses,
+          $sformatf("reset core: %0d stops of the link clock and %0d lost locks in %0d core resets",
+                    back_end.pauses - pauses, back_end.lock_losses - losses, attempt));
+    begin
+      string text;
+      bit    idle;
+      text = "";
+      idle = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        text = {text, $sformatf(" %0d", back_end.busy_slots[p] - busy[p])};
+        if (back_end.busy_slots[p] - busy[p] > 2) idle = 1'b0;
+      end
+      check(idle, $sformatf("reset core: slots with a sample or header word after the first reset began, per pair:%s",
+                            text));
+    end
     fire_played(0, 0, 128);
     wait_frames(0, 300us);
     closing_checks();
@@ -571,15 +608,18 @@
 
   task automatic test_reset_board();
     bit late;
+    int pauses;
     late = $test$plusargs("access_late");
     reset_setup("reset board");
     back_end.allowed_lock_losses = 8;
+    back_end.allowed_cut_slots = 8;
 
     // button
     back_end.expect_any(next_number);
     fire_played(1, 7, 128);
     wait_playing(100us);
     probe_domain = PROBE_BOARD;
+    pauses = back_end.pauses;
     reset_n = 1'b0;
     #1us;
     if (!late) begin
@@ -596,6 +636,7 @@
     id_reply("reset board: ID read waiting at the button release");
     first_cycle_check(1);
     if (late) return;
+    check_link_restart("reset board: button", pauses, 1'b1);
     restart_after_board_reset("reset board: after the button");
 
     // oscillator stopped for 2 us
@@ -603,6 +644,7 @@
     fire_played(0, 0, 128);
     wait_playing(100us);
     probe_domain = PROBE_FAST;
+    pauses = back_end.pauses;
     force osc_clk = 1'b0;
     #2us;
     usb.send_byte(8'h11);
@@ -612,6 +654,7 @@
     wait (dut.rst_fast_left_n === 1'b1);
     #100;
     first_cycle_check(1);
+    check_link_restart("reset board: oscillator stop", pauses, 1'b1);
     id_reply("reset board: ID read waiting while the oscillator stopped");
     restart_after_board_reset("reset board: after the oscillator stop");
     probe_domain = PROBE_NONE;

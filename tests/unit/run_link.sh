@@ -29,11 +29,15 @@ if verilate link_verilator link_tb -- $sources; then
     +frames="$work/link_bad_frames.txt"
   run_bad link_bad_lost_verilator "frame queue overflow flag" $tb +core="$work/link_bad_lost.txt" \
     +frames="$link_cases/link_overflow/frames.txt"
+  run link_stops_verilator $tb $frames_case +stops=100
+  run_bad link_stops_at_once_verilator "link slots whole" $tb $frames_case +stops=100 +stop_at_once
+  run_bad link_stops_before_verilator "link last slot" $tb $frames_case +stops=100 +stop_expect_before
 fi
 
 if icarus link_icarus link_tb -- $sources; then
   run link_frames_icarus vvp -n "$work/link_icarus.vvp" $frames_case +skip=29 +link_phase=7000
   run link_overflow_icarus vvp -n "$work/link_icarus.vvp" $overflow_case +skip=13 +link_phase=2000
+  run link_stops_icarus vvp -n "$work/link_icarus.vvp" $frames_case +stops=100 +link_phase=7000
 fi
 
 finish

@@ -110,7 +110,6 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (runs/release-2.0, seed 1, usb_clk); DELAYF LOADN and MOVE hold taken as 0 ns |
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
 | Training right after a FIFO fault | fails once on the FIFO stream and retries 21 ms later | the training waits 255 cycles for the right-to-left FIFO to start, and after a FIFO fault the right writer writes again only about 328 us later (retrain, round 2, runs/release-2.0); a training that waited for the writer is not built |
-| Link reset | fixed, tests at the pins pending | the serializers rest at ones and send idle slots from the first link cycle after the reset, and a link soft reset takes effect at the end of the slot on the pairs (doc/spec/link.rst, section Start and resets); reset_link passed when run by hand on the change, and the reset tests that check the pins from the start of each reset are not yet in |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
 | Kept training request after a failed training | waits for the retry | a host training request that arrives during a training that then fails starts nothing at once; the retry 21 ms later serves it (doc/interface.rst, Concurrent requests) |
 | Word count check | a runt that the capture registers take and the counter does not, and that the sampling misses, is not caught | counter and capture registers are different flip-flops on one net (doc/spec, Clock monitors, Limits) |

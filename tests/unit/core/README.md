@@ -31,8 +31,8 @@ The case core_gain exercises the advance gain, also at WINDOW 60. Its two beams 
 | core | Verilator | FPGA | cases, spacing, core_min_window spacing |
 | core | Verilator | ASIC | cases |
 | core | Icarus | FPGA | core_short |
-| link | Verilator | | link_slots, link_frames at two start offsets and link clock phases |
-| link | Icarus | | link_frames |
+| link | Verilator | | link_slots, link_frames at two start offsets and link clock phases, 100 link soft resets over link_frames |
+| link | Icarus | | link_frames, 100 link soft resets at another link clock phase |
 
 Icarus takes about 4 ms per core cycle on the track array, so it only runs the shortest case.
 
@@ -45,8 +45,11 @@ Icarus takes about 4 ms per core cycle on the track array, so it only runs the s
 | decimators | every divided-clock period 8 cycles, or 8 to 15 across a restart, first edge 7 cycles after the divider restart and none in the restart cycle, all 128 decimator outputs of sample j on the trace port 9 cycles after the j-th edge, trace_valid in exactly those cycles with trace_index j |
 | bf_core | as bf_backend, from the replay words |
 | bf_link_tx | lock of every pair from its own start offset with no later loss, sync and group bits, CRC-6, A, F and Z rules, 0x8000 never sent, eight consecutive header words with the check word, frames in emission order, header words and samples against the model encoder, dropped frames with their cause and no samples |
+| bf_link_tx, link soft resets | whole slots on every pair, ones only between them and more than 16 only across a reset, the last slot before stopped rises, words all ones in reset, the first slot from the first edge after the release |
 
 The decimator probe reads the divider ports inside bf_backend by instance path (`dut.divider`) and the decimator outputs from the trace port of bf_backend. The path and the delay from a divided edge to the trace strobe are macros at the top of backend_tb.sv, and the delay can be overridden at run time with `+trace_delay=N`.
+
+With +stops=N the link testbench makes N link soft resets during link_frames. It raises stop_request as a core clock level, as the clock and reset unit does, keeps it until stopped has passed two core flops, then holds rst_link_n low for 16 core cycles and releases it on a link clock edge, alternately in the first and the second half of a core cycle. The gap from a release to the next request steps through eight values, so the requests fall on all 16 words of a slot. Every word of every pair, in reset too, is taken apart into slots. The last slot before stopped rises must be the slot that the serializers are in after the second link clock edge after the request, which is the rule of the specification (section Output link, Start and resets) with its two-flop synchronizer. The group bits of the first slot after the release must follow exactly 16 ones, and the run must place requests in the sync bits and in header, data and idle slots. The back-end model is not used in these runs, because every reset cuts a frame.
 
 The link schedule plays two emissions with the samples of core_saturate back to back, so the header of the second arrives with the full-scale samples 241 to 244 of the first. It also plays two short emissions whose samples imitate the sync as closely as the format allows, and five dropped emissions with causes 1, 3, 6, 9 and 10. Emission numbers run across 0xFFFF so that header words of all ones are sent. The link_slots case is encoded by model.frames alone and checks the back-end model itself, with each pair starting at a different bit offset.
 
@@ -65,6 +68,8 @@ The link schedule plays two emissions with the samples of core_saturate back to 
 | track_early_start | core_jump with one start of beam 0 moved to n_j + 12 | RTL error messages, and the track array's message on a start beside the jump |
 | link_bad_words | link_slots stream with one payload bit flipped | CRC of pair 0 |
 | link_bad_frames | link_frames with one expected sample changed | samples of pair 0 |
+| link_stops_at_once | link_frames with rst_link_n pulled low right at each request, without waiting for stopped | whole slots |
+| link_stops_before | link_frames with the slot before the spec's last slot expected last | last slot |
 
 The suite was also run once on a scratch copy with three planted RTL changes (the tracker decision in bf_tracker, the restart phase in bf_clock_divider, the CRC polynomial in bf_link_tx). Every testbench failed on it. The core testbench was later run on three copies with a planted jump fault each: no w_j in the pointer adder, the first second-window fetch at P + w_j instead of P + w_j + 16, and a jump update that keeps the old window when the old pointer crosses a word. The plane-wave cases passed on all three. core_models and core_jump failed on each, and core_min_window on the first two.
 
@@ -79,6 +84,8 @@ Run of tests/unit/run_core_tests.sh in a clean-clone CI run of commit 558268e, 9
 | core/run_core.sh | 265 | 0 |
 | run_link.sh | 152 | 0 |
 
+With the link soft resets added, run_link.sh alone passed 168 checks with none failed in 51 s.
+
 ## Not covered
 
-No compiled case starts a tracker between n_j - 15 and n_j + 12, because the compiler moves such starts and refuses a set that has one. The track array's assertion on such a start is seen to fire by track_early_start, which moves one start of core_jump to n_j + 12 in a copy of its set. A reset of the core or of the link domain alone in mid-traffic, frame and sample queue overflow in bf_link_tx, and the held-bit rule REPEAT are not run. The link clock is run at exactly twice the core clock, at two phases. The full-length script (run_full.sh) is not part of run_core_tests.sh. It was last run with the shared comb units, and all 27 of its checks passed (track array, back end and core in the ASIC variant).
+No compiled case starts a tracker between n_j - 15 and n_j + 12, because the compiler moves such starts and refuses a set that has one. The track array's assertion on such a start is seen to fire by track_early_start, which moves one start of core_jump to n_j + 12 in a copy of its set. A core reset in mid-traffic, frame and sample queue overflow in bf_link_tx, and the held-bit rule REPEAT are not run. The link soft resets drive rst_link_n from the testbench, which stands for the clock and reset unit, so the gearing start and the stop of the link clock are run only at the top level. The link clock is run at exactly twice the core clock, at two phases. The full-length script (run_full.sh) is not part of run_core_tests.sh. It was last run with the shared comb units, and all 27 of its checks passed (track array, back end and core in the ASIC variant).
