@@ -60,8 +60,9 @@ Offset  Bytes  Content
 466     4      K0, bits 19:0, signed, other bits 0
 470     4      K_j, bits 19:0, signed, other bits 0
 474     2      n_j, bits 14:0, other bits 0
-476     2      w_j, bits 10:0, other bits 0
-478     34     0
+476     2      w_j, bits 11:0, other bits 0
+478     2      image-point lag that the set was compiled for, 1,536
+480     32     0
 ======  =====  ==========================================================================
 
 A start entry is a 96-bit little-endian value:
@@ -69,7 +70,7 @@ A start entry is a 96-bit little-endian value:
 ======  ==========================================================
 Bits    Field
 ======  ==========================================================
-14:0    start step n0, counted from the marker (n0 >= 1,024)
+14:0    start step n0, counted from the marker (n0 >= 1,536)
 19:15   channel
 35:20   S0 = u0 + v0, unsigned
 55:36   G0, signed
@@ -81,6 +82,8 @@ Bits    Field
 Start steps strictly increase through the 32 entries of a beam, and every channel appears once. An apodization entry holds Ec (aperture entry range in units of L) in bits 12:0 and the channel disable flag in bit 15.
 
 Bytes 456 to 477 hold the beam's transmit model and the state that its transmit-term generator loads for rho = 0, for every model. For a plane wave E0 = phase - 65,536, D0 = rate and K0 = rate - 65,536. For a source E0, D0 and K0 are the generator's E, D and K at rho = 0, with K in the shrinking form for a source in front and in the growing form for a source behind. K_j, n_j and w_j are the growing-form K at rho_j, the step and the width of the jump of a source in front, and 0 otherwise. The values and the rules that they meet are given in the specification (Transmit-term generator, and Geometry compiler in the model section).
+
+Bytes 478 and 479 of every beam block hold the image-point lag A that the set was compiled for, because the start steps and n_j count from the marker and hold for that lag alone. The fetch compares the lag of all four blocks with the core's A = 1,536, and a set that differs in any block drops its emission with SET_INVALID, as a wrong index field does. A set of the second release has 0 there.
 
 Trace region
 ~~~~~~~~~~~~
@@ -109,7 +112,7 @@ Address  Name             Access  Content
 0x000    ID               RO      0x50424631
 0x004    VERSION          RO      design version, 0x00020000 for this release
 0x008    CONTROL          RW      0 CAPTURE_ENABLE, 1 TRIGGER_MODE (0 indexed, 1 pulse), 2 TRIGGER_TRAINED, reset value 0x00000000
-0x00C    WINDOW           RW      10:0 window length in units of 16 bits, 60 to 1,664 (other values act as the nearest limit), reset value 1,664
+0x00C    WINDOW           RW      10:0 window length in units of 16 bits, 92 to 1,664 (other values act as the nearest limit), reset value 1,664
 0x010    SEQUENCE         RW      10:0 SEQUENCE_LENGTH, 1 to 1,024, reset value 1
 0x014    TRIGGER          RW      6:0 TRIGGER_TAP (DELAYF tap), 14:8 TRIGGER_OFFSET (bits against left lane 0, signed), both used when TRIGGER_TRAINED is 0
 0x018    COMMAND          WO      0 request training on both sides, 8 soft reset core, 9 soft reset link, 10 soft reset hram, 11 soft reset usb (each bit acts once per write of 1)
@@ -163,7 +166,7 @@ The host's commands are carried out one at a time and in order, so two host requ
 
    "parameter fetch, trace writer and host on the HyperRAM", "The fetch reader goes first, then the trace writer, then the host agent. The choice is made when the controller is idle, and the chosen client keeps it for exactly one burst of up to 64 words, so a burst that has started is never cut. A host burst waits as long as the fetch or the trace has a request."
    "host write into the set that a fetch is reading", "A host burst that overlaps the set's 1,024 words waits until the fetch has read its last burst. A burst that was already waiting for the controller when the fetch started is withdrawn and asks again after the fetch, and only a burst granted in or before the cycle in which the fetch starts is written ahead of it, so the emission uses the set as it was when its fetch started."
-   "host write into a set whose emission has been accepted but not yet fetched", "The fetch reads the set as the HyperRAM holds it when the fetch runs. The fetch is requested when the emission is accepted, or up to 1,104 core cycles later while its bank still serves the previous playback of the same buffer, and it then takes about 21 us. A host write that lands before the fetch starts reaches the emission."
+   "host write into a set whose emission has been accepted but not yet fetched", "The fetch reads the set as the HyperRAM holds it when the fetch runs. The fetch is requested when the emission is accepted, or up to 1,616 core cycles later while its bank still serves the previous playback of the same buffer, and it then takes about 21 us. A host write that lands before the fetch starts reaches the emission."
    "host read of a set that is being fetched", "The read returns what the HyperRAM holds, which is what the fetch reads. The order of the host's bursts against the fetch's bursts is free."
    "host read of the trace region while a trace runs", "The read returns what the HyperRAM holds. TRACE_STATUS.read-ahead is set when a burst reaches a word at or above the trace writer's pointer as it stood when the burst asked for the controller. The trace writer has priority, so the flagged words can already hold trace records when they are read. Records still in the trace FIFO are not in the HyperRAM until the writer's next burst or its flush."
    "host write into the trace region and a trace", "A write command of which any word falls in the trace region is refused with status 1 when the HyperRAM domain sees the trace running (from ARM until the trace stops), and its data bytes are discarded. A write that ended before ARM is kept, and the trace overwrites it."

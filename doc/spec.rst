@@ -26,11 +26,11 @@ samples per beam and emission       window bits / 8              3,328 for the f
 core clock                          50.000 MHz exactly           PLL from 25 MHz, VCO 600 MHz
 playback of a full window           532.48 us                    26,624 cycles at 50 MHz
 playback gap G                      16 core cycles               see `Emission timeline`_
-image-point lag A                   1,024 core cycles            see `Read index and lag`_
-core latency                        1,088 core cycles            see `Latency`_
+image-point lag A                   1,536 core cycles            see `Read index and lag`_
+core latency                        1,600 core cycles            see `Latency`_
 ==================================  ===========================  =====================================
 
-The window length is a register value WINDOW in units of 16 bits (60 to 1,664), so every window is a whole number of delay-line words and decimated samples. The lower limit keeps a tracker that reads past the end of its window from reaching the bits of the emission two later, which carry the same 1-bit tag when emissions play back to back. Such a tracker reads at most A + W - 48 bits after its own marker, with W the window in bits, and the emission two later starts at least 2 (W + G) bits after it, so W must exceed A - 48 - 2G = 944 bits, which gives WINDOW = 60.
+The window length is a register value WINDOW in units of 16 bits (92 to 1,664), so every window is a whole number of delay-line words and decimated samples. The lower limit keeps a tracker that reads past the end of its window from reaching the bits of the emission two later, which carry the same 1-bit tag when emissions play back to back. Such a tracker reads at most A + W - 48 bits after its own marker, with W the window in bits, and the emission two later starts at least 2 (W + G) bits after it, so W must exceed A - 48 - 2G = 1,456 bits, which gives WINDOW = 92.
 
 Clocks and crossings
 --------------------
@@ -142,16 +142,18 @@ A capture takes window bits / 200 MHz (133.12 us for the full window) and a play
 
 which is 1,876.69 Hz for the full window, a quarter of the chip's rate for the same depth. A trigger that arrives while both buffers are taken is dropped with cause NO_BUFFER, and the next trigger that finds a buffer free is captured.
 
-A short window is bound by the parameter fetch instead. The set of emission k+2 goes into the bank of buffer k, which the fetch may write only from A + 80 = 1,104 cycles after playback k ends (see `Parameter sets`_), and the fetch then takes F, about 1,050 cycles. Playback k+2 waits for it, so 2P >= (window bits + 16) + 1,104 + F in core cycles, and
+A short window is bound by the parameter fetch instead. The set of emission k+2 goes into the bank of buffer k, which the fetch may write only from A + 80 = 1,616 cycles after playback k ends (see `Parameter sets`_), and the fetch then takes F, about 1,050 cycles. Playback k+2 waits for it, so 2P >= (window bits + 16) + 1,616 + F in core cycles, and
 
-  f_max = 50 MHz x (1 - 100 ppm) / max(window bits + 16, (window bits + 16 + 1,104 + F) / 2)
+  f_max = 50 MHz x (1 - 100 ppm) / max(window bits + 16, (window bits + 16 + 1,616 + F) / 2)
 
-The bank condition binds below about 2,140 bits (134 words). For WINDOW 60 it gives about 31.9 kHz, against the 51.2 kHz that playback alone would allow. Triggers faster than this fill both buffers, and the later ones are dropped with cause NO_BUFFER. In the first release, whose bank hold was 592 cycles, the bound applied below about 102 words.
+The bank condition binds below about 2,650 bits (166 words). For WINDOW 92 it gives about 24.1 kHz, against the 33.6 kHz that playback alone would allow, and for WINDOW 128 a period of about 2,365 cycles against 2,064. Triggers faster than this fill both buffers, and the later ones are dropped with cause NO_BUFFER. With the bank holds of the first and second releases (592 and 1,104 cycles) the bound applied below about 102 and 134 words.
 
 Parameter sets
 --------------
 
-The host writes the parameter sets of an imaging sequence into HyperRAM once. A set is 2,048 bytes and holds, for each of the four beams, the transmit-term settings, 32 tracker start entries in start order and 32 apodization entries. The layout is given in the board interface document. An accepted trigger starts the fetch of its set into the on-chip bank of its buffer during capture. The bank of a buffer is written only while the buffer is not playing, so a set in use is never overwritten. A set that has not arrived when its buffer is due to play, 8,192 core cycles or more after its fetch was requested, drops the emission with cause SET_NOT_READY. The apodization of an emission reads its bank until A + 11 = 1,035 cycles after the emission's last bit is played, so a fetch into that bank is requested no earlier than A + 80 = 1,104 cycles after that last bit. A fetched set whose own index field differs from the index asked for drops the emission with cause SET_INVALID.
+The host writes the parameter sets of an imaging sequence into HyperRAM once. A set is 2,048 bytes and holds, for each of the four beams, the transmit-term settings, 32 tracker start entries in start order and 32 apodization entries. The layout is given in the board interface document. An accepted trigger starts the fetch of its set into the on-chip bank of its buffer during capture. The bank of a buffer is written only while the buffer is not playing, so a set in use is never overwritten. A set that has not arrived when its buffer is due to play, 8,192 core cycles or more after its fetch was requested, drops the emission with cause SET_NOT_READY. The apodization of an emission reads its bank until A + 11 = 1,547 cycles after the emission's last bit is played, so a fetch into that bank is requested no earlier than A + 80 = 1,616 cycles after that last bit (the bank hold).
+
+Every beam block of a set records the image-point lag that the set was compiled for. Its start steps and jump steps count from the marker and hold only for that lag, so a set compiled for another lag would start its trackers at the wrong image points and play a wrong emission with no other sign. The fetch compares the lag word of each of the four blocks with A, and the index field of beam block 0 with the index asked for. A set that fails either comparison drops its emission with cause SET_INVALID. A set written for the second release carries 0 in the lag word and is dropped in this way.
 
 Core datapath
 -------------
@@ -175,7 +177,7 @@ The write of word m happens in the cycle after its last bit is collected. A read
 Read index and lag
 ~~~~~~~~~~~~~~~~~~
 
-For tracker (c, b) the image point at core step n (counted from the marker, n = 0 at the trigger bit) is at range rho = n - A along beam b, with A = 1,024. The receive distance v (from the image point to element c) and the transmit distance u (from the transmit origin to the image point) are integers in units of L, and the tracker reads the emission bit
+For tracker (c, b) the image point at core step n (counted from the marker, n = 0 at the trigger bit) is at range rho = n - A along beam b, with A = 1,536. The receive distance v (from the image point to element c) and the transmit distance u (from the transmit origin to the image point) are integers in units of L, and the tracker reads the emission bit
 
   p(rho) = (u + v + 1) div 2
 
@@ -183,9 +185,54 @@ with no offset subtracted. The lag between the write stream and the image points
 
 The host must give start states that meet the lag rule p <= n - 48 at the preload step (n0 - 12) and at every later step. Because u and v each grow by at most 1 per step, p - n never increases after the start or after a jump, so the rule need only hold at the start and, for a beam with a source in front, in step n_j + 1 for every tracker that runs in step n_j. The rule also bounds the other side: n - p <= A + rho (1 - r) / 2 + abs(x) / 2, which stays below the 16,320 bits that the ring allows for every transmit rate r in [0, 1] over the full window.
 
-The lag covers the geometry that the project supports: elements within 2.4 mm of the array centre (621 L), steering up to 45 degrees, f-number 1 or more with tan(steer) <= 2F, and a transmit distance u - rho of up to about d right after a jump, where d is the distance by which the receive line misses a source in front. At aperture entry the receive excess is v - rho <= abs(x) (sin(steer) + cos(steer) / (4F)), at most 549 L. Four receive lines at the two-way Nyquist spacing around a transmit line focused at 10 cm pass up to d = 1,220 L from the focus, so right after the jump p - rho reaches about (1,220 + 460) / 2 = 840 bits, and A = 1,024 leaves 184 bits above the 48 that the delay line needs. With A = 512 such sets would break the lag rule beyond about 13 degrees of steering at 6 cm. On the far side n - p stays below A + rho / 2 + 310, about 14,650 bits, against the 16,320 of the ring.
+The lag covers the geometry that the project supports: elements within 2.4 mm of the array centre (621 L), steering up to 45 degrees, f-number 1 or more with tan(steer) <= 2F, and sources in front from 1 to 10 cm on transmit lines steered up to 40.1 degrees, each with four receive lines at the two-way Nyquist spacing (1/24 in sin(angle)). At aperture entry the receive excess is v - rho <= abs(x) (sin(steer) + cos(steer) / (4F)), at most 549 L.
+
+The largest lag is needed where the outer receive line of a transmit line steered 40.1 degrees (the line at 45 degrees) passes a focus at 10 cm, \|S\| = 25,974 L. The line misses the focus by delta = 4.85 degrees, so d = \|S\| sin(delta) = 2,196 L. Right after the jump the transmit path exceeds rho by d + \|S\| (1 - cos(delta)) = 2,196 + 93 L, and the receive path of the element on the far side of the steered line exceeds rho by about 460 L. The pointer then reads p - rho = (2,289 + 460) / 2, about 1,375 bits, so p - n reaches about 1,375 - A, and the lag rule p <= n - 48 needs A of at least about 1,420. A = 1,536 leaves about 120 bits. For this set the compiler gives w_j = 2,202 and a worst p - n of -168 in step n_j + 1, which leaves exactly 120 bits above the limit, and w_j needs 12 bits. With the second release's A = 1,024 the compiler refused the 40.1 degree lines with a focus from 7 cm on and the 22.5 degree lines at 10 cm.
+
+On the far side n - p stays below A + rho / 2 + 310. At the end of the longest window that is about 15,160 bits, against the 16,320 of the ring.
 
 Below a deep focus the image points right after the jump read bits later in the emission than a plane wave would, and the deepest image points of a full window read past its last bit (x = 0). The depth that a beam covers is the range at which the first of its trackers reaches p = window bits. The focusing study gives it for each focal depth (see `Focusing study`_).
+
+Counts of the lag
+~~~~~~~~~~~~~~~~~
+
+Every counter and comparison of the RTL that A, the core latency or w_j feeds is listed below with its width in the second release and now. The rows marked "checked" carry an elaboration assertion, which stops Yosys, Icarus and Verilator with $fatal when the count does not fit its counter. Verilator reports such a $fatal only as a warning under -Wno-fatal, so every Verilator build of the testbenches adds -Werror-USERFATAL.
+
+.. csv-table::
+   :header: Count or comparison, Where, Old bits, New bits
+   :widths: 40, 34, 13, 13
+
+   "cycle count and emission stamps, handover at age A - 15 = 1,521 (checked)", "bf_track_array cycle, context stamp", 10, 11
+   "step count, stop step A + 16 WINDOW up to 28,160 (checked)", "bf_track_array step and stop_step, bf_loader, bf_tx_term", 15, 15
+   "start step n0 and jump step n_j, A to A + 26,623", "set fields, bf_loader, bf_tx_term", 15, 15
+   "decimator restart at step A, generator load at step A - 2", "bf_track_array, bf_tx_term", 15, 15
+   "header count to CORE_LATENCY - 130 = 1,470 (checked)", "bf_core header_count", 10, 11
+   "header lead CORE_LATENCY - 128 = 1,472 below the smallest marker spacing of 1,488 (checked)", bf_core, none, none
+   "bank hold A + 80 = 1,616 (checked)", "bf_replay_core bank_hold", 11, 11
+   "latency word 1,600 (checked)", "bf_link_tx, header word 5", 16, 16
+   "output delay CORE_LATENCY - A - 12 = 52", "bf_backend, bf_out_format", 52 stages, 52 stages
+   "w_j bus, generator output and jump operand of the pointer adder", "bf_tx_term, bf_track_array, bf_tracker, bf_loader", 11, 12
+   "read-port offset w_j + 16 (checked)", "bf_track_array, bf_delay_line", 12, 13
+   "lag word of a set against A (checked)", bf_fetch, none, 16
+   "lower WINDOW clamp, 92", bf_regs, 11, 11
+
+The model, the compiler and the testbenches keep their own copies of these figures:
+
+.. csv-table::
+   :header: Constant, Where, Old, New
+   :widths: 30, 44, 13, 13
+
+   A, "model/geometry.py IMAGE_LAG, tests/lib (bf_tb_pkg.sv, case_plan.py), tests/unit (back_smoke, track_smoke), tests/model", "1,024", "1,536"
+   core latency, "model/core.py and model/frames.py CORE_LATENCY, tests/lib, back_smoke, tests/top/bf_top_tb_pkg.sv, tests/netlist/tb_netlist.sv", "1,088", "1,600"
+   smallest WINDOW, "model/geometry.py MIN_WINDOW, tests/top/bf_top_tb_pkg.sv, host smoke test", 60, 92
+   w_j field, model/geometry.py JUMP_W_BITS, 11 bits, 12 bits
+   lag word, "model/geometry.py LAG_WORD, bf_pkg LAG_OFFSET", none, "word 239 of each beam block"
+   bank hold, tests/lib/case_plan.py BANK_HOLD, "1,104", "1,616"
+   cycles played after the last emission, tests/lib/case_plan.py TAIL, "1,200", "1,712"
+   read-ahead of the lag-breaking start entry, tests/lib/case_plan.py, "1,000 bits", "2,000 bits"
+   bank hold of the replay unit bench, tests/unit/capture_smoke/tb_replay.sv, 592, 592
+
+The unit bench of the replay core keeps its own bank hold of 592 cycles, while the top level uses A + 80. The link and tracker smoke cases carry the latency and the lag and are generated again with them.
 
 Trackers
 ~~~~~~~~
@@ -316,7 +363,7 @@ so 0x8000 never occurs in a sample. Steady full-scale input cannot reach the lim
 Latency
 ~~~~~~~
 
-Sample 0 of each beam leaves the core's output format exactly 1,088 core cycles after the marker enters the core, and sample j 8 j cycles after that. The core announces each emission to the output bridge 960 cycles after its marker (out_header), 128 cycles ahead of sample 0, which leaves the eight header slots of a frame room ahead of its samples. The figure is the chip's latency in core cycles. It is made of the image-point lag (1,024), the first decimation block (8), and the decimator, apodization, beam sum, filter and format pipeline, padded to 1,088 by the output format. The output frame carries it. The first release had a lag of 512 and a latency of 576, and the chip's second release has the same 1,088 as the prototype.
+Sample 0 of each beam leaves the core's output format exactly 1,600 core cycles after the marker enters the core, and sample j 8 j cycles after that. The core announces each emission to the output bridge 1,472 cycles after its marker (out_header), 128 cycles ahead of sample 0, which leaves the eight header slots of a frame room ahead of its samples. Markers are at least 1,488 cycles apart, so no marker arrives while the header of the emission before it is still pending. The figure is the chip's latency in core cycles. It is made of the image-point lag (1,536), the first decimation block (8), and the decimator, apodization, beam sum, filter and format pipeline, padded to 1,600 by the output format. The output frame carries it. The first release had a lag of 512 and a latency of 576, the second a lag of 1,024 and a latency of 1,088, and the chip's third release has the same 1,600 as the prototype.
 
 Output link
 -----------
@@ -347,7 +394,7 @@ A trigger is captured only if a buffer is granted to the left side, both sides a
    7, FIFO_FAULT, "right-to-left FIFO under- or overflow during capture"
    8, SIDE_RESET, "a capture side was reset during capture"
    9, SET_NOT_READY, "parameter set not fetched in time"
-   10, SET_INVALID, "fetched set's index field wrong"
+   10, SET_INVALID, "fetched set's index field wrong, or the set compiled for another image-point lag"
 
 When a side's clock returns and has been stable for 2^16 fast cycles (328 us), the start-up sequence for the X2 gearing runs with that side's monitor masked, and training requests are raised on both cables. The front end ends its training pattern within 5 us of the training request falling and sends no trigger before then, which is inside the 511 left cycles (10.2 us) for which a trained trigger line is muted. The first trigger after training completes is captured normally. The host does not act, and a counter per cause reports every drop.
 

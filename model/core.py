@@ -18,7 +18,7 @@ CIC_ORDER = 3
 
 TRACKERS = BEAMS * CHANNELS
 DECIMATION = 8
-CORE_LATENCY = 1088
+CORE_LATENCY = 1600
 STAGE_TAIL = 16
 SAMPLE_LIMIT = 32767
 WINDOW_UNIT = 16
@@ -206,7 +206,7 @@ def run_emission(bits, pset, window, held_rule=HELD_RULE, cic_order=CIC_ORDER,
     span is GAIN_SPAN, and None leaves y unscaled for the focusing study.
     """
     if not WINDOW_MIN <= window <= WINDOW_MAX:
-        raise ValueError("window must be 60 to 1,664")
+        raise ValueError("window must be %d to %d" % (WINDOW_MIN, WINDOW_MAX))
     window_bits = window * WINDOW_UNIT
     bits = np.asarray(bits)
     if bits.shape != (CHANNELS, window_bits):

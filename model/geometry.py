@@ -25,13 +25,13 @@ UNIT_L = SPEED_OF_SOUND * BIT_PERIOD / 2.0
 
 CHANNELS = 32
 BEAMS = 4
-IMAGE_LAG = 1024
+IMAGE_LAG = 1536
 PRELOAD_LEAD = 12
 MIN_READ_LAG = 48
 RING_BITS = 16384
 MAX_READ_BEHIND = 16320
 WINDOW_MAX_BITS = 26624
-MIN_WINDOW = 60
+MIN_WINDOW = 92
 MAX_STEER_RAD = math.pi / 4
 
 TX_ONE = 65536
@@ -52,13 +52,14 @@ APOD_OFFSET = 196
 APOD_DISABLE = 1 << 15
 GENERATOR_OFFSET = 228
 GENERATOR_WORDS = 11
+LAG_WORD = 239
 
 TX_PLANE = 0
 TX_BEHIND = 1
 TX_FRONT = 2
 W0_BITS = 16
 GENERATOR_BITS = 20
-JUMP_W_BITS = 11
+JUMP_W_BITS = 12
 JUMP_LEAD = 16
 CLEAR_BEFORE_JUMP = 15
 CLEAR_AFTER_JUMP = 12
@@ -516,6 +517,7 @@ class BeamSettings:
             words[GENERATOR_OFFSET + 2 + 2 * i] = value >> 16
         words[GENERATOR_OFFSET + 9] = jump_step
         words[GENERATOR_OFFSET + 10] = jump_w
+        words[LAG_WORD] = IMAGE_LAG
         return words
 
     @classmethod
@@ -531,8 +533,11 @@ class BeamSettings:
             if word >> bits:
                 raise GeometryError("reserved bits set in word %d of a beam block"
                                     % (GENERATOR_OFFSET + i))
-        if any(words[GENERATOR_OFFSET + GENERATOR_WORDS:]):
-            raise GeometryError("words 239 to 255 of a beam block must be 0")
+        if words[LAG_WORD] != IMAGE_LAG:
+            raise GeometryError("the set was compiled for an image-point lag of %d, the core's is %d"
+                                % (words[LAG_WORD], IMAGE_LAG))
+        if any(words[LAG_WORD + 1:]):
+            raise GeometryError("words 240 to 255 of a beam block must be 0")
         entries = []
         for i in range(CHANNELS):
             base = ENTRY_OFFSET + ENTRY_WORDS * i
@@ -642,7 +647,7 @@ def compile_beam(probe: Probe, beam: Beam) -> BeamSettings:
             jump_step = IMAGE_LAG + jump_rho
             jump_w = receive_distance(jump_rho, a8s, h8s)
             if jump_w >> JUMP_W_BITS:
-                raise GeometryError("w_j = %d does not fit 11 bits" % jump_w)
+                raise GeometryError("w_j = %d does not fit %d bits" % (jump_w, JUMP_W_BITS))
 
     def transmit(rho):
         if model == TX_PLANE:

@@ -436,7 +436,8 @@ class CoverageTest(unittest.TestCase):
         self.assertAlmostEqual(gain[3], 0.75, delta=0.02)
 
     def test_refused_set_is_reported(self):
-        case = run_study.SourceCase(run_study.FRONT, 10, 2)
+        # a focus at 10 cm compiles at every steering since A = 1,536, so the refused set lies at 20 cm
+        case = run_study.SourceCase(run_study.FRONT, 20, 2)
         _, reach, advance, refusal = run_study.run_coverage(case)
         self.assertIsNone(reach)
         self.assertIn("w_j", refusal)

@@ -83,7 +83,7 @@ The arbiter takes the fetch reader first, then the trace writer, then the host a
 Parameter fetch
 ~~~~~~~~~~~~~~~
 
-A fetch request from the replay core (fetch_request, fetch_set, fetch_buffer, fetch_number) clears bank_ready of that buffer, sets its bank_number to fetch_number and sends the set index, the buffer and a 2-bit generation through a 4-deep request FIFO to the reader. The reader reads the 1,024 words of the set from word address set x 1,024 in 16 bursts of 64 and returns them through a 128-word FIFO tagged with buffer and generation. The core end pops one word per core cycle and writes it through bank_write at addresses 0 to 1,023 in order. After word 1,023, bank_ready is set. bank_set_bad (also given as bank_invalid) is set with it when bits 9:0 of word 3 differ from the set index asked for, so the replay core finds the bank ready and drops the emission with SET_INVALID. A full set takes about 21 us, limited by the core rate.
+A fetch request from the replay core (fetch_request, fetch_set, fetch_buffer, fetch_number) clears bank_ready of that buffer, sets its bank_number to fetch_number and sends the set index, the buffer and a 2-bit generation through a 4-deep request FIFO to the reader. The reader reads the 1,024 words of the set from word address set x 1,024 in 16 bursts of 64 and returns them through a 128-word FIFO tagged with buffer and generation. The core end pops one word per core cycle and writes it through bank_write at addresses 0 to 1,023 in order. After word 1,023, bank_ready is set. bank_set_bad (also given as bank_invalid) is set with it when bits 9:0 of word 3 differ from the set index asked for, or when word 239 of any of the four beam blocks differs from the image-point lag A, so the replay core finds the bank ready and drops the emission with SET_INVALID. A full set takes about 21 us, limited by the core rate.
 
 A new request for a buffer supersedes an unfinished one. The core end moves to the new generation at once and drops every word of an older generation, and the reader abandons the old set after its current burst. A host HyperRAM write whose burst overlaps the set being read waits until that fetch ends, so the emission uses the set as it was when its fetch started. A burst that was already waiting for the controller when the fetch started is withdrawn and asks again after the fetch. Only a burst granted in or before the fetch's first cycle is written ahead of it.
 

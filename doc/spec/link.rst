@@ -26,12 +26,12 @@ Word  Content
 2     set index (9:0), beam (13:12), pulse mode (14), dropped (15)
 3     drop cause (3:0), side status at the trigger (7:4), 0 (15:8)
 4     sample count / 2 (15:0), 0 for a dropped emission
-5     core latency in core cycles (1,088)
+5     core latency in core cycles (1,600)
 6     window length in units of 16 bits
 7     XOR of words 0 to 6
 ====  ===================================================================
 
-The output bridge crosses from the core clock to the link word clock through an asynchronous FIFO of slots. The link word clock is twice the core clock from one PLL, so the FIFO neither fills nor empties in operation. A slot with neither S nor A set is an idle slot. Frame records wait in a queue of 16 in the bridge. Each frame takes eight aux slots (64 core cycles), so played emissions, which are at least 528 cycles apart, always fit, and only a burst of more than 16 dropped triggers faster than one per 64 core cycles (1.28 us of modulator time) can overflow the queue. A lost record is counted in a sticky status bit.
+The output bridge crosses from the core clock to the link word clock through an asynchronous FIFO of slots. The link word clock is twice the core clock from one PLL, so the FIFO neither fills nor empties in operation. A slot with neither S nor A set is an idle slot. Frame records wait in a queue of 16 in the bridge. Each frame takes eight aux slots (64 core cycles), so played emissions, which are at least 1,488 cycles apart, always fit, and only a burst of more than 16 dropped triggers faster than one per 64 core cycles (1.28 us of modulator time) can overflow the queue. A lost record is counted in a sticky status bit.
 
 Start and resets
 ~~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ model.gen_cases             writer of the test cases in tests/cases/
 Core
 ~~~~
 
-``model.core.run_emission(bits, pset, window)`` takes the 32 channels' bits of one emission (bit 0 is the trigger bit), its ``ParameterSet`` and WINDOW (60 to 1,664, other values raise ``ValueError``), and returns the four beams' ``window * 2`` output samples. With ``stages=True`` it also returns the pointer and tracker output of every step, the decimator outputs and weights of every sample and tracker, and Y, y and z of every beam. An emission is modelled alone. The core restarts every per-emission state at the marker, and the delay-line tag makes a tracker read 0 outside its own emission, so the samples of an emission depend only on its own bits and set. Bits at p >= window bits are read as x = 0, which is what the RTL does for every WINDOW of 60 or more.
+``model.core.run_emission(bits, pset, window)`` takes the 32 channels' bits of one emission (bit 0 is the trigger bit), its ``ParameterSet`` and WINDOW (92 to 1,664, other values raise ``ValueError``), and returns the four beams' ``window * 2`` output samples. With ``stages=True`` it also returns the pointer and tracker output of every step, the decimator outputs and weights of every sample and tracker, and Y, y and z of every beam. An emission is modelled alone. The core restarts every per-emission state at the marker, and the delay-line tag makes a tracker read 0 outside its own emission, so the samples of an emission depend only on its own bits and set. Bits at p >= window bits are read as x = 0, which is what the RTL does for every WINDOW of 92 or more.
 
 The step numbering follows `Read index and lag`_. A start entry's G0, D0, K0 and P are the tracker's state in step n0 itself, so x(n0) is the bit at (S0 + 1) div 2, and the recurrence of step n gives the state of step n + 1. The stop at step A + window bits takes effect in that step, so a tracker is running in steps n0 to A + window bits - 1. Each beam's du comes from ``BeamSettings.transmit_increments``. For a source in front, every tracker of the beam that is running in step n_j adds w_j to p in the update of that step, and the jump does not count as an advance for the held-bit rule. The decimator is modelled as the sinc^3 sum of x from step A on with a cleared state. Its 11-bit registers wrap, and since the output range is [-512, 512] the wrapped and the exact results agree.
 
@@ -27,7 +27,7 @@ A full-length emission (WINDOW = 1,664) runs through ``run_emission`` in about 4
 Geometry compiler
 ~~~~~~~~~~~~~~~~~
 
-``compile_beam(Probe(), Beam(steer_rad, f_number, tx_rate, tx_phase, lateral_offset_m, disabled, source_m))`` gives the ``BeamSettings`` of one beam, and ``ParameterSet(index, [four BeamSettings]).to_words()`` gives the 1,024 words of the set in the layout of the board interface document. ``ParameterSet.from_words`` reads them back and refuses reserved bits that are set. The probe has 32 elements at 154 um pitch, placed symmetrically about the array centre. Element offsets along and across the beam (a and h) are measured from the beam origin, which is the array centre moved by ``lateral_offset_m``, and rounded to 1/8 L.
+``compile_beam(Probe(), Beam(steer_rad, f_number, tx_rate, tx_phase, lateral_offset_m, disabled, source_m))`` gives the ``BeamSettings`` of one beam, and ``ParameterSet(index, [four BeamSettings]).to_words()`` gives the 1,024 words of the set in the layout of the board interface document, with the image-point lag A = 1,536 in word 239 of every beam block. ``ParameterSet.from_words`` reads them back and refuses reserved bits that are set and a lag word other than A. The probe has 32 elements at 154 um pitch, placed symmetrically about the array centre. Element offsets along and across the beam (a and h) are measured from the beam origin, which is the array centre moved by ``lateral_offset_m``, and rounded to 1/8 L.
 
 A beam without ``source_m`` is a plane wave with the transmit term of ``tx_rate`` and ``tx_phase``. ``source_m = (xs, zs)`` in metres places a virtual source S in the transmit frame (origin at the array centre, x along the array, z the depth), in front of the aperture for zs > 0 and behind it for zs < 0. A source beam must leave ``tx_rate`` and ``tx_phase`` at their defaults, and its settings carry 0 in both. The delay models are those of `Transmit-term generator`_. The compiler gives them in integers:
 
@@ -60,7 +60,7 @@ with the old w on the right. w changes by at most 1 per step, so a single correc
 Value                     Rule
 ========================  ===================================================================
 entry range               ceil(2F \|h\|), with h after rounding
-start step n0             entry range + 1,024, entries sorted by entry range then channel, and an entry that is not after the previous one is moved to the previous step + 1
+start step n0             entry range + 1,536, entries sorted by entry range then channel, and an entry that is not after the previous one is moved to the previous step + 1
 start step near a jump    after the moves above, n0 in n_j - 15 to n_j + 12 is moved to n_j + 13, and a later entry that is then not after the previous one to the previous step + 1
 v0                        floor(dist + 1/2), computed with an integer square root
 u0                        u(rho0) of the beam's model, for a source in front the branch before the jump if n0 <= n_j, else the branch after it
@@ -85,7 +85,7 @@ far side of the ring       A + rho - (u(rho) + v_low + 1) div 2 > 16,320 for rho
 tracker D                  D0 + 8 (26,623 - rho0) >= 2^18
 source settings            zs8 = 0, or a source beam with ``tx_rate`` or ``tx_phase`` other than 65,536 and 0
 source behind              a8s > 4, where u would fall along the beam
-source in front            rho_j < 16, or w_j > 2,047 (w_j does not fit 11 bits)
+source in front            rho_j < 16, or w_j > 4,095 (w_j does not fit 12 bits)
 generator widths           E0, D0, K0 or K_j outside 20 signed bits, D or K leaving 20 signed bits before rho = 26,623, or w(26,623) >= 2^16
 =========================  ========================================================================================
 
@@ -121,12 +121,13 @@ Case                WINDOW    Purpose
 ==================  ========  ===================================================================
 core_short          128       point echoes from 2 to 6 mm, four different beams including 30 degrees
 core_steep          384       45 degrees at f/1 both ways, a moved origin, late aperture entry at f/4, two disabled channels
-core_min_lag        288       one start entry with p exactly n - 48 at its preload step, inside the window
+core_min_lag        288       one start entry with p exactly n - 48 at its preload step, inside the window, on a 45 degree beam at f/0.5
 core_saturate       128       focused full-scale steps that saturate the output at plus and minus 32,767
 core_back_to_back   128       two emissions in buffers A and B with different sets and parities
-core_models         60        three emissions back to back in which every beam changes transmit model each time
-core_jump           60        four receive lines past a focus at 2.3 mm, with landings on bit 15, a word crossed in the jump update and starts moved to n_j + 13, and a copy with one w_j raised by 1 (corrupt_w_j)
-core_min_window     60        WINDOW 60 back to back at the new lag, one beam exactly at the lag limit after its jump
+core_models         92        three emissions back to back in which every beam changes transmit model each time
+core_jump           92        four receive lines past a focus at 2.3 mm, with landings on bit 15, a word crossed in the jump update and starts moved to n_j + 13, and a copy with one w_j raised by 1 (corrupt_w_j)
+core_min_window     92        WINDOW 92 back to back at A = 1,536, one beam exactly at the lag limit after its jump
+core_gain           92        two beams past a source in front with both clamps of the advance gain, and a copy with expected files without the gain (no_gain)
 ==================  ========  ===================================================================
 
 The echoes of a case are point targets with a Gaussian-windowed 5 MHz pulse of 100% bandwidth, delayed on each element by the exact path from the array centre to the target and back to the element, scaled to a peak of 0.45 full scale and passed through the modulator.
@@ -136,11 +137,11 @@ Every case folder contains the files below. Numbers are hexadecimal without a pr
 ===========================  =====================================================================
 File                         Content
 ===========================  =====================================================================
-case.json                    name, description, window, held_rule, cic_order, latency (1,088), sets, and the emissions with number, set_index, buffer and parity
+case.json                    name, description, window, held_rule, cic_order, latency (1,600), sets, and the emissions with number, set_index, buffer and parity
 set_<s>.hex                  1,024 lines of 4 digits, the words of set s, word 0 first
 emission_<k>.hex             window x 4 lines of 32 digits, one replay word each: bit 4c + i is bit i of channel c, bit 0 the earliest
 expected_<k>.hex             window x 2 lines of 16 digits, out_samples of each sample, beam b in bits 16b + 15 to 16b
-stages/x_<k>.hex             one line per step n = 0 to 1,024 + window x 16 + 15: x_nonzero then x_positive, 32 digits each, bit b x 32 + c for tracker (c, b), then one digit with bit b the du of beam b (0 before step A and after the window)
+stages/x_<k>.hex             one line per step n = 0 to 1,536 + window x 16 + 15: x_nonzero then x_positive, 32 digits each, bit b x 32 + c for tracker (c, b), then one digit with bit b the du of beam b (0 before step A and after the window)
 stages/dec_<k>.hex           one line per sample: 128 decimator outputs of 3 digits (11 bits), tracker 0 first
 stages/beam_<k>.hex          one line per sample: Y (8 digits, 32 bits), y (5 digits, 20 bits, before the advance gain), z (9 digits, 36 bits) and out (4 digits) for beam 0, then beams 1 to 3
 README                       a note that the folder is generated

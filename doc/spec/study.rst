@@ -80,7 +80,7 @@ profile             25 target positions per case, 1/120 apart in sin(angle)
 emissions           375 (15 cases)
 ==================  =====================================================================
 
-The compiler refuses a line steered beyond 45 degrees or one that passes too far from the focus of a source in front (lag after the jump, w_j beyond 11 bits). The lines of a case therefore stay fixed and the targets move. Every emission of a case carries all its targets moved by the same step in sin(angle), and the profile of a target holds the envelope maximum on its own line at each step. The main lobe is bounded by the first nulls of the 5 MHz response of the fixed line to a point moved at constant range. Every two targets of a case lie more than the depth window apart in range, so no profile contains the main lobe of another target.
+The compiler refuses a line steered beyond 45 degrees or one that passes too far from the focus of a source in front (lag after the jump, w_j beyond 12 bits). The lines of a case therefore stay fixed and the targets move. Every emission of a case carries all its targets moved by the same step in sin(angle), and the profile of a target holds the envelope maximum on its own line at each step. The main lobe is bounded by the first nulls of the 5 MHz response of the fixed line to a point moved at constant range. Every two targets of a case lie more than the depth window apart in range, so no profile contains the main lobe of another target.
 
 Near a focus the transmit distance changes across the beam, so a moved target is imaged at another range. The depth window (plus or minus 260 L) is therefore centred at the range where the line's round trip u + rho equals the target's u(P) + \|P\|, or at the jump when that time falls inside it. The ideal line of a source in front steps at the jump, and an analytic signal taken across the step peaks there (up to 20.6 in this study, against 14.4 for all 32 echoes in phase). Each branch of the line therefore gets the envelope of its own line continued across the jump, in the ideal DAS and in the DAS with tracker delays. The bit-exact line passes the decimator and the compensation filter and is taken as it is.
 

@@ -25,6 +25,10 @@ module bf_link_tx (
   localparam int SAMPLE_DEPTH_LOG2 = 9;
   localparam int QUEUE_DEPTH_LOG2 = 4;
 
+  if (bf_pkg::CORE_LATENCY >= 2 ** 16) begin : latency_fits
+    $fatal(1, "bf_link_tx: CORE_LATENCY does not fit header word 5");
+  end
+
   // crossing resets
   // a core reset reaches the read side through a synchronizer, so the read
   // side is cleared on a link clock edge and the serializers, which keep
@@ -90,7 +94,7 @@ module bf_link_tx (
 
   // lost records
   // a record refused by a full queue loses its whole frame. a played record
-  // arrives as its playback starts, 448 cycles before its own out_header and
+  // arrives as its playback starts, 1,472 cycles before its own out_header and
   // after that of the emission before, so the next out_header is its own and
   // the samples that follow it are dropped as well.
   logic record_lost, header_skip, header_kept;

@@ -56,6 +56,12 @@ module bf_replay_core #(
 
   import bf_bridge_pkg::*;
 
+  localparam int HOLD_BITS = 11;
+
+  if (BANK_HOLD >= 2 ** HOLD_BITS) begin : bank_hold_fits
+    $fatal(1, "bf_replay_core: BANK_HOLD does not fit the bank hold count");
+  end
+
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] GRANTED = 3'd1;
   localparam logic [2:0] CAPTURING = 3'd2;
@@ -105,7 +111,7 @@ module bf_replay_core #(
   logic [1:0]       fetch_needed, fetch_issued;
   logic [1:0][13:0] fetch_wait;
   logic [1:0]       bank_in_use;
-  logic [1:0][10:0] bank_hold;
+  logic [1:0][HOLD_BITS-1:0] bank_hold;
   logic [1:0]       bank_idle;
 
   // A fetch into a bank blocks a new grant of its buffer until it has ended
@@ -415,8 +421,8 @@ module bf_replay_core #(
       for (int b = 0; b < 2; b++) begin
         if (fetch_issued[b] && fetch_wait[b] != 14'h3fff) fetch_wait[b] <= fetch_wait[b] + 14'd1;
         if (bank_hold[b] != '0) begin
-          bank_hold[b] <= bank_hold[b] - 11'd1;
-          if (bank_hold[b] == 11'd1) bank_in_use[b] <= 1'b0;
+          bank_hold[b] <= bank_hold[b] - 1'b1;
+          if (bank_hold[b] == HOLD_BITS'(1)) bank_in_use[b] <= 1'b0;
         end
       end
 
@@ -457,7 +463,7 @@ module bf_replay_core #(
         if (position == last_position) begin
           playing <= 1'b0;
           gap_count <= '0;
-          bank_hold[play_buffer] <= 11'(BANK_HOLD);
+          bank_hold[play_buffer] <= HOLD_BITS'(BANK_HOLD);
         end
       end else begin
         in_bits <= '0;

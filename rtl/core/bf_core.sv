@@ -21,11 +21,19 @@ module bf_core (
 );
 
   // header lead
-  // Markers are at least 528 cycles apart (WINDOW >= 32), so one pending
+  // Markers are at least 1,488 cycles apart (WINDOW >= 92), so one pending
   // emission is the most that can wait for its header time.
   localparam int HEADER_DELAY = bf_pkg::CORE_LATENCY - 128;
+  localparam int HEADER_COUNT_BITS = 11;
 
-  logic [9:0] header_count;
+  if (HEADER_DELAY - 2 >= 2 ** HEADER_COUNT_BITS) begin : header_fits
+    $fatal(1, "bf_core: the header delay CORE_LATENCY - 128 does not fit the header count");
+  end
+  if (16 * bf_pkg::WINDOW_MIN + bf_pkg::PLAYBACK_GAP <= HEADER_DELAY) begin : header_spacing
+    $fatal(1, "bf_core: a marker can arrive before the header of the emission before it");
+  end
+
+  logic [HEADER_COUNT_BITS-1:0] header_count;
   logic header_pending;
   bf_pkg::emission_t header_emission;
 
@@ -35,13 +43,13 @@ module bf_core (
       header_count <= '0;
       out_header <= 1'b0;
     end else begin
-      out_header <= header_pending && header_count == 10'(HEADER_DELAY - 2);
+      out_header <= header_pending && header_count == HEADER_COUNT_BITS'(HEADER_DELAY - 2);
       if (in_marker) begin
         header_pending <= 1'b1;
         header_count <= '0;
       end else if (header_pending) begin
-        header_count <= header_count + 10'd1;
-        if (header_count == 10'(HEADER_DELAY - 2))
+        header_count <= header_count + 1'b1;
+        if (header_count == HEADER_COUNT_BITS'(HEADER_DELAY - 2))
           header_pending <= 1'b0;
       end
     end

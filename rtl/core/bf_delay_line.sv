@@ -14,7 +14,7 @@ module bf_delay_line (
   input  logic [3:0]  next_valid,
   input  logic        shadow,
   input  logic        hold,
-  input  logic [11:0] shadow_offset,
+  input  logic [12:0] shadow_offset,
 
   output logic [3:0]  fill,
   output logic [9:0]  fill_word,
@@ -39,7 +39,7 @@ module bf_delay_line (
   logic [9:0]  read_address;
 
   assign beam_pointer = pointer[14*slot +: 14];
-  assign offset = {2'd0, shadow_offset[11:5], shadow_offset[4] | (~shadow & current_valid[slot]), shadow_offset[3:0]};
+  assign offset = {1'd0, shadow_offset[12:5], shadow_offset[4] | (~shadow & current_valid[slot]), shadow_offset[3:0]};
   assign address_sum = beam_pointer + offset;
   assign read_enable = open[slot] & ~hold & (shadow | ~(current_valid[slot] & next_valid[slot]));
   assign read_address = address_sum[13:4];

@@ -107,7 +107,7 @@ module bf_loader #(
       transmit.k0 <= {transmit_word[handover_bank][6][3:0], transmit_word[handover_bank][5]};
       transmit.k_jump <= {transmit_word[handover_bank][8][3:0], transmit_word[handover_bank][7]};
       transmit.jump_step <= transmit_word[handover_bank][9][14:0];
-      transmit.jump_width <= transmit_word[handover_bank][10][10:0];
+      transmit.jump_width <= transmit_word[handover_bank][10][bf_pkg::JUMP_W_BITS-1:0];
     end
 
   logic in_window;

@@ -6,12 +6,12 @@ package bf_pkg;
   localparam int TRACKERS = CHANNELS * BEAMS;
 
   // emission timeline in core cycles
-  localparam int IMAGE_LAG = 1024;
+  localparam int IMAGE_LAG = 1536;
   localparam int PLAYBACK_GAP = 16;
-  localparam int CORE_LATENCY = 1088;
+  localparam int CORE_LATENCY = 1600;
   localparam int PRELOAD_LEAD = 12;
   localparam int MIN_READ_LAG = 48;
-  localparam int WINDOW_MIN = 60;
+  localparam int WINDOW_MIN = 92;
   localparam int WINDOW_MAX = 1664;
 
   // tracker word widths
@@ -21,6 +21,7 @@ package bf_pkg;
   localparam int P_BITS = 14;
   localparam int STEP_BITS = 15;
   localparam int S0_BITS = 16;
+  localparam int JUMP_W_BITS = 12;
 
   // datapath word widths
   localparam int DEC_BITS = 11;
@@ -35,6 +36,7 @@ package bf_pkg;
   localparam int ENTRY_WORDS = 6;
   localparam int ENTRY_OFFSET = 4;
   localparam int APOD_OFFSET = 196;
+  localparam int LAG_OFFSET = 239;
 
   typedef struct packed {
     logic [31:0] number;
@@ -58,7 +60,7 @@ package bf_pkg;
     logic [19:0] k0;
     logic [19:0] k_jump;
     logic [14:0] jump_step;
-    logic [10:0] jump_width;
+    logic [JUMP_W_BITS-1:0] jump_width;
   } transmit_t;
 
   typedef struct packed {

@@ -16,18 +16,31 @@ module bf_track_array #(
 
   import bf_pkg::*;
 
-  // The next emission takes the loaders at its step 496. The one before stops at
-  // the latest in that cycle, and the first preload is at step 500.
+  // The next emission takes the loaders at its step 1,521. The one before stops at
+  // the latest in that cycle, and the first preload is at step 1,524.
   localparam int HANDOVER_AGE = IMAGE_LAG - PRELOAD_LEAD - 3;
+  localparam int CYCLE_BITS = 11;
+  localparam int OFFSET_BITS = 13;
+
+  // counts that the lag feeds
+  if (HANDOVER_AGE >= 2 ** CYCLE_BITS) begin : handover_fits
+    $fatal(1, "bf_track_array: the handover age IMAGE_LAG - 15 does not fit the cycle count");
+  end
+  if (IMAGE_LAG + 16 * WINDOW_MAX >= 2 ** STEP_BITS) begin : stop_fits
+    $fatal(1, "bf_track_array: the stop step IMAGE_LAG + 16 WINDOW_MAX does not fit the step count");
+  end
+  if ((2 ** JUMP_W_BITS - 1) + 16 >= 2 ** OFFSET_BITS) begin : offset_fits
+    $fatal(1, "bf_track_array: w_j + 16 does not fit the read port offset");
+  end
 
   // free-running cycle count, low bits select the read slot
-  logic [9:0] cycle;
+  logic [CYCLE_BITS-1:0] cycle;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       cycle <= '0;
     else
-      cycle <= cycle + 10'd1;
+      cycle <= cycle + 1'b1;
 
   // write sequencer shared by the 32 packers
   logic [3:0]  position;
@@ -60,9 +73,9 @@ module bf_track_array #(
   // emissions between marker and handover
   // Markers can come every 32 cycles, so up to 16 emissions wait for their loaders.
   typedef struct packed {
-    emission_t  emission;
-    logic [9:0] marker_word;
-    logic [9:0] stamp;
+    emission_t             emission;
+    logic [9:0]            marker_word;
+    logic [CYCLE_BITS-1:0] stamp;
   } context_t;
 
   context_t   queue [0:15];
@@ -76,7 +89,7 @@ module bf_track_array #(
       queue[queue_write[3:0]] <= {in_emission, write_address + 10'd1, cycle};
 
   assign head = queue[queue_read[3:0]];
-  assign handover = (queue_write != queue_read) && (cycle - head.stamp) == 10'(HANDOVER_AGE);
+  assign handover = (queue_write != queue_read) && CYCLE_BITS'(cycle - head.stamp) == CYCLE_BITS'(HANDOVER_AGE);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -134,12 +147,12 @@ module bf_track_array #(
   logic [3:0]  stop;
   logic [3:0]  du;
   logic [3:0]  jump;
-  logic [10:0] jump_width [0:3];
+  logic [JUMP_W_BITS-1:0] jump_width [0:3];
   logic [3:0]  bank;
   logic [3:0]  shadow_first;
   logic [3:0]  shadow_second;
   logic [3:0]  hold_slot;
-  logic [11:0] beam_offset [0:3];
+  logic [OFFSET_BITS-1:0] beam_offset [0:3];
   logic [3:0]  early_start;
 
   for (genvar b = 0; b < BEAMS; b++) begin : beam
@@ -185,8 +198,8 @@ module bf_track_array #(
       .hold_slot(hold_slot[b])
     );
 
-    assign beam_offset[b] = shadow_first[b] ? 12'(transmit.jump_width) + 12'd16
-                            : shadow_second[b] ? 12'(transmit.jump_width) : 12'd0;
+    assign beam_offset[b] = shadow_first[b] ? OFFSET_BITS'(transmit.jump_width) + OFFSET_BITS'(16)
+                            : shadow_second[b] ? OFFSET_BITS'(transmit.jump_width) : '0;
 
     // the second window is filled only for trackers that have run since n_j - 16
     assign early_start[b] = active && transmit.model == TX_FRONT && start[b] != '0
@@ -201,7 +214,7 @@ module bf_track_array #(
   // second-window slot of the beam in this cycle, shared by the 32 read ports
   logic        slot_shadow;
   logic        slot_hold;
-  logic [11:0] slot_offset;
+  logic [OFFSET_BITS-1:0] slot_offset;
   logic        fill_half;
   logic        fill_shadow;
 

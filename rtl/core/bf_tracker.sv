@@ -19,7 +19,7 @@ module bf_tracker #(
   input  logic        stop,
   input  logic        du,
   input  logic        jump,
-  input  logic [10:0] jump_width,
+  input  logic [bf_pkg::JUMP_W_BITS-1:0] jump_width,
   input  logic        bank,
 
   input  logic        fill,
@@ -101,7 +101,7 @@ module bf_tracker #(
 
   assign step_pointer = run & ((du & dv) | ((du ^ dv) & ~parity));
   assign word_done = step_pointer & (pointer[3:0] == 4'hf);
-  assign pointer_sum = {pointer, 1'b1} + {3'd0, jump_width, step_pointer};
+  assign pointer_sum = {pointer, 1'b1} + 15'({jump_width, step_pointer});
   assign pointer_next = pointer_sum[14:1];
 
   always_ff @(posedge gclk)
@@ -215,7 +215,7 @@ module bf_tracker #(
 
   logic [13:0] last_pointer;
   logic        last_run;
-  logic [10:0] last_width;
+  logic [bf_pkg::JUMP_W_BITS-1:0] last_width;
   logic [9:0]  slot_word [0:3];
 
   always @(posedge clk)
@@ -246,7 +246,7 @@ module bf_tracker #(
     end
     last_pointer <= pointer;
     last_run <= open & ~preload;
-    last_width <= (run & jump) ? jump_width : 11'd0;
+    last_width <= (run & jump) ? jump_width : '0;
   end
 
   initial

@@ -12,7 +12,7 @@ module bf_tx_term #(
 
   output logic        du,
   output logic        jump,
-  output logic [10:0] jump_width,
+  output logic [bf_pkg::JUMP_W_BITS-1:0] jump_width,
   output logic        bank,
   output logic        shadow_first,
   output logic        shadow_second,
@@ -86,7 +86,7 @@ module bf_tx_term #(
       bank <= 1'b0;
     end else begin
       jump <= jump_next;
-      jump_width <= jump_next ? settings.jump_width : 11'd0;
+      jump_width <= jump_next ? settings.jump_width : '0;
       if (handover)
         bank <= 1'b0;
       else if (front && active && to_jump == 15'd0)

@@ -30,6 +30,10 @@ module bf_fetch #(
 
   localparam int FIFO_LOG2 = 7;
 
+  if (bf_pkg::IMAGE_LAG >= 2 ** 16) begin : lag_fits
+    $fatal(1, "bf_fetch: IMAGE_LAG does not fit the 16-bit lag word of a set");
+  end
+
   typedef struct packed {
     logic       buffer;
     logic [1:0] generation;
@@ -82,6 +86,8 @@ module bf_fetch #(
 
   assign bank_pending = pending;
   logic [1:0]      index_match;
+  logic [1:0]      lag_match;
+  logic [7:0]      block_offset;
   logic            word_valid;
   logic            word_current;
   logic [1:0]      next_generation;
@@ -92,6 +98,7 @@ module bf_fetch #(
   assign request_in = {fetch_buffer, next_generation, fetch_set};
   assign request_push = fetch_request && link_up && !request_full;
   assign bank_invalid = bank_set_bad;
+  assign block_offset = 8'(word_address[word_out.buffer]);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -100,6 +107,7 @@ module bf_fetch #(
       word_address <= '0;
       pending <= '0;
       index_match <= '0;
+      lag_match <= '0;
       bank_ready <= '0;
       bank_number <= '0;
       bank_set_bad <= '0;
@@ -118,10 +126,16 @@ module bf_fetch #(
         word_address[word_out.buffer] <= word_address[word_out.buffer] + 10'd1;
         if (word_address[word_out.buffer] == 10'd3)
           index_match[word_out.buffer] <= word_out.data[9:0] == expected_set[word_out.buffer];
+
+        // every beam block carries the lag that its set was compiled for
+        if (block_offset == 8'(bf_pkg::LAG_OFFSET)
+            && word_out.data != 16'(bf_pkg::IMAGE_LAG))
+          lag_match[word_out.buffer] <= 1'b0;
+
         if (word_address[word_out.buffer] == 10'd1023) begin
           pending[word_out.buffer] <= 1'b0;
           bank_ready[word_out.buffer] <= 1'b1;
-          bank_set_bad[word_out.buffer] <= !index_match[word_out.buffer];
+          bank_set_bad[word_out.buffer] <= !index_match[word_out.buffer] || !lag_match[word_out.buffer];
         end
       end
 
@@ -137,6 +151,7 @@ module bf_fetch #(
         word_address[fetch_buffer] <= '0;
         bank_ready[fetch_buffer] <= 1'b0;
         bank_set_bad[fetch_buffer] <= 1'b0;
+        lag_match[fetch_buffer] <= 1'b1;
         bank_number[fetch_buffer] <= fetch_number;
         pending[fetch_buffer] <= request_push;
         if (!request_push) fetch_error <= 1'b1;

@@ -17,7 +17,7 @@ module bf_output_checker #(
 
   import bf_tb_pkg::*;
 
-  localparam int LATENCY = bf_pkg::CORE_LATENCY;
+  localparam int LATENCY = bf_tb_pkg::CORE_LATENCY;
   localparam int SAMPLE_WORDS = 1 << 16;
   localparam int BEAM_FIELDS = 16;
 
@@ -28,6 +28,7 @@ module bf_output_checker #(
   int header_errors [MAX_EMISSIONS];
   int sample_errors [MAX_EMISSIONS];
   int last_errors [MAX_EMISSIONS];
+  int samples_checked [MAX_EMISSIONS];
   int first_sample_cycle [MAX_EMISSIONS];
   int stray_headers = 0;
   int stray_samples = 0;
@@ -42,6 +43,7 @@ module bf_output_checker #(
       header_errors[e] = 0;
       sample_errors[e] = 0;
       last_errors[e] = 0;
+      samples_checked[e] = 0;
       first_sample_cycle[e] = -1;
       if (offset + 2 * window[e] > SAMPLE_WORDS) $fatal(1, "sample memory too small for the plan");
       $readmemh(expected_file[e], expected_samples, offset, offset + 2 * window[e] - 1);
@@ -106,6 +108,7 @@ module bf_output_checker #(
       if (e >= 0) begin
         sample = (now - marker_cycle[e] - LATENCY) / 8;
         want = expected_samples[sample_offset[e] + sample];
+        samples_checked[e]++;
         if (sample == 0 && out_valid === 1'b1) first_sample_cycle[e] = now;
         if (out_valid !== 1'b1) begin
           sample_errors[e]++;
@@ -133,6 +136,10 @@ module bf_output_checker #(
       tally($sformatf("emission %0d sample 0 at marker + %0d", number[e], LATENCY),
             first_sample_cycle[e] == marker_cycle[e] + LATENCY ? 0 : 1);
       tally($sformatf("emission %0d samples", number[e]), sample_errors[e]);
+
+      // a plan that ends too early would leave the last samples unchecked
+      tally($sformatf("emission %0d all %0d samples checked", number[e], 2 * window[e]),
+            samples_checked[e] == 2 * window[e] ? 0 : 1);
       tally($sformatf("emission %0d out_last", number[e]), last_errors[e]);
     end
     if (CHECK_HEADER)

@@ -6,6 +6,10 @@ package bf_tb_pkg;
   localparam int SET_WORDS = 1024;
   localparam int REPORT_LIMIT = 12;
 
+  // Set here and not taken from the RTL's package, so a wrong figure there fails the checks.
+  localparam int IMAGE_LAG = 1536;
+  localparam int CORE_LATENCY = 1600;
+
   // results
   int passed = 0;
   int failed = 0;

@@ -15,13 +15,13 @@ module bf_x_stages (
   import bf_tb_pkg::*;
 
   localparam int X_WORDS = 3 << 17;
-  localparam int RESTART_STEP = bf_pkg::IMAGE_LAG + 2;
+  localparam int RESTART_STEP = bf_tb_pkg::IMAGE_LAG + 2;
 
   logic [127:0] x_words [X_WORDS];
   int           x_offset [MAX_EMISSIONS];
 
   function automatic int step_count(int e);
-    return bf_pkg::IMAGE_LAG + window_bits(e) + 16;
+    return bf_tb_pkg::IMAGE_LAG + window_bits(e) + 16;
   endfunction
 
   initial begin

@@ -13,12 +13,15 @@ import json
 import sys
 from pathlib import Path
 
-IMAGE_LAG = 1024
+IMAGE_LAG = 1536
+CORE_LATENCY = 1600
 PLAYBACK_GAP = 16
 BANK_HOLD = IMAGE_LAG + 80
 SET_WORDS = 1024
 FIRST_WRITE = 16
-TAIL = 1200
+
+# the last sample leaves CORE_LATENCY - 8 cycles after the last replay bit
+TAIL = CORE_LATENCY + 112
 STAGE_KINDS = ("emission", "x", "dec", "beam", "expected")
 
 
@@ -73,9 +76,9 @@ def corrupt_copy(source, target, kind):
                     return first
         raise SystemExit(f"{source}: no beam with a source in front")
     if kind == "set":
-        # first start entry of beam 0 read 1,000 bits ahead, which breaks the lag rule
+        # first start entry of beam 0 read 2,000 bits ahead, which breaks the lag rule
         entry = sum(int(lines[4 + i], 16) << (16 * i) for i in range(6))
-        entry += 2000 << 20
+        entry += 4000 << 20
         for i in range(6):
             lines[4 + i] = f"{(entry >> (16 * i)) & 0xFFFF:04x}"
         target.write_text("\n".join(lines) + "\n")

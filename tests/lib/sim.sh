@@ -35,7 +35,7 @@ verilate() {
   while [ $# -gt 0 ] && [ "$1" != -- ]; do options="$options $1"; shift; done
   shift
   mkdir -p "$work/$name"
-  if (cd "$root" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  if (cd "$root" && verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         -j "$jobs" --top-module "$top" -Mdir "$work/$name" -o "$top" $options "$@") \
       > "$work/$name.build.log" 2>&1; then
     return 0

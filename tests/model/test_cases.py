@@ -13,6 +13,7 @@ from model.gen_cases import read_emission, read_expected, read_hex, read_set
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, "tests", "cases")
 NAMES = ("core_short", "core_steep", "core_min_lag", "core_saturate", "core_back_to_back")
+LAG = 1536
 
 
 def tree_differences(left, right):
@@ -74,7 +75,7 @@ class ContentTest(unittest.TestCase):
             case = load_case(name)
             folder = os.path.join(CASES, name)
             window = case["window"]
-            self.assertEqual(case["latency"], 1088)
+            self.assertEqual(case["latency"], 1600)
             self.assertEqual(case["held_rule"], core.HELD_RULE)
             for emission in case["emissions"]:
                 k = emission["number"]
@@ -85,7 +86,7 @@ class ContentTest(unittest.TestCase):
                 out, stages = core.run_emission(bits, pset, window, stages=True)
                 self.assertTrue(np.array_equal(out, read_expected(os.path.join(folder, "expected_%d.hex" % k))))
                 rows = read_hex(os.path.join(folder, "stages", "x_%d.hex" % k))
-                self.assertEqual(len(rows), 1024 + window * 16 + 16)
+                self.assertEqual(len(rows), LAG + window * 16 + 16)
                 for n in range(0, len(rows), 97):
                     nonzero, positive = int(rows[n][0], 16), int(rows[n][1], 16)
                     for t in range(128):
@@ -117,7 +118,7 @@ class ContentTest(unittest.TestCase):
         self.assertEqual([(e["set_index"], e["buffer"], e["parity"]) for e in back["emissions"]],
                          [(7, 0, 0), (300, 1, 1)])
         steep = read_set(os.path.join(CASES, "core_steep", "set_1.hex"))
-        self.assertGreater(steep.beams[3].entries[-1].start_step, 1024 + 4000)
+        self.assertGreater(steep.beams[3].entries[-1].start_step, LAG + 4000)
         for name in NAMES:
             out = read_expected(os.path.join(CASES, name, "expected_0.hex"))
             self.assertTrue(np.all(np.abs(out).max(axis=1) > 100), name)

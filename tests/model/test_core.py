@@ -7,7 +7,7 @@ import numpy as np
 from model import core, tables
 from model.geometry import IMAGE_LAG, Beam, ParameterSet, Probe, compile_beam
 
-WINDOW = 60
+WINDOW = 92
 WINDOW_BITS = WINDOW * 16
 
 

@@ -137,7 +137,7 @@ class FrameTest(unittest.TestCase):
         record = EmissionRecord(number=0x12345, set_index=300, beam=2, pulse_mode=True,
                                 window=1664, side_status=0xA)
         words = record.header()
-        self.assertEqual(words[:7], [0x2345, 0x0001, 300 | 2 << 12 | 1 << 14, 0xA0, 1664, 1088, 1664])
+        self.assertEqual(words[:7], [0x2345, 0x0001, 300 | 2 << 12 | 1 << 14, 0xA0, 1664, 1600, 1664])
         check = 0
         for word in words[:7]:
             check ^= word

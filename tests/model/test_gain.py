@@ -12,7 +12,7 @@ from model.geometry import Beam, ParameterSet, Probe, UNIT_L, compile_beam
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, "tests", "cases")
-LAG = 1024
+LAG = 1536
 BLOCK = 8
 SPAN = 24
 SCALED_MAX = 131071
@@ -133,7 +133,7 @@ class GainReferenceTest(unittest.TestCase):
         cls.runs = {}
         plans = (("lines", line_beams(), LINE_WINDOW),
                  ("gain", gain_beams(), gen_cases.SOURCE_WINDOW),
-                 ("mixed", mixed_beams(), 64))
+                 ("mixed", mixed_beams(), 92))
         for seed, (name, beams, window) in enumerate(plans):
             bits = random_bits(seed, window)
             _, stages = emission(beams, 60 + seed, bits, window)
@@ -295,7 +295,7 @@ class ClampTest(unittest.TestCase):
         self.assertTrue(np.array_equal(np.clip(unclamped, SCALED_MIN, SCALED_MAX),
                                        stages["y_gained"]))
         self.assertEqual(np.flatnonzero(unclamped[0] > SCALED_MAX).tolist(), [94])
-        self.assertEqual(np.flatnonzero(unclamped[1] < SCALED_MIN).tolist(), [101])
+        self.assertEqual(np.flatnonzero(unclamped[1] < SCALED_MIN).tolist(), [101, 141, 149])
         self.assertEqual(stages["y_gained"][0, 94], SCALED_MAX)
         self.assertEqual(stages["y_gained"][1, 101], SCALED_MIN)
 

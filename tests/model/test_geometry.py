@@ -125,12 +125,13 @@ class HostRuleTest(unittest.TestCase):
         compile_beam(Probe(), Beam(math.radians(40), 0.42))
 
     def test_lag_rule(self):
-        from model.gen_cases import MIN_LAG_OFFSET_EIGHTHS, lag_margin
+        from model.gen_cases import MIN_LAG_F_NUMBER, MIN_LAG_OFFSET_EIGHTHS, lag_margin
         offset = MIN_LAG_OFFSET_EIGHTHS * UNIT_L / 8
-        settings = compile_beam(Probe(), Beam(math.radians(45), 1.0, lateral_offset_m=offset))
+        settings = compile_beam(Probe(), Beam(math.radians(45), MIN_LAG_F_NUMBER, lateral_offset_m=offset))
         self.assertEqual(lag_margin(settings), 0)
         with self.assertRaises(GeometryError):
-            compile_beam(Probe(), Beam(math.radians(45), 1.0, lateral_offset_m=offset + 4 * UNIT_L / 8))
+            compile_beam(Probe(), Beam(math.radians(45), MIN_LAG_F_NUMBER,
+                                       lateral_offset_m=offset + 4 * UNIT_L / 8))
 
     def test_widths(self):
         with self.assertRaises(GeometryError):

@@ -16,7 +16,7 @@ from model.geometry import (Beam, GeometryError, ParameterSet, Probe, UNIT_L, co
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))),
                      "tests", "cases")
 SOURCE_CASES = ("core_models", "core_jump", "core_jump/corrupt_w_j", "core_min_window")
-LAG = 1024
+LAG = 1536
 PLANE, BEHIND, FRONT = 0, 1, 2
 PITCH_M = 154e-6
 EIGHTH_M = UNIT_L / 8
@@ -26,17 +26,19 @@ LINE_STEERS_DEG = (-0.5, 0.5, 1.5, 2.5)
 LINE_SOURCE_M = (-0.8e-3, 2.3e-3)
 
 # 45 degree beam whose outer tracker lands exactly on the lag limit after the jump
-LIMIT_SOURCE_EIGHTHS = (138305, 154941)
+LIMIT_SOURCE_EIGHTHS = (127579, 154941)
 
-# The origin lies 1,000 L left of the centre, outside the array, so that every element is ahead of
-# it along a 45 degree beam. Only then can a beam pass 2,047 L from the focus within the lag rule
-# without an early start reading before the trigger bit.
-WIDE_ORIGIN_M = -1000 * UNIT_L
-WIDE_SOURCE_EIGHTHS = {2047: (50790, 81953), 2048: (50780, 81953)}
+# The origin lies 2,700 L left of the centre, outside the array, so that every element is well
+# ahead of it along a 45 degree beam. Only then can a beam pass 4,095 L from the focus within the
+# lag rule without an early start reading before the trigger bit. From about 2,900 L on, K0 of the
+# farthest elements no longer fits its 14 bits.
+WIDE_ORIGIN_M = -2700 * UNIT_L
+WIDE_SOURCE_EIGHTHS = {4095: (14021, 81953), 4096: (14013, 81953)}
 
-# release 1.0 samples, tracker outputs from step A and set words of plane_set() and plane_bits()
-PLANE_OUT_SHA256 = "dced1fa0ff75945160fda4f2b42e28591cb3c7d9aa48f26b4d8854067c5d7c85"
-PLANE_X_SHA256 = "f812cf216887eadc3ae30a34a698db72523db7ade9cfe29114efa72a475a005b"
+# release 1.0 samples, tracker outputs from step A and set words of plane_set() and plane_bits(),
+# from the model of commit 1425ea7 at WINDOW 92
+PLANE_OUT_SHA256 = "0eb0ff434085305a293d7c45d8961ee07d4773d50d208945674b369a30818ff7"
+PLANE_X_SHA256 = "94f0365f13d8c55f26de6b5fefaffba255627cf53a405453e582601b73cae89f"
 PLANE_WORDS_SHA256 = "fa5895c9ccbc3be0312bd87f2b8b4e15ddb73f843f60e60bc156f8b2d0b1ba32"
 RELEASE_1_LAG = 512
 
@@ -128,7 +130,7 @@ class Reference:
             return self.a8s <= 4 and self.preload_margin() >= 0
         if self.model == FRONT:
             margin = self.jump_margin()
-            return (16 <= self.rho_j and self.w_j <= 2047 and self.preload_margin() >= 0
+            return (16 <= self.rho_j and self.w_j <= 4095 and self.preload_margin() >= 0
                     and (margin is None or margin >= 0))
         return self.preload_margin() >= 0
 
@@ -494,8 +496,8 @@ class RejectionTest(unittest.TestCase):
             self.assertEqual(reference.w_j, w_j)
             self.assertGreater(reference.jump_margin(), 0)
             self.assertGreater(reference.preload_margin(), 0)
-            if w_j == 2047:
-                self.assertEqual(compile_beam(Probe(), beam).jump_w, 2047)
+            if w_j == 4095:
+                self.assertEqual(compile_beam(Probe(), beam).jump_w, 4095)
             else:
                 with self.assertRaisesRegex(GeometryError, "w_j"):
                     compile_beam(Probe(), beam)
@@ -566,7 +568,8 @@ class WordsTest(unittest.TestCase):
                 self.assertEqual(block[0:3], [0, 0, 0])
             expected = [fields[0]] + sum((twenty_bits(value) for value in fields[1:5]), []) + list(fields[5:])
             self.assertEqual(block[228:239], expected, b)
-            self.assertEqual(block[239:256], [0] * 17)
+            self.assertEqual(block[239], LAG)
+            self.assertEqual(block[240:256], [0] * 16)
 
     def test_round_trip(self):
         _, pset = mixed_set()
@@ -596,6 +599,18 @@ class WordsTest(unittest.TestCase):
         with self.assertRaises(GeometryError):
             ParameterSet.from_words(bad)
 
+    def test_other_lag_refused(self):
+        _, pset = mixed_set()
+        words = pset.to_words()
+        self.assertEqual([words[256 * b + 239] for b in range(4)], [LAG] * 4)
+        for blocks, lag in (((2,), 1024), ((0, 1, 2, 3), 0)):
+            bad = list(words)
+            for b in blocks:
+                bad[256 * b + 239] = lag
+            with self.assertRaisesRegex(GeometryError, "lag", msg=(blocks, lag)):
+                ParameterSet.from_words(bad)
+        ParameterSet.from_words(words)
+
     def test_inconsistent_generator_refused(self):
         _, pset = mixed_set()
         words = pset.to_words()
@@ -620,20 +635,21 @@ class WordsTest(unittest.TestCase):
 
 class PlaneWaveTest(unittest.TestCase):
     def test_constants(self):
-        self.assertEqual((geometry.IMAGE_LAG, geometry.MIN_WINDOW), (1024, 60))
+        self.assertEqual((geometry.IMAGE_LAG, geometry.MIN_WINDOW), (1536, 92))
         self.assertEqual((geometry.TX_PLANE, geometry.TX_BEHIND, geometry.TX_FRONT), (0, 1, 2))
-        self.assertEqual(core.CORE_LATENCY, 1088)
-        self.assertEqual(frames.CORE_LATENCY, 1088)
+        self.assertEqual((geometry.JUMP_W_BITS, geometry.LAG_WORD), (12, 239))
+        self.assertEqual(core.CORE_LATENCY, 1600)
+        self.assertEqual(frames.CORE_LATENCY, 1600)
 
     def test_window_limits(self):
         pset = plane_set()
-        for window in (59, 1665):
+        for window in (91, 1665):
             with self.assertRaises(ValueError):
                 core.run_emission(np.zeros((32, window * 16), np.uint8), pset, window)
-        self.assertEqual(core.run_emission(plane_bits(60), pset, 60).shape, (4, 120))
+        self.assertEqual(core.run_emission(plane_bits(92), pset, 92).shape, (4, 184))
 
     def test_same_as_release_1(self):
-        window = 64
+        window = 92
         pset = plane_set()
         out, stages = core.run_emission(plane_bits(window), pset, window, stages=True)
         x = stages["x"]
@@ -648,8 +664,8 @@ class PlaneWaveTest(unittest.TestCase):
         for b, settings in enumerate(pset.beams):
             generator = [PLANE] + twenty_bits(settings.tx_phase - 65536) + twenty_bits(settings.tx_rate)
             generator += twenty_bits(settings.tx_rate - 65536) + [0] * 4
-            self.assertEqual(words[256 * b + 228:256 * b + 239], generator)
-            words[256 * b + 228:256 * b + 239] = [0] * 11
+            self.assertEqual(words[256 * b + 228:256 * b + 240], generator + [LAG])
+            words[256 * b + 228:256 * b + 240] = [0] * 12
             for i in range(32):
                 base = 256 * b + 4 + 6 * i
                 self.assertGreaterEqual(words[base] & 0x7FFF, LAG)
@@ -657,7 +673,7 @@ class PlaneWaveTest(unittest.TestCase):
         self.assertEqual(digest(np.array(words), "<u2"), PLANE_WORDS_SHA256)
 
     def test_changed_sample_is_caught(self):
-        out = core.run_emission(plane_bits(64), plane_set(), 64)
+        out = core.run_emission(plane_bits(92), plane_set(), 92)
         out[2, 50] ^= 1
         self.assertNotEqual(digest(out, "<i2"), PLANE_OUT_SHA256)
 
@@ -739,12 +755,13 @@ class SourceCaseTest(unittest.TestCase):
         self.assertGreater(landing, 0)
         self.assertGreater(crossing, 0)
 
+        bits = 92 * 16
         first = ParameterSet.from_words(read_words(os.path.join(CASES, "core_min_window", "set_40.hex")))
-        _, pointer = core.run_trackers(np.zeros((32, 960), np.uint8), first, 960)
+        _, pointer = core.run_trackers(np.zeros((32, bits), np.uint8), first, bits)
         n_j = first.beams[0].jump_step
         self.assertEqual(pointer[n_j + 1, :32].max(), n_j + 1 - 48)
-        self.assertGreater(pointer[LAG + 959].max(), 976)
-        self.assertLess(pointer[LAG + 959].max(), 1952)
+        self.assertGreater(pointer[LAG + bits - 1].max(), bits + 16)
+        self.assertLess(pointer[LAG + bits - 1].max(), 2 * (bits + 16))
 
 
 if __name__ == "__main__":

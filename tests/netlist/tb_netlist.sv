@@ -2,7 +2,7 @@
 
 module tb_netlist;
 
-  localparam int LATENCY = 1088;
+  localparam int LATENCY = 1600;
   localparam int HEADER_LEAD = 128;
   localparam int RESET_CYCLES = 8;
   localparam int BANK_START = 16;

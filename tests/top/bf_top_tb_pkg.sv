@@ -85,8 +85,8 @@ package bf_top_tb_pkg;
 
   // emission timeline of the specification, in core cycles and WINDOW units
   localparam int PLAYBACK_GAP = 16;
-  localparam int CORE_LATENCY = 1088;
-  localparam int WINDOW_MIN = 60;
+  localparam int CORE_LATENCY = 1600;
+  localparam int WINDOW_MIN = 92;
   localparam int WINDOW_MAX = 1664;
 
 endpackage

@@ -103,7 +103,7 @@ build() {
   # an unconnected port of an rtl instance fails the top-level build
   if [ "$bench_name" = top ]; then
     # shellcheck disable=SC2046
-    verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING --top-module bf_top \
+    verilator --lint-only --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Wwarn-PINMISSING --top-module bf_top \
       $(top_files) > "$target.pins.log" 2>&1
     if grep -q PINMISSING "$target.pins.log"; then
       note "  bf_top: instances with unconnected ports, see $target.pins.log"
@@ -121,7 +121,7 @@ build() {
     # without optimization, and without the precompiled header, whose options
     # must match. The rest is compiled as usual.
     rm -f "$target.obj/"*.cpp
-    verilator --cc --exe --main --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
+    verilator --cc --exe --main --timing -O3 -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
       $coverage_flags -Itests/top --top-module "$top" -Mdir "$target.obj" -o "$top" $(bench_files "$bench_name") \
       > "$target.build.log" 2>&1 \
       && grep -l 'test=%s' "$target.obj/"*.cpp 2>/dev/null \

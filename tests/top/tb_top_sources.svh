@@ -252,7 +252,7 @@
   endtask
 
   // The smallest window at the new lag, back to back: three rounds of the
-  // four sets of window_min at exactly the highest rate for WINDOW 60, so
+  // four sets of window_min at exactly the highest rate for WINDOW 92, so
   // every playback follows the one before with the gap alone. With
   // +rate_scale the trigger period is stretched, and each marker must then
   // follow the one before by that period.

@@ -44,7 +44,7 @@ iverilog -g2012 -o "$work/tb_backend.vvp" $core tests/unit/back_smoke/tb_backend
   || fail "compile tb_backend"
 iverilog -g2012 -DBF_TECH_ASIC -o "$work/tb_backend_asic.vvp" $core \
   tests/unit/back_smoke/tb_backend.sv || fail "compile tb_backend (ASIC)"
-verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM -j 8 --top-module tb_backend \
+verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-UNUSEDPARAM -j 8 --top-module tb_backend \
   -Mdir "$work/verilator_backend" -o tb_backend $core tests/unit/back_smoke/tb_backend.sv \
   > "$work/verilator_backend.log" 2>&1 || fail "verilate tb_backend"
 

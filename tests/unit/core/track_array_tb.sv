@@ -57,7 +57,7 @@ module track_array_tb;
     int step;
     for (int e = 0; e < emission_count; e++) begin
       step = cycle_now - marker_cycle[e] - 2;
-      if (step >= 0 && step < bf_pkg::IMAGE_LAG + window_bits(e) + 16) return e;
+      if (step >= 0 && step < bf_tb_pkg::IMAGE_LAG + window_bits(e) + 16) return e;
     end
     return -1;
   endfunction
@@ -90,7 +90,7 @@ module track_array_tb;
       // du counts for the advance gain only inside the window
       if (e >= 0) begin
         step = now - marker_cycle[e] - 2;
-        if (step >= bf_pkg::IMAGE_LAG && step < bf_pkg::IMAGE_LAG + window_bits(e) && transmit_du !== want_du) begin
+        if (step >= bf_tb_pkg::IMAGE_LAG && step < bf_tb_pkg::IMAGE_LAG + window_bits(e) && transmit_du !== want_du) begin
           du_errors[e]++;
           mismatch(now, $sformatf("emission %0d step %0d: transmit_du %b, expected %b", number[e], step,
                                   transmit_du, want_du));
@@ -100,7 +100,7 @@ module track_array_tb;
       if (dec_restart !== want_restart) begin
         if (want_restart) begin
           for (int k = 0; k < emission_count; k++)
-            if (now == marker_cycle[k] + bf_pkg::IMAGE_LAG + 2) restart_errors[k]++;
+            if (now == marker_cycle[k] + bf_tb_pkg::IMAGE_LAG + 2) restart_errors[k]++;
           mismatch(now, "dec_restart missing");
         end else begin
           stray_restarts++;
@@ -108,7 +108,7 @@ module track_array_tb;
         end
       end else if (want_restart && dec_emission !== want_emission) begin
         for (int k = 0; k < emission_count; k++)
-          if (now == marker_cycle[k] + bf_pkg::IMAGE_LAG + 2) restart_errors[k]++;
+          if (now == marker_cycle[k] + bf_tb_pkg::IMAGE_LAG + 2) restart_errors[k]++;
         mismatch(now, $sformatf("dec_emission %h, expected %h", dec_emission, want_emission));
       end
     end

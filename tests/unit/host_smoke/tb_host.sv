@@ -172,9 +172,14 @@ module tb_host;
     for (int i = 0; i < count; i++) words.push_back({reply[3 + 2*i], reply[2 + 2*i]});
   endtask
 
-  // parameter set s: word 3 of beam block 0 carries the set index
+  // parameter set s: word 3 of beam block 0 carries the set index, and word 239 of
+  // every block the lag. Set 11 was compiled for the lag 1,024 in its last block only.
+  localparam int OLD_LAG_SET = 11;
+
   function automatic logic [15:0] set_word(input int set_index, input int index_field, input int w);
     if (w == 3) return 16'(index_field);
+    if (w % 256 == bf_pkg::LAG_OFFSET)
+      return (set_index == OLD_LAG_SET && w / 256 == 3) ? 16'd1024 : 16'(bf_pkg::IMAGE_LAG);
     return 16'(set_index * 7919 + w * 31 + 5);
   endfunction
 
@@ -331,7 +336,7 @@ module tb_host;
     reg_expect(16'h00C, 32'd100);
     if (window != 11'd100) fail("window output");
     reg_write(16'h00C, 32'd5, 0);
-    if (window != 11'd60) fail("window not clamped to 60");
+    if (window != 11'(bf_pkg::WINDOW_MIN)) fail("window not clamped to WINDOW_MIN");
     reg_write(16'h010, 32'd2000, 0);
     if (sequence_length != 11'd1024) fail("sequence length not clamped");
     reg_write(16'h008, 32'h0000_0007, 0);
@@ -388,6 +393,10 @@ module tb_host;
     repeat (200) @(posedge clk_core);
     fetch(0, 6, 80);
     check_bank(0, 6, 9, 80, 1'b1);
+    write_set(OLD_LAG_SET, OLD_LAG_SET);
+    fetch(1, OLD_LAG_SET, 84);
+    repeat (2) @(posedge clk_core);
+    check_bank(1, OLD_LAG_SET, OLD_LAG_SET, 84, 1'b1);
     if (order_errors != 0) fail($sformatf("%0d bank writes out of order", order_errors));
 
     $display("host write held behind a fetch");

@@ -131,12 +131,12 @@ def link_overflow_case(folder):
     played emission waits for its header time. Core cycles are counted as in
     link_tb, where reset ends at cycle 8, so a header can start only in the
     cycles 8k + 7. The header of emission 0 starts at the first such cycle
-    after its out_header at marker + latency - 128 (cycle 1,167 after the
-    out_header at 1,160), and one record leaves the queue every 64 cycles from
+    after its out_header at marker + latency - 128 (cycle 1,679 after the
+    out_header at 1,672), and one record leaves the queue every 64 cycles from
     then on. Every push below is at least 15 cycles away from a pop.
 
     Records 0 to 15 fill the queue and dropped record 16 is lost. After the
-    pops at 655, 719 and 783, records 17 to 19 fill it again, and dropped
+    pops at 1,679, 1,743 and 1,807, records 17 to 19 fill it again, and dropped
     record 20 and played record 21 are lost. Record 21 loses its whole frame,
     so its samples, which start while those of emission 0 still flow, must not
     reach the link. Played emission 22 and dropped emission 23 follow with

@@ -16,7 +16,7 @@ import random
 import sys
 from pathlib import Path
 
-LAG = 1024
+LAG = 1536
 LEAD = 12
 RING_BITS = 16384
 

@@ -17,7 +17,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-LAG = 1024
+LAG = 1536
 RTL = [
     "rtl/core/bf_pkg.sv",
     "rtl/tech/bf_clock_gate.sv",
@@ -105,7 +105,7 @@ def compile_simulator(sim, asic, build):
         subprocess.run(command, check=True)
         return ["vvp", "-n", str(binary)]
     folder = build / "verilator"
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Werror-USERFATAL", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "tb_track_array", "-Mdir", str(folder),
                "-o", "tb", "-j", "8"]
     command += [f"-D{d}" for d in defines] + sources

@@ -29,7 +29,7 @@ module tb_tracker;
   logic        stop = 1'b0;
   logic        du = 1'b0;
   logic        jump = 1'b0;
-  logic [10:0] jump_width = '0;
+  logic [bf_pkg::JUMP_W_BITS-1:0] jump_width = '0;
   logic        bank = 1'b0;
   logic        fill = 1'b0;
   logic        fill_half = 1'b0;

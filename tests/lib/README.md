@@ -5,6 +5,7 @@ The core testbenches replay the model's case folders (tests/cases/core_*) throug
 | File | Content |
 |---|---|
 | case_plan.py | writer of the playback plan from case folders |
+| compare_cases.py | comparison of case folders written at an earlier image-point lag with the committed ones |
 | bf_tb_pkg.sv | plan reader, mismatch log and pass/fail tally |
 | bf_replay_driver.sv | reset, replay bits, marker, emission context and bank writes of every cycle |
 | bf_x_stages.sv | tracker outputs and decimator restart of every cycle, from stages/x_<k>.hex |
@@ -13,7 +14,7 @@ The core testbenches replay the model's case folders (tests/cases/core_*) throug
 
 ## Playback plan
 
-Cycle 0 is the first core cycle of the simulation, and reset is asserted in cycles 0 to 7. Bank writes start in cycle 16 and carry one 16-bit word per cycle, word 0 first, so a set takes 1,024 cycles. A bank is rewritten only after the emission that last used it has released it, A + 80 = 1,104 cycles after its last replay bit, and the emission that needs it starts after the last word. The gap between the last replay bit of one emission and the marker of the next is taken in turn from the `--gaps` list and is never below 16 cycles. The emission parity alternates from one played emission to the next.
+Cycle 0 is the first core cycle of the simulation, and reset is asserted in cycles 0 to 7. Bank writes start in cycle 16 and carry one 16-bit word per cycle, word 0 first, so a set takes 1,024 cycles. A bank is rewritten only after the emission that last used it has released it, A + 80 = 1,616 cycles after its last replay bit, and the emission that needs it starts after the last word. The gap between the last replay bit of one emission and the marker of the next is taken in turn from the `--gaps` list and is never below 16 cycles. The emission parity alternates from one played emission to the next.
 
 | Line | Fields |
 |---|---|
@@ -21,7 +22,7 @@ Cycle 0 is the first core cycle of the simulation, and reset is asserted in cycl
 | emission | marker cycle, number, set index, buffer, parity, WINDOW, pulse mode, side status, then the emission, x, dec, beam and expected files |
 | end | last cycle of the simulation |
 
-The plan is read with `$fscanf`, so paths must not contain spaces. `--corrupt KIND` points the first emission at a copy of one of its files with a single bit flipped (or, for `set`, at a set whose first start entry reads 1,000 bits ahead and breaks the lag rule). Every run script keeps one run on such a copy, and that run must fail in the check that reads the file.
+The plan is read with `$fscanf`, so paths must not contain spaces. `--corrupt KIND` points the first emission at a copy of one of its files with a single bit flipped (or, for `set`, at a set whose first start entry reads 2,000 bits ahead and breaks the lag rule). Every run script keeps one run on such a copy, and that run must fail in the check that reads the file.
 
 ## Timing conventions
 

@@ -1,6 +1,6 @@
 # Netlist smoke test
 
-`run.sh` synthesizes bf_core from the core files of rtl/files.f with `synth_ecp5 -nowidelut`, writes the netlist with `write_verilog -noattr`, and replays emission 0 of the model cases tests/cases/core_short (plane waves, WINDOW 128) and tests/cases/core_gain (two beams past a source in front with the advance gain and both clamps, a plane wave and a source behind, WINDOW 60) through it in Icarus. The simulation is four-state, so an unknown value on a checked output fails the run. The build folder is `$BUILD/netlist` (default `build/netlist`). The script prints one line per step and ends with `N passed, N failed`, and it exits non-zero on any failure.
+`run.sh` synthesizes bf_core from the core files of rtl/files.f with `synth_ecp5 -nowidelut`, writes the netlist with `write_verilog -noattr`, and replays emission 0 of the model cases tests/cases/core_short (plane waves, WINDOW 128) and tests/cases/core_gain (two beams past a source in front with the advance gain and both clamps, a plane wave and a source behind, WINDOW 92) through it in Icarus. The simulation is four-state, so an unknown value on a checked output fails the run. The build folder is `$BUILD/netlist` (default `build/netlist`). The script prints one line per step and ends with `N passed, N failed`, and it exits non-zero on any failure.
 
 ## Cell models
 
@@ -17,10 +17,10 @@ The testbench drives the core as the replay bridge does. Reset is asserted in cy
 
 | Check | Rule |
 |---|---|
-| sample 0 | first out_valid exactly 1,088 cycles after the marker |
+| sample 0 | first out_valid exactly 1,600 cycles after the marker |
 | samples | out_valid and out_samples equal to expected_0.hex every 8 cycles from then on |
 | out_last | set on the last sample only |
-| header | out_header and out_emission 960 cycles after the marker, and out_header low elsewhere |
+| header | out_header and out_emission 1,472 cycles after the marker, and out_header low elsewhere |
 | stray samples | out_valid low outside the sample cycles |
 
 The script repeats the simulation with a copy of expected_0.hex that has one bit flipped in sample 100, and that run must fail in the sample check.
@@ -64,7 +64,7 @@ The run follows the RTL short test with its board timing: grid mode, the 60 ppm 
 |---|---|
 | TRAINING | written and read back as 0 while both sides are down or starting |
 | training | STATUS shows both sides ready within 8 ms |
-| frames | every emission has four frames with their header fields, latency field 1,088, and every sample equal to the model's expected file |
+| frames | every emission has four frames with their header fields, latency field 1,600, and every sample equal to the model's expected file |
 | link | no CRC error, frame error or stray sample |
 | counters | PLAYED reads 3, EMISSIONS reads 3, no protocol error in STATUS |
 | host and memory | no USB bus error and no HyperRAM protocol error |
@@ -73,7 +73,7 @@ A second simulation runs beside the first with bit 0 of sample 3 inverted in eve
 
 ### Not covered
 
-The netlist run is two-state and has no timing. Verilator ignores the specify blocks of the cell library, every cell switches in zero time, and every TRELLIS_FF starts at its set or reset value, as after configuration. So the run says nothing about unknown values after reset, which the Icarus reset test covers on the RTL only, or about setup and hold, which are left to nextpnr and the hold check. The probes of the RTL testbench are left out as well, which drops the check of sample 0 at exactly 1,088 core cycles after the marker inside the core, although the latency field of every frame is still compared. Only the training with CHECK 0 is run by default. The front end uses grid timing without jitter or wander, as in the RTL short test.
+The netlist run is two-state and has no timing. Verilator ignores the specify blocks of the cell library, every cell switches in zero time, and every TRELLIS_FF starts at its set or reset value, as after configuration. So the run says nothing about unknown values after reset, which the Icarus reset test covers on the RTL only, or about setup and hold, which are left to nextpnr and the hold check. The probes of the RTL testbench are left out as well, which drops the check of sample 0 at exactly 1,600 core cycles after the marker inside the core, although the latency field of every frame is still compared. Only the training with CHECK 0 is run by default. The front end uses grid timing without jitter or wander, as in the RTL short test.
 
 ### Cost
 

@@ -4,7 +4,7 @@ The core testbenches compare the RTL with the bit-exact model at three cuts: the
 
 | Script | Testbench | Unit | Expected values |
 |---|---|---|---|
-| tests/unit/run_track.sh | track_array_tb | bf_track_array | stages/x_<k>.hex, dec_restart in cycle marker + 1,026 |
+| tests/unit/run_track.sh | track_array_tb | bf_track_array | stages/x_<k>.hex, dec_restart in cycle marker + 1,538 |
 | tests/unit/run_backend.sh | backend_tb with decimator_probe | bf_backend | stages/dec_<k>.hex, expected_<k>.hex |
 | tests/unit/core/run_core.sh | bf_core_tb_top | bf_core | expected_<k>.hex |
 | tests/unit/run_link.sh | link_tb with link_backend_model | bf_link_tx | tests/cases/link_frames, tests/cases/link_slots |
@@ -17,9 +17,9 @@ Every script takes its build folder from BUILD (default build/ in the repository
 
 Each unit is run on three plans. The cases plan plays every core_* case in turn with gaps of 16, 23, 31, 100 and 1,000 cycles after the emissions, with emission numbers from 0x1FFFE so that the upper number word changes. The spacing plan plays core_back_to_back eighteen times from buffers A and B in turn, with marker spacings of every value from window bits + 16 to window bits + 31. The third plan carries a copy of one expected file with a single bit flipped, and the run on it must fail in the check that reads that file.
 
-Three cases cover the transmit models, all at WINDOW 60. In core_models every beam has a different model on each of three emissions played back to back, so every change from one model to another occurs on some beam. In core_jump four receive lines pass a focus in front of the array, some trackers land on bit 15 of a word at the jump and some cross a word in the same update, and the entries that the plan would start at n_j + 1 and n_j + 12 start from n_j + 13. In core_min_window a tracker meets p = n - 48 right after its jump and reads bit 1,929 in the last step, against 1,952 for the first bit of the emission two later. The core runs a fourth plan, which plays core_min_window eighteen times at the same spacings as the spacing plan. The folder core_jump/corrupt_w_j holds core_jump with w_j of beam 1 raised by one, and the expected files of the correct set, for the wrong-input run below.
+Three cases cover the transmit models, all at WINDOW 92. In core_models every beam has a different model on each of three emissions played back to back, so every change from one model to another occurs on some beam. In core_jump four receive lines pass a focus in front of the array, some trackers land on bit 15 of a word at the jump and some cross a word in the same update, and the entries that the plan would start at n_j + 1 and n_j + 12 start from n_j + 13. In core_min_window a tracker meets p = n - 48 right after its jump and reads bit 2,947 in the last step, against 2,976 for the first bit of the emission two later. The core runs a fourth plan, which plays core_min_window eighteen times at the same spacings as the spacing plan. The folder core_jump/corrupt_w_j holds core_jump with w_j of beam 1 raised by one, and the expected files of the correct set, for the wrong-input run below.
 
-The case core_gain exercises the advance gain, also at WINDOW 60. Its two beams past a source in front, a plane-wave beam and a beam behind a source all have f-number 0.0001, so every channel has full weight, and a full-scale echo drives y' to 131,071 in sample 94 of beam 0 and to -131,072 in sample 101 of beam 1. Beam 1 also takes the largest factor, 32,768, where its span holds no du = 1 step. The folder core_gain/no_gain holds the same set and echo with the expected files of the model without the advance gain, for the wrong-input run below.
+The case core_gain exercises the advance gain, also at WINDOW 92. Its two beams past a source in front, a plane-wave beam and a beam behind a source all have f-number 0.0001, so every channel has full weight, and a full-scale echo drives y' to 131,071 in sample 94 of beam 0 and to -131,072 in sample 101 of beam 1. Beam 1 also takes the largest factor, 32,768, where its span holds no du = 1 step. The folder core_gain/no_gain holds the same set and echo with the expected files of the model without the advance gain, for the wrong-input run below.
 
 | Run | Simulator | Variant | Plan |
 |---|---|---|---|
@@ -40,8 +40,8 @@ Icarus takes about 4 ms per core cycle on the track array, so it only runs the s
 
 | Unit | Check |
 |---|---|
-| bf_track_array | x_nonzero and x_positive (where nonzero) of step n in cycle marker + n + 2, zero between emissions, dec_restart only in cycle marker + 1,026, dec_emission with it |
-| bf_backend | out_header only in cycle marker + 960 with out_emission, out_valid only in cycles marker + 1,088 + 8j, out_samples, out_last on sample 2 WINDOW - 1 |
+| bf_track_array | x_nonzero and x_positive (where nonzero) of step n in cycle marker + n + 2, zero between emissions, dec_restart only in cycle marker + 1,538, dec_emission with it |
+| bf_backend | out_header only in cycle marker + 1,472 with out_emission, out_valid only in cycles marker + 1,600 + 8j, out_samples, out_last on sample 2 WINDOW - 1, every sample of the emission checked before the plan ends |
 | decimators | every divided-clock period 8 cycles, or 8 to 15 across a restart, first edge 7 cycles after the divider restart and none in the restart cycle, all 128 decimator outputs of sample j on the trace port 9 cycles after the j-th edge, trace_valid in exactly those cycles with trace_index j |
 | bf_core | as bf_backend, from the replay words |
 | bf_link_tx | lock of every pair from its own start offset with no later loss, sync and group bits, CRC-6, A, F and Z rules, 0x8000 never sent, eight consecutive header words with the check word, frames in emission order, header words and samples against the model encoder, dropped frames with their cause and no samples |
@@ -58,7 +58,7 @@ The link schedule plays two emissions with the samples of core_saturate back to 
 | Run | Input | Must fail in |
 |---|---|---|
 | track_bad | x stage file with one tracker output flipped | tracker outputs |
-| track_lag_broken | set whose first start entry reads 1,000 bits ahead | RTL error messages (lag rule) |
+| track_lag_broken | set whose first start entry reads 2,000 bits ahead | RTL error messages (lag rule) |
 | backend_bad_samples | expected file with one bit flipped | samples |
 | backend_bad_dec | dec stage file with one bit flipped | decimator outputs |
 | backend_bad_strobe | core_short with the trace strobe expected 8 cycles after the edge instead of 9 | sample strobes |
@@ -75,14 +75,16 @@ The suite was also run once on a scratch copy with three planted RTL changes (th
 
 ## Results
 
-Run of tests/unit/run_core_tests.sh in a clean-clone CI run of commit 558268e, 992 s in total under the load of a release run beside it, 893 passed.
+Run of tests/unit/run_core_tests.sh on the working tree with A = 1,536, before it was committed, 269 s in total on a shared build host, 1,006 passed. The clean-clone CI run of release 2.0 (commit 558268e, A = 1,024) passed 893.
 
-| Script | Passed | Failed |
-|---|---|---|
-| run_track.sh | 207 | 0 |
-| run_backend.sh | 269 | 0 |
-| core/run_core.sh | 265 | 0 |
-| run_link.sh | 152 | 0 |
+| Script | Passed | Failed | Release 2.0 |
+|---|---|---|---|
+| run_track.sh | 207 | 0 | 207 |
+| run_backend.sh | 319 | 0 | 269 |
+| core/run_core.sh | 328 | 0 | 265 |
+| run_link.sh | 152 | 0 | 152 |
+
+The back end and the core gained the check that every sample of an emission is compared before the plan ends, and the cases at WINDOW 92 have more samples. The plan's tail after the last emission was 1,200 cycles, which at a latency of 1,600 leaves about the last 49 samples of the last emission unchecked, and the new check fails on such a plan.
 
 With the link soft resets added, run_link.sh alone passed 168 checks with none failed in 51 s.
 

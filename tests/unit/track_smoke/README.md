@@ -21,7 +21,7 @@ The last run must print FAIL, because one expected output of the first case is f
 
 ## Track array
 
-`run_array.py` plays every `tests/cases/core_*` case of the model into `bf_track_array` through `tb_track_array.sv`. The sets are written into the banks first, and then the emissions follow each other with the given playback gap (16 cycles by default). The tracker outputs of every cycle are compared with `stages/x_<k>.hex`, where step n of an emission must appear in core cycle marker + n + 2. Each emission must also give exactly one `dec_restart` at marker + 514 with its own context, every output outside the emissions must be zero, and no simulation assertion may fire.
+`run_array.py` plays every `tests/cases/core_*` case of the model into `bf_track_array` through `tb_track_array.sv`. The sets are written into the banks first, and then the emissions follow each other with the given playback gap (16 cycles by default). The tracker outputs of every cycle are compared with `stages/x_<k>.hex`, where step n of an emission must appear in core cycle marker + n + 2. Each emission must also give exactly one `dec_restart` at marker + A + 2 (1,538) with its own context, every output outside the emissions must be zero, and no simulation assertion may fire.
 
 ```
 python3 tests/unit/track_smoke/run_array.py [--sim verilator] [--asic] [--gap 23]
