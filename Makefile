@@ -8,10 +8,10 @@ FLOW_BUILD := $(BUILD)
 PRE_PLACE := flow/place_capture.py
 include flow/make.inc
 
-.PHONY: top-test top-review top-full top-rates top-long netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core mutants model study cases coverage release
+.PHONY: top-test top-review top-full top-rates top-long netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core track-smoke back-smoke unit-full mutants elaborate model study cases coverage release
 
 # the test command of the README; CI runs it on a clean checkout
-check: model-test tools-test flow-test check-constraints ecp5-test unit-core equiv host-smoke capture-smoke top-test lint check-clocks pack-only mutants
+check: model-test tools-test flow-test check-constraints ecp5-test unit-core track-smoke back-smoke equiv host-smoke capture-smoke top-test lint check-clocks pack-only mutants
 	@echo "check: all stages passed"
 
 model-test:
@@ -50,17 +50,37 @@ unit-link:
 unit-core:
 	bash tests/unit/run_core_tests.sh
 
+track-smoke:
+	bash tests/unit/track_smoke/run.sh
+
+back-smoke:
+	bash tests/unit/back_smoke/run.sh --short
+
+# the unit benches that are too long for CI
+unit-full:
+	bash tests/unit/track_smoke/run.sh --full
+	bash tests/unit/back_smoke/run.sh
+	bash tests/unit/core/run_full.sh
+
 equiv:
 	$(PYTHON) tests/equiv/run_equiv.py
 
 top-test:
 	bash tests/top/run.sh ci
 
+MUTANT_JOBS ?= 4
+
 mutants:
-	$(PYTHON) tools/mutate.py run --work $(BUILD)/mutants
+	$(PYTHON) tools/mutate.py run --work $(BUILD)/mutants --jobs $(MUTANT_JOBS)
+
+# the planted-bug runner elaborates every design fault before its check
+elaborate:
+	mkdir -p $(BUILD)/elaborate
+	iverilog -g2012 -s bf_top -o $(BUILD)/elaborate/bf_top.vvp $(SIM_MODELS) $(RTL_FILES)
 
 cases:
 	$(PYTHON) -m model.gen_cases
+	$(PYTHON) tests/unit/track_smoke/gen_tracker_cases.py
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET \
@@ -103,7 +123,7 @@ netlist-top: synth
 release:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
-	$(MAKE) -k -j8 pnr-seeds coverage top-long netlist-top netlist-smoke model study unit-area ooc-bf_tracker \
+	$(MAKE) -k -j8 pnr-seeds coverage top-long netlist-top netlist-smoke model study unit-area ooc-bf_tracker unit-full \
 	    TOP_JOBS=3; \
 	    status=$$?; $(MAKE) -k pack placement-png && exit $$status
 

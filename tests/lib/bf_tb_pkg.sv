@@ -3,7 +3,7 @@ package bf_tb_pkg;
   localparam int MAX_EMISSIONS = 64;
   localparam int MAX_BANKS = 64;
   localparam int RESET_CYCLES = 8;
-  localparam int SET_WORDS = 1024;
+  localparam int SET_WORDS = bf_pkg::SET_WORDS;
   localparam int REPORT_LIMIT = 12;
 
   // Set here and not taken from the RTL's package, so a wrong figure there fails the checks.

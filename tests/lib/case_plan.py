@@ -13,11 +13,13 @@ import json
 import sys
 from pathlib import Path
 
-IMAGE_LAG = 1536
-CORE_LATENCY = 1600
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+from model.core import CORE_LATENCY  # noqa: E402
+from model.geometry import IMAGE_LAG, SET_WORDS  # noqa: E402
+
 PLAYBACK_GAP = 16
 BANK_HOLD = IMAGE_LAG + 80
-SET_WORDS = 1024
 FIRST_WRITE = 16
 
 # the last sample leaves CORE_LATENCY - 8 cycles after the last replay bit

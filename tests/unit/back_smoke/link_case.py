@@ -9,11 +9,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, ROOT)
 
 from model import frames  # noqa: E402
+from model.geometry import SET_INDEX_BITS  # noqa: E402
 
 WINDOW = 4
 SAMPLES = 2 * WINDOW
 GAP = 16
-HEADER_CYCLE = 515
+# bf_core sends the header 128 cycles ahead of the first sample
+HEADER_CYCLE = frames.CORE_LATENCY - 128
 # played (cause 0) or dropped with its cause, in emission order
 FATES = [0, 1, 0, 0, 2, 9, 0, 1, 1, 0, 0, 0]
 START = 200
@@ -49,7 +51,7 @@ def build():
     push_cycle = START
     for number, cause in enumerate(FATES):
         dropped = cause != 0
-        set_index = (number * 37) % 1024
+        set_index = (number * 37) % (1 << SET_INDEX_BITS)
         side_status = number % 16
         pulse_mode = number % 2
         word = emission_fields(number, set_index, number % 2, WINDOW, pulse_mode, side_status)
@@ -95,8 +97,10 @@ def check(folder, corrupt):
     _, records, _ = build()
     with open(os.path.join(folder, "link_words.hex")) as handle:
         words = [int(line, 16) for line in handle if line.strip()]
+    # one bit in every 37th word of the middle half, so that some land in frame slots
     if corrupt:
-        words[len(words) // 2] ^= 0x0010
+        for index in range(len(words) // 4, 3 * len(words) // 4, 37):
+            words[index] ^= 0x0010
     failures = []
     for beam in range(4):
         receiver = frames.SlotReceiver()
@@ -126,7 +130,7 @@ def main(argv=None):
     parser.add_argument("action", choices=("write", "check"))
     parser.add_argument("folder")
     parser.add_argument("--corrupt", action="store_true",
-                        help="flip one link bit before decoding (the check must then fail)")
+                        help="flip link bits before decoding (the check must then fail)")
     args = parser.parse_args(argv)
     if args.action == "write":
         write(args.folder)

@@ -6,14 +6,18 @@ import json
 import os
 import sys
 
-IMAGE_LAG = 1536
-CORE_LATENCY = 1600
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, ROOT)
+
+from model.core import CORE_LATENCY  # noqa: E402
+from model.geometry import IMAGE_LAG, SET_WORDS  # noqa: E402
+
 GAP = 16
+BANK_HOLD = IMAGE_LAG + 80
 RESTART_STEP = IMAGE_LAG + 2
 HEADER_CYCLE = RESTART_STEP + 1
 FIRST_SAMPLE_CYCLE = RESTART_STEP + 10
-SET_WORDS = 1024
-FIRST_MARKER = 2 * SET_WORDS + 64
+FIRST_WRITE = 16
 
 
 def read_lines(path):
@@ -61,9 +65,24 @@ def build(case_folder, repeats, corrupt):
         plan.append({"number": k, "source": record["number"], "set": record["set_index"],
                      "buffer": k % 2, "parity": k % 2, "extra": (3 * k) % 8 + (k // 8) * 5})
 
-    marker = FIRST_MARKER
+    # a bank is rewritten only once its previous emission has let it go, and a marker that waits
+    # for its bank moves by whole decimation periods, so the restart phases stay those of the plan
+    port_free = FIRST_WRITE
+    release = [0, 0]
+    content = [None, None]
+    writes = []
+    marker = 0
     for entry in plan:
+        buffer = entry["buffer"]
+        if content[buffer] != entry["set"]:
+            start = max(port_free, release[buffer])
+            port_free = start + SET_WORDS
+            content[buffer] = entry["set"]
+            writes.append((start, entry))
+            while marker <= port_free:
+                marker += 8
         entry["marker"] = marker
+        release[buffer] = marker + window_bits + BANK_HOLD
         marker += window_bits + GAP + entry["extra"]
     total = plan[-1]["marker"] + CORE_LATENCY + 8 * samples + 64
 
@@ -80,9 +99,7 @@ def build(case_folder, repeats, corrupt):
     dec_checks = []
     y_checks = []
 
-    # first two sets before the first marker, later ones while the other buffer plays
-    for k, entry in enumerate(plan):
-        start = 16 + k * SET_WORDS if k < 2 else plan[k - 1]["marker"] + 600
+    for start, entry in writes:
         for address, data in enumerate(sets[entry["set"]]):
             if bank[start + address]:
                 raise ValueError("bank writes overlap")

@@ -1,12 +1,16 @@
 #!/bin/sh
-# Back-end smoke tests: library cells, bf_backend against the model's stage
-# files, bf_link_tx through the model's slot decoder. Each check also runs
-# once on a corrupted input and must fail there.
 set -u
+
+# --short keeps bf_backend to core_short in Icarus, for CI
+short=0
+if [ "${1:-}" = --short ]; then
+  short=1
+  shift
+fi
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cases=${1:-$root/tests/cases}
-work=${2:-$root/build/rtl-back/smoke}
+work=${2:-${BUILD:-$root/build}/rtl-back/smoke}
 mkdir -p "$work"
 cd "$root"
 status=0
@@ -42,24 +46,29 @@ expect_fail lib_bad_order vvp -n "$work/tb_lib.vvp" +bad_order
 # bf_backend, both technology variants and Verilator
 iverilog -g2012 -o "$work/tb_backend.vvp" $core tests/unit/back_smoke/tb_backend.sv \
   || fail "compile tb_backend"
-iverilog -g2012 -DBF_TECH_ASIC -o "$work/tb_backend_asic.vvp" $core \
-  tests/unit/back_smoke/tb_backend.sv || fail "compile tb_backend (ASIC)"
-verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-UNUSEDPARAM -j 8 --top-module tb_backend \
-  -Mdir "$work/verilator_backend" -o tb_backend $core tests/unit/back_smoke/tb_backend.sv \
-  > "$work/verilator_backend.log" 2>&1 || fail "verilate tb_backend"
+if [ $short = 0 ]; then
+  iverilog -g2012 -DBF_TECH_ASIC -o "$work/tb_backend_asic.vvp" $core \
+    tests/unit/back_smoke/tb_backend.sv || fail "compile tb_backend (ASIC)"
+  verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-UNUSEDPARAM -j 8 --top-module tb_backend \
+    -Mdir "$work/verilator_backend" -o tb_backend $core tests/unit/back_smoke/tb_backend.sv \
+    > "$work/verilator_backend.log" 2>&1 || fail "verilate tb_backend"
+fi
 
 found=0
 for folder in "$cases"/core_*; do
   [ -f "$folder/case.json" ] || continue
-  found=1
   name=$(basename "$folder")
+  [ $short = 1 ] && [ "$name" != core_short ] && continue
+  found=1
   repeats=2
   [ "$name" = core_short ] && repeats=9
   if python3 tests/unit/back_smoke/make_stimulus.py "$folder" "$work/$name" --repeats $repeats \
       > "$work/$name.make.log" 2>&1; then
     expect_pass "$name" vvp -n "$work/tb_backend.vvp" +dir="$work/$name"
-    expect_pass "${name}_asic" vvp -n "$work/tb_backend_asic.vvp" +dir="$work/$name"
-    expect_pass "${name}_verilator" "$work/verilator_backend/tb_backend" +dir="$work/$name"
+    if [ $short = 0 ]; then
+      expect_pass "${name}_asic" vvp -n "$work/tb_backend_asic.vvp" +dir="$work/$name"
+      expect_pass "${name}_verilator" "$work/verilator_backend/tb_backend" +dir="$work/$name"
+    fi
   else
     fail "$name stimulus (see $work/$name.make.log)"
   fi

@@ -1,17 +1,19 @@
 `timescale 1ns/1ps
 module tb_backend;
 
+  import bf_pkg::BEAMS, bf_pkg::TRACKERS, bf_pkg::DEC_BITS, bf_pkg::SAMPLE_BITS, bf_pkg::SCALED_BITS;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [127:0] x_nonzero = '0, x_positive = '0;
-  logic [3:0] transmit_du = '0;
+  logic [TRACKERS-1:0] x_nonzero = '0, x_positive = '0;
+  logic [BEAMS-1:0] transmit_du = '0;
   logic dec_restart = 1'b0;
   bf_pkg::emission_t dec_emission = '0;
   bf_pkg::bank_write_t bank_write = '0;
   logic out_valid, out_last;
-  logic [63:0] out_samples;
+  logic [BEAMS*SAMPLE_BITS-1:0] out_samples;
   logic trace_valid;
-  logic [1407:0] trace_samples;
+  logic [TRACKERS*DEC_BITS-1:0] trace_samples;
 
   bf_backend dut (
     .clk(clk), .rst_n(rst_n),
@@ -43,9 +45,9 @@ module tb_backend;
   end
 
   // drive one line per cycle
-  logic [27:0] bank_line;
-  logic [127:0] nonzero_line, positive_line;
-  logic [3:0] du_line;
+  logic [$bits(bf_pkg::bank_write_t)-1:0] bank_line;
+  logic [TRACKERS-1:0] nonzero_line, positive_line;
+  logic [BEAMS-1:0] du_line;
   logic restart_line;
   logic [63:0] emission_line;
 
@@ -61,7 +63,7 @@ module tb_backend;
       transmit_du <= du_line;
       bank_write <= bank_line;
       dec_restart <= restart_line;
-      dec_emission <= emission_line[59:0];
+      dec_emission <= emission_line[$bits(bf_pkg::emission_t)-1:0];
       @(posedge clk);
     end
     finish_run();
@@ -74,7 +76,8 @@ module tb_backend;
   // outputs, cycle for cycle
   // the header comes from bf_core, whose own test checks it
   logic expect_header, expect_valid, expect_last;
-  logic [63:0] expect_emission, expect_samples;
+  logic [63:0] expect_emission;
+  logic [BEAMS*SAMPLE_BITS-1:0] expect_samples;
 
   always @(posedge clk) begin
     if (rst_n && cycle < total) begin
@@ -102,7 +105,7 @@ module tb_backend;
   // of each sample, when the last channel group is in
   localparam int TRACE_DELAY = 8;
   int dec_cycle = -1;
-  logic [1407:0] dec_value;
+  logic [TRACKERS*DEC_BITS-1:0] dec_value;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -120,7 +123,7 @@ module tb_backend;
   end
 
   // scaled beam sums in order
-  logic [71:0] y_value;
+  logic [BEAMS*SCALED_BITS-1:0] y_value;
 
   always @(posedge clk) begin
     if (rst_n && dut.y_valid[0]) begin

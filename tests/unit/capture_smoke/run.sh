@@ -13,7 +13,25 @@ rtl="rtl/core/bf_pkg.sv rtl/bridge/bf_bridge_pkg.sv
 models="rtl/sim/ecp5/DELAYF.sv rtl/sim/ecp5/IDDRX2F.sv rtl/sim/ecp5/ECLKSYNCB.sv rtl/sim/ecp5/CLKDIVF.sv"
 status=0
 
+# the planted-bug runner picks the benches of a file's area, all three by default
+benches=${CAPTURE_BENCHES:-tb_monitor tb_replay tb_capture}
+for bench in $benches; do
+  case $bench in
+    tb_monitor|tb_replay|tb_capture) ;;
+    *) echo "FAIL unknown bench $bench in CAPTURE_BENCHES"; exit 1 ;;
+  esac
+done
+
+# a variant such as tb_monitor_no_count goes with its bench
+selected() {
+  for chosen in $benches; do
+    case $1 in "$chosen" | "$chosen"_*) return 0 ;; esac
+  done
+  return 1
+}
+
 build() {
+  selected "$1" || return 0
   iverilog -g2012 -o "$out/$1.vvp" $rtl $models "tests/unit/capture_smoke/$1.sv" 2> "$out/$1.build.log" ||
     { echo "FAIL $1: does not build"; cat "$out/$1.build.log"; status=1; }
 }
@@ -24,11 +42,13 @@ logname() {
 
 # name, plusargs: run in the background
 start() {
+  selected "$1" || return 0
   timeout 2400 vvp -n "$out/$1.vvp" $2 > "$(logname "$1" "$2")" 2>&1 &
 }
 
 # name, plusargs, expected word (PASS or FAIL)
 judge() {
+  selected "$1" || return 0
   log=$(logname "$1" "$2")
   other=PASS
   [ "$3" = PASS ] && other=FAIL
@@ -42,6 +62,7 @@ judge() {
 
 # name, plusargs, message that a failing run must show
 because() {
+  selected "$1" || return 0
   log=$(logname "$1" "$2")
   if grep -q "$3" "$log"; then
     echo "ok   $1 $2 (failed on: $3)"

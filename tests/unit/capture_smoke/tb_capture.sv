@@ -736,8 +736,10 @@ module tb_capture;
       begin
         #(4_000_000);
         $display("FAIL training did not finish (failed %0d, stream %0d)", failed, fail_stream);
-        errors++;
-        disable wait_trained;
+
+        // every later step waits for a trained link and would run into its own limit in turn
+        $display("FAIL tb_capture: training did not finish");
+        $finish;
       end
     join
 

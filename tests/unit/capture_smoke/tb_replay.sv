@@ -122,10 +122,13 @@ module tb_replay;
   logic [1:0][2:0] buffer_state;
   logic [3:0] drop_count_select = '0;
   logic [31:0] drop_count;
+  logic [1:0] startup_toggle = '0;
+  logic [11:0] side_status_async = '0, side_status;
+  logic [1:0][15:0] startup_count;
 
   assign bank_pending = no_fetch_guard ? 2'b00 : fetch_pending;
 
-  bf_replay_core #(.FETCH_LIMIT(2000), .BANK_HOLD(592)) core (
+  bf_replay_core #(.FETCH_LIMIT(2000)) core (
     .clk(clk_core), .rst_n(core_rst_n), .sequence_length(sequence_length), .left_rst_n(left_rst_n),
     .event_empty(event_empty), .event_data(event_read_data), .event_pop(event_pop),
     .grant_full(grant_full), .grant_push(grant_push), .grant_data(grant_write_data), .grant_clear(grant_clear),
@@ -137,7 +140,8 @@ module tb_replay;
     .frame_push(frame_push), .frame_emission(frame_emission), .frame_dropped(frame_dropped),
     .frame_cause(frame_cause), .buffer_state(buffer_state), .protocol_error(core_error),
     .drop_count_select(drop_count_select), .drop_count(drop_count),
-    .startup_toggle(2'b00), .side_status_async(12'd0), .startup_count(), .side_status()
+    .startup_toggle(startup_toggle), .side_status_async(side_status_async), .startup_count(startup_count),
+    .side_status(side_status)
   );
 
   int errors = 0;
@@ -148,6 +152,7 @@ module tb_replay;
   int fetch_delay [2] = '{0, 0};
   bit fetch_failure = 1'b0;
   int fetches_failed = 0;
+  int fetch_requests = 0;
   logic [1:0][9:0] fetch_sets;
   logic [1:0][9:0] bank_set = '0;
   logic [1:0][31:0] bank_owner = '0;
@@ -172,6 +177,7 @@ module tb_replay;
       if (fetch_delay[b] != 0) fetch_delay[b]--;
     end
     if (fetch_request) begin
+      fetch_requests++;
       if (fetch_pending[fetch_buffer]) begin
         $display("FAIL second fetch into bank %0d while one runs", fetch_buffer);
         errors++;
@@ -524,7 +530,7 @@ module tb_replay;
 
   // a late fetch, and a failed one, for a buffer freed early
   task automatic run_late_fetch();
-    int base;
+    int base, requests;
     fetch_times.push_back(3000);
     send_trigger(200, 1, 3, 1'b0, CAUSE_CLOCK_LOST);
     send_trigger(300, 2, 3, 1'b0, CAUSE_NONE);
@@ -537,13 +543,15 @@ module tb_replay;
     // the late fetch ends, then the same set goes into both buffers
     wait_fetches_done();
     base = word_count;
+    requests = fetch_requests;
     send_trigger(base + 100, 1, 3, 1'b0, CAUSE_NONE);
     send_trigger(base + 160, 2, 3, 1'b0, CAUSE_NONE);
 
-    // a fetch that fails is over as well
-    send_trigger(base + 700, 3, 5, 1'b0, CAUSE_SET_NOT_READY);
-    wait (word_count == base + 400);
+    // a fetch that fails is over as well. Its trigger waits for both fetches above, which
+    // start only after the bank hold, so that it takes the failing fetch time.
+    wait (fetch_requests == requests + 2);
     fetch_times.push_back(100000);
+    send_trigger(word_count + 300, 3, 5, 1'b0, CAUSE_SET_NOT_READY);
     while (fetch_times.size() != 0) @(posedge clk_core);
     repeat (100) @(posedge clk_core);
     fetch_failure = 1'b1;
@@ -557,6 +565,24 @@ module tb_replay;
     send_trigger(base + 160, 1, 6, 1'b0, CAUSE_NONE);
     wait (word_count == base + 1500);
   endtask
+
+  // start-up toggles of both sides, three left and five right, and a side status that moves with them
+  initial begin
+    #3000;
+    for (int k = 0; k < 5; k++) begin
+      #1700;
+      if (k < 3) startup_toggle[0] = !startup_toggle[0];
+      startup_toggle[1] = !startup_toggle[1];
+      side_status_async = 12'(12'h5a3 + 377 * k);
+    end
+  end
+
+  // a fault that stalls the protocol ends the run here instead of at the script's time-out
+  initial begin
+    #1ms;
+    $display("FAIL tb_replay: time limit of 1 ms reached with %0d of %0d frames", frames, expected_cause.size());
+    $finish;
+  end
 
   initial begin
     string case_name;
@@ -582,6 +608,12 @@ module tb_replay;
       errors++;
     end
 
+    // frames still due wait for their bank hold and fetch, which follow the design's lag
+    fork
+      wait (frames == expected_cause.size());
+      repeat (2 * (core.BANK_HOLD + core.FETCH_LIMIT)) @(posedge clk_core);
+    join_any
+
     for (int k = 0; k < CAUSES; k++) begin
       drop_count_select = 4'(k);
       #1;
@@ -589,6 +621,15 @@ module tb_replay;
         $display("FAIL counter %0d: %0d, expected %0d", k, drop_count, frame_causes[k]);
         errors++;
       end
+    end
+
+    if (startup_count[0] != 16'd3 || startup_count[1] != 16'd5) begin
+      $display("FAIL start-up counts %0d and %0d, expected 3 and 5", startup_count[0], startup_count[1]);
+      errors++;
+    end
+    if (side_status != side_status_async) begin
+      $display("FAIL side status %h, expected %h", side_status, side_status_async);
+      errors++;
     end
 
     w = 0;

@@ -38,22 +38,28 @@ if iverilog -g2012 -o "$work/tb_host.vvp" -s tb_host $lib $models $host tests/un
   if grep -q '^PASS' "$work/tb_host.log"; then pass "tb_host"
   else fail "tb_host (see $work/tb_host.log)"; fi
 
-  vvp -n "$work/tb_host.vvp" +bad_memory > "$work/tb_host_bad.log" 2>&1
-  if grep -q '^FAIL' "$work/tb_host_bad.log"; then pass "tb_host fails on a corrupted HyperRAM word as it must"
-  else fail "tb_host did not fail on a corrupted HyperRAM word"; fi
+  # a run on a wrong expectation says nothing once tb_host fails, and a fault that stalls the bench
+  # would wait out its 20 ms time-out in every run
+  if grep -q '^PASS' "$work/tb_host.log"; then
+    vvp -n "$work/tb_host.vvp" +bad_memory > "$work/tb_host_bad.log" 2>&1
+    if grep -q '^FAIL' "$work/tb_host_bad.log"; then pass "tb_host fails on a corrupted HyperRAM word as it must"
+    else fail "tb_host did not fail on a corrupted HyperRAM word"; fi
 
-  # the withdrawn write, against the outcome of a write that went ahead of the fetch
-  vvp -n "$work/tb_host.vvp" +expect_write_ahead > "$work/tb_host_write_ahead.log" 2>&1
-  if grep -q '^FAIL' "$work/tb_host_write_ahead.log" \
-      && grep -q 'withdrawn write: 32 words of bank 1 differ' "$work/tb_host_write_ahead.log"; then
-    pass "tb_host fails when it expects the waiting write ahead of the fetch, as it must"
-  else fail "tb_host did not fail when it expected the waiting write ahead of the fetch"; fi
+    # the withdrawn write, against the outcome of a write that went ahead of the fetch
+    vvp -n "$work/tb_host.vvp" +expect_write_ahead > "$work/tb_host_write_ahead.log" 2>&1
+    if grep -q '^FAIL' "$work/tb_host_write_ahead.log" \
+        && grep -q 'withdrawn write: 32 words of bank 1 differ' "$work/tb_host_write_ahead.log"; then
+      pass "tb_host fails when it expects the waiting write ahead of the fetch, as it must"
+    else fail "tb_host did not fail when it expected the waiting write ahead of the fetch"; fi
 
-  vvp -n "$work/tb_host.vvp" +no_withdraw > "$work/tb_host_no_withdraw.log" 2>&1
-  if grep -q '^FAIL' "$work/tb_host_no_withdraw.log" \
-      && grep -q 'granted while set 7 is fetched' "$work/tb_host_no_withdraw.log"; then
-    pass "tb_host fails with the withdrawal forced off, as it must"
-  else fail "tb_host did not fail with the withdrawal forced off"; fi
+    vvp -n "$work/tb_host.vvp" +no_withdraw > "$work/tb_host_no_withdraw.log" 2>&1
+    if grep -q '^FAIL' "$work/tb_host_no_withdraw.log" \
+        && grep -q 'granted while set 7 is fetched' "$work/tb_host_no_withdraw.log"; then
+      pass "tb_host fails with the withdrawal forced off, as it must"
+    else fail "tb_host did not fail with the withdrawal forced off"; fi
+  else
+    fail "runs on a wrong expectation not run, because tb_host failed"
+  fi
 else
   fail "compile tb_host (see $work/compile.log)"
 fi

@@ -4,6 +4,7 @@ module tb_host;
 
   localparam int TRACE_RECORDS = 1000;
   localparam int START_CLOCKS = 100;
+  localparam int SET_WORDS = bf_pkg::SET_WORDS;
 
   // clocks
   logic clk_usb = 1'b0, clk_core = 1'b0, clk_hram = 1'b0, clk_hram_90 = 1'b0;
@@ -185,8 +186,9 @@ module tb_host;
 
   task automatic write_set(input int set_index, input int index_field);
     payload = {};
-    for (int w = 0; w < 1024; w++) payload.push_back(set_word(set_index, index_field, w));
-    for (int part = 0; part < 4; part++) hram_write(set_index * 2048 + part * 512, part * 256, 256, 0);
+    for (int w = 0; w < SET_WORDS; w++) payload.push_back(set_word(set_index, index_field, w));
+    for (int part = 0; part < SET_WORDS / 256; part++)
+      hram_write(set_index * 2 * SET_WORDS + part * 512, part * 256, 256, 0);
   endtask
 
   task automatic check_words(input string what, input int count);
@@ -196,7 +198,7 @@ module tb_host;
   endtask
 
   // bank writes seen by the core
-  logic [15:0] bank_image [2][1024];
+  logic [15:0] bank_image [2][SET_WORDS];
   int          bank_writes [2];
   int          last_address [2];
   int          order_errors = 0;
@@ -231,7 +233,7 @@ module tb_host;
                             input logic set_bad);
     int wrong = 0;
     wait_bank(buffer);
-    for (int w = 0; w < 1024; w++) if (bank_image[buffer][w] !== set_word(set_index, index_field, w)) wrong++;
+    for (int w = 0; w < SET_WORDS; w++) if (bank_image[buffer][w] !== set_word(set_index, index_field, w)) wrong++;
     if (wrong != 0) fail($sformatf("bank %0d: %0d words differ from set %0d", buffer, wrong, set_index));
     if (bank_number[buffer] != number) fail($sformatf("bank %0d number %0d, %0d expected", buffer, bank_number[buffer], number));
     if (bank_set_bad[buffer] !== set_bad) fail($sformatf("bank %0d set_bad %b", buffer, bank_set_bad[buffer]));
@@ -290,7 +292,7 @@ module tb_host;
   int         host_waiting_set = -1;
 
   function automatic bit overlaps_set(input int address, input int count, input int set_index);
-    return address < (set_index + 1) * 1024 && address + count > set_index * 1024;
+    return address < (set_index + 1) * SET_WORDS && address + count > set_index * SET_WORDS;
   endfunction
 
   always @(posedge clk_hram) begin
@@ -319,7 +321,7 @@ module tb_host;
     int requests_before;
     int wrong;
 
-    if ($test$plusargs("bad_memory")) device.corrupt_address = 5 * 1024 + 100;
+    if ($test$plusargs("bad_memory")) device.corrupt_address = 5 * SET_WORDS + 100;
 
     #100;
     arst_usb_n = 1'b1;
@@ -330,13 +332,13 @@ module tb_host;
     $display("registers");
     reg_expect(16'h000, 32'h5042_4631);
     reg_expect(16'h004, 32'h0002_0000);
-    reg_expect(16'h00C, 32'd1664);
+    reg_expect(16'h00C, 32'(bf_pkg::WINDOW_MAX));
     reg_expect(16'h010, 32'd1);
     reg_write(16'h00C, 32'd100, 0);
     reg_expect(16'h00C, 32'd100);
     if (window != 11'd100) fail("window output");
     reg_write(16'h00C, 32'd5, 0);
-    if (window != 11'(bf_pkg::WINDOW_MIN)) fail("window not clamped to WINDOW_MIN");
+    if (window != 11'(bf_pkg::WINDOW_MIN)) fail($sformatf("window not clamped to %0d", bf_pkg::WINDOW_MIN));
     reg_write(16'h010, 32'd2000, 0);
     if (sequence_length != 11'd1024) fail("sequence length not clamped");
     reg_write(16'h008, 32'h0000_0007, 0);
@@ -386,7 +388,7 @@ module tb_host;
     write_set(6, 9);
     fetch(1, 5, 77);
     check_bank(1, 5, 5, 77, 1'b0);
-    if (bank_writes[1] != 1024) fail($sformatf("%0d bank writes", bank_writes[1]));
+    if (bank_writes[1] != SET_WORDS) fail($sformatf("%0d bank writes", bank_writes[1]));
     fetch(0, 6, 78);
     check_bank(0, 6, 9, 78, 1'b1);
     fetch(0, 5, 79);
@@ -404,11 +406,11 @@ module tb_host;
     repeat (30) @(posedge clk_core);
     payload = {};
     for (int i = 0; i < 16; i++) payload.push_back(16'hBEEF);
-    hram_write(5 * 2048 + 40, 0, 16, 0);
+    hram_write(5 * 2 * SET_WORDS + 40, 0, 16, 0);
     check_bank(1, 5, 5, 81, 1'b0);
     payload = {};
     for (int i = 0; i < 16; i++) payload.push_back(set_word(5, 5, 20 + i));
-    hram_write(5 * 2048 + 40, 0, 16, 0);
+    hram_write(5 * 2 * SET_WORDS + 40, 0, 16, 0);
 
     // the last byte of the write is held back until the fetch of set 8 has been granted its
     // last burst, so the write is waiting for the controller when the fetch of set 7 starts
@@ -424,13 +426,13 @@ module tb_host;
     for (int i = 0; i < 32; i++) payload.push_back(16'hC000 + 16'(i));
     fetch(0, 8, 82);
     fetch(1, 7, 83);
-    send(6, {16'd32, 24'(7 * 2048 + 400), 8'h20});
+    send(6, {16'd32, 24'(7 * 2 * SET_WORDS + 400), 8'h20});
     for (int i = 0; i < 32; i++) begin
       word = payload[i];
       send(i == 31 ? 1 : 2, {word[15:8], word[7:0]});
     end
     do @(posedge clk_hram);
-    while (!(dut.client_grant[0] && dut.client_address[0] == 22'(8 * 1024 + 960)));
+    while (!(dut.client_grant[0] && dut.client_address[0] == 22'(9 * SET_WORDS - 64)));
     send(1, {word[15:8]});
     receive(2);
     if (reply[0] != 8'hA0 || reply[1] != 0) fail($sformatf("withdrawn write: reply %h %h", reply[0], reply[1]));
@@ -438,14 +440,14 @@ module tb_host;
     check_bank(0, 8, 8, 82, 1'b0);
     wait_bank(1);
     wrong = 0;
-    for (int w = 0; w < 1024; w++) begin
+    for (int w = 0; w < SET_WORDS; w++) begin
       word = set_word(7, 7, w);
       if ($test$plusargs("expect_write_ahead") && w >= 200 && w < 232) word = payload[w - 200];
       if (bank_image[1][w] !== word) wrong++;
     end
     if (wrong != 0) fail($sformatf("withdrawn write: %0d words of bank 1 differ from set 7 before the write", wrong));
     pattern = payload;
-    hram_read(7 * 2048 + 400, 32);
+    hram_read(7 * 2 * SET_WORDS + 400, 32);
     check_words("withdrawn write: HyperRAM after the fetch", 32);
     release dut.hram_host.set_conflict;
 

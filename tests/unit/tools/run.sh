@@ -33,6 +33,14 @@ expect 0 mutants-moved-line python3 tests/unit/tools/mutate_cases.py moved
 expect 0 mutants-gone-line python3 tests/unit/tools/mutate_cases.py gone
 expect 0 mutants-copied-line python3 tests/unit/tools/mutate_cases.py copied
 
+# planted-bug draws from the bridge and host folders, the draw log, and the verdict of each row
+expect 0 mutants-draw-under python3 tests/unit/tools/mutate_cases.py draw_under
+expect 0 mutants-draw-exclude python3 tests/unit/tools/mutate_cases.py draw_exclude
+expect 0 mutants-draw-uncommitted python3 tests/unit/tools/mutate_cases.py draw_uncommitted
+expect 0 mutants-draw-numbers python3 tests/unit/tools/mutate_cases.py draw_numbers
+expect 0 mutants-verdicts python3 tests/unit/tools/mutate_cases.py verdicts
+expect 0 mutants-mapping python3 tests/unit/tools/mutate_cases.py mapping
+
 # coverage table on made-up runs, and its failure on a failed test, a missing .dat
 # and a file without data
 expect 0 coverage-good python3 tests/unit/tools/coverage_cases.py good

@@ -6,19 +6,22 @@ from the recurrence of the specification (Core datapath, Trackers), and
 every step is also checked here against the direct distance formula, so a
 case whose start values are inconsistent is never written.
 
-Usage: python3 tests/unit/track_smoke/gen_tracker_cases.py [--bad FOLDER]
---bad writes the cases into FOLDER with one expected output of the first
-case flipped, for the negative test.
+Usage: python3 tests/unit/track_smoke/gen_tracker_cases.py [--output FOLDER] [--bad]
+--bad flips one expected output of the first case, for the negative test.
 """
 
+import argparse
 import math
 import random
 import sys
 from pathlib import Path
 
-LAG = 1536
-LEAD = 12
-RING_BITS = 16384
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
+
+from model.geometry import IMAGE_LAG, MIN_READ_LAG, PRELOAD_LEAD, RING_BITS  # noqa: E402
+
+RING_WORDS = RING_BITS // 16
 
 # (name, a in L/8, h in L/8, rho0, steps, rate, phase, window words, marker word, parity)
 GEOMETRIES = [
@@ -48,7 +51,7 @@ def transmit(rate, phase, rho):
 
 def make_case(geometry, rng):
     name, a8, h8, rho0, steps, rate, phase, window, marker_word, parity = geometry
-    n0 = rho0 + LAG
+    n0 = rho0 + IMAGE_LAG
     v0 = isqrt_round(a8, h8, rho0)
     u0 = transmit(rate, phase, rho0)
     s0 = u0 + v0
@@ -58,15 +61,15 @@ def make_case(geometry, rng):
     k0 = d0 - 8 * v0 - 8
     assert -(1 << 19) <= g0 < (1 << 19) and 0 <= d0 < (1 << 18) and -(1 << 13) <= k0 <= 0
     p0 = (s0 + 1) // 2
-    assert p0 <= n0 - LEAD - 48, "lag rule"
+    assert p0 <= n0 - PRELOAD_LEAD - MIN_READ_LAG, "lag rule"
 
     bits = [rng.randint(0, 1) for _ in range(window * 16)]
-    ring = [0] * 1024
-    for word in range(1024):
+    ring = [0] * RING_WORDS
+    for word in range(RING_WORDS):
         ring[word] = rng.randint(0, (1 << 18) - 1) & 0x0FFFF
     for index in range(window):
         value = sum(bits[16 * index + i] << i for i in range(16))
-        ring[(marker_word + index) % 1024] = (2 | parity) << 16 | value
+        ring[(marker_word + index) % RING_WORDS] = (2 | parity) << 16 | value
 
     g, d, k = g0, d0, k0
     v, u = v0, u0
@@ -74,11 +77,11 @@ def make_case(geometry, rng):
     previous = None
     rows = []
     for n in range(n0, n0 + steps):
-        rho = n - LAG
+        rho = n - IMAGE_LAG
         assert v == isqrt_round(a8, h8, rho), f"{name}: v at rho {rho}"
         assert u == transmit(rate, phase, rho)
         assert pointer == (u + v + 1) // 2
-        assert pointer <= n - 48
+        assert pointer <= n - MIN_READ_LAG
         inside = pointer < window * 16
         bit = bits[pointer] if inside else 0
         advanced = previous is None or pointer != previous
@@ -117,10 +120,13 @@ def make_case(geometry, rng):
 
 
 def main():
-    bad = len(sys.argv) == 3 and sys.argv[1] == "--bad"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases" / "track_smoke")
+    parser.add_argument("--bad", action="store_true")
+    args = parser.parse_args()
+    bad = args.bad
     rng = random.Random(20240601)
-    root = Path(__file__).resolve().parents[3]
-    folder = Path(sys.argv[2]) if bad else root / "tests" / "cases" / "track_smoke"
+    folder = args.output
     folder.mkdir(parents=True, exist_ok=True)
     names = []
     for number, geometry in enumerate(GEOMETRIES):

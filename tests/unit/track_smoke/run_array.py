@@ -17,7 +17,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-LAG = 1536
+sys.path.insert(0, str(ROOT))
+
+from model.geometry import IMAGE_LAG as LAG  # noqa: E402
+
 RTL = [
     "rtl/core/bf_pkg.sv",
     "rtl/tech/bf_clock_gate.sv",

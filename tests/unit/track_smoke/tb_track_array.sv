@@ -8,33 +8,37 @@ module tb_track_array;
   localparam logic [47:0] RULE = "ZERO";
 `endif
 
+  localparam int CHANNELS = bf_pkg::CHANNELS;
+  localparam int BEAMS = bf_pkg::BEAMS;
+  localparam int INSTANCES = CHANNELS + bf_pkg::TRACKERS + BEAMS;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #10 clk = ~clk;
 
-  logic [31:0]         in_bits = '0;
+  logic [CHANNELS-1:0] in_bits = '0;
   logic                in_marker = 1'b0;
   bf_pkg::emission_t   in_emission = '0;
   bf_pkg::bank_write_t bank_write = '0;
-  logic [127:0]        x_nonzero;
-  logic [127:0]        x_positive;
+  logic [bf_pkg::TRACKERS-1:0] x_nonzero;
+  logic [bf_pkg::TRACKERS-1:0] x_positive;
   logic                dec_restart;
   bf_pkg::emission_t   dec_emission;
-  logic [3:0]          transmit_du;
+  logic [BEAMS-1:0]    transmit_du;
 
   bf_track_array #(.HELD_RULE(RULE)) dut (.*);
 
-  int instance_errors [0:163];
+  int instance_errors [INSTANCES];
 
   // one stimulus line per cycle: reset, marker, bits, emission, bank write
   initial begin
     string stimulus_name, dump_name;
     int    stimulus, dump, cycle, assertion_errors;
     logic  reset_line, marker;
-    logic [31:0] bits;
-    logic [59:0] emission;
-    logic [27:0] write;
+    logic [CHANNELS-1:0] bits;
+    logic [$bits(bf_pkg::emission_t)-1:0] emission;
+    logic [$bits(bf_pkg::bank_write_t)-1:0] write;
 
     if (!$value$plusargs("stimulus=%s", stimulus_name) || !$value$plusargs("dump=%s", dump_name))
       $fatal(1, "usage: +stimulus=FILE +dump=FILE");
@@ -60,7 +64,7 @@ module tb_track_array;
     @(posedge clk);
     #1;
     assertion_errors = dut.errors;
-    for (int i = 0; i < 164; i++)
+    for (int i = 0; i < INSTANCES; i++)
       assertion_errors += instance_errors[i];
     $fwrite(dump, "assertion_errors %0d\n", assertion_errors);
     $fclose(dump);
@@ -69,19 +73,17 @@ module tb_track_array;
   end
 
   // assertion counters of every instance, sampled each cycle
-  always @(posedge clk) begin
-    instance_errors[160] <= dut.beam[0].loader.errors;
-    instance_errors[161] <= dut.beam[1].loader.errors;
-    instance_errors[162] <= dut.beam[2].loader.errors;
-    instance_errors[163] <= dut.beam[3].loader.errors;
+  for (genvar b = 0; b < BEAMS; b++) begin : loader_count
+    always @(posedge clk)
+      instance_errors[CHANNELS + bf_pkg::TRACKERS + b] <= dut.beam[b].loader.errors;
   end
 
-  for (genvar c = 0; c < 32; c++) begin : count
+  for (genvar c = 0; c < CHANNELS; c++) begin : count
     always @(posedge clk)
       instance_errors[c] <= dut.channel[c].delay_line.errors;
-    for (genvar b = 0; b < 4; b++) begin : beam
+    for (genvar b = 0; b < BEAMS; b++) begin : beam
       always @(posedge clk)
-        instance_errors[32 + 4 * c + b] <= dut.channel[c].beam[b].tracker.errors;
+        instance_errors[CHANNELS + BEAMS * c + b] <= dut.channel[c].beam[b].tracker.errors;
     end
   end
 

@@ -11,19 +11,23 @@ module tb_tracker;
 `endif
 
   localparam int CASES = 6;
+  localparam int LEAD = bf_pkg::PRELOAD_LEAD;
+  localparam int STEP = bf_pkg::STEP_BITS;
+  localparam int POINTER = bf_pkg::P_BITS;
+  localparam int RING_WORDS = 2 ** (POINTER - 4);
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #10 clk = ~clk;
 
-  logic [14:0] step = '0;
+  logic [STEP-1:0] step = '0;
   logic        preload = 1'b0;
-  logic [13:0] preload_pointer = '0;
+  logic [POINTER-1:0] preload_pointer = '0;
   logic        preload_parity = 1'b0;
-  logic [17:0] preload_offset = '0;
-  logic signed [19:0] preload_g = '0;
-  logic signed [13:0] preload_k = '0;
+  logic [bf_pkg::D_BITS-1:0] preload_offset = '0;
+  logic signed [bf_pkg::G_BITS-1:0] preload_g = '0;
+  logic signed [bf_pkg::K_BITS-1:0] preload_k = '0;
   logic        emission_parity = 1'b0;
   logic        start = 1'b0;
   logic        stop = 1'b0;
@@ -34,11 +38,11 @@ module tb_tracker;
   logic        fill = 1'b0;
   logic        fill_half = 1'b0;
   logic        fill_shadow = 1'b0;
-  logic [9:0]  fill_word = '0;
+  logic [POINTER-5:0] fill_word = '0;
   logic [17:0] fill_data = '0;
   logic        open;
-  logic [13:0] position;
-  logic [9:0]  word;
+  logic [POINTER-1:0] position;
+  logic [POINTER-5:0] word;
   logic        current_valid;
   logic        next_valid;
   logic        x_nonzero;
@@ -46,11 +50,11 @@ module tb_tracker;
 
   bf_tracker #(.HELD_RULE(RULE)) dut (.*);
 
-  assign word = position[13:4];
+  assign word = position[POINTER-1:4];
 
-  // case file: header, 1,024 ring words, one code per step
+  // case file: header, the ring words, one code per step
   logic [31:0] data [0:4095];
-  logic [17:0] ring [0:1023];
+  logic [17:0] ring [0:RING_WORDS-1];
   int          slot_phase;
   int          cycle = 0;
   int          errors = 0;
@@ -64,8 +68,8 @@ module tb_tracker;
     fill <= 1'b0;
     if (open && !(current_valid && next_valid) && (cycle % 4) == slot_phase) begin
       fill <= 1'b1;
-      fill_word <= word + 10'(current_valid);
-      fill_data <= ring[word + 10'(current_valid)];
+      fill_word <= word + (POINTER-4)'(current_valid);
+      fill_data <= ring[word + (POINTER-4)'(current_valid)];
     end
   end
 
@@ -94,28 +98,28 @@ module tb_tracker;
     read_hex(name);
     steps = data[0];
     n0 = data[1];
-    for (int i = 0; i < 1024; i++)
+    for (int i = 0; i < RING_WORDS; i++)
       ring[i] = data[8 + i][17:0];
 
-    first = n0 - 14;
+    first = n0 - LEAD - 2;
     last = n0 + steps + 2;
     for (int n = first; n <= last; n++) begin
-      step <= 15'(n);
-      preload <= (n == n0 - 12);
-      preload_pointer <= data[2][13:0];
+      step <= STEP'(n);
+      preload <= (n == n0 - LEAD);
+      preload_pointer <= data[2][POINTER-1:0];
       preload_parity <= data[3][0];
       emission_parity <= data[7][0];
       start <= (n == n0);
-      preload_g <= data[4][19:0];
-      preload_offset <= data[5][17:0] - 18'(n0 * 8) + 18'd8;
-      preload_k <= data[6][13:0];
+      preload_g <= data[4][bf_pkg::G_BITS-1:0];
+      preload_offset <= data[5] - n0 * 8 + 8;
+      preload_k <= data[6][bf_pkg::K_BITS-1:0];
       stop <= (n == n0 + steps);
-      du <= (n >= n0 && n < n0 + steps) ? data[1032 + n - n0][0] : 1'b0;
+      du <= (n >= n0 && n < n0 + steps) ? data[8 + RING_WORDS + n - n0][0] : 1'b0;
       @(posedge clk);
       #1;
       // x of step n is on the outputs now
       if (n >= n0 && n < n0 + steps) begin
-        code = data[1032 + n - n0];
+        code = data[8 + RING_WORDS + n - n0];
         expect_nonzero = code[RULE_SHIFT];
         expect_positive = code[RULE_SHIFT + 1];
       end else begin

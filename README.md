@@ -28,13 +28,13 @@ The test command is
 
     make check
 
-which runs the model's unit tests, the tool tests, the constraints check, the ECP5 model tests, the core testbenches against the model, the host smoke test, lint, synthesis of the whole design with the clock-driver check, packing for the device, and the planted bugs. CI runs it through .ci/run on a clean checkout. Longer runs are separate targets:
+which runs the model's unit tests, the tool tests, the constraints check, the ECP5 model tests, the core testbenches against the model, the tracker, wrapper and back-end smoke tests, the capture and host smoke tests, lint, synthesis of the whole design with the clock-driver check, packing for the device, and the planted bugs. tests/unit/README.md lists every unit testbench with its target, and tests/mutants/README.md describes the planted bugs. CI runs it through .ci/run on a clean checkout. Longer runs are separate targets:
 
 | Target | Runs |
 |---|---|
 | make model | Murphi model of the replay protocol (needs the Debian package rumur) |
 | make study | focusing study, about 6 minutes on 15 cores (10 minutes under load) |
-| make cases | regenerates tests/cases from the model |
+| make cases | regenerates tests/cases from the model, with the tracker cases of tests/unit/track_smoke |
 | make top-review | the top-level review cases and Murphi counterexamples, run side by side (in the release run the ci and review groups took about 2 h 20 min under coverage beside the other stages; the full trace region alone took 103 minutes) |
 | make top-full | one full-length emission through the top level, about 10 minutes |
 | make top-rates | six full-window emissions at the highest trigger rate with a trace, and the right-to-left phase walk with the right side ahead; make top-long runs these and top-full in one call |
@@ -44,7 +44,8 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | make pnr-seeds | place and route of the full design on four seeds, then the timing report, the hold check, the routed crossing check and the HyperRAM read path measurement of each seed |
 | make unit-area | the whole design synthesized twice with the tracking unit's modules kept apart, this tree and the first release (commit 1425ea7, from git), and the growth of trackers, read ports and transmit-term generators against the limit of a tenth; about 12 minutes |
 | make ooc-bf_tracker | one tracker placed and routed out of context at 67 MHz, failing above 257 logic cells |
-| make release | every result from committed files: cases (which must equal the committed ones), model, study, full-length and rate runs, coverage (which runs the ci and review groups), both netlist smoke tests, place and route of four seeds with their checks, the tracking unit's growth and the tracker out of context, bitstream and placement picture, the long runs side by side |
+| make unit-full | the unit testbenches too long for CI: the track array on every core case, the back-end smoke test on every case in both variants and Verilator, and the full-length core emission |
+| make release | every result from committed files: cases (which must equal the committed ones), model, study, full-length and rate runs, coverage (which runs the ci and review groups), both netlist smoke tests, place and route of four seeds with their checks, the tracking unit's growth and the tracker out of context, the long unit testbenches, bitstream and placement picture, the long runs side by side |
 
 The coverage figure counts the lines that Verilator instruments, which are those inside procedural blocks. The run fails if a test misses its expected outcome (the table is still written, without that test), a coverage file is missing, or a file with a procedural block has no data. The hold check (tools/check_hold.py) compares nextpnr's least arrival time at every same-clock endpoint with the hold time of that pin in the Trellis timing database for speed grade 8, less a clock spread of 0.3 ns between any two tiles of one global clock (an assumed figure, because nextpnr and the database give no clock tree delays). The crossing check (tools/check_crossings.py) fails on any crossing path that constraints/crossings.txt does not list, that passes through logic before a synchronizer, or whose routed delay exceeds its row's bound, on a Gray pointer whose bits differ in delay by more than the shorter clock period, and on a reset row that does not end on the first stage of a reset synchronizer (rows marked reset-direct excepted). tools/io_paths.py measures the routed RWDS clock path against the eight DQ data paths of the HyperRAM read capture, adds the strobe delay setting's offset from a quarter clock, and fails beyond the plus or minus 0.725 ns that the read budget leaves.
 

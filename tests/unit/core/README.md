@@ -90,4 +90,4 @@ With the link soft resets added, run_link.sh alone passed 168 checks with none f
 
 ## Not covered
 
-No compiled case starts a tracker between n_j - 15 and n_j + 12, because the compiler moves such starts and refuses a set that has one. The track array's assertion on such a start is seen to fire by track_early_start, which moves one start of core_jump to n_j + 12 in a copy of its set. A core reset in mid-traffic, frame and sample queue overflow in bf_link_tx, and the held-bit rule REPEAT are not run. The link soft resets drive rst_link_n from the testbench, which stands for the clock and reset unit, so the gearing start and the stop of the link clock are run only at the top level. The link clock is run at exactly twice the core clock, at two phases. The full-length script (run_full.sh) is not part of run_core_tests.sh. It was last run with the shared comb units, and all 27 of its checks passed (track array, back end and core in the ASIC variant).
+No compiled case starts a tracker between n_j - 15 and n_j + 12, because the compiler moves such starts and refuses a set that has one. The track array's assertion on such a start is seen to fire by track_early_start, which moves one start of core_jump to n_j + 12 in a copy of its set. A core reset in mid-traffic, frame and sample queue overflow in bf_link_tx, and the held-bit rule REPEAT are not run. The link soft resets drive rst_link_n from the testbench, which stands for the clock and reset unit, so the gearing start and the stop of the link clock are run only at the top level. The link clock is run at exactly twice the core clock, at two phases. The full-length script (run_full.sh) is not part of run_core_tests.sh and runs in the release run (make unit-full). Its last run passed all 29 of its checks (track array, back end and core in the ASIC variant).
