@@ -121,16 +121,22 @@ Address  Name             Access  Content
 0x024    PLAYED           RO      emissions played
 0x028    STARTUPS         RO      15:0 left start-up sequences, 31:16 right start-up sequences
 0x02C    TRAINING         RW      2:0 CHECK, 8 x 2^CHECK check words per tap (5 to 7 act as 4), reset value 4
+0x030    FIFO_FAULTS      RO      15:0 right-to-left FIFO faults since the core reset, during a capture or not
 0x040    DROPS            RO      ten counters at 0x040 + 4 (cause - 1), causes 1 to 10 of the fault table
 0x080    TRACE_CONTROL    RW      0 ARM (the trace starts with the next played emission), 1 STOP, 12:8 channel
 0x084    TRACE_FILL       RO      records written since ARM
 0x088    TRACE_STATUS     RO      0 running, 1 full, 2 read-ahead (sticky, cleared by ARM)
-0x100    LANE             RO      33 words at 0x100 + 4 i: lane i (0 to 15 left, 16 to 31 right, 32 trigger): 6:0 DELAYF tap, 14:8 aligner setting L in bits, 23:16 eye width in taps (0 to 128), 24 eye at delay limit
+0x100    LANE             RO      33 words at 0x100 + 4 i: lane i (0 to 15 left, 16 to 31 right, 32 trigger): 6:0 DELAYF tap (sampling point), 14:8 aligner setting L in bits, 23:16 eye width in taps (0 to 128), 24 eye at delay limit
+0x200    LANE_MARGIN      RO      33 words at 0x200 + 4 i, lane i as in LANE: 7:0 margin toward tap 0 in taps, 15:8 margin toward tap 127 in taps, 16 low margin estimated (eye cut below), 17 high margin estimated (eye cut above)
 =======  ===============  ======  ==================================================================================
 
 Link frame lost is set when the output link's queue of 16 frame records is full and a record arrives, and it stays set until a core reset. The record is dropped whole. Its header is never sent and the samples of a played emission are discarded as well, so the back end sees a gap in the emission numbers and no partial frame.
 
-The LANE words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs, so a read while the side state is training can return a field that is changing. The tap and the eye width are those of the stream's last centring. Until a stream has been searched both read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP and an eye width of 0. A stream whose eye was shorter than 4 taps shows that width and tap 0, because the failed training leaves its DELAYF loaded at tap 0. Bit 24 is set when the stream's eye starts at tap 0 or ends at tap 127 but not both, and it is clear for an eye of all 128 taps, a failed stream and an untrained trigger. STATUS bit 12 is set when the last training centred at least one such stream, and it is cleared when a training starts. Neither bit fails the training. A training takes CHECK from TRAINING at the end of its pattern wait, so a write during an eye search reaches only the next training.
+The LANE and LANE_MARGIN words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs, so a read while the side state is training can return a field that is changing. The tap, the eye width and the margins are those of the stream's last search. Until a stream has been searched they read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP, an eye width of 0 and margins of 0. A stream whose eye was shorter than 4 taps shows that width, tap 0 and margins of 0, because the failed training leaves its DELAYF loaded at tap 0. The aligner setting (bits 14:8) changes only when the stream's offset measurement passes, so a stream that fails it keeps its previous setting. Bit 24 is set when the stream's eye starts at tap 0 or ends at tap 127 but not both, and it is clear for an eye of all 128 taps, a failed stream and an untrained trigger. STATUS bit 12 is set when the last training searched at least one such stream, and it is cleared when a training starts. Neither bit fails the training. A training takes CHECK from TRAINING at the end of its pattern wait, so a write during an eye search reaches only the next training.
+
+The tap is the sampling point of the specification (Capture, training and alignment, Sampling point). It is the centre of the eye when bit 24 is clear. When bit 24 is set it lies at the centre or beyond it, on the side of the cut end. LANE_MARGIN gives the distance in taps from the tap to each end of the eye. A margin toward a measured edge counts to the last passing tap on that side. The margin toward the cut end counts to the end of the expected eye, and its flag (bit 16 or 17) is set, so that margin can exceed the taps left in the range. Bits 16 and 17 are never set together, and bit 24 of LANE is set exactly when one of them is. The margins are taps of the DELAYF, which is budgeted at 25 ps plus or minus 10 %.
+
+FIFO_FAULTS counts every fault of the right-to-left FIFO, whether a capture is in progress or not. A fault during a capture is also counted in DROPS under FIFO_FAULT when its emission is dropped. The count wraps, and it is cleared by a core reset and by the board reset.
 
 STATUS bit 13 is set when a training fails and stays set until a training passes, and bits 21:16 then give the stream that failed it. Both come from the left side through two-flop synchronizers, bit by bit, so a read within two core cycles of a failure can show the flag with a stream number whose bits are still changing. A second read gives the settled number.
 
@@ -176,9 +182,10 @@ The host's commands are carried out one at a time and in order, so two host requ
    "register write and a capture or playback", "The window, set index and emission number of an emission are bound to its buffer when it is accepted, so a later write never reaches an emission that has been accepted."
    "TRIGGER or CONTROL.TRIGGER_TRAINED written while the side is trained", "TRIGGER_TAP, TRIGGER_OFFSET and TRIGGER_TRAINED are used only by a training, so a write while the side is trained takes effect at the next training."
    "training request (COMMAND bit 0) during a capture or a training", "The request is kept, and one more training starts once the capture or the running training has ended. Several requests in that time give one training. If the running training fails, the kept request waits for the retry 21 ms later. A request during the wait after a failed training starts the next attempt at once."
+   "training request (COMMAND bit 0) right after a right-to-left FIFO fault or during a right clock loss", "The training starts at once and takes the same FIFO start as the automatic retraining: it waits until the right writer has stopped and the right clock is good, then starts the FIFO. From the start of the training the FIFO must run within FIFO_START_LIMIT (655.36 us), which covers the right side's restart after a clock loss (about 329 us). If it does, the training goes on and the FIFO start does not fail it. Otherwise the training fails on stream 63 and is retried 21 ms later."
    "trigger while both buffers are taken or during a capture", "The trigger is dropped with cause NO_BUFFER. It gets an emission number and a dropped frame."
    "frame record and a full link queue", "The record is dropped whole and STATUS.link frame lost is set (see `Register map`_)."
-   "register read of a counter or status while it changes", "The register file answers in one core cycle, so every 32-bit value is read whole. The LANE words can change while the side is training (see `Register map`_)."
+   "register read of a counter or status while it changes", "The register file answers in one core cycle, so every 32-bit value is read whole. The LANE and LANE_MARGIN words can change while the side is training (see `Register map`_)."
    "COMMAND soft reset of the core and traffic", "The capture and playback in progress are lost and both sides are reset and train again. The output link keeps running and the back end keeps its lock. The slot FIFO is emptied at both ends, so the frame in flight is cut at a slot boundary without a CRC error, and idle slots follow until the core makes slots again. EMISSIONS restarts at 0. The register file, its settings, the fetch unit and the trace are not in this reset. A fetch in progress goes on into its bank and holds back the grant of that buffer until it ends, a trace goes on with the samples of later emissions, and a register access is carried out at once. STATUS.protocol error and link frame lost are cleared, STATUS.fetch error is not. DROPS and PLAYED are cleared by a sweep of 16 core cycles after the reset ends, so a read in those cycles can return the old count of a cause that the sweep has not reached."
    "COMMAND soft reset of the link and traffic", "The reset takes effect at the end of the slot on the pairs, whether the request falls in the sync bits, in the header or data of a frame slot or in an idle slot. That slot reaches the back end whole, followed by ones until link_clk stops, so no slot is cut and none has a CRC error. The slots in the slot FIFO and those that the core makes until the FIFO leaves reset are lost, so the frame in flight loses header words or samples at a slot boundary. After the restart the pairs carry ones and then idle slots from the first link cycle until a slot is ready, and the back end must find the slot boundary again. A request during the link's own reset is taken at the end of the first slot after it. The specification (section Output link) gives the cycles and the number of ones."
    "COMMAND soft reset of the HyperRAM domain and traffic", "A fetch in progress fails, which sets STATUS.fetch error and drops its emission with SET_NOT_READY. The trace stops without setting full. A host HyperRAM command in progress ends with status 3. A HyperRAM command that arrives during the reset or the controller's start-up (160 us) waits and is then carried out."
@@ -210,12 +217,14 @@ total                                                                      2.125
 margin, both sides together                                                2.875     1.44 ns each side of the sampling point
 =========================================================================  ========  ==============================================
 
-The table holds while the eye lies inside the delay range. The DELAYF covers 128 taps, 3.2 ns, which is less than the unit interval. The part of the bit that fails during training (jitter, interference, setup and hold) is 1.74 ns wide. Where the static skew puts that failing part in the middle of the delay range, the longest passing run is (3.2 - 1.74) / 2 = 0.73 ns long and touches tap 0 or tap 127. Its centre is then 0.365 ns from the failing part on one side, and after the jitter tail (0.08 ns), the drift and half a tap the margin on that side is 0.07 ns. Training reports such a lane in bit 24 of its LANE word and in STATUS bit 12 (eye at delay limit), but it does not fail it. Because the range is shorter than the bit, every lane that has one failing part inside the range is flagged, which is most lanes. The next failing part beyond the cut end begins 5.0 - 1.74 = 3.26 ns after the end of the one that the training saw, so the centre of the run is always nearer the failing part that the training saw, and that side limits a flagged lane. There the lane keeps half its measured eye width (LANE bits 23:16) less the jitter tail, the drift and half a tap, which is 0.07 ns in the worst case (a 29-tap eye) and 1.30 ns for an eye of 127 taps. Placing the sampling point of a cut eye away from the seen failing part, up to 65 taps from it, would raise the worst case to about 0.43 ns. The design does not do this. A lane that is not flagged keeps the margin of the table. The table assumes the reset value of TRAINING (CHECK 4). A shorter check finds the eye edges at a higher bit error ratio (1/32 at CHECK 0), so the width that it reports includes more of the jitter.
+The table holds while the eye lies inside the delay range. The DELAYF covers 128 taps, 3.2 ns, which is less than the unit interval. The part of the bit that fails during training (jitter, interference, setup and hold) is 1.74 ns wide. Where the static skew puts that failing part inside the delay range, the longest passing run touches tap 0 or tap 127, and only its edge at the failing part is measured. Training reports such a lane in bit 24 of its LANE word and in STATUS bit 12 (eye at delay limit), but it does not fail it. Because the range is shorter than the bit, this is most lanes. The centre of such a run can lie as close as 0.35 ns to the failing part that the training saw, which leaves about 0.06 ns on that side after the jitter tail beyond the measured edge (0.08 ns, half the bit error ratio allowance), the drift (0.20 ns) and half a tap (0.0125 ns).
+
+Training therefore moves the sampling point of a cut eye away from the seen failing part, toward the middle of the eye that continues past the cut end (specification, Capture, training and alignment, Sampling point). The move is limited by the taps in one bit at the slowest tap (181 at 27.5 ps) less the measured failing width, or, where the failing run is truncated by the range, by the eye that the specification's failing width of 2.10 ns leaves (105 taps). On a lane model with the budget's figures (a failing part of 1.74 ns and a tap of 25 ps) the sampling point then lies at least 0.71 ns from every failing part at every static skew. After the jitter tail, the drift and half a tap, a cut lane keeps at least 0.42 ns on its worse side, which meets the target of 0.40 ns, against about 0.06 ns at the centre of the run. For failing parts from 1.74 to 2.10 ns and taps from 22.5 to 27.5 ps the moved point never lies nearer a failing part than the centre of the run. LANE_MARGIN reports the margin on each side in taps, the one toward the cut end estimated from the expected eye. A lane that is not flagged keeps the margin of the table. The table assumes the reset value of TRAINING (CHECK 4). A shorter check finds the eye edges at a higher bit error ratio (1/32 at CHECK 0), so the width that it reports includes more of the jitter.
 
 Trigger input
 ~~~~~~~~~~~~~
 
-The trigger is a single-ended LVCMOS25 input at 200 Mb/s on the left edge clock, with its own DELAYF and IDDRX2F. When the front end drives the training pattern on it (TRIGGER_TRAINED set), it is centred like a lane. Otherwise its tap is the host's TRIGGER_TAP, and the static skew against the left forwarded clock stays in the budget.
+The trigger is a single-ended LVCMOS25 input at 200 Mb/s on the left edge clock, with its own DELAYF and IDDRX2F. When the front end drives the training pattern on it (TRIGGER_TRAINED set), it is trained like a lane. Otherwise its tap is the host's TRIGGER_TAP, and the static skew against the left forwarded clock stays in the budget.
 
 =========================================================================  ========  ============  ==============================================
 Contributor                                                                Trained   Not trained   Source
@@ -232,6 +241,8 @@ drift after training or after TRIGGER_TAP is set                           0.200
 total                                                                      2.425     4.865
 margin, both sides together                                                2.575     0.135
 =========================================================================  ========  ============  ==============================================
+
+The trained column holds while the eye lies inside the delay range. A trained trigger whose eye is cut by the range follows the lane rule with its own failing width (2.04 ns in the table, 2.40 ns in the rule, which leaves 94 taps of expected eye where the failing run is truncated). On the table's figures its sampling point then lies at least 0.56 ns from every failing part, which leaves 0.27 ns after the jitter tail, the drift and half a tap. The centre of the run can lie 0.275 ns from the failing part, which leaves nothing (-0.02 ns).
 
 The static skew is made of the transmitter (1.0 ns), the board (0.6 ns) and the LVCMOS25 input buffer against the LVDS clock path (1.0 ns). Without training the margin is 0.135 ns, and only if TRIGGER_TAP puts the sampling point in the middle of the window that the static skew leaves. The host can do that only if the board's skew is known, so the trigger should be trained wherever the front end can drive the pattern on it.
 

@@ -70,7 +70,8 @@ Every crossing is listed below. A crossing that is not in this table is a design
    "left, right to fast", word count, "4-bit Gray count through two-flop synchronizers", < 1 fast period
    fast to left and right, "clock lost, gearing reset", "reset request into the side's reset synchronizer, and the CLKDIVF and input gearing reset, which changes only while ECLKSYNCB is stopped", < 1 word clock period
    "fast, left to core", "clock state, training state", two-flop synchronizers on registered levels, < 1 core period
-   left to core, "lane settings, eye widths, centre taps", "two-flop synchronizers on levels that move only while a training runs", < 1 core period
+   left to core, "lane settings, eye widths, sampling points, margins", "two-flop synchronizers on levels that move only while a training runs", < 1 core period
+   left to core, right-to-left FIFO fault flag, "two-flop synchronizer, rising edges counted in the core", < 1 core period
    left to core, left protocol error and reset level, two-flop synchronizers, < 1 core period
    core to left, "training request, settings", "two-flop synchronizers, a setting taken when two successive copies agree", < 1 left period
    core to link, output slots, "asynchronous FIFO, 16 deep, Gray pointers", data and pointer paths < 1 link period

@@ -7,7 +7,40 @@ Right-to-left FIFO
 
 The FIFO is 8 words deep. Each word holds the 64 right lane bits and a 2-bit lap count of the write pointer, and the write pointer crosses into the left domain Gray-coded through a two-flop synchronizer. The left side runs the FIFO with a level (run) that crosses into the right domain through a two-flop synchronizer, and the right side returns its writing state the same way.
 
-When run is raised, the right side starts at slot 0 and writes one word on every right cycle. The left side waits until the synchronized write pointer shows the first write and reads from that cycle on, one word per left cycle, without looking at the fill level. The synchronizer and the start decision take 2 to 4 left cycles, so the FIFO holds 3 to 5 words when reading starts and stays near half full. The 4 and 5 come from a synchronizer flop that resolves late, so a two-state simulation always starts at 3 words unless it forces that case. Once reading has started the FIFO must absorb at least one word period (20 ns) of drift between the sides in either direction. The reader compares the lap count of every word that it reads with its own. A word from the previous lap is an underflow and a word from the next lap is an overflow. Either one clears the FIFO's good state, which is a side fault (cause FIFO_FAULT), and the FIFO stays stopped until the next training restarts it. Run is lowered while the right side is not clocked, and it is raised again only after the right side has reported that it stopped writing, so both pointers start from slot 0 together.
+When run is raised, the right side starts at slot 0 and writes one word on every right cycle. The left side waits until the synchronized write pointer shows the first write and reads from that cycle on, one word per left cycle, without looking at the fill level. The synchronizer and the start decision take 2 to 4 left cycles, so the FIFO holds 3 to 5 words when reading starts and stays near half full. The 4 and 5 come from a synchronizer flop that resolves late, so a two-state simulation always starts at 3 words unless it forces that case. Once reading has started the FIFO must absorb at least one word period (20 ns) of drift between the sides in either direction. The reader compares the lap count of every word that it reads with its own. A word from the previous lap is an underflow and a word from the next lap is an overflow. Either one clears the FIFO's good state, which is a side fault (cause FIFO_FAULT during a capture), and the FIFO stays stopped until the next training restarts it.
+
+FIFO start
+~~~~~~~~~~
+
+Every training starts the FIFO in the same way, whether it was requested by the host, started after a clock return or started by the automatic retraining after a fault:
+
+#. The training lowers run and keeps it low for at least 32 left cycles.
+#. It waits until the right side reports that its writer has stopped and the right clock is good. The writer has stopped when its writing level and its Gray write pointer, both through their two-flop synchronizers, read 0. The clock is good when the right monitor's clock_good, through the training's own two-flop synchronizer, is set.
+#. It raises run. The reader arms, and the writer starts at slot 0 once it has taken run through its synchronizer.
+#. It waits for the first write, after which the reader runs and the FIFO is good.
+
+The low time of 32 left cycles lets the writer take the low level before its stopped state is trusted, because a shorter pulse can be lost in the synchronizer and the writer would then go on writing from its old pointer. It also lets a clock loss that the right monitor reports shortly after a FIFO fault (the span check fails up to 16 word periods after a moved edge) lower clock good before run rises. If the right clock is reported bad after run has risen and before the first write, run is lowered again and the start goes back to step 1 without restarting the time limit. A right clock loss resets the right domain, which clears the writer, so the stopped state then holds and the start waits only for the clock.
+
+The time from the first lowering of run to the first write is limited to FIFO_START_LIMIT = 32,768 left cycles (655.36 us). Reaching it fails the training with stream 63, and the retry follows as for any failed training. The limit must exceed the right side's restart after a clock loss:
+
+===========================================================  ==============================
+Step                                                         Time
+===========================================================  ==============================
+loss reported by the no-edge check, at most 11 fast cycles   0.06 us
+hold, 2^16 fast cycles of good clock                         327.68 us
+start-up sequence, 3 x 8 fast cycles                         0.12 us
+mask, 32 word-clock edges                                    0.64 us
+clock good through the synchronizer, 3 left cycles           0.06 us
+right reset release, run to the writer and first write seen  0.24 us
+restart, total                                               328.80 us (16,440 left cycles)
+===========================================================  ==============================
+
+The limit is about twice the restart. A side whose clock does not return within the limit fails the training and is retrained from the retry or, once its clock is good, by the automatic retraining.
+
+Fault count
+~~~~~~~~~~~
+
+Every FIFO fault is counted in FIFO_FAULTS, whether a capture is in progress or not. The FIFO's fault flag is set in the cycle of the fault and cleared when the next start arms the reader, so each fault is one rising edge of the flag. The flag reaches the core domain through a two-flop synchronizer, and the core counts its rising edges in 16 bits, wrapping. The flag stays set for at least 32 left cycles and clear for at least 5 left cycles between faults, so no edge is lost at the core clock. A left or right reset does not clear the count. A core reset clears it, as it clears the drop counters and the start-up counts.
 
 Alignment
 ~~~~~~~~~
@@ -31,26 +64,70 @@ The training pattern is PRBS-7 (x^7 + x^6 + 1), so every bit is the XOR of the b
 
 The training steps, all in the left domain, are:
 
-#. The trained state is cleared, the right-to-left FIFO is stopped and restarted, and both training request outputs (left_train and right_train) are raised.
-#. After 4,096 left cycles (82 us, for the front end to start the pattern) each stream's eye is found in turn, lanes 0 to 31 and then the trigger if it is trained. The stream's DELAYF is loaded with tap 0 and moved up one tap at a time through taps 0 to 127. At each tap, 8 words are skipped while the delay settles and the self-synchronizing PRBS check (every bit against the XOR of the bits 6 and 7 before it) runs over the next 128 words (512 bits). A tap passes if no bit fails. The longest run of passing taps is the eye, and the DELAYF is loaded and moved to its centre, start + floor(length / 2). An eye shorter than 4 taps fails the training.
-#. Each stream's offset is measured against left lane 0. The last 7 bits of both are taken in one cycle, and a PRBS generator started from lane 0's bits is stepped until it matches the other stream's bits. The number of steps s (0 to 126) gives the offset d = -s modulo 127, so the setting is L = (M + 12 + s) mod 127 for a lane and (M + s) mod 127 for the trigger. A stream that never matches, or a setting outside its range, fails the training.
-#. The settings are loaded into the aligner, the training requests are lowered and the trained state is set.
+#. The trained state is cleared, both training request outputs (left_train and right_train) are raised, and the right-to-left FIFO is restarted (see `FIFO start`_).
+#. After 4,096 left cycles (82 us, for the front end to start the pattern) each stream's eye is found in turn, lanes 0 to 31 and then the trigger if it is trained. The stream's DELAYF is loaded with tap 0 and moved up one tap at a time through taps 0 to 127. At each tap, 12 words are skipped while the delay settles and the words taken at the previous tap leave the path to the check, which on the right side holds the capture register, up to five FIFO words and the read register. The self-synchronizing PRBS check (every bit against the XOR of the bits 6 and 7 before it) runs over the next 128 words (512 bits). A tap passes if no bit fails. The longest run of passing taps, the first one if two are equally long, is the eye [a, b] of n = b - a + 1 taps. An eye shorter than 4 taps fails the training. Otherwise the DELAYF is loaded and moved to the sampling point s of `Sampling point`_.
+#. Each stream's offset is measured against left lane 0. The last 7 bits of both are taken in one cycle, and a PRBS generator started from lane 0's bits is stepped until it matches the other stream's bits. The number of steps k (0 to 126) gives the offset d = -k modulo 127, so the setting is L = (M + 12 + k) mod 127 for a lane and (M + k) mod 127 for the trigger. A stream that never matches, or whose setting is outside its range, fails the training. Its setting is not written, so the aligner and LANE bits 14:8 keep the stream's previous setting.
+#. Each setting is loaded into the aligner as its offset is found. The training requests are then lowered and the trained state is set.
 
-When the trigger is not trained, its DELAYF is loaded with the TRIGGER_TAP register and its setting is M - TRIGGER_OFFSET, where TRIGGER_OFFSET is the trigger's offset against left lane 0 in the same sense as d. A failed training leaves the side untrained and is retried after 2^20 left cycles (21 ms). A host request kept from the failed training also waits for that retry.
+When the trigger is not trained, its DELAYF is loaded with the TRIGGER_TAP register and its setting is M - TRIGGER_OFFSET, where TRIGGER_OFFSET is the trigger's offset against left lane 0 in the same sense as d. A setting outside the trigger's range fails the training and is not written. A failed training leaves the side untrained and is retried after 2^20 left cycles (21 ms). A host request kept from the failed training also waits for that retry.
 
 ================================  ===============================  ====================================
 Step                              Left cycles                      Time at 50 MHz
 ================================  ===============================  ====================================
-FIFO restart                      about 20                         0.4 us
+FIFO restart                      about 45                         0.9 us
 pattern wait                      4,096                            82 us
-eye search, per stream            128 x 138 + 2 x centre tap       about 0.36 ms
-eye search, 33 streams            about 587,000                    11.7 ms
+eye search, per stream            128 x 142 + 2 s                  about 0.37 ms
+eye search, 33 streams            about 604,000                    12.1 ms
 offset measurement, per stream    at most 130                      2.6 us
 ================================  ===============================  ====================================
 
 The DELAYF controls of both sides are driven from left-domain registers. A DELAYF has no clock of its own, and the words captured while its tap moves fall in the settle time.
 
 A DELAYF tap is about 25 ps (an assumed figure from the device data sheet), so the 128 taps cover 3.2 ns of the 5 ns bit. Lanes are swept one at a time to keep the per-lane logic to a PRBS history and a delay setting, which costs about 12 ms of training after each clock return.
+
+After a right clock loss the FIFO restart takes up to FIFO_START_LIMIT (see `FIFO start`_).
+
+Sampling point
+~~~~~~~~~~~~~~
+
+A DELAYF tap is budgeted at 25 ps plus or minus 10 %, so the 128 taps cover 2.9 to 3.5 ns of the 5 ns bit, and the eye found by the search is often cut by one end of the delay range. An eye inside the range, or one that fills it, is sampled at its centre. An eye that touches exactly one end has only one measured edge, and the eye goes on past the cut end for about a bit less the failing part. Its sampling point is moved from the centre toward the middle of that expected eye, which keeps it away from the failing part that the search saw without reaching the one that it did not see.
+
+The centre of the eye [a, b] is c = a + floor(n / 2). The failing run next to the measured edge is the run of failing taps that ends at tap a - 1 for an eye cut above (b = 127, a > 0), and the run that starts at tap b + 1 for an eye cut below (a = 0, b < 127). Fm is its width in taps. It is truncated when it reaches tap 0 (cut above) or tap 127 (cut below), and the failing part may then be wider than Fm. The expected eye is E taps wide, and the sampling point s is:
+
+=========================  ==================================================  ==================================
+Eye                        E                                                   s
+=========================  ==================================================  ==================================
+not cut                    not used                                            c
+cut above                  BIT_TAPS_MIN - Fm - 1                               max(c, min(127, a + floor((E - 1) / 2)))
+cut below                  BIT_TAPS_MIN - Fm - 1                               min(c, max(0, b - floor((E - 1) / 2)))
+Fm truncated               min(EYE_TAPS_MIN, BIT_TAPS_MIN - Fm - 1)            as above
+=========================  ==================================================  ==================================
+
+The constants are set in bf_bridge_pkg:
+
+===================  =====  =======  ===================================================================
+Constant             Lanes  Trigger  Derivation
+===================  =====  =======  ===================================================================
+BIT_TAPS_MIN         181    181      floor(5,000 ps / 27.5 ps), taps in one bit at the slowest tap
+failing width (ns)   2.10   2.40     failing part of the input budget (1.74 and 2.04 ns) plus 0.36 ns
+EYE_TAPS_MIN         105    94       floor((5.0 ns - failing width) / 27.5 ps)
+===================  =====  =======  ===================================================================
+
+The bit is counted at the slowest tap, where it has the fewest taps, and Fm covers the failing part to within one tap, so E = BIT_TAPS_MIN - Fm - 1 does not exceed the real eye at any tap in the budgeted range. A truncated Fm is only a lower bound of the failing part, so E is then also limited by the specification's failing width. That width adds 0.36 ns to the budget's failing part, the budget's allowance for eye edges found at the training's bit error ratio (0.16 ns) and for drift after training (0.20 ns). s never moves back toward the measured edge from c, and never past the cut end of the range.
+
+The model (model/training.py) holds the rule, and its tests apply it to a lane whose failing parts [phi + 5 m, phi + 5 m + F) ns are sampled at tap k at time k t. For F from 1.74 to 2.10 ns (trigger 2.04 to 2.40 ns) in steps of 60 ps, t of 22.5, 25 and 27.5 ps and 801 skews phi over the bit, s is never nearer a failing part than c, so the new point never leaves less margin than the centre. On the budget's figures (F = 1.74 ns, t = 25 ps) s lies at least 0.71 ns from every failing part, against 0.35 ns for c, and the trained trigger's s (F = 2.04 ns) at least 0.56 ns, against 0.275 ns. The same tests show that a rule which takes a truncated failing run as measured and a bit of 200 taps leaves some trigger skews nearer the failing part than c. The interface document turns these distances into the margins of the input budgets. The interface document turns these into the margins of the input budgets.
+
+Each stream also reports its margins, in taps, on both sides of s (LANE_MARGIN). A margin against a measured edge counts passing taps. A margin toward a cut end counts to the end of the expected eye and is marked as estimated, so it can exceed the taps that are left in the range.
+
+=========================  ==========================================  ===========================================
+Eye                        Low margin (toward tap 0)                   High margin (toward tap 127)
+=========================  ==========================================  ===========================================
+not cut                    s - a                                       b - s
+cut above                  s - a                                       max(b, a + E - 1) - s, estimated
+cut below                  s - min(0, b + 1 - E), estimated            b - s
+=========================  ==========================================  ===========================================
+
+A failed stream, a stream not yet searched and an untrained trigger report 0 on both sides. LANE bit 24 (eye at delay limit) is set when one of the two margins is estimated.
 
 Trigger and capture start
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,5 +181,7 @@ left clock good, right clock good   monitor state of each side
 FIFO good                           right-to-left FIFO running without fault
 start-up count, left and right      start-up sequences run since the core reset, 16 bits each
 drop count per cause                32 bits per cause, cause 0 counting played emissions
+FIFO fault count                    right-to-left FIFO faults since the core reset, 16 bits
+eye, sampling point and margins     per stream, from its last search (see `Sampling point`_)
 protocol error                      sticky, set by a message that its state does not expect
 ==================================  ==========================================================

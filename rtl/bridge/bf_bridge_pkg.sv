@@ -43,4 +43,14 @@ package bf_bridge_pkg;
   localparam int DELAY_MAX = 67;
   localparam int PRBS_PERIOD = 127;
 
+  // sampling point of a cut eye: taps in one bit at the slowest tap (27.5 ps), and the eye
+  // left by the specification's failing width (lanes 2.10 ns, trigger 2.40 ns) at that tap
+  localparam int BIT_TAPS_MIN = 181;
+  localparam int EYE_TAPS_MIN_LANE = 105;
+  localparam int EYE_TAPS_MIN_TRIGGER = 94;
+
+  // right-to-left FIFO start, in left cycles
+  localparam int FIFO_STOP_CYCLES = 32;
+  localparam int FIFO_START_LIMIT = 32768;
+
 endpackage

@@ -8,6 +8,7 @@ module bf_right_fifo (
   input  logic        run,
   output logic [63:0] rdata,
   output logic        running,
+  output logic        writer_stopped,
   output logic        fault,
   output logic [3:0]  fill
 );
@@ -67,6 +68,7 @@ module bf_right_fifo (
   end
 
   assign read_now = state == READ || (state == ARM && gray_synced != '0);
+  assign writer_stopped = !writing_synced && gray_synced == '0;
 
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
@@ -94,7 +96,7 @@ module bf_right_fifo (
           read_pointer <= '0;
           running <= 1'b0;
           enable <= 1'b0;
-          if (run && !enable && !writing_synced && gray_synced == '0) begin
+          if (run && !enable && writer_stopped) begin
             state <= ARM;
             enable <= 1'b1;
             fault <= 1'b0;

@@ -1,6 +1,6 @@
 module bf_training #(
   parameter int PATTERN_WAIT = 4096,
-  parameter int SETTLE_WORDS = 8,
+  parameter int SETTLE_WORDS = 12,
   parameter int RETRY_WAIT = 1 << 20,
   parameter int MIN_EYE = 4
 ) (
@@ -38,6 +38,7 @@ module bf_training #(
 
   output logic         fifo_run,
   input  logic         fifo_running,
+  input  logic         fifo_stopped,
 
   output logic [32:0]  delay_loadn,
   output logic [32:0]  delay_move,
@@ -54,11 +55,15 @@ module bf_training #(
   output logic         failed,
   output logic [5:0]   fail_stream,
 
-  // last centring of each stream, 0 until searched
+  // last search of each stream, 0 until searched
   output logic [32:0][6:0] stream_taps,
   output logic [32:0][7:0] eye_widths,
   output logic [32:0]      eye_limits,
-  output logic             eye_limit
+  output logic             eye_limit,
+  output logic [32:0][7:0] low_margins,
+  output logic [32:0][7:0] high_margins,
+  output logic [32:0]      low_estimated,
+  output logic [32:0]      high_estimated
 );
 
   import bf_bridge_pkg::*;
@@ -144,6 +149,8 @@ module bf_training #(
   localparam logic [4:0] PHASE_STEP = 5'd12;
   localparam logic [4:0] FINISH = 5'd13;
   localparam logic [4:0] RETRY = 5'd14;
+  localparam logic [4:0] EYE_RULE = 5'd15;
+  localparam logic [4:0] EYE_POINT = 5'd16;
 
   logic [4:0]  state;
   logic [20:0] timer;
@@ -151,6 +158,11 @@ module bf_training #(
   logic [7:0]  run_length, best_length;
   logic [6:0]  best_start;
   logic        run_from_zero, best_from_zero, best_to_end;
+  logic [7:0]  fail_length, neighbour_length;
+  logic        fail_from_zero, neighbour_truncated, after_zero;
+  logic [7:0]  fail_next;
+  logic [7:0]  expected_eye;
+  logic [4:0]  stop_count;
   logic [6:0]  check_last;
   logic [6:0]  moves;
   logic        tap_error;
@@ -158,11 +170,11 @@ module bf_training #(
   logic [6:0]  steps;
   logic [7:0]  lane_setting, trigger_setting, offset_setting;
   logic        phase_found;
-  logic [6:0]  centre_tap;
   logic [7:0]  eye_found;
   logic        limit_found;
 
   assign delay_direction = 1'b0;
+  assign fail_next = run_length == '0 ? fail_length + 8'd1 : 8'd1;
 
   // a trained trigger may carry the pattern whenever the side is untrained, so it is ignored
   // until training has passed and for 511 cycles after
@@ -200,19 +212,83 @@ module bf_training #(
   assign trigger_in_range = steps <= 7'(DELAY_MAX - ALIGN_LATENCY)
                             || steps >= 7'(PRBS_PERIOD + DELAY_MIN - ALIGN_LATENCY);
 
-  // an untrained trigger is never searched, and a failed stream is left at tap 0 by its load
+  // sampling point, in the two cycles after the search
+  logic       untrained_trigger, eye_failed, cut_above, cut_below;
+  logic [6:0] centre, sample_tap, point_next;
+  logic [7:0] eye_cap, full_eye, half_eye;
+  logic [8:0] reach_above, high_end_next, eye_high_end;
+  logic signed [8:0] reach_below, low_end_next, eye_low_end;
+  logic [7:0] low_margin, high_margin;
+
+  assign untrained_trigger = selected == 6'd32 && !trigger_trained;
+  assign eye_failed = best_length < 8'(MIN_EYE);
+  assign cut_above = best_to_end && !best_from_zero;
+  assign cut_below = best_from_zero && !best_to_end;
+  assign centre = best_start + 7'(best_length >> 1);
+
+  assign eye_cap = selected == 6'd32 ? 8'(EYE_TAPS_MIN_TRIGGER) : 8'(EYE_TAPS_MIN_LANE);
+  assign full_eye = 8'(BIT_TAPS_MIN - 1) - neighbour_length;
+
+  assign half_eye = (expected_eye - 8'd1) >> 1;
+  assign reach_above = 9'(best_start) + 9'(half_eye);
+  assign reach_below = $signed(9'(best_length) - 9'd1) - $signed(9'(half_eye));
+
   always_comb begin
+    point_next = centre;
+    if (untrained_trigger) point_next = trigger_tap;
+    else if (eye_failed) point_next = '0;
+    else if (cut_above) begin
+      if (reach_above > 9'd127) point_next = 7'd127;
+      else if (reach_above[6:0] > centre) point_next = reach_above[6:0];
+    end else if (cut_below) begin
+      if (reach_below < 0) point_next = '0;
+      else if (reach_below[6:0] < centre) point_next = reach_below[6:0];
+    end
+  end
+
+  // ends of the eye that the margins count to, the cut end taken from the expected eye
+  always_comb begin
+    low_end_next = $signed(9'(best_start));
+    high_end_next = 9'(best_start) + 9'(best_length) - 9'd1;
+    if (cut_below && expected_eye > best_length)
+      low_end_next = $signed(9'(best_length)) - $signed(9'(expected_eye));
+    if (cut_above && 9'(best_start) + 9'(expected_eye) > 9'd128)
+      high_end_next = 9'(best_start) + 9'(expected_eye) - 9'd1;
+  end
+
+  assign low_margin = 8'($signed({2'b00, sample_tap}) - eye_low_end);
+  assign high_margin = 8'(eye_high_end - 9'(sample_tap));
+
+  always_comb begin
+    eye_found = '0;
     limit_found = 1'b0;
-    if (selected == 6'd32 && !trigger_trained) begin
-      centre_tap = trigger_tap;
-      eye_found = '0;
-    end else if (best_length < 8'(MIN_EYE)) begin
-      centre_tap = '0;
+    if (!untrained_trigger) begin
       eye_found = best_length;
-    end else begin
-      centre_tap = best_start + 7'(best_length >> 1);
-      eye_found = best_length;
-      limit_found = best_from_zero != best_to_end;
+      limit_found = !eye_failed && best_from_zero != best_to_end;
+    end
+  end
+
+  // results of each stream's last search, written as its delay is loaded. one register
+  // block per stream keeps the write a clock enable rather than a mux on every bit.
+  for (genvar i = 0; i < 33; i++) begin : result
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stream_taps[i] <= '0;
+        eye_widths[i] <= '0;
+        eye_limits[i] <= 1'b0;
+        low_estimated[i] <= 1'b0;
+        high_estimated[i] <= 1'b0;
+        low_margins[i] <= '0;
+        high_margins[i] <= '0;
+      end else if (state == CENTRE_LOAD && selected == 6'(i)) begin
+        stream_taps[i] <= sample_tap;
+        eye_widths[i] <= eye_found;
+        eye_limits[i] <= limit_found;
+        low_estimated[i] <= limit_found && best_from_zero;
+        high_estimated[i] <= limit_found && best_to_end;
+        low_margins[i] <= untrained_trigger || eye_failed ? 8'd0 : low_margin;
+        high_margins[i] <= untrained_trigger || eye_failed ? 8'd0 : high_margin;
+      end
     end
   end
 
@@ -257,10 +333,17 @@ module bf_training #(
       trained <= 1'b0;
       failed <= 1'b0;
       fail_stream <= '0;
-      stream_taps <= '0;
-      eye_widths <= '0;
-      eye_limits <= '0;
       eye_limit <= 1'b0;
+      fail_length <= '0;
+      fail_from_zero <= 1'b0;
+      neighbour_length <= '0;
+      neighbour_truncated <= 1'b0;
+      after_zero <= 1'b0;
+      expected_eye <= '0;
+      sample_tap <= '0;
+      eye_low_end <= '0;
+      eye_high_end <= '0;
+      stop_count <= '0;
       request_pending <= 1'b0;
     end else begin
       setting_write <= 1'b0;
@@ -280,17 +363,26 @@ module bf_training #(
             trained <= 1'b0;
             train_out <= 1'b1;
             fifo_run <= 1'b0;
+            stop_count <= '0;
             timer <= '0;
             eye_limit <= 1'b0;
           end
         end
 
+        // fifo start, one time limit from the first lowering of run to the first write.
+        // run stays low long enough for the writer to take it, so that the stopped
+        // state seen afterwards is the writer's answer and not its state before.
         FIFO_STOP: begin
           timer <= timer + 21'd1;
-          if (timer == 21'd15) begin
+          if (stop_count != 5'(FIFO_STOP_CYCLES - 1)) stop_count <= stop_count + 5'd1;
+          if (timer == 21'(FIFO_START_LIMIT - 1)) begin
+            state <= RETRY;
+            timer <= '0;
+            failed <= 1'b1;
+            fail_stream <= 6'd63;
+          end else if (stop_count == 5'(FIFO_STOP_CYCLES - 1) && fifo_stopped && right_good) begin
             state <= FIFO_START;
             fifo_run <= 1'b1;
-            timer <= '0;
           end
         end
 
@@ -299,11 +391,15 @@ module bf_training #(
           if (fifo_running) begin
             state <= PATTERN;
             timer <= '0;
-          end else if (timer == 21'd255) begin
+          end else if (timer == 21'(FIFO_START_LIMIT - 1)) begin
             state <= RETRY;
             timer <= '0;
             failed <= 1'b1;
             fail_stream <= 6'd63;
+          end else if (!right_good) begin
+            state <= FIFO_STOP;
+            fifo_run <= 1'b0;
+            stop_count <= '0;
           end
         end
 
@@ -326,6 +422,11 @@ module bf_training #(
           run_from_zero <= 1'b1;
           best_from_zero <= 1'b0;
           best_to_end <= 1'b0;
+          fail_length <= '0;
+          fail_from_zero <= 1'b1;
+          neighbour_length <= '0;
+          neighbour_truncated <= 1'b0;
+          after_zero <= 1'b0;
           timer <= '0;
           state <= EYE_SETTLE;
         end
@@ -345,21 +446,33 @@ module bf_training #(
           if (timer[6:0] == check_last) state <= EYE_NEXT;
         end
 
+        // the failing run beside the best run is kept for the rule: the one before it,
+        // or for the run from tap 0 the one after it
         EYE_NEXT: begin
           if (!tap_error) begin
             run_length <= run_length + 8'd1;
+            after_zero <= 1'b0;
             if (run_length + 8'd1 > best_length) begin
               best_length <= run_length + 8'd1;
               best_start <= tap - 7'(run_length);
               best_from_zero <= run_from_zero;
               best_to_end <= tap == 7'd127;
+              neighbour_length <= fail_length;
+              neighbour_truncated <= fail_from_zero;
             end
           end else begin
             run_length <= '0;
             run_from_zero <= 1'b0;
+            fail_length <= fail_next;
+            if (run_length != '0) fail_from_zero <= 1'b0;
+            if (after_zero || (run_from_zero && run_length != '0)) begin
+              after_zero <= 1'b1;
+              neighbour_length <= fail_next;
+              neighbour_truncated <= tap == 7'd127;
+            end
           end
           if (tap == 7'd127) begin
-            state <= CENTRE_LOAD;
+            state <= EYE_RULE;
           end else begin
             delay_move[selected] <= 1'b1;
             state <= EYE_MOVE;
@@ -372,15 +485,24 @@ module bf_training #(
           state <= EYE_SETTLE;
         end
 
+        EYE_RULE: begin
+          expected_eye <= neighbour_truncated && full_eye > eye_cap ? eye_cap : full_eye;
+          state <= EYE_POINT;
+        end
+
+        EYE_POINT: begin
+          sample_tap <= point_next;
+          eye_low_end <= low_end_next;
+          eye_high_end <= high_end_next;
+          state <= CENTRE_LOAD;
+        end
+
         CENTRE_LOAD: begin
           delay_loadn[selected] <= 1'b0;
           timer <= '0;
-          moves <= centre_tap;
-          stream_taps[selected] <= centre_tap;
-          eye_widths[selected] <= eye_found;
-          eye_limits[selected] <= limit_found;
+          moves <= sample_tap;
           if (limit_found) eye_limit <= 1'b1;
-          if ((selected != 6'd32 || trigger_trained) && best_length < 8'(MIN_EYE)) begin
+          if (!untrained_trigger && eye_failed) begin
             state <= RETRY;
             failed <= 1'b1;
             fail_stream <= selected;
@@ -397,7 +519,7 @@ module bf_training #(
             else moves <= moves - 7'd1;
           end else if (selected == 6'd31 && !trigger_trained) begin
             selected <= 6'd32;
-            state <= CENTRE_LOAD;
+            state <= EYE_POINT;
           end else if (selected == 6'd32) begin
             state <= PHASE_SELECT;
             selected <= 6'd1;
@@ -415,8 +537,6 @@ module bf_training #(
         PHASE_SELECT: begin
           timer <= timer + 21'd1;
           if (selected == 6'd32 && !trigger_trained) begin
-            state <= FINISH;
-            setting_write <= 1'b1;
             setting_index <= 6'd32;
             setting_value <= offset_setting[6:0];
             if (offset_setting < 8'(DELAY_MIN) || offset_setting > 8'(DELAY_MAX)) begin
@@ -424,6 +544,9 @@ module bf_training #(
               timer <= '0;
               failed <= 1'b1;
               fail_stream <= 6'd32;
+            end else begin
+              state <= FINISH;
+              setting_write <= 1'b1;
             end
           end else if (timer == 21'd3) begin
             reference <= anchor;
@@ -433,9 +556,9 @@ module bf_training #(
           end
         end
 
+        // a setting out of range fails the training and is not written
         PHASE_STEP: begin
           if (phase_found) begin
-            setting_write <= 1'b1;
             setting_index <= selected;
             if (selected == 6'd32) begin
               setting_value <= trigger_setting[6:0];
@@ -446,6 +569,7 @@ module bf_training #(
                 fail_stream <= selected;
               end else begin
                 state <= FINISH;
+                setting_write <= 1'b1;
               end
             end else begin
               setting_value <= lane_setting[6:0];
@@ -454,13 +578,16 @@ module bf_training #(
                 timer <= '0;
                 failed <= 1'b1;
                 fail_stream <= selected;
-              end else if (selected == 6'd31 && !trigger_trained) begin
-                selected <= 6'd32;
-                state <= PHASE_SELECT;
               end else begin
-                selected <= selected + 6'd1;
-                timer <= '0;
-                state <= PHASE_SELECT;
+                setting_write <= 1'b1;
+                if (selected == 6'd31 && !trigger_trained) begin
+                  selected <= 6'd32;
+                  state <= PHASE_SELECT;
+                end else begin
+                  selected <= selected + 6'd1;
+                  timer <= '0;
+                  state <= PHASE_SELECT;
+                end
               end
             end
           end else if (steps == 7'(PRBS_PERIOD - 1)) begin

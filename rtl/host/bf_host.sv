@@ -54,6 +54,8 @@ module bf_host #(
   input  logic                training_failed = 1'b0,
   input  logic [5:0]          failing_stream = '0,
   input  logic [32:0][31:0]   lane_status,
+  input  logic [32:0][17:0]   lane_margins = '0,
+  input  logic [15:0]         fifo_faults = '0,
 
   input  logic                fetch_request,
   input  logic [9:0]          fetch_set,
@@ -122,7 +124,7 @@ module bf_host #(
     .left_state, .right_state, .left_clock_good, .right_clock_good, .buffer_busy, .protocol_error, .fetch_error,
     .emissions, .left_startups, .right_startups, .drop_count_select, .drop_count,
     .trace_running, .trace_full, .trace_read_ahead, .trace_fill, .link_frame_lost, .eye_limit_async(eye_limit),
-    .training_failed, .failing_stream, .lane_status
+    .training_failed, .failing_stream, .lane_status, .lane_margins, .fifo_faults
   );
 
   // HyperRAM clients, in priority order: fetch, trace, host

@@ -50,7 +50,9 @@ module bf_regs (
   input  logic        eye_limit_async,
   input  logic        training_failed = 1'b0,
   input  logic [5:0]  failing_stream = '0,
-  input  logic [32:0][31:0] lane_status
+  input  logic [32:0][31:0] lane_status,
+  input  logic [32:0][17:0] lane_margins = '0,
+  input  logic [15:0] fifo_faults = '0
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5042_4631;
@@ -68,6 +70,7 @@ module bf_regs (
   localparam logic [15:0] ADDRESS_PLAYED = 16'h024;
   localparam logic [15:0] ADDRESS_STARTUPS = 16'h028;
   localparam logic [15:0] ADDRESS_TRAINING = 16'h02C;
+  localparam logic [15:0] ADDRESS_FIFO_FAULTS = 16'h030;
   localparam logic [15:0] ADDRESS_TRACE_CONTROL = 16'h080;
   localparam logic [15:0] ADDRESS_TRACE_FILL = 16'h084;
   localparam logic [15:0] ADDRESS_TRACE_STATUS = 16'h088;
@@ -81,17 +84,22 @@ module bf_regs (
   logic [4:0]  channel_value;
 
   // address decode
-  logic is_drop, is_lane;
+  logic is_drop, is_lane, is_margin;
   logic [5:0] lane_index;
 
   assign is_drop = bus_address >= 16'h040 && bus_address <= 16'h064 && bus_address[1:0] == 2'b00;
   assign is_lane = bus_address >= 16'h100 && bus_address <= 16'h180 && bus_address[1:0] == 2'b00;
+  assign is_margin = bus_address >= 16'h200 && bus_address <= 16'h280 && bus_address[1:0] == 2'b00;
   assign lane_index = 6'(bus_address[7:2]);
 
   // lane words are left-domain levels that move only while a training runs
   logic [32:0][31:0] lane_synced;
 
   bf_sync #(.WIDTH(33 * 32)) lane_sync (.clk(clk), .rst_n(rst_n), .d(lane_status), .q(lane_synced));
+
+  logic [32:0][17:0] margin_synced;
+
+  bf_sync #(.WIDTH(33 * 18)) margin_sync (.clk(clk), .rst_n(rst_n), .d(lane_margins), .q(margin_synced));
 
   logic eye_limit;
 
@@ -108,6 +116,7 @@ module bf_regs (
     bus_error = 1'b0;
     if (is_drop) bus_rdata = drop_count;
     else if (is_lane) bus_rdata = lane_synced[lane_index];
+    else if (is_margin) bus_rdata = {14'd0, margin_synced[lane_index]};
     else begin
       case (bus_address)
         ADDRESS_ID: bus_rdata = ID_VALUE;
@@ -123,6 +132,7 @@ module bf_regs (
         ADDRESS_PLAYED: bus_rdata = drop_count;
         ADDRESS_STARTUPS: bus_rdata = {right_startups, left_startups};
         ADDRESS_TRAINING: bus_rdata = {29'd0, check_value};
+        ADDRESS_FIFO_FAULTS: bus_rdata = {16'd0, fifo_faults};
         ADDRESS_TRACE_CONTROL: bus_rdata = {19'd0, channel_value, 8'd0};
         ADDRESS_TRACE_FILL: bus_rdata = trace_fill;
         ADDRESS_TRACE_STATUS: bus_rdata = {29'd0, trace_read_ahead, trace_full, trace_running};

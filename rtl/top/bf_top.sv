@@ -91,13 +91,13 @@ module bf_top (
     .delay_direction(delay_direction), .word_clock(right_word_clock), .rst_n(rst_right_n), .words(right_words)
   );
 
-  logic fifo_run, fifo_running, fifo_fault;
+  logic fifo_run, fifo_running, fifo_stopped, fifo_fault;
   logic [3:0] fifo_fill;
 
   bf_right_fifo right_fifo (
     .wclk(right_word_clock), .wrst_n(rst_right_n), .wdata(right_words),
     .rclk(left_word_clock), .rrst_n(rst_left_n), .run(fifo_run), .rdata(right_crossed),
-    .running(fifo_running), .fault(fifo_fault), .fill(fifo_fill)
+    .running(fifo_running), .writer_stopped(fifo_stopped), .fault(fifo_fault), .fill(fifo_fill)
   );
 
   // registers
@@ -124,6 +124,8 @@ module bf_top (
   logic [32:0][7:0] eye_widths;
   logic [32:0] eye_limits;
   logic eye_limit;
+  logic [32:0][7:0] low_margins, high_margins;
+  logic [32:0] low_estimated, high_estimated;
 
   bf_training training_control (
     .clk(left_word_clock), .rst_n(rst_left_n),
@@ -136,12 +138,13 @@ module bf_top (
     .window(window), .left_good_async(left_good_fast), .right_good_async(right_good_fast),
     .left_good(left_good), .right_good(right_good), .capturing(capturing),
     .left_words(left_words[63:0]), .trigger_word(left_words[67:64]), .right_words(right_crossed),
-    .fifo_run(fifo_run), .fifo_running(fifo_running),
+    .fifo_run(fifo_run), .fifo_running(fifo_running), .fifo_stopped(fifo_stopped),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .setting_write(setting_write), .setting_index(setting_index), .setting_value(setting_value),
     .train_out(train_out), .trigger_mute(trigger_mute), .trained(trained), .training(training),
     .failed(failed), .fail_stream(fail_stream), .stream_taps(stream_taps), .eye_widths(eye_widths),
-    .eye_limits(eye_limits), .eye_limit(eye_limit)
+    .eye_limits(eye_limits), .eye_limit(eye_limit), .low_margins(low_margins), .high_margins(high_margins),
+    .low_estimated(low_estimated), .high_estimated(high_estimated)
   );
 
   assign left_train = train_out;
@@ -308,8 +311,27 @@ module bf_top (
     else if (frame_push) emissions <= frame_emission.number + 32'd1;
 
   // left-domain levels, synchronized in the register file
+  logic [32:0][17:0] lane_margins;
+
   for (genvar i = 0; i < 33; i++) begin : gen_lane_status
     assign lane_status[i] = {7'd0, eye_limits[i], eye_widths[i], 1'b0, lane_settings[i], 1'b0, stream_taps[i]};
+    assign lane_margins[i] = {high_estimated[i], low_estimated[i], high_margins[i], low_margins[i]};
+  end
+
+  // right-to-left fifo faults, counted on the rising edges of the fault flag
+  logic fifo_fault_core, fifo_fault_previous;
+  logic [15:0] fifo_faults;
+
+  bf_sync fifo_fault_sync (.clk(clk_core), .rst_n(rst_core_n), .d(fifo_fault), .q(fifo_fault_core));
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fifo_fault_previous <= 1'b0;
+      fifo_faults <= '0;
+    end else begin
+      fifo_fault_previous <= fifo_fault_core;
+      if (fifo_fault_core && !fifo_fault_previous) fifo_faults <= fifo_faults + 16'd1;
+    end
   end
 
   bf_host host (
@@ -332,6 +354,7 @@ module bf_top (
     .left_startups(startup_count[0]), .right_startups(startup_count[1]),
     .drop_count_select(drop_count_select), .drop_count(drop_count),
     .link_frame_lost(link_frame_lost), .eye_limit(eye_limit), .lane_status(lane_status),
+    .lane_margins(lane_margins), .fifo_faults(fifo_faults),
     .training_failed(side_status[5]), .failing_stream(side_status[11:6]),
     .fetch_request(fetch_request), .fetch_set(fetch_set), .fetch_buffer(fetch_buffer),
     .fetch_number(fetch_number), .bank_ready(bank_ready), .bank_number(bank_number),

@@ -1,5 +1,6 @@
 // Lattice Diamond ECP5U simulation library, DELAYF cell (MOVE edge and CFLAG), read for behaviour only
-// tap step of 25 ps is an assumed nominal figure
+// tap step of 25 ps is an assumed nominal figure. a testbench can set another step with
+// +delayf_tap_ps=<ps> or by writing tap_step_ps of one instance
 `timescale 1ns / 1ps
 
 module DELAYF #(
@@ -14,10 +15,13 @@ module DELAYF #(
     output logic CFLAG
 );
 
-  localparam realtime TAP_STEP = 0.025;
   localparam int START_TAP = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
 
+  real tap_step_ps = 25.0;
+
   initial begin
+    real step;
+    if ($value$plusargs("delayf_tap_ps=%f", step)) tap_step_ps = step;
     if (DEL_VALUE < 0 || DEL_VALUE > 127) $fatal(1, "DELAYF model: DEL_VALUE %0d outside 0..127", DEL_VALUE);
     if (DEL_MODE != "USER_DEFINED")
       $display("DELAYF model: DEL_MODE %s starts from tap 0, the factory preset is not modelled", DEL_MODE);
@@ -42,7 +46,8 @@ module DELAYF #(
 
   // transport delay, so pulses shorter than the delay still pass. each edge
   // gets its own process because Verilator drops a pending intra-assignment
-  // update when the input moves again.
+  // update when the input moves again. the delay is rounded to whole ps here,
+  // half a ps up, so that a step of 22.5 ps gives the same delays in every simulator.
   // verilator lint_off ZERODLY
   task automatic launch(logic value, realtime delay);
     #(delay) Z = value;
@@ -51,7 +56,7 @@ module DELAYF #(
   initial begin
     forever begin
       fork
-        launch(A, tap * TAP_STEP);
+        launch(A, real'(longint'(tap * tap_step_ps)) / 1000.0);
       join_none
       @(A);
     end

@@ -156,13 +156,13 @@ module tb_capture;
   end
   assign delay_tap[32] = left_side.lane[16].input_delay.tap;
 
-  logic fifo_run, fifo_running, fifo_fault;
+  logic fifo_run, fifo_running, fifo_stopped, fifo_fault;
   logic [3:0] fifo_fill;
 
   bf_right_fifo right_fifo (
     .wclk(right_word_clock), .wrst_n(right_rst_n), .wdata(right_words),
     .rclk(left_word_clock), .rrst_n(left_rst_n), .run(fifo_run), .rdata(right_crossed),
-    .running(fifo_running), .fault(fifo_fault), .fill(fifo_fill)
+    .running(fifo_running), .writer_stopped(fifo_stopped), .fault(fifo_fault), .fill(fifo_fill)
   );
 
   // left domain control
@@ -178,6 +178,8 @@ module tb_capture;
   logic [32:0][7:0] eye_widths;
   logic [32:0] eye_limits;
   logic eye_limit;
+  logic [32:0][7:0] low_margins, high_margins;
+  logic [32:0] low_estimated, high_estimated;
   logic [2:0] check_length;
   logic training_request = 1'b0;
   logic [10:0] window_rows = 11'(WINDOW);
@@ -191,11 +193,13 @@ module tb_capture;
     .window(window), .left_good_async(left_good_fast), .right_good_async(right_good_fast),
     .left_good(left_good), .right_good(right_good), .capturing(capturing),
     .left_words(left_words[63:0]), .trigger_word(left_words[67:64]), .right_words(right_crossed),
-    .fifo_run(fifo_run), .fifo_running(fifo_running),
+    .fifo_run(fifo_run), .fifo_running(fifo_running), .fifo_stopped(fifo_stopped),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .setting_write(setting_write), .setting_index(setting_index), .setting_value(setting_value),
     .train_out(train_out), .trigger_mute(trigger_mute), .trained(trained), .training(training), .failed(failed), .fail_stream(fail_stream),
-    .stream_taps(stream_taps), .eye_widths(eye_widths), .eye_limits(eye_limits), .eye_limit(eye_limit)
+    .stream_taps(stream_taps), .eye_widths(eye_widths), .eye_limits(eye_limits), .eye_limit(eye_limit),
+    .low_margins(low_margins), .high_margins(high_margins), .low_estimated(low_estimated),
+    .high_estimated(high_estimated)
   );
 
   logic [127:0] lanes;
@@ -219,9 +223,11 @@ module tb_capture;
   logic [31:0] bus_rdata;
   logic bus_error;
   logic [32:0][31:0] lane_status;
+  logic [32:0][17:0] lane_margins;
 
   for (genvar k = 0; k < 33; k++) begin : lane_word
     assign lane_status[k] = {7'd0, eye_limits[k], eye_widths[k], 1'b0, lane_settings[k], 1'b0, stream_taps[k]};
+    assign lane_margins[k] = {high_estimated[k], low_estimated[k], high_margins[k], low_margins[k]};
   end
 
   bf_regs registers (
@@ -235,7 +241,8 @@ module tb_capture;
     .buffer_busy(2'd0), .protocol_error(1'b0), .fetch_error(1'b0), .emissions(32'd0),
     .left_startups(16'd0), .right_startups(16'd0), .drop_count_select(), .drop_count(32'd0),
     .trace_running(1'b0), .trace_full(1'b0), .trace_read_ahead(1'b0), .trace_fill(32'd0),
-    .link_frame_lost(1'b0), .eye_limit_async(eye_limit), .lane_status(lane_status)
+    .link_frame_lost(1'b0), .eye_limit_async(eye_limit), .lane_status(lane_status),
+    .lane_margins(lane_margins)
   );
 
   bf_trigger_rx trigger_rx (
@@ -444,6 +451,7 @@ module tb_capture;
   localparam logic [15:0] ADDRESS_STATUS = 16'h01C;
   localparam logic [15:0] ADDRESS_TRAINING = 16'h02C;
   localparam logic [15:0] ADDRESS_LANE = 16'h100;
+  localparam logic [15:0] ADDRESS_LANE_MARGIN = 16'h200;
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     @(negedge clk_core);
@@ -466,60 +474,63 @@ module tb_capture;
     end
   endtask
 
-  // a stream's longest run touches exactly one end of the delay range
-  function automatic bit cut_eye(input int tap, input int width);
-    int first, last;
-    first = tap - width / 2;
-    last = first + width - 1;
-    return width >= 4 && ((first == 0) != (last == 127));
-  endfunction
-
-  // LANE words after a training: every tap as set in its DELAYF, every setting as
-  // held by the aligner, and the eyes closed above at their known width and centre.
-  // the settle time of four words used here is shorter than the path from the pin
-  // to the check, so the first open tap after a closed one still fails.
+  // LANE and LANE_MARGIN words after a training: every tap as set in its DELAYF, every setting
+  // as held by the aligner, and the eyes closed above at their known width and sampling point.
+  // the settle time of four words used here is shorter than the path from the pin to the
+  // check, so the first open tap after a closed one still fails. stream 20 is cut above with
+  // taps 0 to 100 failing, which gives E = min(105, 180 - 101) = 79 and s = 127; the trigger
+  // is cut below with taps 20 to 127 failing, which gives E = min(94, 180 - 108) = 72 and s = 0.
   task automatic check_lanes();
-    int eye, centre, shift;
+    int eye, point, low, high, shift;
+    logic [1:0] estimated;
     bit any_cut;
-    logic [31:0] status;
+    logic [31:0] status, lane, margins;
     shift = $test$plusargs("bad_lane_expect") ? 1 : 0;
     any_cut = 1'b0;
     repeat (3) @(posedge clk_core);
     for (int k = 0; k < 33; k++) begin
-      @(negedge clk_core) bus_address = ADDRESS_LANE + 16'(4 * k);
-      @(negedge clk_core);
-      if (bus_error || bus_rdata[31:25] != 0 || bus_rdata[15] || bus_rdata[7]) begin
-        $display("FAIL LANE %0d reads %08h", k, bus_rdata);
+      read_register(ADDRESS_LANE + 16'(4 * k), lane);
+      if (lane[31:25] != 0 || lane[15] || lane[7]) begin
+        $display("FAIL LANE %0d reads %08h", k, lane);
         errors++;
       end
-      if (bus_rdata[6:0] !== delay_tap[k] || bus_rdata[14:8] !== lane_settings[k]) begin
+      if (lane[6:0] !== delay_tap[k] || lane[14:8] !== lane_settings[k]) begin
         $display("FAIL LANE %0d tap %0d setting %0d, the DELAYF is at %0d and the aligner at %0d",
-                 k, bus_rdata[6:0], bus_rdata[14:8], delay_tap[k], lane_settings[k]);
+                 k, lane[6:0], lane[14:8], delay_tap[k], lane_settings[k]);
         errors++;
       end
-      case (k)
-        9: begin eye = 29; centre = 65; end
-        20: begin eye = 27; centre = 114; end
-        32: begin eye = 20; centre = 10; end
-        default: begin eye = 0; centre = 0; end
-      endcase
-      if (eye != 0 && (bus_rdata[23:16] != 8'(eye + shift) || bus_rdata[6:0] != 7'(centre + shift))) begin
-        $display("FAIL LANE %0d eye %0d at tap %0d, expected %0d at tap %0d", k, bus_rdata[23:16],
-                 bus_rdata[6:0], eye + shift, centre + shift);
-        errors++;
-      end else if (eye == 0 && (bus_rdata[23:16] < 8'd4 || bus_rdata[23:16] > 8'd128)) begin
-        $display("FAIL LANE %0d eye %0d taps", k, bus_rdata[23:16]);
+      read_register(ADDRESS_LANE_MARGIN + 16'(4 * k), margins);
+      if (margins[31:18] != 0 || lane[24] !== (margins[16] | margins[17]) || margins[17:16] == 2'b11) begin
+        $display("FAIL LANE_MARGIN %0d reads %08h with LANE %08h", k, margins, lane);
         errors++;
       end
 
-      // stream 32 is cut by tap 0, stream 20 by tap 127, stream 9 lies inside the range
-      if (bus_rdata[24] !== cut_eye(bus_rdata[6:0], bus_rdata[23:16])
-          || (k == 9 && bus_rdata[24] !== 1'b0) || ((k == 20 || k == 32) && bus_rdata[24] !== 1'b1)) begin
-        $display("FAIL LANE %0d eye-at-limit bit %0d with eye %0d at tap %0d", k, bus_rdata[24],
-                 bus_rdata[23:16], bus_rdata[6:0]);
+      case (k)
+        9: begin eye = 29; point = 65; low = 14; high = 14; estimated = 2'b00; end
+        20: begin eye = 27; point = 127; low = 26; high = 52; estimated = 2'b10; end
+        32: begin eye = 20; point = 0; low = 52; high = 19; estimated = 2'b01; end
+        default: begin eye = 0; point = 0; low = 0; high = 0; estimated = 2'b00; end
+      endcase
+      if (eye != 0 && (lane[23:16] != 8'(eye + shift) || lane[6:0] != 7'(point + shift)
+                       || margins[7:0] != 8'(low) || margins[15:8] != 8'(high) || margins[17:16] != estimated)) begin
+        $display("FAIL LANE %0d eye %0d tap %0d margins %0d/%0d flags %b, expected %0d, %0d, %0d/%0d, %b",
+                 k, lane[23:16], lane[6:0], margins[7:0], margins[15:8], margins[17:16], eye + shift, point + shift,
+                 low, high, estimated);
+        errors++;
+      end else if (eye == 0 && (lane[23:16] < 8'd4 || lane[23:16] > 8'd128)) begin
+        $display("FAIL LANE %0d eye %0d taps", k, lane[23:16]);
         errors++;
       end
-      any_cut |= cut_eye(bus_rdata[6:0], bus_rdata[23:16]);
+
+      // the measured margin of every stream spans the eye from its sampling point
+      if (!margins[16] && !margins[17] && 32'(margins[7:0]) + 32'(margins[15:8]) + 1 != 32'(lane[23:16])
+          || margins[17] && 32'(margins[7:0]) != 32'(lane[6:0]) + 32'(lane[23:16]) - 128
+          || margins[16] && 32'(margins[15:8]) + 1 != 32'(lane[23:16]) - 32'(lane[6:0])) begin
+        $display("FAIL LANE %0d margins %0d and %0d, flags %b, do not fit an eye of %0d at tap %0d", k,
+                 margins[7:0], margins[15:8], margins[17:16], lane[23:16], lane[6:0]);
+        errors++;
+      end
+      any_cut |= lane[24];
     end
 
     read_register(ADDRESS_STATUS, status);
@@ -605,8 +616,8 @@ module tb_capture;
     @(posedge left_word_clock);
 
     for (int k = 0; k < 33; k++) begin
-      if (stream_taps[k] > taps[k] + 7'd1 || taps[k] > stream_taps[k] + 7'd1) begin
-        $display("FAIL stream %0d centred at tap %0d with %0d check words, %0d with 8", k, stream_taps[k], words,
+      if (int'(stream_taps[k]) > int'(taps[k]) + 1 || int'(taps[k]) > int'(stream_taps[k]) + 1) begin
+        $display("FAIL stream %0d sampled at tap %0d with %0d check words, %0d with 8", k, stream_taps[k], words,
                  taps[k]);
         errors++;
       end

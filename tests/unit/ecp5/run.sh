@@ -56,7 +56,7 @@ for bench in "$here"/tb_*.sv; do
 done
 
 # these benches must fail on a wrong expectation
-for name in tb_DP16KD tb_MULT18X18D tb_ODDRX1F tb_DELAYG; do
+for name in tb_DP16KD tb_MULT18X18D tb_ODDRX1F tb_DELAYG tb_DELAYF tb_IDDRX2F_window; do
   log="$out/$name.wrong.log"
   timeout 600 vvp -n "$out/$name.vvp" +wrong_expectation > "$log" 2>&1
   if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' "$log"; then
@@ -66,6 +66,14 @@ for name in tb_DP16KD tb_MULT18X18D tb_ODDRX1F tb_DELAYG; do
     runs_failed=$((runs_failed + 1))
     echo "FAIL  $name passes on a wrong expectation (log $log)"
   fi
+done
+
+# settings given on the command line reach the models
+for run in "tb_DELAYF +delayf_tap_ps=27.5" "tb_IDDRX2F_window +failing_width=1.5 +failing_jitter=0.01"; do
+  name=${run%% *}
+  log="$out/$name.plusargs.log"
+  timeout 600 vvp -n "$out/$name.vvp" ${run#* } > "$log" 2>&1
+  record "$name with ${run#* }" "$log"
 done
 
 # the models must stop on a configuration that they do not model

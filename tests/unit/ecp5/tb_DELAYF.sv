@@ -13,6 +13,8 @@ module tb_DELAYF;
     end
   endtask
 
+  real steps_ps [3] = '{22.5, 27.5, 25.0};
+
   logic a = 1'b0;
   logic loadn = 1'b1;
   logic move = 1'b0;
@@ -34,6 +36,14 @@ module tb_DELAYF;
     #20.0;
   endtask
 
+  // +wrong_expectation takes the tap steps as 25 ps, and the run must then fail
+  bit wrong_expectation;
+  initial wrong_expectation = $test$plusargs("wrong_expectation");
+
+  function automatic int expected_ps(int taps, real step_ps);
+    return int'(longint'(taps * (wrong_expectation ? 25.0 : step_ps)));
+  endfunction
+
   task automatic step(logic down, int count);
     repeat (count) begin
       direction = down;
@@ -45,6 +55,18 @@ module tb_DELAYF;
 
   initial begin
     int delay_ps;
+    real plusarg_step;
+
+    // a step given on the command line applies to every instance
+    if ($value$plusargs("delayf_tap_ps=%f", plusarg_step)) begin
+      #10.0;
+      measure(delay_ps);
+      check(delay_ps == expected_ps(10, plusarg_step),
+            $sformatf("DEL_VALUE 10 with +delayf_tap_ps=%0.1f gives %0d ps, got %0d", plusarg_step,
+                      expected_ps(10, plusarg_step), delay_ps));
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     #10.0;
     measure(delay_ps);
@@ -109,6 +131,24 @@ module tb_DELAYF;
       @(negedge z) fall_time = $realtime;
       check(int'((fall_time - rise_time) * 1000.0) == 100,
             $sformatf("100 ps pulse passes a 1 ns delay, width %0.3f ns", fall_time - rise_time));
+    end
+
+    // other tap steps, rounded to whole ps with half a ps up
+    #5.0 loadn = 1'b0;
+    #5.0 loadn = 1'b1;
+    step(1'b0, 1);
+    foreach (steps_ps[n]) begin
+      dut.tap_step_ps = steps_ps[n];
+      measure(delay_ps);
+      check(delay_ps == expected_ps(11, steps_ps[n]),
+            $sformatf("11 taps of %0.1f ps give %0d ps, got %0d", steps_ps[n], expected_ps(11, steps_ps[n]), delay_ps));
+    end
+    step(1'b0, 116);
+    foreach (steps_ps[n]) begin
+      dut.tap_step_ps = steps_ps[n];
+      measure(delay_ps);
+      check(delay_ps == expected_ps(127, steps_ps[n]),
+            $sformatf("127 taps of %0.1f ps give %0d ps, got %0d", steps_ps[n], expected_ps(127, steps_ps[n]), delay_ps));
     end
 
     $display("%0d passed, %0d failed", passed, failed);

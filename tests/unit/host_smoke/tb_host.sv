@@ -42,6 +42,10 @@ module tb_host;
   assign drop_count = 32'h0D00_0000 + drop_count_select;
   initial for (int i = 0; i < 33; i++) lane_status[i] = 32'h1A00_0000 + i;
 
+  logic [32:0][17:0] lane_margins;
+
+  initial for (int i = 0; i < 33; i++) lane_margins[i] = 18'h2_0000 + 18'(257 * i);
+
   // core side of fetch and trace
   logic               fetch_request = 1'b0;
   logic [9:0]         fetch_set = '0;
@@ -69,7 +73,7 @@ module tb_host;
     .train_request, .soft_reset_core, .soft_reset_link, .soft_reset_hram, .soft_reset_usb,
     .left_state(2'd3), .right_state(2'd2), .left_clock_good(1'b1), .right_clock_good(1'b0), .buffer_busy(2'b01),
     .protocol_error(1'b0), .emissions(32'd4242), .left_startups(16'd3), .right_startups(16'd5),
-    .drop_count_select, .drop_count, .lane_status,
+    .drop_count_select, .drop_count, .lane_status, .lane_margins, .fifo_faults(16'hFA17),
     .fetch_request, .fetch_set, .fetch_buffer, .fetch_number, .bank_ready, .bank_number, .bank_set_bad, .bank_write,
     .sample_valid, .sample_data, .sample_index, .sample_number
   );
@@ -353,8 +357,13 @@ module tb_host;
     reg_expect(16'h064, 32'h0D00_000A);
     reg_expect(16'h100, 32'h1A00_0000);
     reg_expect(16'h180, 32'h1A00_0020);
+    reg_expect(16'h030, 32'h0000_FA17);
+    reg_expect(16'h200, 32'h0002_0000);
+    reg_expect(16'h280, 32'h0002_2020);
     reg_read(16'h068, data, 1);
     reg_read(16'h184, data, 1);
+    reg_read(16'h034, data, 1);
+    reg_read(16'h284, data, 1);
     reg_write(16'h002, 32'd1, 1);
     send(1, {8'h55});
     receive(2);

@@ -106,22 +106,23 @@ Figures below name the commit and the run that gave them. Run records are in run
 | Resource estimates | missed | logic cells 61,866 against 50,600; one tracker 245 cells against 140; DP16KD 160 against 154 (runs/release-2.0, seed 3) |
 | HyperRAM read strobe | clock tree not in the figure | the routed figures of tools/io_paths.py leave out the DCC and global tree delay of the strobe, which nextpnr does not give, and the latency count is assumed; not measured on a board |
 | Trigger not trained | 0.135 ns of margin in the budget | the host must know the board's skew to place TRIGGER_TAP |
-| LVDS lanes cut by the delay range | 0.07 ns on one side in the worst case | the DELAYF range (3.2 ns) is shorter than the bit; training now reports a cut eye (LANE bit 24, STATUS bit 12), which most lanes are, and the margin follows from the eye width in LANE; placing the sampling point of a cut eye away from the seen edge would raise the worst case to about 0.43 ns and is not built |
+| LVDS lanes cut by the delay range | 0.42 ns on one side in the worst case, trained trigger 0.27 ns | the DELAYF range (3.2 ns) is shorter than the bit, so most eyes are cut (LANE bit 24, STATUS bit 12); training places the sampling point of a cut eye toward the middle of the expected eye and reports both margins in LANE_MARGIN (doc/spec, Sampling point); the figures come from a lane model on the budget's figures (doc/interface.rst, LVDS input lanes and Trigger input), not from a simulation of the capture path or a board; the trigger has no margin target |
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
 | Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (runs/release-2.0, seed 1, usb_clk); DELAYF LOADN and MOVE hold taken as 0 ns |
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
-| Training right after a FIFO fault | fails once on the FIFO stream and retries 21 ms later | the training waits 255 cycles for the right-to-left FIFO to start, and after a FIFO fault the right writer writes again only about 328 us later (retrain, round 2, runs/release-2.0); a training that waited for the writer is not built |
+| Training right after a FIFO fault | waits for the right side, up to 655 us | the training lowers the FIFO run level, waits for the right writer to stop and the right clock to be good, then starts the FIFO, with one limit of 32,768 left cycles that covers the right side's restart after a clock loss (about 329 us); the top-level retrain and FIFO fault tests have not been run with it |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
 | Kept training request after a failed training | waits for the retry | a host training request that arrives during a training that then fails starts nothing at once; the retry 21 ms later serves it (doc/interface.rst, Concurrent requests) |
 | Word count check | a runt that the capture registers take and the counter does not, and that the sampling misses, is not caught | counter and capture registers are different flip-flops on one net (doc/spec, Clock monitors, Limits) |
-| FIFO fault between captures | not counted | a right-to-left FIFO fault with no capture in progress sets no drop counter and shows only as SIDE_DOWN on the next trigger and a retraining (full_rate far walk, runs/full-rate) |
-| Failed offset measurement | its setting is still written | a stream whose offset is out of range fails the training but its out-of-range setting reaches the aligner and LANE (training_range) |
+| FIFO fault between captures | counted in FIFO_FAULTS only | every right-to-left FIFO fault increments FIFO_FAULTS (0x030), but a fault with no capture in progress still sets no drop counter, and a trigger during the retraining that follows is dropped with SIDE_DOWN |
+| Failed offset measurement | fails the training, setting kept | a stream whose offset is out of range fails the training, and its aligner setting and LANE bits 14:8 keep their previous values; training_range, which fails a training this way, has not been run with it |
 | Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
-| LANE register crossing | about 1,950 flip-flops | every LANE word has its own two-flop synchronizer; a scanned read would cost about 100 |
+| LANE register crossing | about 3,150 flip-flops | every LANE and LANE_MARGIN word has its own two-flop synchronizer; a scanned read would cost about 100 |
 | Netlist smoke tests | outside CI | make netlist-smoke (bf_core, four-state in Icarus, core_short and core_gain, about an hour and a quarter) and make netlist-top (bf_top, two-state in Verilator, plane waves only, about 40 minutes with synthesis); no timing, no internal probes |
 | Bitstream in CI | packing only | CI runs nextpnr --pack-only; the bitstream comes from the full-size run |
-| Testbench models | edge-free | the DELAYF and IDDRX2F models have no setup and hold window and the front ends no jitter, so an eye edge is seen only as a slipped bit; the capture testbench closes the taps at each lane's edge; the capture testbench's clocks do not drift (timescale rounding) |
+| Testbench models | failing window in the capture sweep only | the IDDRX2F model's failing window with jitter drawn per transition is off unless a test sets it, which only the capture sweep does; elsewhere an eye edge is seen only as a slipped bit, and the capture smoke testbench closes the taps at each lane's edge; the front ends have no jitter, and the capture testbench's clocks do not drift (timescale rounding) |
+| Failing width of the sampling-point rule | one stray passing tap splits it | the rule measures the failing part beside the eye as one run of failing taps, so a tap that passes by chance inside it shortens the measured width and raises the estimated margin on the cut side (61 taps too high in one stream of the capture sweep's first runs, with 8 settle words); the chosen tap stays within the rule's guarantee only while no such tap occurs |
 | ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DELAYG and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document; the DELAYF model steps once on an unknown MOVE before reset |
 | Focusing bar | weak | a 2-bit slip of one side stays within 2 dB; slips are caught only by the sample comparison |
 | Advance gain | an estimate per beam | the factor follows the beam's mean advance over 24 steps from its du, not the advance of each channel; the largest difference near a focus is 1.20 dB, and past the jump the gain raises the profile floor by 1 to 2 dB, which stays below every PSL (runs/focusing-study); y' is clamped to 18 bits, which the study's echoes do not reach (largest 57,872) and core_gain reaches only with nearly every channel at full weight |
