@@ -143,13 +143,17 @@ def peak_sidelobe(profile, angles, left_null, right_null):
 
 def sidelobe_excess(profile_ideal, profile_exact, angles, left_null, right_null):
     """Largest and RMS excess in dB of the bit-exact profile over the ideal
-    one on the sidelobe beams, each profile taken relative to its own peak."""
+    one on the sidelobe beams, each profile taken relative to its own peak.
+    Beams where either profile has no response are left out."""
     angles = np.asarray(angles, dtype=float)
-    ideal = 20 * np.log10(np.asarray(profile_ideal) / np.max(profile_ideal))
-    exact = 20 * np.log10(np.asarray(profile_exact) / np.max(profile_exact))
+    profile_ideal = np.asarray(profile_ideal, dtype=float)
+    profile_exact = np.asarray(profile_exact, dtype=float)
     tolerance = 1e-9
     side = (angles <= left_null + tolerance) | (angles >= right_null - tolerance)
+    side &= (profile_ideal > 0) & (profile_exact > 0)
     if not np.any(side):
         raise ProfileError("sector does not reach beyond the nulls")
-    difference = (exact - ideal)[side]
+    ideal = 20 * np.log10(profile_ideal[side] / np.max(profile_ideal))
+    exact = 20 * np.log10(profile_exact[side] / np.max(profile_exact))
+    difference = exact - ideal
     return float(difference.max()), float(np.sqrt(np.mean(difference ** 2)))

@@ -48,9 +48,10 @@ LINE_OFFSETS = (-1.5, -0.5, 0.5, 1.5)
 # the steepest set ends on the compiler's 45 degree limit
 TRANSMIT_SINES = (0.0, math.sin(math.radians(22.5)),
                   math.sin(geometry.MAX_STEER_RAD) - 1.5 * LINE_SPACING)
-FRONT_CM = (2, 4, 6)
+FRONT_CM = (2, 4, 6, 8, 9.5)
 BEHIND_CM = (1, 2)
-COVERAGE_FRONT_CM = tuple(range(2, 11))
+COVERAGE_FRONT_CM = tuple(range(1, 10)) + (9.5, 10)
+LINE_COVERAGE_FROM_CM = 8
 SOURCE_F_NUMBER = 1.0
 NEAR_FOCUS_M = 0.6e-3
 TARGET_STEP = LINE_SPACING / 5
@@ -202,7 +203,7 @@ class SourceCase:
     plane wave, a source in front of the aperture or one behind it."""
 
     model: str
-    distance_cm: int
+    distance_cm: float
     steering: int
 
     @property
@@ -228,11 +229,11 @@ class SourceCase:
     @property
     def targets(self):
         """(range in metres, line) of every target. The integer depths take
-        the lines in turn. A focal depth is replaced by one target 0.6 mm
-        before and one 0.6 mm after it, on the two outer lines, which pass
-        farthest from the focus. Every two targets lie more than the depth
-        window apart in range, so no profile sees a second target's main
-        lobe."""
+        the lines in turn, and a source in front gets one target 0.6 mm
+        before and one 0.6 mm after its focal depth on the two outer lines,
+        which pass farthest from the focus. An integer focal depth has no
+        target of its own. Every two targets lie more than the depth window
+        apart in range, so no profile sees a second target's main lobe."""
         targets = [(depth_cm * 1e-2, (depth_cm + self.steering) % geometry.BEAMS)
                    for depth_cm in DEPTHS_CM
                    if not (self.model == FRONT and depth_cm == self.distance_cm)]
@@ -245,7 +246,12 @@ class SourceCase:
     def label(self):
         if self.model == PLANE:
             return f"plane, {math.degrees(self.transmit_rad):.1f} deg"
-        return f"{self.model} {self.distance_cm} cm, {math.degrees(self.transmit_rad):.1f} deg"
+        return (f"{self.model} {centimetres(self.distance_cm)} cm, "
+                f"{math.degrees(self.transmit_rad):.1f} deg")
+
+
+def centimetres(value):
+    return f"{value:g}"
 
 
 def source_cases():
@@ -278,10 +284,37 @@ def compile_case(case):
     return geometry.ParameterSet(0, beams)
 
 
-def moved_scatterers(case, shift):
-    """The case's targets, each moved by shift in sin(angle)."""
+def moved_scatterers(case, shift, group=None):
+    """The case's targets, or those of one group, each moved by shift in
+    sin(angle)."""
+    targets = case.targets if group is None else [case.targets[t] for t in group]
     return [echo.Scatterer(range_m, math.asin(math.sin(case.lines[line]) + shift))
-            for range_m, line in case.targets]
+            for range_m, line in targets]
+
+
+def target_groups(case):
+    """Target indices of a case split into groups that share emissions.
+
+    Two targets of one group lie more than the depth window and the pulse's
+    half width apart in arrival on every element at every step of the
+    profile. Below a deep focus a moved target arrives much later than its
+    range suggests, and its echo would otherwise meet another target's echo
+    and its depth window.
+    """
+    arrivals = np.array([[arrival_bits(scatterer, case.source)
+                          for scatterer in moved_scatterers(case, TARGET_STEP * step)]
+                         for step in range(-TARGET_STEPS, TARGET_STEPS + 1)])
+    separation = DEPTH_HALF_WINDOW + echo.PULSE_EXTENT * echo.envelope_sigma() * echo.SAMPLE_RATE
+    groups = []
+    for target in range(len(case.targets)):
+        for group in groups:
+            if all(np.abs(arrivals[:, target] - arrivals[:, other]).min() > separation
+                   for other in group):
+                group.append(target)
+                break
+        else:
+            groups.append([target])
+    return groups
 
 
 def image_range(line_rad, scatterer, source):
@@ -296,6 +329,42 @@ def image_range(line_rad, scatterer, source):
     return float(np.interp(arrival, line, ranges))
 
 
+def arrival_bits(scatterer, source):
+    """Arrival of the scatterer's echo peak at every element, in bits."""
+    x, z = scatterer.position
+    elements = echo.element_positions()
+    return ((das.transmit_distance(x, z, source) + np.hypot(x - elements, z))
+            / echo.SPEED_OF_SOUND * echo.SAMPLE_RATE)
+
+
+def echo_bits(scatterer, source):
+    """First and last bit of the scatterer's echo over the 32 elements,
+    pulse included, as das.echo_signals writes it."""
+    x, z = scatterer.position
+    elements = echo.element_positions()
+    delays = ((das.transmit_distance(x, z, source) + np.hypot(x - elements, z))
+              / echo.SPEED_OF_SOUND)
+    extent = echo.PULSE_EXTENT * echo.envelope_sigma()
+    first = math.floor((float(delays.min()) - extent) * echo.SAMPLE_RATE)
+    last = math.ceil((float(delays.max()) + extent) * echo.SAMPLE_RATE)
+    return first, last
+
+
+def inside_window(scatterer, source):
+    first, last = echo_bits(scatterer, source)
+    return first >= 0 and last < WINDOW_BITS
+
+
+def depth_peak(envelope, ranges, centre, last_range):
+    """window_peak over the image points up to last_range. A depth window
+    wholly past them has no response."""
+    ranges = np.asarray(ranges)
+    formed = ranges <= last_range
+    if not np.any(formed & (np.abs(ranges - centre) <= DEPTH_HALF_WINDOW)):
+        return 0.0, math.nan
+    return measure.window_peak(envelope[formed], ranges[formed], centre, DEPTH_HALF_WINDOW)
+
+
 def compiled_transmit(settings, count):
     """Integer transmit distance of each branch at ranges 0 to count - 1,
     keyed as das.envelope takes it, and the last range before the jump."""
@@ -308,15 +377,17 @@ def compiled_transmit(settings, count):
 
 def run_source(task):
     """Envelope maxima, their ranges and the window centres of every target
-    of one case with its targets moved by one step, and the largest |y|
-    after the advance gain. The columns are ideal, tracker delays, each
-    chain of SOURCE_COMBINATIONS, then the first chain without the advance
-    gain, as it is and with the gain of the held rule ZERO divided out."""
-    case_index, step_index = task
+    of one group of a case with its targets moved by one step, and the
+    largest |y| after the advance gain. The columns are ideal, tracker
+    delays, each chain of SOURCE_COMBINATIONS, then the first chain without
+    the advance gain, as it is and with the gain of the held rule ZERO
+    divided out."""
+    case_index, group_index, step_index = task
     case = _shared["cases"][case_index]
     pset = _shared["source_sets"][case_index]
     transmit = _shared["source_transmit"][case_index]
-    scatterers = moved_scatterers(case, TARGET_STEP * (step_index - TARGET_STEPS))
+    group = _shared["target_groups"][case_index][group_index]
+    scatterers = moved_scatterers(case, TARGET_STEP * (step_index - TARGET_STEPS), group)
     signals = das.echo_signals(scatterers, WINDOW_BITS, case.source, ECHO_LEVEL)
     echo.check_range(signals, modulator.STABLE_LIMIT / modulator.FULL_SCALE)
     bits = modulator.modulate_signal(signals)
@@ -334,12 +405,23 @@ def run_source(task):
     maxima = np.zeros((len(scatterers), columns))
     peaks = np.zeros((len(scatterers), columns))
     centres = np.zeros(len(scatterers))
-    for target, ((_, line), scatterer) in enumerate(zip(case.targets, scatterers)):
+    ranges = bit_exact_ranges(SOURCE_COMBINATIONS[0][1])
+    last_range = ranges[-1]
+    for target, scatterer in enumerate(scatterers):
+        line = case.targets[group[target]][1]
         line_rad = case.lines[line]
         centre = image_range(line_rad, scatterer, case.source)
         centres[target] = centre
+
+        # a moved target imaged past the last output sample gives no response in either chain
+        if centre - DEPTH_HALF_WINDOW > last_range:
+            peaks[target] = math.nan
+            continue
+
         half = DEPTH_HALF_WINDOW + SEGMENT_MARGIN
-        segment = np.arange(max(0, math.floor(centre) - half), math.ceil(centre) + half + 1)
+        segment = np.arange(max(0, math.floor(centre) - half),
+                            min(math.ceil(centre) + half, math.floor(last_range) + SEGMENT_MARGIN)
+                            + 1)
         units, jump_rho = transmit[line]
         jump_range = das.closest_range(line_rad, case.source) if jump_rho is not None else None
 
@@ -354,19 +436,17 @@ def run_source(task):
 
         for column, (line_of_branch, switch) in enumerate(((ideal, jump_range),
                                                            (rounded, jump_rho))):
-            maxima[target, column], peaks[target, column] = measure.window_peak(
-                das.envelope(line_of_branch, segment, switch), segment, centre,
-                DEPTH_HALF_WINDOW)
+            maxima[target, column], peaks[target, column] = depth_peak(
+                das.envelope(line_of_branch, segment, switch), segment, centre, last_range)
         for column, chain in enumerate(list(SOURCE_COMBINATIONS) + ["ungained"], start=2):
             order = SOURCE_COMBINATIONS[0][1] if chain == "ungained" else chain[1]
-            maxima[target, column], peaks[target, column] = measure.window_peak(
-                envelopes[chain][line], bit_exact_ranges(order), centre, DEPTH_HALF_WINDOW)
+            maxima[target, column], peaks[target, column] = depth_peak(
+                envelopes[chain][line], bit_exact_ranges(order), centre, last_range)
 
         # the chain without the advance gain, with the gain of the held rule ZERO divided out
-        ranges = bit_exact_ranges(SOURCE_COMBINATIONS[0][1])
         plain = envelopes["ungained"][line]
-        maxima[target, -1], peaks[target, -1] = measure.window_peak(
-            plain / zero_gain(advance[line], ranges), ranges, centre, DEPTH_HALF_WINDOW)
+        maxima[target, -1], peaks[target, -1] = depth_peak(
+            plain / zero_gain(advance[line], ranges), ranges, centre, last_range)
     return task, maxima, peaks, centres, max(levels, default=0)
 
 
@@ -426,13 +506,21 @@ def first_past_window(reach):
 def figures(profile_ideal, profile_exact, angles_deg, bounds, profile_rounded=None):
     """One row's measured values. A profile that cannot be judged is a miss."""
     angles_rad = np.radians(angles_deg)
-    ideal = measure.peak_sidelobe(profile_ideal, angles_rad, *bounds)
+    try:
+        ideal = measure.peak_sidelobe(profile_ideal, angles_rad, *bounds)
+    except measure.ProfileError as error:
+        return {"difference_db": "", "result": f"miss (ideal profile: {error})"}
     row = {"ideal_psl_db": f"{ideal.psl_db:.2f}",
            "ideal_sidelobe_deg": f"{angles_deg[ideal.sidelobe_index]:.2f}"}
     if profile_rounded is not None:
-        rounded = measure.peak_sidelobe(profile_rounded, angles_rad, *bounds)
-        excess, _ = measure.sidelobe_excess(profile_ideal, profile_rounded, angles_rad, *bounds)
-        row.update(rounded_psl_db=f"{rounded.psl_db:.2f}", rounded_excess_db=f"{excess:+.2f}")
+        try:
+            rounded = measure.peak_sidelobe(profile_rounded, angles_rad, *bounds)
+            excess, _ = measure.sidelobe_excess(profile_ideal, profile_rounded, angles_rad,
+                                                *bounds)
+            row.update(rounded_psl_db=f"{rounded.psl_db:.2f}",
+                       rounded_excess_db=f"{excess:+.2f}")
+        except measure.ProfileError:
+            row.update(rounded_psl_db="", rounded_excess_db="")
     try:
         exact = measure.peak_sidelobe(profile_exact, angles_rad, *bounds)
         excess, rms = measure.sidelobe_excess(profile_ideal, profile_exact, angles_rad, *bounds)
@@ -564,8 +652,10 @@ def source_plot(path, rows, profiles, offsets, label):
                 (profiles[SOURCE_COMBINATIONS[0]][key], "tab:red", 0.9, "--", label),
                 (profiles["ungained"][key], "tab:green", 0.8, ":",
                  "bit-exact without the advance gain")):
-            axis.plot(offsets[key], 20 * np.log10(values / values.max()), color=colour,
-                      linewidth=width, linestyle=style, label=name)
+            with np.errstate(divide="ignore"):
+                level = 20 * np.log10(values / values.max())
+            axis.plot(offsets[key], level, color=colour, linewidth=width, linestyle=style,
+                      label=name)
         axis.set_title(f"{row['model']} {row['source_cm']} cm, {row['transmit_deg']} deg, "
                        f"{row['target_cm']} cm on line {row['line']}", fontsize=8)
         axis.set_ylim(-40, 2)
@@ -586,12 +676,17 @@ def worst_row(rows, column):
     return max(judged, key=lambda r: abs(float(r[column])), default=None)
 
 
+def judged(row):
+    return not row["result"].startswith("not judged")
+
+
 def within_bar(row, column):
     return bool(row.get(column)) and abs(float(row[column])) <= BAR_DB
 
 
 def near_focus(row):
-    return row["model"] == FRONT and abs(float(row["target_cm"]) - row["source_cm"]) < 0.1
+    return (row["model"] == FRONT
+            and abs(float(row["target_cm"]) - float(row["source_cm"])) < 0.1)
 
 
 def source_place(row):
@@ -600,10 +695,10 @@ def source_place(row):
 
 
 def source_table(rows):
-    lines = ["| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At "
+    lines = ["| Source | Transmit (deg) | Targets | Judged | Pass | Largest difference (dB) | At "
              "| Pass without gain | Without gain (dB) | REPEAT (dB) | Gain removed (dB) "
              "| Peak shift (L) | Least advance | Least window margin (bits) |",
-             "|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|---:|---:|"]
+             "|---|---:|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|---:|---:|"]
     cases = []
     for row in rows:
         if (row["model"], row["source_cm"], row["transmit_deg"]) not in cases:
@@ -622,6 +717,7 @@ def source_table(rows):
         margins = [int(r["window_margin_bits"]) for r in selected if r["window_margin_bits"] != ""]
         where = f"{worst['target_cm']} cm, line {worst['line']}" if worst else ""
         lines.append(f"| {model} {distance} cm | {transmit} | {len(selected)} "
+                     f"| {sum(judged(r) for r in selected)} "
                      f"| {sum(r['result'] == 'pass' for r in selected)} "
                      f"| {worst['difference_db'] if worst else ''} | {where} "
                      f"| {sum(within_bar(r, 'ungained_difference_db') for r in selected)} "
@@ -636,12 +732,13 @@ def source_table(rows):
 def group_table(groups):
     """Pass count and largest difference of each group of source targets,
     with and without the advance gain and with the held rule REPEAT."""
-    lines = ["| Targets | Count | Pass | Largest difference (dB) | At | Pass without gain "
-             "| Without gain (dB) | Pass with REPEAT | REPEAT (dB) |",
-             "|---|---:|---:|---:|---|---:|---:|---:|---:|"]
+    lines = ["| Targets | Count | Judged | Pass | Largest difference (dB) | At "
+             "| Pass without gain | Without gain (dB) | Pass with REPEAT | REPEAT (dB) |",
+             "|---|---:|---:|---:|---:|---|---:|---:|---:|---:|"]
     for label, selected in groups:
         worst = worst_row(selected, "difference_db")
-        cells = [label, str(len(selected)), str(sum(r["result"] == "pass" for r in selected)),
+        cells = [label, str(len(selected)), str(sum(judged(r) for r in selected)),
+                 str(sum(r["result"] == "pass" for r in selected)),
                  worst["difference_db"] if worst else "", source_place(worst) if worst else ""]
         for column in ("ungained_difference_db", "repeat_difference_db"):
             worst = worst_row(selected, column)
@@ -663,6 +760,24 @@ def near_focus_table(rows):
                          "| {ungained_difference_db} | {repeat_difference_db} "
                          "| {gain_removed_difference_db} | {result} |".format(
                              **{"jump_offset": "", **row}))
+    return "\n".join(lines)
+
+
+def line_coverage_table(rows, from_cm):
+    lines = ["| Transmit | Transmit (deg) | Line 0 | Line 1 | Line 2 | Line 3 |",
+             "|---|---:|---|---|---|---|"]
+    for row in rows:
+        if row["model"] != FRONT or float(row["source_cm"]) < from_cm or row["refused"]:
+            continue
+        cells = []
+        for line in range(geometry.BEAMS):
+            covered = row[f"line{line}_past_rho"]
+            if covered == "none":
+                cells.append("whole window")
+                continue
+            below = (covered * das.UNIT - float(row["source_cm"]) * 1e-2) * 1e3
+            cells.append(f"{covered * das.UNIT * 100:.2f} ({below:+.2f})")
+        lines.append(f"| {row['label']} | {row['transmit_deg']} | " + " | ".join(cells) + " |")
     return "\n".join(lines)
 
 
@@ -734,7 +849,13 @@ def main(argv=None):
         _shared["source_transmit"].append(
             None if pset is None else
             [compiled_transmit(beam, WINDOW_BITS + 2 * SEGMENT_MARGIN) for beam in pset.beams])
-    source_tasks = [(c, step) for c in range(len(cases)) if c not in refused
+    _shared["target_groups"] = [target_groups(case) for case in cases]
+    for case, groups in zip(cases, _shared["target_groups"]):
+        for group in groups[1:]:
+            ranges = ", ".join(f"{case.targets[t][0] * 100:.2f}" for t in group)
+            print(f"{case.label()}: targets at {ranges} cm in emissions of their own")
+    source_tasks = [(c, g, step) for c in range(len(cases)) if c not in refused
+                    for g in range(len(_shared["target_groups"][c]))
                     for step in range(2 * TARGET_STEPS + 1)]
 
     # workers inherit the echoes and sets through fork
@@ -784,6 +905,11 @@ def main(argv=None):
                 row.update(figures(profiles_ideal[(f, s)][:, target],
                                    profiles_exact[(held, order)][(f, s)][:, target],
                                    angles[s], bounds, profiles_rounded[(f, s)][:, target]))
+                first, last = echo_bits(echo.Scatterer(depth_cm * 1e-2, math.radians(steering)),
+                                        None)
+                if first < 0 or last >= WINDOW_BITS:
+                    row["result"] = (f"not judged (echo at bits {first} to {last}, "
+                                     "outside the window)")
                 rows.append(row)
 
     # window coverage per transmit
@@ -792,11 +918,14 @@ def main(argv=None):
     for case, reach, advance, refusal in coverage_results:
         reaches[case], advances[case] = reach, advance
         row = {"label": case.label().rsplit(",", 1)[0], "model": case.model,
-               "source_cm": case.distance_cm,
+               "source_cm": centimetres(case.distance_cm),
                "transmit_deg": f"{math.degrees(case.transmit_rad):.1f}",
                "first_past_rho": "", "first_past_cm": "", "below_focus_mm": "",
                "refused": refusal}
         if reach is not None:
+            for line in range(geometry.BEAMS):
+                covered = first_past_window(reach[line:line + 1])
+                row[f"line{line}_past_rho"] = "none" if covered is None else covered
             first = first_past_window(reach)
             if first is None:
                 row["first_past_rho"] = "none"
@@ -813,14 +942,14 @@ def main(argv=None):
     kinds = ["ideal", "rounded"] + list(SOURCE_COMBINATIONS) + ["ungained", "gain_removed"]
     profiles = {kind: {} for kind in kinds}
     peak_ranges, centres = {}, {}
-    for (c, step), maxima, peaks, window_centres, _ in source_results:
-        for target in range(maxima.shape[0]):
+    for (c, g, step), maxima, peaks, window_centres, _ in source_results:
+        for index, target in enumerate(_shared["target_groups"][c][g]):
             for column, kind in enumerate(kinds):
                 profiles[kind].setdefault((c, target), np.zeros(steps))[step] = \
-                    maxima[target, column]
-            centres.setdefault((c, target), np.zeros(steps))[step] = window_centres[target]
+                    maxima[index, column]
+            centres.setdefault((c, target), np.zeros(steps))[step] = window_centres[index]
             if step == TARGET_STEPS:
-                peak_ranges[(c, target)] = peaks[target]
+                peak_ranges[(c, target)] = peaks[index]
 
     source_rows = []
     offsets = {}
@@ -828,7 +957,7 @@ def main(argv=None):
     for c, case in enumerate(cases):
         for target, (range_m, line) in enumerate(case.targets):
             line_rad = case.lines[line]
-            row = {"model": case.model, "source_cm": case.distance_cm,
+            row = {"model": case.model, "source_cm": centimetres(case.distance_cm),
                    "transmit_deg": f"{math.degrees(case.transmit_rad):.1f}", "line": line,
                    "line_deg": f"{math.degrees(line_rad):.2f}",
                    "target_cm": f"{range_m * 100:.2f}"}
@@ -838,8 +967,26 @@ def main(argv=None):
                            gain_removed_difference_db="", window_margin_bits="")
                 source_rows.append(row)
                 continue
+
             key = (c, target)
             offsets[key] = np.degrees(np.arcsin(np.sin(line_rad) + shifts) - line_rad)
+
+            # judged only if the echo in the target's own position lies inside the window
+            first, last = echo_bits(echo.Scatterer(range_m, line_rad), case.source)
+            row["echo_last_bit"] = last
+            row["positions_past_window"] = sum(
+                not inside_window(scatterer, case.source)
+                for scatterer in (echo.Scatterer(range_m, math.asin(math.sin(line_rad) + shift))
+                                  for shift in shifts))
+            if first < 0 or last >= WINDOW_BITS:
+                where = (f"starts at bit {first}, before the window" if first < 0 else
+                         f"ends at bit {last}, past the last bit of the window, {WINDOW_BITS - 1}")
+                row.update(result=f"not judged (echo {where})",
+                           difference_db="", ungained_difference_db="", repeat_difference_db="",
+                           gain_removed_difference_db="", window_margin_bits="")
+                source_rows.append(row)
+                continue
+
             bounds = measure.target_main_lobe(elements, range_m / das.UNIT, line_rad,
                                               SOURCE_F_NUMBER)
             bounds = (bounds[0] - line_rad, bounds[1] - line_rad)
@@ -848,11 +995,16 @@ def main(argv=None):
             row.update(figures(profiles["ideal"][key], profiles[chosen_source][key],
                                offsets[key], bounds, profiles["rounded"][key]))
             row["peak_shift"] = f"{peak_ranges[key][2] - peak_ranges[key][0]:+.0f}"
-            ideal = measure.peak_sidelobe(profiles["ideal"][key], np.radians(offsets[key]),
-                                          *bounds)
+            try:
+                ideal = measure.peak_sidelobe(profiles["ideal"][key], np.radians(offsets[key]),
+                                              *bounds)
+            except measure.ProfileError:
+                ideal = None
             for kind, name in ((SOURCE_COMBINATIONS[1], "repeat"), ("ungained", "ungained"),
                                ("gain_removed", "gain_removed")):
                 try:
+                    if ideal is None:
+                        raise measure.ProfileError("no ideal PSL")
                     other = measure.peak_sidelobe(profiles[kind][key], np.radians(offsets[key]),
                                                   *bounds)
                     row[f"{name}_psl_db"] = f"{other.psl_db:.2f}"
@@ -871,7 +1023,8 @@ def main(argv=None):
             # held rule ZERO weights each image point by its pointer advance
             advance = advances[case][line]
             row["advance"] = f"{mean_advance(advance, range_m / das.UNIT):.2f}"
-            along = [mean_advance(advance, window) for window in centres[key]]
+            along = [mean_advance(advance, window) for window in centres[key]
+                     if window < advance.size]
             row["advance_profile"] = f"{min(along):.2f} to {max(along):.2f}"
             jump_rho = _shared["source_transmit"][c][line][1]
             if jump_rho is not None and abs(jump_rho - range_m / das.UNIT) <= DEPTH_HALF_WINDOW:
@@ -895,7 +1048,7 @@ def main(argv=None):
               "ungained_psl_db", "ungained_difference_db", "repeat_psl_db",
               "repeat_difference_db", "gain_removed_psl_db", "gain_removed_difference_db",
               "peak_shift", "advance", "advance_profile", "jump_offset", "window_margin_bits",
-              "result"]
+              "echo_last_bit", "positions_past_window", "result"]
     with open(arguments.output / "sources.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=fields, extrasaction="ignore")
         writer.writeheader()
@@ -903,7 +1056,9 @@ def main(argv=None):
     with open(arguments.output / "coverage.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=["model", "source_cm", "transmit_deg",
                                                     "first_past_rho", "first_past_cm",
-                                                    "below_focus_mm", "refused"],
+                                                    "below_focus_mm", "line0_past_rho",
+                                                    "line1_past_rho", "line2_past_rho",
+                                                    "line3_past_rho", "refused"],
                                 extrasaction="ignore")
         writer.writeheader()
         writer.writerows(coverage_rows)
@@ -969,23 +1124,39 @@ def main(argv=None):
     print("first range at which a line reads past the window")
     print(coverage_table(coverage_rows))
     print()
+    print("covered depth of each line below a deep focus, cm (mm below the focus)")
+    print(line_coverage_table(coverage_rows, LINE_COVERAGE_FROM_CM))
+    print()
 
-    failed = [r for r in rows if (r["held_rule"], r["cic_order"]) == chosen
-              and r["result"] != "pass"]
+    chosen_rows = [r for r in rows if (r["held_rule"], r["cic_order"]) == chosen]
+    failed = [r for r in chosen_rows if r["result"] != "pass" and judged(r)]
     for row in failed:
         print(f"MISS F {row['f_number']:g} {row['steering_deg']:g} deg "
               f"{row['depth_cm']} cm: {row['result']}")
-    failed_sources = [r for r in source_rows if r["result"] != "pass"]
+    failed_sources = [r for r in source_rows if r["result"] != "pass" and judged(r)]
     for row in failed_sources:
         print(f"MISS {row['model']} {row['source_cm']} cm {row['transmit_deg']} deg, "
               f"{row['target_cm']} cm on line {row['line']}: {row['difference_db']} dB, "
               f"{row['result']}")
+    refused_coverage = [r for r in coverage_rows if r["refused"] and r["model"] == FRONT]
+    for row in refused_coverage:
+        print(f"MISS coverage {row['label']}, {row['transmit_deg']} deg: refused, "
+              f"{row['refused']}")
+    left_out = [r for r in chosen_rows + source_rows if not judged(r)]
+    for row in left_out:
+        place = (f"{row['model']} {row['source_cm']} cm {row['transmit_deg']} deg, "
+                 f"{row['target_cm']} cm on line {row['line']}" if "model" in row else
+                 f"F {row['f_number']:g} {row['steering_deg']:g} deg {row['depth_cm']} cm")
+        print(f"NOT JUDGED {place}: {row['result']}")
     print(f"run time {time.time() - started:.0f} s on {arguments.jobs} processes")
-    print(("FAIL" if failed or failed_sources else "PASS")
+    problems = failed or failed_sources or refused_coverage
+    print(("FAIL" if problems else "PASS")
           + f": {chosen[0]} held bits, CIC{chosen[1]}, {len(failed)} of "
-          f"{len(rows) // len(combinations)} plane-wave targets and {len(failed_sources)} of "
-          f"{len(source_rows)} source targets outside {BAR_DB:g} dB{gain_note}")
-    return 1 if failed or failed_sources else 0
+          f"{sum(judged(r) for r in chosen_rows)} plane-wave targets and "
+          f"{len(failed_sources)} of {sum(judged(r) for r in source_rows)} judged source targets "
+          f"outside {BAR_DB:g} dB, {len(left_out)} not judged, "
+          f"{len(refused_coverage)} refused coverage sets{gain_note}")
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":

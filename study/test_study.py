@@ -123,6 +123,20 @@ class SourceCaseTest(unittest.TestCase):
                         if abs(r - case.distance_cm * 1e-2) <= 1e-3]
                 self.assertEqual(sorted(near), [0, 3], case.label())
 
+    def test_fractional_focus(self):
+        case = run_study.SourceCase(run_study.FRONT, 9.5, 1)
+        self.assertEqual(case.label(), "front 9.5 cm, 22.5 deg")
+        self.assertEqual(run_study.centimetres(case.distance_cm), "9.5")
+        self.assertEqual(run_study.centimetres(2), "2")
+        ranges = sorted(round(r * 100, 2) for r, _ in case.targets)
+        self.assertEqual(ranges, [1, 2, 3, 4, 5, 6, 7, 8, 9, 9.44, 9.56, 10])
+        near = {round(r * 100, 2): line for r, line in case.targets
+                if abs(r - 0.095) <= 1e-3}
+        self.assertEqual(near, {9.44: 3, 9.56: 0})
+        row = {"model": run_study.FRONT, "source_cm": "9.5", "target_cm": "9.56"}
+        self.assertTrue(run_study.near_focus(row))
+        self.assertFalse(run_study.near_focus(dict(row, target_cm="10.00")))
+
     def test_first_past_window(self):
         reach = np.zeros((geometry.BEAMS, run_study.WINDOW_BITS), dtype=np.int32)
         reach[:] = np.arange(run_study.WINDOW_BITS) + 100
@@ -436,11 +450,161 @@ class CoverageTest(unittest.TestCase):
         self.assertAlmostEqual(gain[3], 0.75, delta=0.02)
 
     def test_refused_set_is_reported(self):
-        # a focus at 10 cm compiles at every steering since A = 1,536, so the refused set lies at 20 cm
+        # every set up to 10 cm compiles at A = 1,536, so the refused set lies at 20 cm
         case = run_study.SourceCase(run_study.FRONT, 20, 2)
         _, reach, advance, refusal = run_study.run_coverage(case)
         self.assertIsNone(reach)
         self.assertIn("w_j", refusal)
+
+    def test_front_sets_compile_from_1_to_10_cm(self):
+        for case in run_study.coverage_cases():
+            run_study.compile_case(case)
+        self.assertIn(9.5, run_study.COVERAGE_FRONT_CM)
+        self.assertEqual(min(run_study.COVERAGE_FRONT_CM), 1)
+        self.assertEqual(max(run_study.COVERAGE_FRONT_CM), 10)
+
+        # steering between the study's transmit lines, at the deepest foci
+        probe = geometry.Probe()
+        for transmit_deg in (30.0, 35.0):
+            sine = math.sin(math.radians(transmit_deg))
+            for distance_cm in (8, 9.5, 10):
+                source = (distance_cm * 1e-2 * sine,
+                          distance_cm * 1e-2 * math.cos(math.radians(transmit_deg)))
+                for offset in run_study.LINE_OFFSETS:
+                    line = math.asin(sine + offset * run_study.LINE_SPACING)
+                    geometry.compile_beam(probe, geometry.Beam(line, run_study.SOURCE_F_NUMBER,
+                                                               source_m=source))
+
+    def test_covered_depth_of_each_line(self):
+        reach = np.zeros((geometry.BEAMS, run_study.WINDOW_BITS), dtype=np.int32)
+        reach[:] = np.arange(run_study.WINDOW_BITS)
+        reach[0, 25800:] += 1000
+        reach[3, 26000:] += 1000
+        covered = [run_study.first_past_window(reach[line:line + 1])
+                   for line in range(geometry.BEAMS)]
+        self.assertEqual(covered, [25800, None, None, 26000])
+        row = {"model": run_study.FRONT, "source_cm": "10", "label": "front 10 cm",
+               "transmit_deg": "0.0", "refused": "", "line0_past_rho": 25800,
+               "line1_past_rho": "none", "line2_past_rho": "none", "line3_past_rho": 26000}
+        table = run_study.line_coverage_table([row, dict(row, source_cm="6")], 8)
+        self.assertEqual(len(table.splitlines()), 3)
+        self.assertIn("| 9.93 (-0.67) | whole window | whole window | 10.01 (+0.10) |", table)
+
+
+class WindowRuleTest(unittest.TestCase):
+    """Which targets are judged: the echo in the target's own position,
+    pulse included, on every element, inside bits 0 to 26,623."""
+
+    def test_echo_bits_are_those_written(self):
+        samples = run_study.WINDOW_BITS + 600
+        for case, range_m, line in ((run_study.SourceCase(run_study.FRONT, 10, 0), 0.1006, 3),
+                                    (run_study.SourceCase(run_study.FRONT, 4, 2), 0.0394, 0),
+                                    (run_study.SourceCase(run_study.PLANE, 0, 2), 0.1, 3)):
+            scatterer = echo.Scatterer(range_m, case.lines[line])
+            signals = das.echo_signals([scatterer], samples, case.source, level=0.4)
+            written = np.flatnonzero(np.any(signals != 0, axis=0))
+            self.assertEqual(run_study.echo_bits(scatterer, case.source),
+                             (written[0], written[-1]), case.label())
+
+    def test_review_case_past_the_window(self):
+        # 0.6 mm beyond a 10 cm focus on the 3.58 degree line
+        case = run_study.SourceCase(run_study.FRONT, 10, 0)
+        beyond = echo.Scatterer(0.1006, case.lines[3])
+        arrival = run_study.arrival_bits(beyond, case.source)
+        self.assertEqual((round(arrival.min()), round(arrival.max())), (26854, 26893))
+        self.assertFalse(run_study.inside_window(beyond, case.source))
+        before = echo.Scatterer(0.0994, case.lines[0])
+        self.assertTrue(run_study.inside_window(before, case.source))
+
+    def test_pulse_and_every_element_count(self):
+        # every peak of this echo lies inside the window, so does the pulse
+        # around the arrival at the array centre, but not around the last peak
+        case = run_study.SourceCase(run_study.FRONT, 9.5, 1)
+        target = echo.Scatterer(0.1, case.lines[3])
+        arrival = run_study.arrival_bits(target, case.source)
+        extent = echo.PULSE_EXTENT * echo.envelope_sigma() * echo.SAMPLE_RATE
+        self.assertLess(arrival.max(), run_study.WINDOW_BITS)
+        self.assertLess(arrival[15:17].mean() + extent, run_study.WINDOW_BITS)
+        first, last = run_study.echo_bits(target, case.source)
+        self.assertEqual(last, 26656)
+        self.assertFalse(run_study.inside_window(target, case.source))
+
+    def test_echo_before_the_window(self):
+        target = echo.Scatterer(0.0002)
+        self.assertLess(run_study.echo_bits(target, None)[0], 0)
+        self.assertFalse(run_study.inside_window(target, None))
+
+    def test_targets_left_out(self):
+        left_out = []
+        for case in run_study.source_cases():
+            for range_m, line in case.targets:
+                if not run_study.inside_window(echo.Scatterer(range_m, case.lines[line]),
+                                               case.source):
+                    left_out.append((case.label(), round(range_m * 100, 2), line))
+        self.assertEqual(left_out, [("front 9.5 cm, 22.5 deg", 10, 3),
+                                    ("front 9.5 cm, 40.1 deg", 10, 0)])
+        for steering in run_study.STEERING_DEG:
+            for depth_cm in run_study.DEPTHS_CM:
+                self.assertTrue(run_study.inside_window(
+                    echo.Scatterer(depth_cm * 1e-2, math.radians(steering)), None))
+
+
+class TargetGroupTest(unittest.TestCase):
+
+    def test_one_group_away_from_a_deep_focus(self):
+        for case in run_study.source_cases():
+            if case.distance_cm != 9.5:
+                self.assertEqual(run_study.target_groups(case), [list(range(len(case.targets)))],
+                                 case.label())
+
+    def test_groups_keep_echoes_apart(self):
+        case = run_study.SourceCase(run_study.FRONT, 9.5, 0)
+        groups = run_study.target_groups(case)
+        self.assertEqual([[round(case.targets[t][0] * 100, 2) for t in group]
+                          for group in groups[1:]], [[9.44, 9.56]])
+        self.assertEqual(sorted(sum(groups, [])), list(range(len(case.targets))))
+        limit = modulator.STABLE_LIMIT / modulator.FULL_SCALE
+        shift = -8 * run_study.TARGET_STEP
+        for group in groups:
+            signals = das.echo_signals(run_study.moved_scatterers(case, shift, group),
+                                       run_study.WINDOW_BITS, case.source,
+                                       run_study.ECHO_LEVEL)
+            echo.check_range(signals, limit)
+
+        # with all targets in one emission the 10 cm and 9.44 cm echoes meet
+        signals = das.echo_signals(run_study.moved_scatterers(case, shift),
+                                   run_study.WINDOW_BITS, case.source, run_study.ECHO_LEVEL)
+        with self.assertRaises(ValueError):
+            echo.check_range(signals, limit)
+
+
+class DepthWindowTest(unittest.TestCase):
+
+    def test_depth_window_past_the_line(self):
+        ranges = np.arange(1000.0)
+        envelope = np.sin(ranges / 100.0) + 2
+        inside = run_study.depth_peak(envelope, ranges, 500.0, 999.0)
+        self.assertEqual(inside, measure.window_peak(envelope, ranges, 500.0,
+                                                     run_study.DEPTH_HALF_WINDOW))
+        clipped = run_study.depth_peak(envelope, ranges, 900.0, 950.0)
+        self.assertLessEqual(clipped[1], 950.0)
+        value, peak = run_study.depth_peak(envelope, ranges, 1300.0, 999.0)
+        self.assertEqual(value, 0.0)
+        self.assertTrue(math.isnan(peak))
+
+    def test_excess_leaves_out_beams_without_response(self):
+        angles = np.radians(np.arange(-15, 15.01, 0.25))
+        bounds = (math.radians(-3.6), math.radians(3.6))
+        ideal = np.abs(np.sinc(16 * np.sin(angles))) + 1e-3
+        exact = ideal * (1 + 0.2 * np.cos(3 * angles))
+        expected = measure.sidelobe_excess(ideal[:-10], exact[:-10], angles[:-10], *bounds)
+        cut_ideal, cut_exact = ideal.copy(), exact.copy()
+        cut_ideal[-10:] = 0.0
+        cut_exact[-10:] = 0.0
+        self.assertEqual(measure.sidelobe_excess(cut_ideal, cut_exact, angles, *bounds),
+                         expected)
+        self.assertEqual(measure.peak_sidelobe(cut_exact, angles, *bounds).psl_db,
+                         measure.peak_sidelobe(exact[:-10], angles[:-10], *bounds).psl_db)
 
 
 if __name__ == "__main__":

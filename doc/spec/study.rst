@@ -1,4 +1,4 @@
-The focusing study compares the lateral peak sidelobe level (PSL) of the bit-exact model with that of an ideal floating-point delay-and-sum (DAS) of the same echoes. Every point target from 1 to 10 cm must have a bit-exact PSL within 2 dB of the ideal PSL, with the plane transmit model (a diverging wave from the array centre) and with a virtual transmit source in front of or behind the aperture. The study also fixes the held-bit rule and the decimator order. It runs on the model alone with ``make study`` (study/run_study.py), and its record is kept in runs/focusing-study/.
+The focusing study compares the lateral peak sidelobe level (PSL) of the bit-exact model with that of an ideal floating-point delay-and-sum (DAS) of the same echoes. Every point target from 1 to 10 cm must have a bit-exact PSL within 2 dB of the ideal PSL, with the plane transmit model (a diverging wave from the array centre) and with a virtual transmit source in front of or behind the aperture. A target is judged only if its echo lies inside the window (see `Judged targets`_). The study also fixes the held-bit rule and the decimator order. It runs on the model alone with ``make study`` (study/run_study.py), and its record is kept in runs/focusing-study/.
 
 Echoes and beams
 ~~~~~~~~~~~~~~~~
@@ -70,59 +70,106 @@ The transmit wave of the study has no aperture, because every echo leaves one po
 ==================  =====================================================================
 Quantity            Value
 ==================  =====================================================================
-sources in front    2, 4 and 6 cm from the array centre on the transmit line
+sources in front    2, 4, 6, 8 and 9.5 cm from the array centre on the transmit line
 sources behind      1 and 2 cm behind the array centre on the transmit line
 transmit lines      0, 22.5 and 40.1 degrees (the outer line of the last at the 45 degree limit)
 receive lines       1.5 and 0.5 spacings either side of the transmit line, f-number 1
-targets             1 to 10 cm on the lines in turn, with each focal depth replaced by targets
-                    0.6 mm before and 0.6 mm after it on the two outer lines
+targets             1 to 10 cm on the lines in turn, and 0.6 mm before and 0.6 mm after each
+                    focal depth on the two outer lines (an integer focal depth has no target
+                    of its own)
 profile             25 target positions per case, 1/120 apart in sin(angle)
-emissions           375 (15 cases)
+emissions           600 (21 cases, three of them in two groups of targets)
 ==================  =====================================================================
 
-The compiler refuses a line steered beyond 45 degrees or one that passes too far from the focus of a source in front (lag after the jump, w_j beyond 12 bits). The lines of a case therefore stay fixed and the targets move. Every emission of a case carries all its targets moved by the same step in sin(angle), and the profile of a target holds the envelope maximum on its own line at each step. The main lobe is bounded by the first nulls of the 5 MHz response of the fixed line to a point moved at constant range. Every two targets of a case lie more than the depth window apart in range, so no profile contains the main lobe of another target.
+The compiler refuses a line steered beyond 45 degrees or one that passes too far from the focus of a source in front (lag after the jump, w_j beyond 12 bits). The lines of a case therefore stay fixed and the targets move. Every emission of a case carries its targets moved by the same step in sin(angle), and the profile of a target holds the envelope maximum on its own line at each step. The main lobe is bounded by the first nulls of the 5 MHz response of the fixed line to a point moved at constant range. Every two targets of a case lie more than the depth window apart in range, so no profile contains the main lobe of another target.
+
+Below a deep focus a moved target arrives much later than its range suggests, because its transmit distance grows with its distance from the focus. Two targets therefore share emissions only if their echo peaks arrive more than 365 bits apart on every element at every step of the profile, which is the depth window (260 L) plus the pulse's half width (105 bits). Each target joins the first group of its case that it keeps this distance from, and every group gets its own 25 emissions. Only the three 9.5 cm cases are split, with the two targets near the focus in a group of their own. With all targets in one emission, the echoes of the 9.44 and 10 cm targets of the 0 degree case would meet on one element and leave the modulator's stable range.
 
 Near a focus the transmit distance changes across the beam, so a moved target is imaged at another range. The depth window (plus or minus 260 L) is therefore centred at the range where the line's round trip u + rho equals the target's u(P) + \|P\|, or at the jump when that time falls inside it. The ideal line of a source in front steps at the jump, and an analytic signal taken across the step peaks there (up to 20.6 in this study, against 14.4 for all 32 echoes in phase). Each branch of the line therefore gets the envelope of its own line continued across the jump, in the ideal DAS and in the DAS with tracker delays. The bit-exact line passes the decimator and the compensation filter and is taken as it is.
 
 The PSL cannot see an error of the transmit term, because u is common to the 32 channels of a line and only moves the image in range. The study therefore also records the range of the bit-exact peak less that of the ideal peak for each target in its own position, of which the modulator delay accounts for 2 L. A line compiled as a plane wave puts a target 0.2 mm past a 1 cm focus about 60 L too deep, and study/test_study.py keeps that case.
 
+Judged targets
+~~~~~~~~~~~~~~
+
+The window holds 26,624 bits per channel, and an echo that ends after it cannot be imaged by either chain. A target is judged only if its echo in its own position lies inside the window on every element, pulse included. The echo peak reaches element e at bit (u(P) + \|P - e\|) / c x 200 MHz, with u the transmit distance of the case. model.echo cuts the pulse at 7 standard deviations of its Gaussian envelope (74.96 ns), which is 104.94 bits either side of the peak. The echo therefore occupies bits floor(t_first - 104.94) to ceil(t_last + 104.94), where t_first and t_last are the earliest and the latest peak over the 32 elements. A target is judged when these bits lie within 0 and 26,623. The rule uses the geometry alone, before any chain runs, and study/test_study.py checks it against the samples that model.echo writes. Every target that is not judged is listed in the record with the bit at which its echo ends.
+
+Two targets are not judged, both 10 cm targets on an outer line of a 9.5 cm focus:
+
+==================  ==========  ====  ==============  ===========================
+Source              Transmit    Line  Target (cm)     Last bit of the echo
+==================  ==========  ====  ==============  ===========================
+front 9.5 cm        22.5 deg    3     10.00           26,656
+front 9.5 cm        40.1 deg    0     10.00           26,807
+==================  ==========  ====  ==============  ===========================
+
+The profile of a judged target can still hold positions whose echo ends after the window. Both chains image such a position only up to the last point of the interpolated bit-exact line (26,579.5 L), and a position whose depth window lies wholly beyond it gives no response in either chain. The record gives, for each target, how many of its 25 positions have an echo that ends after the window. Nine judged targets have such positions, all in the 8 and 9.5 cm cases. The sidelobe excess leaves out every beam where either profile has no response.
+
 Result with virtual sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bit-exact chain of the source cases is that of the RTL: held rule ZERO, order 3 and the advance gain over 24 steps on every beam with a source in front (see `Advance gain`_), which is ``model.core.run_emission`` with its defaults. All 159 source targets meet the bar. The 141 targets away from a focus are within 0.73 dB of the ideal PSL, and the 18 targets 0.6 mm from a focus within 1.20 dB. The DAS with tracker delays stays within 0.44 dB of the ideal on every target, and every bit-exact peak lies -2 to 6 L from the ideal one. On the study's echoes y after the gain reaches 57,872, below the clamp at 131,071.
+The bit-exact chain of the source cases is that of the RTL: held rule ZERO, order 3 and the advance gain over 24 steps on every beam with a source in front (see `Advance gain`_), which is ``model.core.run_emission`` with its defaults. Of the 228 source targets, 226 are judged and 225 meet the bar. The 196 judged targets away from a focus are within 0.79 dB of the ideal PSL, and 29 of the 30 targets 0.6 mm from a focus are within 1.20 dB. The miss is the target 0.6 mm beyond the 9.5 cm focus on the 45 degree line, at +38.36 dB (see `Profiles cut by the window`_). The DAS with tracker delays stays within 0.45 dB of the ideal on every judged target, and every bit-exact peak lies -6 to 8 L from the ideal one. On the study's echoes y after the gain reaches 57,874, below the clamp at 131,071.
 
-The gain makes up for the held-bit rule. Along a line that passes a source in front at a distance d, u grows more and more slowly toward the point closest to S (du / drho = (a - rho) / \|P - S\|, with a that point's range), so there the pointer advances on about every second step only. With the rule ZERO every step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. It falls from 1 to one half at the jump and returns to 1 within a few d on either side. A moved target is imaged at another range and so with another gain. Along the profiles of the 18 targets near a focus, on lines that pass it at 1.5 spacings, the fraction runs from 0.50 to 0.93. Without the gain the sidelobes rise on the side that moves the target away from the jump, and 14 of the 18 miss the bar by 2.06 to 3.40 dB. With the fraction measured from the pointers divided out of the envelope every one of the 18 is within 1.07 dB, and the advance gain, which estimates the fraction from the beam's own du, brings them within 1.20 dB.
+The gain makes up for the held-bit rule. Along a line that passes a source in front at a distance d, u grows more and more slowly toward the point closest to S (du / drho = (a - rho) / \|P - S\|, with a that point's range), so there the pointer advances on about every second step only. With the rule ZERO every step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. It falls from 1 to one half at the jump and returns to 1 within a few d on either side. A moved target is imaged at another range and so with another gain. Along the profiles of the 30 targets near a focus, on lines that pass it at 1.5 spacings, the fraction runs from 0.50 to 0.93. Leaving out the target cut by the window, 25 of the other 29 miss the bar without the gain, by 2.06 to 3.40 dB, because the sidelobes rise on the side that moves the target away from the jump. With the fraction measured from the pointers divided out of the envelope every one of the 29 is within 1.07 dB, and the advance gain, which estimates the fraction from the beam's own du, brings them within 1.20 dB.
 
-REPEAT keeps the gain of the chain at 1 and needs no correction, but it repeats bits, which raises the noise floor, and it misses 5 of the 18 by up to 3.82 dB. The held-bit rule therefore stays ZERO, with the advance gain on every beam with a source in front.
+REPEAT keeps the gain of the chain at 1 and needs no correction, but it repeats bits, which raises the noise floor, and it misses 8 of the 29 by up to 3.82 dB. The held-bit rule therefore stays ZERO, with the advance gain on every beam with a source in front.
 
-=============  =======  ====  ==========================  ====================  =====================  ====================  ====================
-Source         Targets  Pass  Largest difference (dB)     Pass without gain     Without gain (dB)      Pass with REPEAT      REPEAT (dB)
-=============  =======  ====  ==========================  ====================  =====================  ====================  ====================
-front 2 cm     33       33    1.20                        31                    2.23                   31                    2.38
-front 4 cm     33       33    0.74                        27                    2.85                   33                    1.89
-front 6 cm     33       33    0.80                        27                    3.40                   30                    3.82
-behind 1 cm    30       30    0.55                        30                    0.55                   30                    0.56
-behind 2 cm    30       30    0.56                        30                    0.56                   30                    0.55
-=============  =======  ====  ==========================  ====================  =====================  ====================  ====================
+=============  =======  ======  ====  ==========================  ====================  =====================  ====================  ====================
+Source         Targets  Judged  Pass  Largest difference (dB)     Pass without gain     Without gain (dB)      Pass with REPEAT      REPEAT (dB)
+=============  =======  ======  ====  ==========================  ====================  =====================  ====================  ====================
+front 2 cm     33       33      33    1.20                        31                    2.23                   31                    2.38
+front 4 cm     33       33      33    0.74                        27                    2.85                   33                    1.89
+front 6 cm     33       33      33    0.80                        27                    3.40                   30                    3.82
+front 8 cm     33       33      33    0.79                        27                    3.04                   31                    3.01
+front 9.5 cm   36       34      33    38.36                       28                    37.26                  30                    37.94
+behind 1 cm    30       30      30    0.55                        30                    0.55                   30                    0.56
+behind 2 cm    30       30      30    0.56                        30                    0.56                   30                    0.55
+=============  =======  ======  ====  ==========================  ====================  =====================  ====================  ====================
+
+The other 33 judged targets of the 9.5 cm cases are within 0.52 dB with the gain.
+
+Profiles cut by the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target 0.6 mm beyond the 9.5 cm focus on the 45 degree line of the 40.1 degree set (9.56 cm, line 3) is judged, because its echo in its own position ends at bit 26,133. Moved away from the transmit line, it is imaged ever deeper, and 9 of its 25 positions have an echo that ends after the window. Every sidelobe beam on that side is empty in both chains. Moved toward the transmit line, it falls into the jump, where the ideal line has no image point with its arrival time and gives no response either. The ideal profile is therefore left with no sidelobe at all, and its PSL of -58.37 dB comes from the tail of a pulse. The bit-exact profile keeps a floor on the jump side, as it does for the other targets near a focus, and its PSL of -20.00 dB is set there.
+
+The same 25 emissions run on a window of 27,648 bits (WINDOW = 1,728, past the prototype's largest window and possible only in the model) put the target at -0.22 dB from the ideal PSL, with only 3 of its positions ending after that window. The miss therefore comes from the window, which cuts one side of the profile while the jump empties the other, and not from the trackers. It stays a miss, and the window stays 133.12 us.
 
 Window coverage
 ~~~~~~~~~~~~~~~
 
-An image point at range rho reads bit (u + v + 1) div 2. Just after the jump of a source in front u exceeds rho by about d, so below a deep focus the pointer reaches the end of the window (26,624 bits) at a smaller range than elsewhere. The study runs the trackers of each transmit on zero bits and gives the smallest range at which some channel of one of its four lines reads past the window. No target of the study reads past it. The least margin is 146 bits.
+An image point at range rho reads bit (u + v + 1) div 2. Just after the jump of a source in front u exceeds rho by about d, so below a deep focus the pointer reaches the end of the window (26,624 bits) at a smaller range than elsewhere. The study runs the trackers of each transmit on zero bits and gives the smallest range at which some channel of one of its four lines reads past the window. The depth window of a judged target never reads past it, and the least margin is 54 bits. Every set in front from 1 to 10 cm compiles at all three transmit lines.
 
 ===============  ==================  ==================  ==================
 Transmit         0 degrees (cm)      22.5 degrees (cm)   40.1 degrees (cm)
 ===============  ==================  ==================  ==================
 plane            10.24               10.20               10.17
+front 1 cm       10.24               10.19               10.16
 front 2 cm       10.24               10.19               10.16
+front 3 cm       10.24               10.19               10.16
 front 4 cm       10.23               10.19               10.15
+front 5 cm       10.23               10.18               10.15
 front 6 cm       10.23               10.18               10.14
-front 7 cm       10.22               10.17               refused
-front 8 cm       10.21               10.15               refused
-front 9 cm       10.17               10.11               refused
-front 10 cm      9.98                refused             refused
+front 7 cm       10.22               10.17               10.12
+front 8 cm       10.21               10.15               10.10
+front 9 cm       10.17               10.11               10.03
+front 9.5 cm     10.11               10.03               9.91
+front 10 cm      9.98                9.98                9.96
 behind 1 cm      10.24               10.20               10.17
 behind 2 cm      10.24               10.20               10.17
 ===============  ==================  ==================  ==================
 
-Below a focus at 9 cm the window covers 11.7 mm at 0 degrees and 11.1 mm at 22.5 degrees. With a focus at 10 cm the outer lines jump 0.19 mm before the focal depth and read past the window from there on. The compiler refuses the 40.1 degree set at 7 to 9 cm and the 22.5 degree set at 10 cm, because the lag after the jump breaks p <= n - 48, and the 40.1 degree set at 10 cm because w_j = 2,055 does not fit 11 bits. Foci of 3, 5 and 7 to 10 cm enter only this table.
+Each line of a deep focus covers its own depth, given below in cm with the distance below the focal depth in mm. Lines 0 and 3 are the outer lines.
+
+===============  ==========  ================  ================  ================  ================
+Transmit         Transmit    Line 0            Line 1            Line 2            Line 3
+===============  ==========  ================  ================  ================  ================
+front 9.5 cm     0 deg       10.11 (+6.15)     10.23 (+7.32)     10.23 (+7.32)     10.11 (+6.15)
+front 9.5 cm     22.5 deg    10.06 (+5.61)     10.19 (+6.89)     10.18 (+6.83)     10.03 (+5.34)
+front 9.5 cm     40.1 deg    9.96 (+4.61)      10.15 (+6.49)     10.14 (+6.42)     9.91 (+4.10)
+front 10 cm      0 deg       9.98 (-0.19)      10.20 (+2.01)     10.20 (+2.01)     9.98 (-0.19)
+front 10 cm      22.5 deg    9.98 (-0.22)      10.14 (+1.44)     10.14 (+1.36)     9.98 (-0.23)
+front 10 cm      40.1 deg    9.97 (-0.31)      10.07 (+0.70)     10.06 (+0.57)     9.96 (-0.35)
+===============  ==========  ================  ================  ================  ================
+
+With a focus at 10 cm the outer lines jump 0.19 to 0.35 mm before the focal depth and read past the window from there on, while the inner lines cover 0.57 to 2.01 mm below it. Foci of 1, 3, 5, 7, 9 and 10 cm enter only these tables.

@@ -1,66 +1,116 @@
 # Focusing study
 
-The study compares the lateral peak sidelobe level (PSL) of the bit-exact model with an ideal floating-point delay-and-sum (DAS) of the same echoes, against a bar of 2 dB for every target. The bit-exact chain is that of the RTL: held rule ZERO, a third-order decimator, and the advance gain over 24 steps on every beam with a source in front, which is `model.core.run_emission` with its defaults. The plane-wave cases are those of the first release. There are 15 source cases: sources in front at 2, 4 and 6 cm and behind at 1 and 2 cm, each with transmit lines at 0, 22.5 and 40.1 degrees. Every case has four receive lines at the two-way Nyquist spacing of 1/24 in sin(angle) and 10 or 11 point targets from 1 to 10 cm, with targets 0.6 mm before and after each focal depth on the two outer lines. The method is given in the Receive beamformer prototype specification, section Focusing study.
+The study compares the lateral peak sidelobe level (PSL) of the bit-exact model with an ideal floating-point delay-and-sum (DAS) of the same echoes, against a bar of 2 dB for every judged target. The bit-exact chain is that of the RTL: held rule ZERO, a third-order decimator, and the advance gain over 24 steps on every beam with a source in front, which is `model.core.run_emission` with its defaults. The model runs at the image-point lag of 1,536 core cycles with a 12-bit w_j. The plane-wave cases are those of the first release. There are 21 source cases: sources in front at 2, 4, 6, 8 and 9.5 cm and behind at 1 and 2 cm, each with transmit lines at 0, 22.5 and 40.1 degrees. Every case has four receive lines at the two-way Nyquist spacing of 1/24 in sin(angle) and 10 to 12 point targets from 1 to 10 cm, with targets 0.6 mm before and after each focal depth on the two outer lines. A target is judged when its echo, pulse included, lies inside the window of 26,624 bits on every element. The method and the rule are given in the Receive beamformer prototype specification, section Focusing study.
 
-Command (from the repository root, on the model and study files of commit 172f33e and the study script of the commit that follows it, run from the working tree before either was committed):
-
-```
-python3 study/run_study.py --jobs 12 --scratch $SCRATCH
-```
-
-$SCRATCH was a cache folder outside the tree. `make study` runs the same with up to 15 processes and the scratch folder $(BUILD)/study. The run writes figures.csv (plane-wave cases), sources.csv, coverage.csv, profiles.png and sources.png here and the raw profiles to profiles.npz in the scratch folder. It took 6 min 37 s on 12 processes (49 CPU minutes) while other jobs kept the load average between 14 and 20. Lines from the run, ending with its last two:
+Command (from the repository root, on commit ceeb720 with the uncommitted model of the image-lag change, which sets `IMAGE_LAG = 1536` and `JUMP_W_BITS = 12` in model/geometry.py, and the study files of this change, run from the working tree before either was committed):
 
 ```
-bit-exact chain, 124 emissions, 4 chains each: 78.2 s
-virtual sources, 375 emissions: 386.5 s
-largest |y| after the advance gain: 57872 of 131071
-run time 396 s on 12 processes
-PASS: zero held bits, CIC3, 0 of 40 plane-wave targets and 0 of 159 source targets outside 2 dB, advance gain over 24 steps
+python3 study/run_study.py --jobs 8 --scratch $SCRATCH --output $OUT
+```
+
+$SCRATCH and $OUT were cache folders outside the tree, and the five files in $OUT (figures.csv, sources.csv, coverage.csv, profiles.png, sources.png) were copied here. The raw profiles are in profiles.npz in the scratch folder. `make study` runs the same with up to 15 processes, the scratch folder $(BUILD)/study and this folder as output. The run took 15 min 36 s on 8 processes (74 CPU minutes) while other jobs kept the load average between 18 and 37. An earlier run of the same files, whose script lacked only the rule that a judged target whose depth window reads past the window is a miss (no target reaches it), wrote the same five files byte for byte in 17 min 13 s. Lines from the run, ending with its last lines:
+
+```
+front 9.5 cm, 0.0 deg: targets at 9.44, 9.56 cm in emissions of their own
+bit-exact chain, 124 emissions, 4 chains each: 230.1 s
+virtual sources, 600 emissions: 918.1 s
+largest |y| after the advance gain: 57874 of 131071
+MISS front 9.5 cm 40.1 deg, 9.56 cm on line 3: +38.36 dB, miss
+NOT JUDGED front 9.5 cm 22.5 deg, 10.00 cm on line 3: not judged (echo ends at bit 26656, past the last bit of the window, 26623)
+NOT JUDGED front 9.5 cm 40.1 deg, 10.00 cm on line 0: not judged (echo ends at bit 26807, past the last bit of the window, 26623)
+run time 935 s on 8 processes
+FAIL: zero held bits, CIC3, 0 of 40 plane-wave targets and 1 of 226 judged source targets outside 2 dB, 2 not judged, 0 refused coverage sets, advance gain over 24 steps
 ```
 
 ## Result
 
-Every target meets the bar. The gain acts only on beams with a source in front, so the plane-wave figures are the same with and without it.
+Every plane-wave target and 225 of the 226 judged source targets meet the bar. The miss is the target 0.6 mm beyond the 9.5 cm focus on the 45 degree line of the 40.1 degree set, at +38.36 dB. Its profile is cut by the window (see below), and it stays a listed miss. Two targets are not judged, because their echoes end after the window. Every set in front from 1 to 10 cm compiles at the three transmit lines, so the coverage table has no refused case.
 
-| Cases | Targets | Pass | Largest difference (dB) | At | Pass without the gain | Without the gain (dB) | Pass with REPEAT | REPEAT (dB) |
-|---|---:|---:|---:|---|---:|---:|---:|---:|
-| plane wave | 40 | 40 | +0.72 | F = 2, 0 deg, 1 cm | 40 | +0.72 | 40 | +0.75 |
-| sources, away from a focus | 141 | 141 | +0.73 | front 2 cm, 0 deg, 6.00 cm on line 2 | 141 | +0.73 | 141 | +1.58 |
-| sources, 0.6 mm from a focus | 18 | 18 | +1.20 | front 2 cm, 22.5 deg, 1.94 cm on line 3 | 4 | +3.40 | 13 | +3.82 |
+| Cases | Targets | Judged | Pass | Largest difference (dB) | At | Pass without the gain | Without the gain (dB) | Pass with REPEAT | REPEAT (dB) |
+|---|---:|---:|---:|---:|---|---:|---:|---:|---:|
+| plane wave | 40 | 40 | 40 | +0.72 | F = 2, 0 deg, 1 cm | 40 | +0.72 | 40 | +0.75 |
+| sources, away from a focus | 198 | 196 | 196 | +0.79 | front 8 cm, 22.5 deg, 10.00 cm on line 3 | 196 | +1.36 | 194 | +6.20 |
+| sources, 0.6 mm from a focus | 30 | 30 | 29 | +38.36 | front 9.5 cm, 40.1 deg, 9.56 cm on line 3 | 4 | +37.26 | 21 | +37.94 |
 
-figures.csv, coverage.csv and profiles.png were written byte for byte equal to the committed ones (cmp), which are those of the first release's run. No target reads past the window. The DAS with tracker delays stays within 0.44 dB of the ideal PSL on every source target, and the bit-exact peak of every source target lies -2 to +6 L from the ideal one (positive is deeper), of which 2 L is the modulator's delay. On the study's echoes y after the gain reaches 57,872, well inside the clamp at 131,071.
+Leaving out the miss, the 29 targets near a focus are within 1.20 dB, and the other 33 judged targets of the 9.5 cm cases within 0.52 dB. The DAS with tracker delays stays within 0.45 dB of the ideal PSL on every judged source target, and the bit-exact peak of every judged source target lies -6 to +8 L from the ideal one. On the study's echoes y after the gain reaches 57,874, well inside the clamp at 131,071. REPEAT, which is not the chosen chain, misses two targets away from a focus, both at 9 cm on an outer line of the 40.1 degree set (front 8 cm, +2.83 dB, and front 9.5 cm, +6.20 dB).
 
-| Source | Transmit (deg) | Targets | Pass | Largest difference (dB) | At | Pass without gain | Without gain (dB) | REPEAT (dB) | Gain removed (dB) | Peak shift (L) | Least advance | Least window margin (bits) |
-|---|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|---:|---:|
-| front 2 cm | 0.0 | 11 | 11 | +0.80 | 1.94 cm, line 0 | 11 | 1.67 | 1.11 | 0.72 | 2 to 2 | 0.71 | 378 |
-| front 2 cm | 22.5 | 11 | 11 | +1.20 | 1.94 cm, line 3 | 11 | 1.59 | 2.38 | 1.07 | 0 to 2 | 0.70 | 240 |
-| front 2 cm | 40.1 | 11 | 11 | +0.36 | 3.00 cm, line 1 | 9 | 2.23 | 2.12 | 0.36 | 0 to 2 | 0.65 | 195 |
-| front 4 cm | 0.0 | 11 | 11 | +0.63 | 9.00 cm, line 1 | 9 | 2.41 | 1.85 | 0.63 | 2 to 4 | 0.61 | 377 |
-| front 4 cm | 22.5 | 11 | 11 | +0.63 | 4.06 cm, line 0 | 9 | 2.85 | 1.89 | 0.60 | -2 to 4 | 0.59 | 227 |
-| front 4 cm | 40.1 | 11 | 11 | -0.74 | 3.94 cm, line 0 | 9 | 2.76 | 1.73 | 0.77 | 2 to 4 | 0.58 | 179 |
-| front 6 cm | 0.0 | 11 | 11 | +0.80 | 5.94 cm, line 0 | 9 | 3.40 | 2.45 | 0.71 | 0 to 4 | 0.56 | 375 |
-| front 6 cm | 22.5 | 11 | 11 | +0.40 | 6.06 cm, line 0 | 9 | 3.12 | 3.82 | 0.49 | 2 to 6 | 0.56 | 203 |
-| front 6 cm | 40.1 | 11 | 11 | -0.53 | 6.06 cm, line 3 | 9 | 2.69 | 3.22 | 0.66 | 2 to 6 | 0.54 | 146 |
-| behind 1 cm | 0.0 | 10 | 10 | +0.50 | 1.00 cm, line 1 | 10 | 0.50 | 0.49 | 0.48 | 2 to 2 | 0.99 | 379 |
-| behind 1 cm | 22.5 | 10 | 10 | +0.41 | 9.00 cm, line 2 | 10 | 0.41 | 0.45 | 0.41 | 0 to 2 | 1.00 | 250 |
-| behind 1 cm | 40.1 | 10 | 10 | +0.55 | 4.00 cm, line 2 | 10 | 0.55 | 0.56 | 0.55 | 0 to 2 | 1.00 | 209 |
-| behind 2 cm | 0.0 | 10 | 10 | +0.44 | 4.00 cm, line 0 | 10 | 0.44 | 0.42 | 0.44 | 2 to 2 | 1.00 | 379 |
-| behind 2 cm | 22.5 | 10 | 10 | +0.42 | 6.00 cm, line 3 | 10 | 0.42 | 0.43 | 0.42 | 2 to 2 | 1.00 | 253 |
-| behind 2 cm | 40.1 | 10 | 10 | +0.56 | 9.00 cm, line 3 | 10 | 0.56 | 0.55 | 0.56 | 2 to 2 | 1.00 | 213 |
+| Source | Transmit (deg) | Targets | Judged | Pass | Largest difference (dB) | At | Pass without gain | Without gain (dB) | REPEAT (dB) | Gain removed (dB) | Peak shift (L) | Least advance | Least window margin (bits) |
+|---|---:|---:|---:|---:|---:|---|---:|---:|---:|---:|---:|---:|---:|
+| front 2 cm | 0.0 | 11 | 11 | 11 | +0.80 | 1.94 cm, line 0 | 11 | 1.67 | 1.11 | 0.72 | 2 to 2 | 0.71 | 378 |
+| front 2 cm | 22.5 | 11 | 11 | 11 | +1.20 | 1.94 cm, line 3 | 11 | 1.59 | 2.38 | 1.07 | 0 to 2 | 0.70 | 240 |
+| front 2 cm | 40.1 | 11 | 11 | 11 | +0.36 | 3.00 cm, line 1 | 9 | 2.23 | 2.12 | 0.36 | 0 to 2 | 0.65 | 195 |
+| front 4 cm | 0.0 | 11 | 11 | 11 | +0.63 | 9.00 cm, line 1 | 9 | 2.41 | 1.85 | 0.63 | 2 to 4 | 0.61 | 377 |
+| front 4 cm | 22.5 | 11 | 11 | 11 | +0.63 | 4.06 cm, line 0 | 9 | 2.85 | 1.89 | 0.60 | -2 to 4 | 0.59 | 227 |
+| front 4 cm | 40.1 | 11 | 11 | 11 | -0.74 | 3.94 cm, line 0 | 9 | 2.76 | 1.73 | 0.77 | 2 to 4 | 0.58 | 179 |
+| front 6 cm | 0.0 | 11 | 11 | 11 | +0.80 | 5.94 cm, line 0 | 9 | 3.40 | 2.45 | 0.71 | 0 to 4 | 0.56 | 375 |
+| front 6 cm | 22.5 | 11 | 11 | 11 | +0.40 | 6.06 cm, line 0 | 9 | 3.12 | 3.82 | 0.49 | 2 to 6 | 0.56 | 203 |
+| front 6 cm | 40.1 | 11 | 11 | 11 | -0.53 | 6.06 cm, line 3 | 9 | 2.69 | 3.22 | 0.66 | 2 to 6 | 0.54 | 146 |
+| front 8 cm | 0.0 | 11 | 11 | 11 | +0.43 | 10.00 cm, line 2 | 9 | 3.04 | 1.66 | 0.40 | 2 to 6 | 0.55 | 368 |
+| front 8 cm | 22.5 | 11 | 11 | 11 | +0.79 | 10.00 cm, line 3 | 9 | 2.99 | 1.23 | 0.73 | 2 to 8 | 0.53 | 133 |
+| front 8 cm | 40.1 | 11 | 11 | 11 | -0.58 | 7.94 cm, line 0 | 9 | 2.61 | 3.01 | 0.54 | 2 to 6 | 0.52 | 54 |
+| front 9.5 cm | 0.0 | 12 | 12 | 12 | +0.36 | 2.00 cm, line 2 | 10 | 3.09 | 2.23 | 0.37 | 2 to 2 | 0.53 | 335 |
+| front 9.5 cm | 22.5 | 12 | 11 | 11 | +0.52 | 5.00 cm, line 2 | 9 | 3.32 | 3.50 | 0.52 | -6 to 2 | 0.53 | 781 |
+| front 9.5 cm | 40.1 | 12 | 11 | 10 | +38.36 | 9.56 cm, line 3 | 9 | 37.26 | 37.94 | 38.58 | 0 to 2 | 0.52 | 443 |
+| behind 1 cm | 0.0 | 10 | 10 | 10 | +0.50 | 1.00 cm, line 1 | 10 | 0.50 | 0.49 | 0.48 | 2 to 2 | 0.99 | 379 |
+| behind 1 cm | 22.5 | 10 | 10 | 10 | +0.41 | 9.00 cm, line 2 | 10 | 0.41 | 0.45 | 0.41 | 0 to 2 | 1.00 | 250 |
+| behind 1 cm | 40.1 | 10 | 10 | 10 | +0.55 | 4.00 cm, line 2 | 10 | 0.55 | 0.56 | 0.55 | 0 to 2 | 1.00 | 209 |
+| behind 2 cm | 0.0 | 10 | 10 | 10 | +0.44 | 4.00 cm, line 0 | 10 | 0.44 | 0.42 | 0.44 | 2 to 2 | 1.00 | 379 |
+| behind 2 cm | 22.5 | 10 | 10 | 10 | +0.42 | 6.00 cm, line 3 | 10 | 0.42 | 0.43 | 0.42 | 2 to 2 | 1.00 | 253 |
+| behind 2 cm | 40.1 | 10 | 10 | 10 | +0.56 | 9.00 cm, line 3 | 10 | 0.56 | 0.55 | 0.56 | 2 to 2 | 1.00 | 213 |
 
 The column Without gain is the same chain with the gain left out (`run_emission(..., advance_gain_span=None)`), and REPEAT is the held rule REPEAT, which takes no gain. Gain removed is the chain without the gain with its advance fraction, measured from the pointers of the same run, divided out of the envelope. The advance is the mean pointer advance per step of the target's line over its pulse, and the window margin is the distance of the largest pointer of its depth window from the last bit of the window. Sources behind are untouched by the gain, and their figures are those of the chain without it.
 
-The chain without the gain gives exactly the PSL differences of the previous record (commit 386e6c6), in which it was the chosen chain, for all 159 source targets. The differences of REPEAT and of the gain removed are now taken against the unrounded ideal PSL, as those of the chosen chain always were, so 81 of them moved by 0.01 dB against that record (front 2 cm at 22.5 degrees, 2.06 cm: REPEAT +2.37 before and +2.38 now). No pass or miss changed.
+### Earlier cases
 
-A second run with `--advance-gain 0` into a scratch folder took 7 min 28 s at a load average near 22. It ended with `FAIL: zero held bits, CIC3, 0 of 40 plane-wave targets and 14 of 159 source targets outside 2 dB, without the advance gain`, and its figures.csv, coverage.csv and profiles.png and the chosen chain's columns of sources.csv equal the previous record.
+The plane-wave cases and the 15 source cases of release 2.0 give the same figures as its record (commit 558268e). The rows were compared column by column with the committed files, and the two files that the run writes unchanged were compared with cmp.
 
-A repeat of the recorded command with the final script, into a scratch folder, took 4 min 46 s and wrote the same five files byte for byte.
+| Output | Earlier rows | Equal in every earlier column | Changed |
+|---|---:|---:|---|
+| figures.csv (plane wave) | 160 | 160, file byte for byte | none |
+| profiles.png | | byte for byte | none |
+| sources.csv | 159 | 158 | front 6 cm, 40.1 deg, 5.94 cm on line 0: the excess columns only |
+| coverage.csv | 36 | 31 | the five sets refused at the old lag now compile |
+
+In the changed sources.csv row the ideal profile has no response at all on two beams in the jump, which gave an excess of +inf, an RMS of inf and a tracker-delay excess of nan. The excess now leaves out beams where either profile has no response, and it reads +69.80 dB, 28.69 dB and +0.28 dB. The excess does not enter the bar, and the row's PSL figures and result are unchanged. sources.csv has two new columns (echo_last_bit, positions_past_window), and coverage.csv four (line0_past_rho to line3_past_rho), which is why those files differ from the committed ones.
+
+The samples themselves were compared with a scratch script that is not kept. It ran `run_emission` with the model of commit ceeb720, whose model equals that of release 2.0 (A = 1,024, latency 1,088), and with the new model (A = 1,536, latency 1,600), on each of the 15 earlier source cases with its targets in place and on four plane-wave emissions (the first and eighth beam sets at 0 and 30 degrees). All 19 output arrays are equal. A first version of the script built the cases by their position in the list, which has changed, and it reported 6 of 19 arrays as different, so the comparison does see a difference.
+
+## Target cut by the window
+
+The miss is front 9.5 cm, 40.1 degrees, 9.56 cm on line 3 (the 45 degree line). In its own position its echo ends at bit 26,133, so it is judged. Moved across the line away from the transmit line, it is imaged ever deeper, and 9 of its 25 positions have echoes that end after the window. The sidelobe beams on that side are empty in both chains. Moved toward the transmit line, it falls into the jump, whose range (24,587 L) is the depth window centre of each of the 12 positions on that side, and where the ideal line has no image point with its arrival time. The ideal profile is then left with no sidelobe, and its PSL of -58.37 dB comes from the tail of a pulse. The bit-exact profile keeps the floor that every target near a focus shows on the jump side (-20.0 to -28.5 dB on these sidelobe beams), and its PSL of -20.00 dB is set there. The chain without the gain (+37.26 dB), REPEAT (+37.94 dB) and the gain removed (+38.58 dB) all miss in the same way.
+
+The same case was run with a scratch driver that set the window to WINDOW = 1,728 (27,648 bits, 1,024 more than the prototype's largest window, possible only in the model). There only 3 of the target's positions end after the window, and the target is at -0.22 dB (ideal -13.77 dB, bit-exact -14.00 dB). The 10 cm target of the same set, which is not judged at the real window, is at +0.18 dB there. The targets of the set from 1 to 9 cm moved by at most 0.01 dB, because the analytic signal of a longer line differs slightly, and the 9.44 cm target, whose profile the real window also cuts, moved from -0.43 to +0.10 dB. The miss therefore comes from the window, which cuts the profile on one side while the jump empties the other, and not from the trackers or the lag. The design and the window are unchanged.
+
+| Window | Positions past the window | Ideal PSL (dB) | Bit-exact PSL (dB) | Difference (dB) | Result |
+|---|---:|---:|---:|---:|---|
+| 26,624 bits (WINDOW 1,664) | 9 of 25 | -58.37 | -20.00 | +38.36 | miss |
+| 27,648 bits (WINDOW 1,728, model only) | 3 of 25 | -13.77 | -14.00 | -0.22 | pass |
+
+## Judged targets and target groups
+
+A target is judged when its echo in its own position lies inside bits 0 to 26,623 on every element, with the pulse cut where model.echo cuts it (7 standard deviations of its envelope, 104.94 bits either side of the peak). The rule is computed from the geometry before any chain runs. The two targets left out are the 10 cm targets on an outer line of the 9.5 cm focus at 22.5 and 40.1 degrees, whose echoes end at bits 26,656 and 26,807. The first of these has every echo peak inside the window (latest 26,551) and is left out only because of the pulse. The latest echo of an earlier source case ends at bit 26,323 (front 6 cm, 40.1 degrees, 10 cm), and that of a plane-wave target at bit 26,237.
+
+A judged target whose profile holds positions with echoes past the window is measured on what the window holds. A position whose depth window lies wholly beyond the last image point of the output line (26,579.5 L) gives no response in either chain. Nine judged targets have such positions:
+
+| Source | Transmit (deg) | Target (cm) | Line | Last bit of the echo | Positions past the window | Difference (dB) | Result |
+|---|---:|---:|---:|---:|---:|---:|---|
+| front 8 cm | 22.5 | 10.00 | 3 | 26340 | 6 | +0.79 | pass |
+| front 8 cm | 40.1 | 10.00 | 0 | 26420 | 8 | +0.28 | pass |
+| front 9.5 cm | 0.0 | 10.00 | 2 | 26141 | 7 | +0.23 | pass |
+| front 9.5 cm | 0.0 | 9.44 | 0 | 23953 | 2 | +0.33 | pass |
+| front 9.5 cm | 0.0 | 9.56 | 3 | 25660 | 3 | -0.22 | pass |
+| front 9.5 cm | 22.5 | 9.44 | 3 | 23996 | 5 | +0.31 | pass |
+| front 9.5 cm | 22.5 | 9.56 | 0 | 25791 | 5 | +0.26 | pass |
+| front 9.5 cm | 40.1 | 9.44 | 0 | 23909 | 6 | -0.43 | pass |
+| front 9.5 cm | 40.1 | 9.56 | 3 | 26133 | 9 | +38.36 | miss |
+
+A first reduced run of the 9.5 cm cases (a scratch driver, not kept) stopped in the echo check with `echo peak 0.8997 exceeds the stable input range 0.5000`. Below a deep focus a moved target's transmit distance grows with its distance from the focus, so it arrives much later than its range suggests. At 9.5 cm and 0 degrees the 9.44 cm target, moved by 8 steps, arrives on one element less than a bit from the 10 cm target. Targets now share emissions only when their echo peaks lie more than 365 bits apart (the depth window of 260 L and the pulse's half width) on every element at every step. The three 9.5 cm cases are split, and the targets 0.6 mm from the focus get 25 emissions of their own, which gives 600 emissions in all. Every other case stays one group (the closest pair of an earlier case is 476 bits apart, front 2 cm at 0 degrees), so its emissions are those of release 2.0.
 
 ## Why beams with a source in front take a gain
 
-Without the gain the chain misses 14 of the 18 targets 0.6 mm from a focus in front, by 2.06 to 3.40 dB, while all 141 targets away from a focus pass. Every miss lies on an outer line, which passes the focus at 1.5 line spacings. On such a line u grows ever more slowly toward the point closest to S and stops there, so near the jump the pointers advance on about every second step. With the held rule ZERO a step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. A target moved across its line is imaged at another range, where that fraction differs (0.50 to 0.93 along these profiles), and the sidelobes on the side that moves it away from the jump rise by up to 3.4 dB against the ideal DAS. Dividing the measured fraction out of the envelope brings all 18 within 1.07 dB. REPEAT keeps the gain at 1 but repeats bits, which raises the noise, and misses 5 of the 18 by up to 3.82 dB.
+The figures of the 18 earlier targets near a focus are those of release 2.0. Without the gain the chain misses 25 of the 29 judged targets 0.6 mm from a focus that the window does not cut, by 2.06 to 3.40 dB, while all 196 judged targets away from a focus pass. Every such miss lies on an outer line, which passes the focus at 1.5 line spacings. On such a line u grows ever more slowly toward the point closest to S and stops there, so near the jump the pointers advance on about every second step. With the held rule ZERO a step without an advance shows a zero, so the gain of the chain at an image point is the fraction of steps that advance. A target moved across its line is imaged at another range, where that fraction differs (0.50 to 0.93 along these profiles), and the sidelobes on the side that moves it away from the jump rise by up to 3.4 dB against the ideal DAS. Dividing the measured fraction out of the envelope brings all 29 within 1.07 dB. REPEAT keeps the gain at 1 but repeats bits, which raises the noise, and misses 8 of the 29 by up to 3.82 dB.
 
-The advance gain estimates the fraction as (1 + c / 24) / 2 from the count c of du = 1 over the 24 steps that end with the decimation block of each sample, and multiplies y by its inverse ahead of the compensation filter. v advances on nearly every step of these lines, so the beam's own du is enough and no pointer is needed. With the gain all 18 pass, the largest difference being +1.20 dB. That target (front 2 cm, 22.5 degrees, 1.94 cm on line 3) is at +1.25 dB without the gain and +1.07 dB with the fraction divided out, so its difference does not come from the advance, and it was not separated further.
+The advance gain estimates the fraction as (1 + c / 24) / 2 from the count c of du = 1 over the 24 steps that end with the decimation block of each sample, and multiplies y by its inverse ahead of the compensation filter. v advances on nearly every step of these lines, so the beam's own du is enough and no pointer is needed. With the gain all 29 pass, the largest difference being +1.20 dB. That target (front 2 cm, 22.5 degrees, 1.94 cm on line 3) is at +1.25 dB without the gain and +1.07 dB with the fraction divided out, so its difference does not come from the advance, and it was not separated further.
 
 | Source | Transmit (deg) | Target (cm) | Line | Jump from target (L) | Advance along the profile | With gain (dB) | Without gain (dB) | REPEAT (dB) | Gain divided out (dB) | Result |
 |---|---:|---:|---:|---:|---|---:|---:|---:|---:|---|
@@ -82,12 +132,24 @@ The advance gain estimates the fraction as (1 + c / 24) / 2 from the count c of 
 | front 6 cm | 22.5 | 6.06 | 0 | -190 | 0.50 to 0.89 | +0.40 | +3.12 | +1.55 | +0.49 | pass |
 | front 6 cm | 40.1 | 5.94 | 0 | +107 | 0.50 to 0.85 | +0.32 | +2.69 | +3.22 | +0.16 | pass |
 | front 6 cm | 40.1 | 6.06 | 3 | -212 | 0.50 to 0.91 | -0.53 | +2.34 | -0.45 | -0.66 | pass |
+| front 8 cm | 0.0 | 7.94 | 0 | +116 | 0.50 to 0.86 | -0.02 | +2.66 | +1.40 | +0.01 | pass |
+| front 8 cm | 0.0 | 8.06 | 3 | -196 | 0.50 to 0.89 | -0.04 | +3.04 | -0.35 | -0.15 | pass |
+| front 8 cm | 22.5 | 7.94 | 3 | +107 | 0.50 to 0.87 | +0.27 | +2.94 | +1.23 | +0.01 | pass |
+| front 8 cm | 22.5 | 8.06 | 0 | -202 | 0.50 to 0.88 | +0.24 | +2.99 | +0.19 | +0.47 | pass |
+| front 8 cm | 40.1 | 7.94 | 0 | +91 | 0.50 to 0.86 | -0.58 | +2.53 | +0.22 | -0.49 | pass |
+| front 8 cm | 40.1 | 8.06 | 3 | -231 | 0.50 to 0.90 | -0.53 | +2.61 | +3.01 | -0.54 | pass |
+| front 9.5 cm | 0.0 | 9.44 | 0 | +108 | 0.50 to 0.87 | +0.33 | +3.09 | +2.23 | +0.16 | pass |
+| front 9.5 cm | 0.0 | 9.56 | 3 | -204 | 0.50 to 0.89 | -0.22 | +2.81 | +0.50 | -0.17 | pass |
+| front 9.5 cm | 22.5 | 9.44 | 3 | +98 | 0.50 to 0.88 | +0.31 | +3.08 | +3.50 | +0.20 | pass |
+| front 9.5 cm | 22.5 | 9.56 | 0 | -211 | 0.50 to 0.88 | +0.26 | +3.32 | +1.17 | +0.37 | pass |
+| front 9.5 cm | 40.1 | 9.44 | 0 | +79 | 0.50 to 0.87 | -0.43 | +3.02 | +0.94 | -0.49 | pass |
+| front 9.5 cm | 40.1 | 9.56 | 3 | -244 | 0.50 to 0.85 | +38.36 | +37.26 | +37.94 | +38.58 | miss |
 
-sources.png shows the six source targets with the largest difference, each with the ideal DAS, the DAS with tracker delays and the bit-exact chain with and without the gain.
+sources.png shows the six source targets with the largest difference, each with the ideal DAS, the DAS with tracker delays and the bit-exact chain with and without the gain. The first of them is the target cut by the window.
 
 Before the gain stage was added, the jump itself was ruled out as a cause with a scratch script that is not kept. For the two targets of front 6 cm at 0 degrees it rebuilt each channel's bits after the jump from the modulator state that the stream would have had without it. That state differs by 0.8 to 1.1 of full scale (RMS over the channels), yet the differences of the chain without the gain stayed at +3.41 and +2.85 dB.
 
-On the side that moves a target into the jump, the ideal profile falls below -40 dB, because no image point of the line has that arrival time. This happens for the 12 near-focus targets at 4 and 6 cm. The bit-exact profile keeps a floor there, and its highest beam beyond the main-lobe bound lies 14.6 to 23.0 dB below the peak with the gain and about 16 to 24 dB below it without the gain (from this run's profiles.npz, with a scratch script). The gain raises the floor because it scales the image points near the jump by up to 2. The floor stays at least 1.4 dB below the PSL of each of these targets, so it does not set any PSL. Its parts (held bits at half rate, the splice, the decimator's spread across the jump) were not separated.
+On the side that moves a target into the jump, the ideal profile falls below -40 dB, because no image point of the line has that arrival time. In the release 2.0 run this happened for the 12 near-focus targets at 4 and 6 cm. The bit-exact profile keeps a floor there, and its highest beam beyond the main-lobe bound lay 14.6 to 23.0 dB below the peak with the gain and about 16 to 24 dB below it without the gain (from that run's profiles.npz, with a scratch script). The gain raises the floor because it scales the image points near the jump by up to 2. The floor stayed at least 1.4 dB below the PSL of each of these targets. For the 9.56 cm target at 40.1 degrees it sets the PSL, because the window leaves no sidelobe on the other side. The floor of the other new targets was not measured on its own, and its parts (held bits at half rate, the splice, the decimator's spread across the jump) were not separated.
 
 ## Ideal envelope across the jump
 
@@ -103,15 +165,18 @@ The first version of the source cases took the envelope of the ideal line over t
 
 ## Line spacing and window coverage
 
-The study's transmit has no aperture, so the two-way Nyquist spacing is that of the receive aperture at the 7.5 MHz band edge, 205.3 um / 4.928 mm = 1/24 in sin(angle) (2.39 degrees at broadside). The second-release plan assumed 1.8 degrees, the figure for a transmit aperture as wide as the array at 5 MHz. With the study's spacing the outer lines of the 40.1 degree set pass the focus 4.5 and 4.9 degrees away, and the compiler refuses that set from a focus at 7 cm on. No studied case is refused.
+The study's transmit has no aperture, so the two-way Nyquist spacing is that of the receive aperture at the 7.5 MHz band edge, 205.3 um / 4.928 mm = 1/24 in sin(angle) (2.39 degrees at broadside). The second-release plan assumed 1.8 degrees, the figure for a transmit aperture as wide as the array at 5 MHz. With the study's spacing the outer lines of the 40.1 degree set pass the focus 4.5 and 4.9 degrees away. At the lag of 1,024 the compiler refused that set from a focus at 7 cm on and the 22.5 degree set at 10 cm. At the lag of 1,536 with a 12-bit w_j every set from 1 to 10 cm compiles, and no coverage row is refused. study/test_study.py also compiles the sets at 30 and 35 degrees for foci of 8, 9.5 and 10 cm.
 
-The smallest range at which some channel of one of the four lines reads past the window of 26,624 bits, from the trackers of each transmit on zero bits:
+The smallest range at which some channel of one of the four lines reads past the window of 26,624 bits, from the trackers of each transmit on zero bits, is given below. The rows of release 2.0 that compiled then are unchanged. The depth window of a judged target never reads past the window, and the least margin is 54 bits (front 8 cm, 40.1 degrees).
 
 | Transmit | Transmit (deg) | First range past the window (L) | (cm) | Below the focus (mm) |
 |---|---:|---:|---:|---:|
 | plane | 0.0 | 26601 | 10.24 |  |
 | plane | 22.5 | 26483 | 10.20 |  |
 | plane | 40.1 | 26403 | 10.17 |  |
+| front 1 cm | 0.0 | 26598 | 10.24 | 92.40 |
+| front 1 cm | 22.5 | 26480 | 10.19 | 91.95 |
+| front 1 cm | 40.1 | 26398 | 10.16 | 91.63 |
 | front 2 cm | 0.0 | 26594 | 10.24 | 82.39 |
 | front 2 cm | 22.5 | 26475 | 10.19 | 81.93 |
 | front 2 cm | 40.1 | 26391 | 10.16 | 81.61 |
@@ -129,16 +194,19 @@ The smallest range at which some channel of one of the four lines reads past the
 | front 6 cm | 40.1 | 26335 | 10.14 | 41.39 |
 | front 7 cm | 0.0 | 26545 | 10.22 | 32.20 |
 | front 7 cm | 22.5 | 26414 | 10.17 | 31.69 |
-| front 7 cm | 40.1 | refused: channel 3 breaks the lag rule after the jump: p = 19099 > n - 48 = 19093 | | |
+| front 7 cm | 40.1 | 26298 | 10.12 | 31.25 |
 | front 8 cm | 0.0 | 26508 | 10.21 | 22.06 |
 | front 8 cm | 22.5 | 26370 | 10.15 | 21.52 |
-| front 8 cm | 40.1 | refused: channel 5 breaks the lag rule after the jump: p = 21693 > n - 48 = 21691 | | |
+| front 8 cm | 40.1 | 26228 | 10.10 | 20.98 |
 | front 9 cm | 0.0 | 26413 | 10.17 | 11.69 |
 | front 9 cm | 22.5 | 26250 | 10.11 | 11.06 |
-| front 9 cm | 40.1 | refused: channel 14 breaks the lag rule after the jump: p = 24283 > n - 48 = 24280 | | |
+| front 9 cm | 40.1 | 26040 | 10.03 | 10.25 |
+| front 9.5 cm | 0.0 | 26272 | 10.11 | 6.15 |
+| front 9.5 cm | 22.5 | 26063 | 10.03 | 5.34 |
+| front 9.5 cm | 40.1 | 25741 | 9.91 | 4.10 |
 | front 10 cm | 0.0 | 25924 | 9.98 | -0.19 |
-| front 10 cm | 22.5 | refused: channel 3 breaks the lag rule after the jump: p = 26894 > n - 48 = 26893 | | |
-| front 10 cm | 40.1 | refused: w_j = 2055 does not fit 11 bits | | |
+| front 10 cm | 22.5 | 25914 | 9.98 | -0.23 |
+| front 10 cm | 40.1 | 25882 | 9.96 | -0.35 |
 | behind 1 cm | 0.0 | 26603 | 10.24 |  |
 | behind 1 cm | 22.5 | 26485 | 10.20 |  |
 | behind 1 cm | 40.1 | 26407 | 10.17 |  |
@@ -146,7 +214,24 @@ The smallest range at which some channel of one of the four lines reads past the
 | behind 2 cm | 22.5 | 26488 | 10.20 |  |
 | behind 2 cm | 40.1 | 26411 | 10.17 |  |
 
-Up to a focus of 8 cm the lines read past the window at most 0.5 mm shallower than with a plane wave. A focus at 9 cm leaves 11.7 mm below it at 0 degrees, and with a focus at 10 cm the outer lines jump 0.19 mm before the focal depth and read past the window from there on.
+Each line covers its own depth, given below for the foci from 8 cm on, in cm with the distance below the focal depth in mm in parentheses. Lines 0 and 3 are the outer lines.
+
+| Transmit | Transmit (deg) | Line 0 | Line 1 | Line 2 | Line 3 |
+|---|---:|---|---|---|---|
+| front 8 cm | 0.0 | 10.21 (+22.06) | 10.24 (+22.43) | 10.24 (+22.43) | 10.21 (+22.06) |
+| front 8 cm | 22.5 | 10.17 (+21.70) | 10.20 (+22.01) | 10.20 (+21.96) | 10.15 (+21.52) |
+| front 8 cm | 40.1 | 10.12 (+21.22) | 10.17 (+21.68) | 10.16 (+21.63) | 10.10 (+20.98) |
+| front 9 cm | 0.0 | 10.17 (+11.69) | 10.24 (+12.38) | 10.24 (+12.38) | 10.17 (+11.69) |
+| front 9 cm | 22.5 | 10.13 (+11.27) | 10.20 (+11.96) | 10.19 (+11.91) | 10.11 (+11.06) |
+| front 9 cm | 40.1 | 10.06 (+10.59) | 10.16 (+11.61) | 10.15 (+11.55) | 10.03 (+10.25) |
+| front 9.5 cm | 0.0 | 10.11 (+6.15) | 10.23 (+7.32) | 10.23 (+7.32) | 10.11 (+6.15) |
+| front 9.5 cm | 22.5 | 10.06 (+5.61) | 10.19 (+6.89) | 10.18 (+6.83) | 10.03 (+5.34) |
+| front 9.5 cm | 40.1 | 9.96 (+4.61) | 10.15 (+6.49) | 10.14 (+6.42) | 9.91 (+4.10) |
+| front 10 cm | 0.0 | 9.98 (-0.19) | 10.20 (+2.01) | 10.20 (+2.01) | 9.98 (-0.19) |
+| front 10 cm | 22.5 | 9.98 (-0.22) | 10.14 (+1.44) | 10.14 (+1.36) | 9.98 (-0.23) |
+| front 10 cm | 40.1 | 9.97 (-0.31) | 10.07 (+0.70) | 10.06 (+0.57) | 9.96 (-0.35) |
+
+Up to a focus of 8 cm the lines read past the window at most 0.7 mm shallower than with a plane wave. With a focus at 10 cm the outer lines jump 0.19 to 0.35 mm before the focal depth and read past the window from there on, while the inner lines cover 0.57 to 2.01 mm below it.
 
 ## Plane-wave cases
 
@@ -308,11 +393,14 @@ The ideal PSL of this case is -15.56 dB. A bit slip must therefore be caught by 
 
 ## Not covered
 
+- The target cut by the window (front 9.5 cm, 40.1 degrees, 9.56 cm on line 3) misses the bar. Its run at a longer window was a scratch run of that one case, and no other case was run at a longer window.
+- A target is judged from its own position only. Nine judged targets have profile positions whose echoes end after the window, and their PSL is measured on the part of the profile that the window holds.
 - The echoes have no noise, attenuation or element directivity, and the modulator runs from a zero state, so each figure comes from one deterministic noise realization. The ranking of ZERO with the gain over REPEAT rests on that realization.
-- The gain was run only with the RTL's span of 24 steps. Its headroom was seen only on the study's echoes (y at most 57,872 of 131,071). A stronger echo near a focus, where the factor approaches 2, can reach the clamp, and no case drives it there.
+- The gain was run only with the RTL's span of 24 steps. Its headroom was seen only on the study's echoes (y at most 57,874 of 131,071). A stronger echo near a focus, where the factor approaches 2, can reach the clamp, and no case drives it there.
 - The gain corrects the mean advance of a line from its du alone. The advance of single channels, whose v can also pause, was not separated.
-- The plane-wave cases were run only at 0 and 30 degrees with f-numbers 1 and 2. The source cases were run only at f-number 1, three transmit lines and the chosen decimator order (with both held rules). All beams start at the array centre (no lateral offset).
-- Near a focus only targets 0.6 mm from it were placed, because two targets of one case must lie more than the depth window apart. Foci of 3, 5 and 7 to 10 cm enter only the window coverage, not the PSL.
+- The plane-wave cases were run only at 0 and 30 degrees with f-numbers 1 and 2. The source cases were run only at f-number 1, three transmit lines and the chosen decimator order (with both held rules). All beams start at the array centre (no lateral offset). Transmit lines between the three were only compiled, not imaged.
+- Near a focus only targets 0.6 mm from it were placed, because two targets of one case must lie more than the depth window apart. Foci of 1, 3, 5, 7, 9 and 10 cm enter only the window coverage, not the PSL.
 - The floor of the bit-exact profiles on the far side of a jump was not separated into its parts, and the check of the modulator state at the jump was a scratch script on the chain without the gain.
+- The sample comparison with release 2.0 covered each earlier source case with its targets in place and four plane-wave emissions, not every step of every profile. The equal figures cover the rest only through the envelopes.
 - Each emission runs alone in model.core, so back-to-back emissions and short windows are not part of the study.
 - The study runs on the model only. The RTL is compared with the model elsewhere.
