@@ -55,7 +55,8 @@ module bf_tb_front_end #(
 
   int      pattern_fault [STREAMS];
 
-  // slow phase walk of a whole side, clock and lanes together
+  // slow phase walk of a whole side, clock and lanes together, later for a
+  // positive rate and earlier for a negative one, up to drift_limit either way
   realtime drift_rate [2] = '{0.0, 0.0};
   realtime drift_start [2] = '{0.0, 0.0};
   realtime drift_limit [2] = '{0.0, 0.0};
@@ -85,10 +86,10 @@ module bf_tb_front_end #(
   // more than the eye margin of a lane whose edge fell inside the tap range.
   function automatic realtime side_drift(int side, longint k);
     realtime walked;
-    if (drift_rate[side] == 0.0) return 0.0;
+    if (drift_rate[side] == 0.0 || bit_time(k) < drift_start[side]) return 0.0;
     walked = drift_rate[side] * (bit_time(k) - drift_start[side]);
-    if (walked < 0.0) walked = 0.0;
     if (walked > drift_limit[side]) walked = drift_limit[side];
+    if (walked < -drift_limit[side]) walked = -drift_limit[side];
     return walked;
   endfunction
 
@@ -97,6 +98,14 @@ module bf_tb_front_end #(
     drift_limit[side] = limit;
     drift_rate[side] = rate;
   endtask
+
+  // the walk stops where it stands and the side stays off the grid
+  function automatic realtime hold_drift(int side);
+    realtime walked;
+    walked = side_drift(side, bit_now());
+    drift_limit[side] = (walked < 0.0) ? -walked : walked;
+    return walked;
+  endfunction
 
   // emissions and triggers ahead of the lanes
   logic [127:0] emission_words [SLOTS * MAX_WORDS];

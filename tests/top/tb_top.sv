@@ -758,9 +758,8 @@ module tb_top;
     delay_start = front.side_delay[1];
     fifo_watch = 1'b1;
 
-    // The front end's drift only adds delay, so the walk ahead lowers the
-    // right cable delay every 100 ns instead. The drift is started with no
-    // room to walk, which takes the side off the grid.
+    // The walk ahead lowers the right cable delay every 100 ns. The drift is
+    // started with no room to walk, which takes the side off the grid.
     if (ahead) begin
       front.start_drift(1, 1.0e-6, 0.0);
       fork
@@ -1431,6 +1430,7 @@ module tb_top;
   `include "tb_top_rates.svh"
   `include "tb_top_sources.svh"
   `include "tb_top_link.svh"
+  `include "tb_top_fifo.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1468,6 +1468,7 @@ module tb_top;
       if (!found) run_rate_tests(test_name, found);
       if (!found) run_source_tests(test_name, found);
       if (!found) run_link_tests(test_name, found);
+      if (!found) run_fifo_tests(test_name, found);
       if (!found) fail($sformatf("no test named %s", test_name));
     end
     summary();
