@@ -219,3 +219,91 @@ The focusing study of the second release found one fault that the review of the 
      - Focusing study with the chain of the RTL; core_gain (both clamps, the largest factor, unscaled plane and behind beams) and its row without the gain that must fail; tests/model/test_gain.py from the specification's formula.
      - met: 18 of 18 targets near a focus within 1.20 dB, and all 159 source targets within 2 dB; core_gain passes in the core tests (CI) and on the bf_core netlist (run by hand on the netlist of the release run), and its row without the gain fails
 
+
+Review of the third release
+---------------------------
+
+The plan for the third release (board robustness and a focused transmit over the whole sector) was reviewed in the same way before its RTL was written. The host driver that the same review looked at (T-4) belongs to a later release. The status column gives the state on the commits after release 2.0, which have not had a release run. It names the run or test that gave each result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T-1
+     - The failing part beside a cut eye often runs past tap 0 or tap 127 itself, so training measures only part of it (for example 2 taps). Taking the eye as 200 taps less that width puts the point at tap 101 and leaves 0.19 ns to a trigger whose failing part is 2.04 ns wide, against about 1.1 ns at the run centre, and LANE would report about 2.2 ns.
+     - serious
+     - The measured width is used only where both edges of the failing part lie in range, otherwise the larger of it and the rule's width (2.1 ns for lanes, 2.4 ns for the trigger). The eye is counted in taps of 27.5 ps, the slowest tap allowed, and the point never moves closer to the seen failing part than the run centre. LANE_MARGIN gives both margins and marks the estimated one.
+     - Capture sweep over a whole bit of skew, lanes at 64 skews 78 ps apart and the trigger at 8 skews an eighth of a bit apart, at failing widths of 1.74 and 2.1 ns (trigger 2.04 and 2.4 ns) and taps of 22.5, 25 and 27.5 ps, with the margins that the lane model measures compared with LANE_MARGIN; training_rule (RTL against the model's rule); tests/model/test_training.py.
+     - passed: capture sweep 1,584 streams (CI), and the run-centre rule fails it; 0.42 ns worst case on the budget's figures
+   * - T-2
+     - The edge clock started 8 core cycles before the link domain left reset, so every pair sent 18 link cycles of zero words (72 bits, more than a slot) before its first idle slot, and a core soft reset held the serializers for 32 link cycles on a running clock. reset_link looked only at the first edge after the reset.
+     - moderate
+     - The serializer word and the slot register rest at ones, the link domain's release is requested before the edge clock starts, and a core reset clears the slot FIFO through a synchronizer while the serializers keep running.
+     - The back-end model checks every slot on the pins from the start of each reset (reset_link, reset_core, reset_board).
+     - passed (CI of commit 3d26a8f; reset_link passes unchanged)
+   * - T-3
+     - A reset in the 16 sync bits left fewer than 16 ones, so the back end lost lock without a CRC error, and an idle slot completed by zeros decoded as valid, so no single outcome held.
+     - moderate
+     - A link soft reset takes effect at the end of the slot on the pairs, so no slot is cut wherever the request falls. A board reset still cuts the slot, as specified.
+     - link_placements (a request in the sync bits, a header, a data and an idle slot, each with a row that expects another outcome and must fail) and the unit bench's sweep of the request over the 16 words of a slot.
+     - passed (link_placements in CI, the four rows that must fail fail; unit sweep in CI)
+   * - T-4
+     - A host driver with board time-outs cannot run against a bench that simulates 25 to 49 us per second, and the bench fires its triggers at simulated times that the driver does not control.
+     - moderate, later release
+     - The driver's transport owns the time base and the bench fires on a driver action. Not part of this release.
+     - The co-simulation of the later release.
+     - open, not built
+   * - T-5
+     - CI took 1,737 s beside the release 2.0 run, and each planted bug that only a top-level test catches costs a build of 6 to 11 minutes.
+     - moderate
+     - Bridge rows are caught by the capture unit benches and host rows by the host bench, and the CI time is stated on a clean clone.
+     - The CI time on a clean clone.
+     - open: 38 min 11 s on a clean clone of commit 3d26a8f at a load of 25 to 55 from other runs; not measured on a quiet machine
+   * - T-6
+     - The 6.25 ns cable move of retrain makes one word 5.25 fast cycles against a monitor check that passes 5 and fails 6, so whether the move is a clock loss depends on its phase against clk_fast.
+     - minor
+     - The cause is confirmed on both release commits with one probe. The new tests make a clock loss with a missing edge and a FIFO fault alone with a slow walk, and read the path from STARTUPS and FIFO_FAULTS.
+     - runs/retrain-cause; tests/top/fifo.list with retrain's move at six phases.
+     - confirmed: a moved edge less than 1.25 ns after a clk_fast rise is a clock loss, and release 2.0's longer latency moved the second move from 4.029 to 0.048 ns; a move that the monitor passes faults nothing, so the plan's FIFO-fault-alone branch does not occur
+   * - S-1
+     - A focus at 10 cm: a target 0.6 mm beyond it on the 3.58 degree line echoes at bits 26,854 to 26,893, past the window's 26,624, so no lag can image it.
+     - serious
+     - The window stays 133.12 us. The study adds foci at 8 and 9.5 cm and judges every target whose echo, pulse included, lies inside the window on every element; the coverage table gives each line's covered depth for a focus at 10 cm.
+     - The focusing study and its coverage table.
+     - partly met: no refused set in front from 1 to 10 cm, 225 of 226 judged source targets within 2 dB, 2 targets not judged; the 9.56 cm target of the 9.5 cm, 40.1 degree case misses (runs/focusing-study)
+   * - S-2
+     - The handover fired when (cycle - stamp) mod 1,024 equalled A - 15, which at A = 1,536 is 497 in 10 bits, so every tracker would start 1,024 steps early; the header count would compare with 446.
+     - moderate
+     - Every count that A or the latency feeds is listed in the specification (Counts of the lag) and widened, each with an elaboration assertion that it fits.
+     - The assertions (each seen to stop Verilator, Icarus and Yosys with its counter one bit narrower) and the core tests at the new latency.
+     - passed (unit-core, CI)
+   * - S-3
+     - With a bank per buffer the fetch bounds the period at 2P >= W + 16 + 1,616 + F, so WINDOW 128 needs 2,365 cycles and WINDOW 92 runs at 24.1 kHz against 33.2 kHz of playback.
+     - moderate
+     - Three parameter banks used in turn by accepted emissions, decoupled from the two buffers, after a change of the replay protocol's Murphi model.
+     - The Murphi model, the smallest window at the playback rate and the trace region filled at the playback rate of WINDOW 128.
+     - open, not built
+   * - S-4
+     - A set left in HyperRAM from release 2.0 has n0 = 1,064 in its first entry; with the step counter starting at 1,521 that entry never fires and the beam stays blank with cause NONE.
+     - moderate
+     - Each beam block records the lag it was compiled for (bytes 478 and 479), and the fetch drops an emission whose set records another lag with SET_INVALID.
+     - The host smoke test with a set that records 1,024; a top-level test that plays such a set.
+     - host smoke test passed (CI); the top-level test is not yet in
+   * - S-5
+     - Right after the jump the transmit path is d + abs(S) (1 - cos delta), 93 L more than d at 10 cm and 4.85 degrees, so A must be at least about 1,420, not 1,380.
+     - minor
+     - The specification gives the corrected derivation, A = 1,536.
+     - Compiler tests at the lag limit.
+     - passed: the compiler gives w_j = 2,202 and a worst p - n of -168 for a focus at 10 cm on the 40.1 degree line (tests/model, CI)
+   * - S-6
+     - A played record waits at the head of the 16-record queue until its header leaves, now 1,472 cycles after its playback starts, so 16 drops at one per 92 cycles overflow it, where the specification allowed every rate below one per 64 cycles.
+     - minor
+     - The specification restates the bound, and a test drives a burst at it.
+     - A drop burst at the restated bound.
+     - open, not built

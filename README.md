@@ -33,7 +33,7 @@ which runs the model's unit tests, the tool tests, the constraints check, the EC
 | Target | Runs |
 |---|---|
 | make model | Murphi model of the replay protocol (needs the Debian package rumur) |
-| make study | focusing study, about 6 minutes on 15 cores (10 minutes under load) |
+| make study | focusing study, about 16 minutes on 8 processes under load (600 emissions) |
 | make cases | regenerates tests/cases from the model, with the tracker cases of tests/unit/track_smoke |
 | make top-review | the top-level review cases and Murphi counterexamples, run side by side (in the release run the ci and review groups took about 2 h 20 min under coverage beside the other stages; the full trace region alone took 103 minutes) |
 | make top-full | one full-length emission through the top level, about 10 minutes |
@@ -60,6 +60,21 @@ Commit 558268e is release 2.0 (VERSION 0x00020000), and its release run is recor
 The second release sets the image-point lag to 1,024 core cycles, so the core latency is 1,088 cycles, the smallest WINDOW is 60 and the bank hold after a playback is 1,104 cycles. The specification (doc/spec.rst) and the interface (doc/interface.rst, beam block bytes 456 to 477) give the new behaviour, and doc/design_review.rst gives the review of the plan (V-1 to V-6) and the fault that the focusing study found (C-1), with the design changes that they led to.
 
 Figures below name the commit and the run that gave them. Run records are in runs/. Rows marked CI are checked by every CI run.
+
+### Since release 2.0
+
+The commits after release 2.0 work toward the third release (VERSION stays 0x00020000 until its release run). Their figures come from CI on the commit named and from runs made by hand on the working tree before each commit, as stated. No place and route, coverage, netlist or long run has been made on them as a whole.
+
+| Item | Figure | From |
+|---|---|---|
+| Sampling point of a cut eye | training moves the point of a cut eye toward the middle of the expected eye with the rule of doc/spec (Sampling point), and LANE_MARGIN (0x200) gives both margins; 0.42 ns worst case on the budget's figures (0.07 ns before), 0.27 ns for the trained trigger | capture sweep (make capture-sweep, CI): 1,584 streams at failing widths 1.74 and 2.1 ns (trigger 2.04 and 2.4 ns) and taps of 22.5, 25 and 27.5 ps, every lane at its own skew, chosen tap, margins and 16 million aligned bits checked, passed on commit 6845e9a's tree; the run-centre rule fails it (tests/unit/capture_sweep/README.md); tests/unit/training_rule and tests/model/test_training.py compare the RTL and the model's rule |
+| Training after a FIFO fault | the FIFO start waits for the right writer to stop and the right clock to be good, within 32,768 left cycles; FIFO_FAULTS (0x030) counts every fault | the FIFO fault tests (tests/top/fifo.list, 23 rows, two of them in CI) and retrain passed (21 checks, 2,951 s) on the training RTL before its commit; the cause of the retrain miss of release 2.0 is in runs/retrain-cause |
+| Link from the first cycle | the pairs carry ones while the link is in reset and idle slots from its first cycle, a link soft reset waits for the end of the slot on the pairs, a core reset leaves the serializers running | reset_link passes unchanged; link_placements (CI) puts the reset in the sync bits, a header, a data and an idle slot; the back-end model checks every slot from the start of each reset (tests/top/README.rst); CI of commit 3d26a8f |
+| Image-point lag 1,536 | core latency 1,600, w_j 12 bits, smallest WINDOW 92, lag word in each beam block; every count that the lag feeds widened and asserted at elaboration (doc/spec, Counts of the lag) | runs/image-lag-1536; unit-core 1,022 passed in the clean-clone CI of commit 3d26a8f; plane-wave cases equal to release 2.0 shifted by 512 steps (tests/lib/compare_cases.py) |
+| Focusing study at the new lag | every focus in front from 1 to 10 cm compiles at every transmit angle up to 40.1 degrees; 40 of 40 plane-wave targets, 196 of 196 judged source targets away from a focus and 29 of 30 judged targets near a focus within 2 dB; two targets past the window are not judged | runs/focusing-study (run on the tree of commit 0b4b475) |
+| Unit testbenches | every one runs under a make target (tests/unit/README.md), constants from the design's package or the model | CI (track-smoke, back-smoke) and make unit-full |
+| Planted bugs | four rows drawn from rtl/bridge and rtl/host (seed 3031, tests/mutants/draws.csv) | make mutants |
+| CI time | 38 min 11 s for .ci/run on a clean clone of commit 3d26a8f with an empty HOME, at a load average of 25 to 55 on 15 cores from other runs | clean-clone run |
 
 ### Met
 
@@ -95,7 +110,9 @@ Figures below name the commit and the run that gave them. Run records are in run
 ### Open
 
 - window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, fills the region with 3,072 emissions and no drop, 3,098 checks passed in 5,206 s (run by hand on commit c18e377, not part of the release run).
-- retrain fails. The right cable move after round 1 faults the right-to-left FIFO, which still runs with the four words of its forced start. The training that the test requests 0.24 us later times out waiting for the FIFO start, because the writer writes again only 328 us after the fault, and it retries 21 ms later. The test has fired its next trigger by then. It passed in release 1.0 with the same capture RTL, and why the move did not fault the FIFO there was not found (runs/release-2.0, section retrain). The test stays in the review group as a miss.
+- retrain failed in release 2.0 because its cable move after round 1 fell on the clock monitor's thresholds and became a clock loss, and the training that followed did not wait for the right side's restart (runs/retrain-cause). With the event-driven FIFO start it passed when run by hand on the training RTL before its commit; the review group has not been run on the commits since.
+- The focusing study misses one judged target: front 9.5 cm, 40.1 degrees, 9.56 cm on the outer line, +38.36 dB. Its profile positions toward the transmit line land on the jump, where the ideal line has no image point, and some positions away from it have echoes past the window, so the ideal PSL is a pulse tail. At a window of 1,728 words, which only the model allows, the same target is at -0.22 dB (runs/focusing-study).
+- The three parameter banks of the third release are not built. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and window_min_paced and trace_full_paced are expected to drop triggers until the banks are in.
 - The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
 - Everything in the known issues below.
 
@@ -110,7 +127,7 @@ Figures below name the commit and the run that gave them. Run records are in run
 | USB input delay | on assumed figures | the 80-tap DELAYG gives 1.117 ns of setup and 1.100 ns of hold margin on assumed FT232H, ECP5 and tap figures; not measured on a board |
 | Hold clock spread | assumed | tools/check_hold.py takes 0.3 ns between any two tiles of one global, because neither nextpnr nor the Trellis database gives clock tree delays; worst slack with it 0.027 ns (runs/release-2.0, seed 1, usb_clk); DELAYF LOADN and MOVE hold taken as 0 ns |
 | Crossing check | Gray skew over all paths of a row | a row that matches more than one pointer mixes their bits; the read-capture reset is reset-direct on the assumption that RWDS is quiet while the hram domain is in reset, which no test checks |
-| Training right after a FIFO fault | waits for the right side, up to 655 us | the training lowers the FIFO run level, waits for the right writer to stop and the right clock to be good, then starts the FIFO, with one limit of 32,768 left cycles that covers the right side's restart after a clock loss (about 329 us); the top-level retrain and FIFO fault tests have not been run with it |
+| Training right after a FIFO fault | waits for the right side, up to 655 us | the training lowers the FIFO run level, waits for the right writer to stop and the right clock to be good, then starts the FIFO, with one limit of 32,768 left cycles that covers the right side's restart after a clock loss (about 329 us); a right clock loss after the first write of the start still fails the training on stream 63 and retries 21 ms later; a host request during the retraining that a FIFO fault starts is kept for one more training (fifo_host_walk trains twice) |
 | Fast domain reset alone | not possible from the board | the fast domain is reset only with the board reset (PLL lock or button); the reset table of the specification lists it as such |
 | Kept training request after a failed training | waits for the retry | a host training request that arrives during a training that then fails starts nothing at once; the retry 21 ms later serves it (doc/interface.rst, Concurrent requests) |
 | Word count check | a runt that the capture registers take and the counter does not, and that the sampling misses, is not caught | counter and capture registers are different flip-flops on one net (doc/spec, Clock monitors, Limits) |
@@ -126,8 +143,8 @@ Figures below name the commit and the run that gave them. Run records are in run
 | ECP5 primitive models | partly assumed | ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DELAYG and EHXPLLL behaviour and DP16KD, MULT18X18D details were not read from a Lattice document; the DELAYF model steps once on an unknown MOVE before reset |
 | Focusing bar | weak | a 2-bit slip of one side stays within 2 dB; slips are caught only by the sample comparison |
 | Advance gain | an estimate per beam | the factor follows the beam's mean advance over 24 steps from its du, not the advance of each channel; the largest difference near a focus is 1.20 dB, and past the jump the gain raises the profile floor by 1 to 2 dB, which stays below every PSL (runs/focusing-study); y' is clamped to 18 bits, which the study's echoes do not reach (largest 57,872) and core_gain reaches only with nearly every channel at full weight |
-| Highest rate of short windows | bound by the parameter fetch | a bank takes the set of its next emission only A + 80 = 1,104 cycles after its playback, so below about 134 words the rate is set by the fetch (about 31.9 kHz at WINDOW 60); window_min and trace_full at the first release's rate fail and stay in the review group (tests/top/README.rst, Limits) |
+| Highest rate of short windows | bound by the parameter fetch | a bank takes the set of its next emission only A + 80 = 1,616 cycles after its playback, so below about 166 words the rate is set by the fetch; window_min and trace_full at the first release's rate fail and stay in the review group (tests/top/README.rst, Limits) until the three parameter banks are built |
 | Tracking unit growth | counted before packing | make unit-area counts Yosys cells of the kept modules; the loaders' bank copies of the generator words (+476 cells) and the array-level slot logic are outside the unit's definition and listed apart (runs/tracking-unit-area) |
 | Back-end growth | outside the growth limit | the advance gain lies in the back end: bf_backend alone out of context grows from 14,297 to 14,962 LUT4 and from 36 to 40 MULT18X18D, at 71.19 MHz against 76.15 MHz (target 67 MHz, make ooc-bf_backend on commits 852efca and 172f33e, run by hand), and the placed filters and format unit grows from 2,845 to 3,461 LUT4 (doc/floorplan, runs 11 and release-2.0) |
 | Place and route time | over 90 minutes for one seed | beside the release run's simulations seed 4 did not finish within 5,400 s on two threads; the flow's limit is now 9,000 s |
-| Model filter | needs 11 samples | model.core.beam_output fails for fewer than 11 samples, which run_emission never passes (WINDOW 60 gives 120) |
+| Model filter | needs 11 samples | model.core.beam_output fails for fewer than 11 samples, which run_emission never passes (WINDOW 92 gives 184) |
