@@ -13,6 +13,7 @@ from .geometry import (CHANNELS, GeometryError, Probe, Beam, ParameterSet, UNIT_
                        SPEED_OF_SOUND, BIT_PERIOD, compile_beam, IMAGE_LAG, MIN_READ_LAG,
                        MIN_WINDOW, PRELOAD_LEAD, receive_distance, transmit_distance)
 from .geometry import BEAM_BLOCK_WORDS, GENERATOR_OFFSET, TX_FRONT
+from .geometry import JUMP_W_BITS, MAX_STEER_RAD
 
 CENTRE_FREQUENCY = 5e6
 FRACTIONAL_BANDWIDTH = 1.0
@@ -101,7 +102,7 @@ def limit_inside_window(settings, window_bits):
                                and (entry.sum0 + 1) // 2 < window_bits for entry in limit)
 
 
-def case_definitions(probe):
+def case_definitions(probe, lag_cases=True):
     cases = []
 
     window = 128
@@ -166,6 +167,8 @@ def case_definitions(probe):
                    (300, echo_bits(probe, [along(0, 2.5e-3), along(30, 6e-3)], bits))]))
     cases += source_case_definitions(probe)
     cases += gain_case_definitions(probe)
+    if lag_cases:
+        cases += lag_case_definitions(probe)
     return cases
 
 
@@ -364,6 +367,145 @@ def gain_case_definitions(probe):
              window, [UngainedSet(50, pset.beams)], [(50, emission_bits)])]
 
 
+# cases at the limits of the image-point lag
+LINE_SPACING_SINE = 1.0 / 24
+LINE_OFFSETS = (-1.5, -0.5, 0.5, 1.5)
+NEAR_FOCUS_M = 0.6e-3
+TOP_W_J_BIT = 1 << (JUMP_W_BITS - 1)
+READ_AFTER_JUMP = 256
+
+DEEP_FOCUS_M = 0.095
+DEEP_SET = 95
+
+# the source lies 24 mm from the array centre and 20 degrees off the 45 degree line, and
+# one eighth of L toward -x breaks the lag rule after the jump
+LAG_LIMIT_SOURCE_EIGHTHS = (21206, 45478)
+LAG_LIMIT_WINDOW = 480
+LAG_LIMIT_SET = 96
+
+WINDOW_MODEL_SETS = (60, 61)
+LAG_CASE_NAMES = ("core_deep_focus", "core_lag_limit", "core_window_models")
+
+
+def study_lines():
+    """Steepest transmit line of the focusing study and its four receive
+    lines at the two-way Nyquist spacing, the outer one at 45 degrees."""
+    transmit = math.sin(MAX_STEER_RAD) - 1.5 * LINE_SPACING_SINE
+    return math.asin(transmit), [math.asin(transmit + k * LINE_SPACING_SINE) for k in LINE_OFFSETS]
+
+
+def reads_after_jump(reads, beam):
+    return [after for b, _, after, _ in reads if b == beam]
+
+
+def deep_focus_case(probe):
+    window = core.WINDOW_MAX
+    bits = window * 16
+    transmit, lines = study_lines()
+    source = (DEEP_FOCUS_M * math.sin(transmit), DEEP_FOCUS_M * math.cos(transmit))
+    pset = beam_set(probe, DEEP_SET, [Beam(line, 1.0, source_m=source) for line in lines])
+
+    widest = max(settings.jump_w for settings in pset.beams)
+    if not widest & TOP_W_J_BIT:
+        raise GeometryError("the largest w_j of the deep focus is %d, below bit %d"
+                            % (widest, JUMP_W_BITS - 1))
+    reads, _ = jump_reads(pset, bits)
+    for b in range(4):
+        after = reads_after_jump(reads, b)
+        if not after or max(after) + READ_AFTER_JUMP >= bits:
+            raise GeometryError("beam %d of the deep focus reads past the window right after its jump" % b)
+
+    degrees = [math.degrees(line) for line in lines]
+    targets = [along(degrees[0], DEEP_FOCUS_M - NEAR_FOCUS_M), along(degrees[3], DEEP_FOCUS_M + NEAR_FOCUS_M),
+               along(degrees[1], 0.092, amplitude=0.8), along(degrees[2], 0.0985, amplitude=0.8),
+               along(degrees[3], 0.1015, amplitude=0.6), along(degrees[0], 0.04, amplitude=0.5)]
+    description = ("Full window, four receive lines at the two-way Nyquist spacing around a transmit line "
+                   "steered {:.1f} degrees with a source in front at {:.1f} cm. The 45 degree line jumps "
+                   "in step {:,} with w_j = {:,}, the largest of the four, which needs bit {} of the field."
+                   .format(math.degrees(transmit), 100 * DEEP_FOCUS_M, pset.beams[3].jump_step,
+                           pset.beams[3].jump_w, JUMP_W_BITS - 1))
+    return ("core_deep_focus", description, window, [pset],
+            [(DEEP_SET, echo_bits(probe, targets, bits))])
+
+
+def lag_limit_case(probe):
+    window = LAG_LIMIT_WINDOW
+    bits = window * 16
+    xs8, zs8 = LAG_LIMIT_SOURCE_EIGHTHS
+    source = (xs8 * UNIT_L / 8, zs8 * UNIT_L / 8)
+    pset = beam_set(probe, LAG_LIMIT_SET, [Beam(MAX_STEER_RAD, 1.0, source_m=source),
+                                           Beam(MAX_STEER_RAD, 1.0),
+                                           Beam(math.radians(-30), 1.0, source_m=(2e-3, -3e-3)),
+                                           Beam(math.radians(35), 1.0, source_m=source)])
+
+    limit = pset.beams[0]
+    after = reads_after_jump(jump_reads(pset, bits)[0], 0)
+    margin = limit.jump_step + 1 - MIN_READ_LAG - max(after)
+    if margin != 0:
+        raise GeometryError("the limit beam jumps in step %d with %d bits below the lag limit"
+                            % (limit.jump_step, margin))
+    if not limit.jump_w & TOP_W_J_BIT:
+        raise GeometryError("the limit beam has w_j = %d, below bit %d" % (limit.jump_w, JUMP_W_BITS - 1))
+    if max(after) + READ_AFTER_JUMP >= bits:
+        raise GeometryError("the read at the lag limit lies past the window")
+
+    targets = [along(45, 28.7e-3), along(45, 29.4e-3, amplitude=0.7), along(35, 29.0e-3, amplitude=0.8),
+               along(-30, 12e-3, amplitude=0.6), (source[0], source[1], 0.5)]
+    description = ("Beam 0, steered 45 degrees past a source in front 20 degrees off its line, jumps in "
+                   "step {:,} with w_j = {:,}, and its far tracker reads p = n - 48 in step n_j + 1. "
+                   "The same source one eighth of L further toward -x breaks the lag rule."
+                   .format(limit.jump_step, limit.jump_w))
+    return ("core_lag_limit", description, window, [pset],
+            [(LAG_LIMIT_SET, echo_bits(probe, targets, bits))])
+
+
+def window_models_case(probe):
+    window = MIN_WINDOW
+    bits = window * 16
+    front = [(0.3e-3, 1.3e-3), (-0.4e-3, 1.6e-3)]
+    behind = [(0.5e-3, -2e-3), (-1e-3, -4e-3)]
+    first = [Beam(math.radians(-10), 1.2, tx_rate=62000, tx_phase=3000),
+             Beam(math.radians(10), 1.0, source_m=behind[0]),
+             Beam(math.radians(-3), 0.8, source_m=front[0]),
+             Beam(math.radians(20), 1.0)]
+    second = [Beam(math.radians(-8), 1.0, source_m=behind[1]),
+              Beam(math.radians(6), 0.8, source_m=front[1]),
+              Beam(math.radians(2), 1.5, tx_phase=20000),
+              Beam(math.radians(-6), 0.8, source_m=front[1])]
+    sets = [beam_set(probe, index, beams) for index, beams in zip(WINDOW_MODEL_SETS, (first, second))]
+
+    changes = set()
+    for b in range(4):
+        models = [pset.beams[b].tx_model for pset in sets]
+        changes |= {tuple(models), tuple(reversed(models))}
+    if len(changes) != 6 or any(old == new for old, new in changes):
+        raise GeometryError("the two sets do not change every beam's model in all six ways")
+    for pset in sets:
+        reads, _ = jump_reads(pset, bits)
+        for b, settings in enumerate(pset.beams):
+            if settings.tx_model != TX_FRONT:
+                continue
+            after = reads_after_jump(reads, b)
+            if not after or settings.jump_step - IMAGE_LAG + 16 * core.DECIMATION > bits:
+                raise GeometryError("set %d beam %d has no running tracker or jumps too late"
+                                    % (pset.index, b))
+
+    emissions = []
+    for pset, beams, source in zip(sets, (first, second), front):
+        degrees = [math.degrees(beam.steer_rad) for beam in beams]
+        targets = [along(degrees[0], 1.7e-3), along(degrees[1], 2.4e-3, amplitude=0.7),
+                   along(degrees[3], 3.0e-3, amplitude=0.6), (source[0], source[1], 0.8)]
+        emissions.append((pset.index, echo_bits(probe, targets, bits)))
+    return ("core_window_models", "WINDOW {} with two sets that change the transmit model of every "
+            "beam from one emission to the next (plane and behind, behind and in front, in front and "
+            "plane, plane and in front), so every change of model occurs when they play back to back."
+            .format(window), window, sets, emissions)
+
+
+def lag_case_definitions(probe):
+    return [deep_focus_case(probe), lag_limit_case(probe), window_models_case(probe)]
+
+
 def full_case(probe):
     window = core.WINDOW_MAX
     bits = window * 16
@@ -486,7 +628,9 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     probe = Probe()
-    for name, description, window, sets, emissions in case_definitions(probe):
+    # the lag cases take several seconds, so a run for another case skips them
+    lag_cases = not args.only or args.only in LAG_CASE_NAMES
+    for name, description, window, sets, emissions in case_definitions(probe, lag_cases):
         if args.only and name != args.only:
             continue
         write_case(os.path.join(args.output, name), name, description, window, sets, emissions)

@@ -77,6 +77,15 @@ def corrupt_copy(source, target, kind):
                     target.write_text("\n".join(lines) + "\n")
                     return first
         raise SystemExit(f"{source}: no beam with a source in front")
+    if kind == "w_j":
+        # bit 11 of the largest w_j inverted
+        words = [base + 238 for base in range(0, 1024, 256) if int(lines[base + 228], 16) == 2]
+        if not words:
+            raise SystemExit(f"{source}: no beam with a source in front")
+        index = max(words, key=lambda i: int(lines[i], 16))
+        lines[index] = f"{int(lines[index], 16) ^ 0x800:04x}"
+        target.write_text("\n".join(lines) + "\n")
+        return index
     if kind == "set":
         # first start entry of beam 0 read 2,000 bits ahead, which breaks the lag rule
         entry = sum(int(lines[4 + i], 16) << (16 * i) for i in range(6))
@@ -121,11 +130,13 @@ def build(arguments):
     parity = sequence[0]["parity"]
 
     for position, emission in enumerate(sequence):
-        if arguments.corrupt in ("set", "start") and position == 0:
+        if arguments.swap_sets:
+            emission = dict(emission, set_file=sequence[(position + 1) % len(sequence)]["set_file"])
+        if arguments.corrupt in ("set", "start", "w_j") and position == 0:
             target = Path(arguments.output).with_suffix(f".bad_{arguments.corrupt}.hex")
             corrupt_copy(emission["set_file"], target, arguments.corrupt)
             emission = dict(emission, set_file=target)
-            print(f"corrupted the first start entry of {emission['set_file']} ({arguments.corrupt})")
+            print(f"corrupted a copy of the set into {emission['set_file']} ({arguments.corrupt})")
         buffer = position % 2 if arguments.alternate else emission["buffer"]
         bits = emission["window"] * 16
         earliest = 0 if previous_end is None else previous_end + gaps[(position - 1) % len(gaps)]
@@ -176,9 +187,13 @@ def main(argv=None):
                         help="use buffers A and B in turn instead of the buffers of case.json")
     parser.add_argument("--first-number", type=lambda text: int(text, 0),
                         help="number the emissions from this value instead of case.json")
-    parser.add_argument("--corrupt", choices=STAGE_KINDS[1:] + ("set", "start"),
+    parser.add_argument("--corrupt", choices=STAGE_KINDS[1:] + ("set", "start", "w_j"),
                         help="point the first emission at a copy of this file with one bit flipped, "
-                             "or of its set with a start entry that breaks the lag rule")
+                             "or of its set with a start entry that breaks the lag rule, or with the "
+                             "top bit of its largest w_j inverted")
+    parser.add_argument("--swap-sets", action="store_true",
+                        help="play each emission with the set of the one after it, while its own "
+                             "expected files stay")
     arguments = parser.parse_args(argv)
     try:
         count, end = build(arguments)

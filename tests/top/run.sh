@@ -219,7 +219,7 @@ test_inputs() {
   case $1 in
     full) echo full ;;
     full_rate*) echo full_rate ;;
-    focus_*|models*|window_min*) echo sources ;;
+    focus_*|models*|window_min*|bank_reuse*) echo sources ;;
   esac
 }
 

@@ -1431,6 +1431,7 @@ module tb_top;
   `include "tb_top_sources.svh"
   `include "tb_top_link.svh"
   `include "tb_top_fifo.svh"
+  `include "tb_top_lag.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1469,6 +1470,7 @@ module tb_top;
       if (!found) run_source_tests(test_name, found);
       if (!found) run_link_tests(test_name, found);
       if (!found) run_fifo_tests(test_name, found);
+      if (!found) run_lag_tests(test_name, found);
       if (!found) fail($sformatf("no test named %s", test_name));
     end
     summary();

@@ -12,6 +12,8 @@ plan track_cases --gaps 16,23,31,100,1000 --first-number 0x1fffe $cases
 # back to back at every spacing from window bits + 16 to window bits + 31
 plan track_spacing --repeat 9 --first-number 0 --alternate --gaps "$(seq -s, 16 31),16" \
   "$root/tests/cases/core_back_to_back"
+plan track_window_models --repeat 9 --first-number 0 --alternate --gaps "$(seq -s, 16 31),16" \
+  "$root/tests/cases/core_window_models"
 plan track_short "$root/tests/cases/core_short"
 plan track_bad --corrupt x "$root/tests/cases/core_short"
 plan track_lag_broken --corrupt set "$root/tests/cases/core_short"
@@ -20,6 +22,8 @@ plan track_early_start --corrupt start "$root/tests/cases/core_jump"
 if verilate track_fpga track_array_tb -- $sources; then
   run track_cases_verilator "$work/track_fpga/track_array_tb" $verilator_args +plan="$work/track_cases.plan"
   run track_spacing_verilator "$work/track_fpga/track_array_tb" $verilator_args +plan="$work/track_spacing.plan"
+  run track_window_models_verilator "$work/track_fpga/track_array_tb" $verilator_args \
+    +plan="$work/track_window_models.plan"
   run_bad track_bad_verilator "tracker outputs" "$work/track_fpga/track_array_tb" $verilator_args \
     +plan="$work/track_bad.plan"
   run_assert track_lag_broken_verilator "$work/track_fpga/track_array_tb" $verilator_args \

@@ -17,6 +17,10 @@ plan core_short "$root/tests/cases/core_short"
 plan core_bad --corrupt expected "$root/tests/cases/core_saturate"
 plan core_bad_jump "$root/tests/cases/core_jump/corrupt_w_j"
 plan core_no_gain "$root/tests/cases/core_gain/no_gain"
+plan core_window_models --repeat 9 --first-number 0 --alternate --gaps "$(seq -s, 16 31),16" \
+  "$root/tests/cases/core_window_models"
+plan core_window_swapped --swap-sets --first-number 0 --alternate "$root/tests/cases/core_window_models"
+plan core_deep_top_bit --corrupt w_j "$root/tests/cases/core_deep_focus"
 
 # a corrupted w_j must trip the generator's check at n_j as well as change the samples
 run_bad_jump() {
@@ -38,6 +42,14 @@ if verilate core_fpga bf_core_tb_top -- $sources; then
     $verilator_args +plan="$work/core_bad_jump.plan"
   run_bad core_no_gain_verilator "emission [0-9]* samples" "$work/core_fpga/bf_core_tb_top" $verilator_args \
     +plan="$work/core_no_gain.plan"
+
+  # smallest window with the model of every beam changing at each marker
+  run core_window_models_verilator "$work/core_fpga/bf_core_tb_top" $verilator_args \
+    +plan="$work/core_window_models.plan"
+  run_bad core_window_swapped_verilator "emission [0-9]* samples" "$work/core_fpga/bf_core_tb_top" \
+    $verilator_args +plan="$work/core_window_swapped.plan"
+  run_bad_jump core_deep_top_bit_verilator "emission [0-9]* samples" "$work/core_fpga/bf_core_tb_top" \
+    $verilator_args +plan="$work/core_deep_top_bit.plan"
 fi
 
 if verilate core_asic bf_core_tb_top -DBF_TECH_ASIC -- $sources; then

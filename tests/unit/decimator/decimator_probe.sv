@@ -17,7 +17,7 @@ module decimator_probe #(
 
   import bf_tb_pkg::*;
 
-  localparam int DEC_WORDS = 1 << 20;
+  localparam int DEC_WORDS = 1 << 21;
   localparam int TRACKERS = 128;
 
   logic [10:0] dec_words [DEC_WORDS];

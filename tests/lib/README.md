@@ -22,7 +22,7 @@ Cycle 0 is the first core cycle of the simulation, and reset is asserted in cycl
 | emission | marker cycle, number, set index, buffer, parity, WINDOW, pulse mode, side status, then the emission, x, dec, beam and expected files |
 | end | last cycle of the simulation |
 
-The plan is read with `$fscanf`, so paths must not contain spaces. `--corrupt KIND` points the first emission at a copy of one of its files with a single bit flipped (or, for `set`, at a set whose first start entry reads 2,000 bits ahead and breaks the lag rule). Every run script keeps one run on such a copy, and that run must fail in the check that reads the file.
+The plan is read with `$fscanf`, so paths must not contain spaces. `--corrupt KIND` points the first emission at a copy of one of its files with a single bit flipped (or, for `set`, at a set whose first start entry reads 2,000 bits ahead and breaks the lag rule, and for `w_j`, at a set whose largest w_j has bit 11 inverted). Every run script keeps one run on such a copy, and that run must fail in the check that reads the file. `--swap-sets` plays every emission with the set of the emission after it while its own expected files stay, for a wrong-input run of a case whose sets differ.
 
 ## Timing conventions
 
