@@ -287,19 +287,19 @@ The plan for the third release (board robustness and a focused transmit over the
      - With a bank per buffer the fetch bounds the period at 2P >= W + 16 + 1,616 + F, so WINDOW 128 needs 2,365 cycles and WINDOW 92 runs at 24.1 kHz against 33.2 kHz of playback.
      - moderate
      - Three parameter banks used in turn by accepted emissions, decoupled from the two buffers, after a change of the replay protocol's Murphi model.
-     - The Murphi model, the smallest window at the playback rate and the trace region filled at the playback rate of WINDOW 128.
-     - open, not built
+     - The Murphi model, the smallest window at the playback rate, the trace region filled at the playback rate of WINDOW 128, and bank_reuse (the fetch for the emission three later starts when the bank's hold ends).
+     - open, not built; bank_reuse fails on the two banks, as it must until they are built
    * - S-4
      - A set left in HyperRAM from release 2.0 has n0 = 1,064 in its first entry; with the step counter starting at 1,521 that entry never fires and the beam stays blank with cause NONE.
      - moderate
      - Each beam block records the lag it was compiled for (bytes 478 and 479), and the fetch drops an emission whose set records another lag with SET_INVALID.
      - The host smoke test with a set that records 1,024; a top-level test that plays such a set.
-     - host smoke test passed (CI); the top-level test is not yet in
+     - passed: the host smoke test with a set that records 1,024, and old_lag, in which three sets of the old lag drop with SET_INVALID and the next good set plays (CI); old_lag_patched, whose sets record 1,536, fails as it must
    * - S-5
      - Right after the jump the transmit path is d + abs(S) (1 - cos delta), 93 L more than d at 10 cm and 4.85 degrees, so A must be at least about 1,420, not 1,380.
      - minor
      - The specification gives the corrected derivation, A = 1,536.
-     - Compiler tests at the lag limit.
+     - Compiler tests at the lag limit; core_lag_limit, a set exactly at the limit after the jump that plays, and the same source one eighth of L further, which the compiler refuses.
      - passed: the compiler gives w_j = 2,202 and a worst p - n of -168 for a focus at 10 cm on the 40.1 degree line (tests/model, CI)
    * - S-6
      - A played record waits at the head of the 16-record queue until its header leaves, now 1,472 cycles after its playback starts, so 16 drops at one per 92 cycles overflow it, where the specification allowed every rate below one per 64 cycles.

@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/../../.."
 out=${BUILD:-build/rtl-capture}/smoke
@@ -12,6 +12,7 @@ rtl="rtl/core/bf_pkg.sv rtl/bridge/bf_bridge_pkg.sv
   rtl/bridge/bf_training.sv rtl/host/bf_regs.sv"
 models="rtl/sim/ecp5/DELAYF.sv rtl/sim/ecp5/IDDRX2F.sv rtl/sim/ecp5/ECLKSYNCB.sv rtl/sim/ecp5/CLKDIVF.sv"
 status=0
+jobs_limit=${CAPTURE_JOBS:-$(nproc)}
 
 # the planted-bug runner picks the benches of a file's area, all three by default
 benches=${CAPTURE_BENCHES:-tb_monitor tb_replay tb_capture}
@@ -41,8 +42,10 @@ logname() {
 }
 
 # name, plusargs: run in the background
+# at most CAPTURE_JOBS at once, so that a run's time limit counts its own work and not the queue
 start() {
   selected "$1" || return 0
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_limit" ]; do sleep 1; done
   timeout 2400 vvp -n "$out/$1.vvp" $2 > "$(logname "$1" "$2")" 2>&1 &
 }
 

@@ -744,8 +744,12 @@ module tb_capture;
         wait (trained === 1'b1);
         disable wait_trained;
       end
+      // the first training passes at about 1.3 ms in every case, so a failure or a late end stops the run
       begin
-        #(4_000_000);
+        fork
+          #(2_000_000);
+          wait (failed === 1'b1);
+        join_any
         $display("FAIL training did not finish (failed %0d, stream %0d)", failed, fail_stream);
 
         // every later step waits for a trained link and would run into its own limit in turn

@@ -73,7 +73,8 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 | Image-point lag 1,536 | core latency 1,600, w_j 12 bits, smallest WINDOW 92, lag word in each beam block; every count that the lag feeds widened and asserted at elaboration (doc/spec, Counts of the lag) | runs/image-lag-1536; unit-core 1,022 passed in the clean-clone CI of commit 3d26a8f; plane-wave cases equal to release 2.0 shifted by 512 steps (tests/lib/compare_cases.py) |
 | Focusing study at the new lag | every focus in front from 1 to 10 cm compiles at every transmit angle up to 40.1 degrees; 40 of 40 plane-wave targets, 196 of 196 judged source targets away from a focus and 29 of 30 judged targets near a focus within 2 dB; two targets past the window are not judged | runs/focusing-study (run on the tree of commit 0b4b475) |
 | Unit testbenches | every one runs under a make target (tests/unit/README.md), constants from the design's package or the model | CI (track-smoke, back-smoke) and make unit-full |
-| Planted bugs | four rows drawn from rtl/bridge and rtl/host (seed 3031, tests/mutants/draws.csv) | make mutants |
+| Planted bugs | four rows drawn from rtl/bridge and rtl/host (seed 3031, tests/mutants/draws.csv); all 11 rows caught, the new ones by tb_capture, tb_replay and the host bench | make mutants on commit f00fbef's tree (40 min under load, of which the bf_right_fifo row took 2,401 s until tb_capture was made to stop at the first failed training) |
+| Tests at the new lag | core_deep_focus (w_j 2,092 on the 45 degree line of a 9.5 cm focus), core_lag_limit and core_window_models in the core tests, old_lag at the top level (CI) | unit-core 1,261 passed and old_lag passed, run by hand on the working tree before commit 1527492; focus_pull passed at the new lag (review group, run by hand) |
 | CI time | 38 min 11 s for .ci/run on a clean clone of commit 3d26a8f with an empty HOME, at a load average of 25 to 55 on 15 cores from other runs | clean-clone run |
 
 ### Met
@@ -112,7 +113,7 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 - window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, fills the region with 3,072 emissions and no drop, 3,098 checks passed in 5,206 s (run by hand on commit c18e377, not part of the release run).
 - retrain failed in release 2.0 because its cable move after round 1 fell on the clock monitor's thresholds and became a clock loss, and the training that followed did not wait for the right side's restart (runs/retrain-cause). With the event-driven FIFO start it passed when run by hand on the training RTL before its commit; the review group has not been run on the commits since.
 - The focusing study misses one judged target: front 9.5 cm, 40.1 degrees, 9.56 cm on the outer line, +38.36 dB. Its profile positions toward the transmit line land on the jump, where the ideal line has no image point, and some positions away from it have echoes past the window, so the ideal PSL is a pulse tail. At a window of 1,728 words, which only the model allows, the same target is at -0.22 dB (runs/focusing-study).
-- The three parameter banks of the third release are not built. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and window_min_paced and trace_full_paced are expected to drop triggers until the banks are in.
+- The three parameter banks of the third release are not built, so bank_reuse (review group) fails as it must. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and window_min_paced and trace_full_paced are expected to drop triggers until the banks are in.
 - The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
 - Everything in the known issues below.
 
