@@ -91,14 +91,28 @@
 
   bit     reuse_watch = 1'b0;
   longint reuse_cycle = 0;
-  longint fetch_cycle [int];
-  longint marker_cycle [int];
+  // fixed arrays, not associative ones, so that Icarus builds the bench;
+  // -1 marks an emission with no fetch or marker seen yet
+  localparam int REUSE_EMISSIONS = 64;
+  longint fetch_cycle [0:REUSE_EMISSIONS-1];
+  longint marker_cycle [0:REUSE_EMISSIONS-1];
+
+  initial for (int n = 0; n < REUSE_EMISSIONS; n++) begin
+    fetch_cycle[n] = -1;
+    marker_cycle[n] = -1;
+  end
+
+  function automatic bit reuse_seen(input longint cycle);
+    return cycle >= 0;
+  endfunction
 
   always @(negedge dut.clk_core) begin
     reuse_cycle++;
     if (reuse_watch) begin
-      if (dut.fetch_request) fetch_cycle[int'(dut.fetch_number)] = reuse_cycle;
-      if (dut.in_marker) marker_cycle[int'(dut.in_emission.number)] = reuse_cycle;
+      if (dut.fetch_request && dut.fetch_number < REUSE_EMISSIONS)
+        fetch_cycle[dut.fetch_number] = reuse_cycle;
+      if (dut.in_marker && dut.in_emission.number < REUSE_EMISSIONS)
+        marker_cycle[dut.in_emission.number] = reuse_cycle;
     end
   end
 
@@ -107,6 +121,7 @@
     longint hold_end;
     count = 12;
     void'($value$plusargs("emissions=%d", count));
+    if (count > REUSE_EMISSIONS) count = REUSE_EMISSIONS;
     power_up();
     set_training_check();
     read_source_case("window_min");
@@ -119,8 +134,8 @@
 
     for (int k = 0; k < count; k++) begin
       if (k > 0) begin
-        for (int waited = 0; waited < 2000 && !marker_cycle.exists(k - 1); waited++) #100;
-        if (!marker_cycle.exists(k - 1)) begin
+        for (int waited = 0; waited < 2000 && !reuse_seen(marker_cycle[k - 1]); waited++) #100;
+        if (!reuse_seen(marker_cycle[k - 1])) begin
           fail($sformatf("bank reuse: no marker of emission %0d within 200 us", k - 1));
           break;
         end
@@ -143,8 +158,8 @@
     outside = 0;
     spacing_errors = 0;
     for (int n = 3; n < count; n++) begin
-      if (!fetch_cycle.exists(n) || !marker_cycle.exists(n) || !marker_cycle.exists(n - 1)
-          || !marker_cycle.exists(n - 3)) begin
+      if (!reuse_seen(fetch_cycle[n]) || !reuse_seen(marker_cycle[n]) || !reuse_seen(marker_cycle[n - 1])
+          || !reuse_seen(marker_cycle[n - 3])) begin
         fail($sformatf("bank reuse: no fetch or marker recorded around emission %0d", n));
         continue;
       end

@@ -148,4 +148,9 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 | Tracking unit growth | counted before packing | make unit-area counts Yosys cells of the kept modules; the loaders' bank copies of the generator words (+476 cells) and the array-level slot logic are outside the unit's definition and listed apart (runs/tracking-unit-area) |
 | Back-end growth | outside the growth limit | the advance gain lies in the back end: bf_backend alone out of context grows from 14,297 to 14,962 LUT4 and from 36 to 40 MULT18X18D, at 71.19 MHz against 76.15 MHz (target 67 MHz, make ooc-bf_backend on commits 852efca and 172f33e, run by hand), and the placed filters and format unit grows from 2,845 to 3,461 LUT4 (doc/floorplan, runs 11 and release-2.0) |
 | Place and route time | over 90 minutes for one seed | beside the release run's simulations seed 4 did not finish within 5,400 s on two threads; the flow's limit is now 9,000 s |
+| FIFO fault right before an automatic retraining, walk path | weaker than its clock-loss twin | a FIFO fault alone starts the automatic retraining itself, so there is no other automatic retraining to fault right before; fifo_auto_walk differs from fifo_between_walk only in firing no trigger (tests/top/README.rst, FIFO faults) |
+| Retrain phases | two-state grid simulation | the moves of tests/top/fifo.list were placed at six phases against clk_fast; phases within a few picoseconds of the 1.25 ns limit of the clock monitor's count were not placed (runs/retrain-cause) |
+| Ones before a link stop | one value seen | the specification allows 6 to 16 ones between the last slot and the stop of link_clk, from an assumed ECLKSYNCB stop latency; simulation always gives 12; reset_link's check that no data leaves during the reset passes because the pins are low in the two link cycles before the release |
+| Planted bugs on bench-set parameters | not drawn | a line that sets a module parameter's default that every unit bench overrides (for example STABLE_CYCLES of the clock monitor) is seen by no unit bench, so a row there would need a top-level test; the bank-change files were left out of the draw of seed 3031 |
+| Out-of-context figures of this change | lower, above target | bf_training 1,114 LUT4 at 127.19 MHz (820 at 150.60 before), one tracker 245 LUT4 at 158.81 MHz (168.24 in release 2.0), both against 67 MHz (make ooc-bf_training and make ooc-bf_tracker, run by hand on the working trees); no full-size place and route has been made on the commits since release 2.0 except seed 3 of the link change (every clock met, clk_link 144.97 MHz, hold and crossing check passed, run by hand) |
 | Model filter | needs 11 samples | model.core.beam_output fails for fewer than 11 samples, which run_emission never passes (WINDOW 92 gives 184) |
