@@ -112,7 +112,7 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 ### Open
 
 - window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, fills the region with 3,072 emissions and no drop, 3,098 checks passed in 5,206 s (run by hand on commit c18e377, not part of the release run).
-- retrain failed in release 2.0 because its cable move after round 1 fell on the clock monitor's thresholds and became a clock loss, and the training that followed did not wait for the right side's restart (runs/retrain-cause). With the event-driven FIFO start it passed when run by hand on the training RTL before its commit. On commit 2eebf13 (run by hand, tests/top/run.sh retrain) it fails again in a different way: every round trains at the first attempt, the FIFO starts with 3, 4, 5 and 3 words and the right lane settings move, but none of the four emissions reaches the link and EMISSIONS reads 2 after 4 triggers. The cause is not found; the commits since the training change added the lag of 1,536 and 12 settle words per tap, and the trained trigger's sampling point (setting 31 to 32 at a trigger skew of 6.25 ns) is the first suspect because triggers are missing. The rest of the review group has not been run on these commits.
+- retrain failed in release 2.0 because its cable move after round 1 fell on the clock monitor's thresholds and became a clock loss, and the training that followed did not wait for the right side's restart (runs/retrain-cause). With the event-driven FIFO start it passed when run by hand on the training RTL before its commit. On commit 2eebf13 (run by hand, tests/top/run.sh retrain) it fails again in a different way: every round trains at the first attempt, the FIFO starts with 3, 4, 5 and 3 words and the right lane settings move, but none of the four emissions reaches the link and EMISSIONS reads 2 after 4 triggers. The cause is not found; the commits since the training change added the lag of 1,536 and 12 settle words per tap, and the trained trigger's sampling point (setting 31 to 32 at a trigger skew of 6.25 ns) is the first suspect because triggers are missing. trigger_sweep_0, _3, _6 and _8 (review group, run by hand on commit 2eebf13) fail the same way: both sides train, the aligner setting of the trained trigger is 32, and the one trigger sent after the training is never counted (EMISSIONS 0, no frame at the link), so after a training with CONTROL.TRIGGER_TRAINED set the trigger is not detected. The trigger's cut-eye rule and settle words of commit 6845e9a are the first suspects; trigger_sweep passed in release 2.0. The rest of the review group has not been run on these commits.
 - The focusing study misses one judged target: front 9.5 cm, 40.1 degrees, 9.56 cm on the outer line, +38.36 dB. Its profile positions toward the transmit line land on the jump, where the ideal line has no image point, and some positions away from it have echoes past the window, so the ideal PSL is a pulse tail. At a window of 1,728 words, which only the model allows, the same target is at -0.22 dB (runs/focusing-study).
 - The three parameter banks of the third release are not on main, so bank_reuse (review group) fails as it must. They are built and tested at A = 1,024 (Murphi models, replay and host unit benches, window_min and trace_full passed), but their merge with the lag of 1,536 has not passed its tests yet. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and window_min_paced and trace_full_paced are expected to drop triggers until the banks are in.
 - The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
