@@ -126,7 +126,7 @@ Emission timeline
 
 An emission starts at its trigger. The trigger pin is sampled through its own input delay and the same 1:4 gearing as the left lanes, so its position is known to the modulator bit. The trigger bit is the first bit of the sampled trigger stream that is 1 after at least four 0 bits. The emission's bit 0 on every channel is the modulator bit sampled at the same instant as the trigger bit, after alignment.
 
-In indexed mode (CONTROL.TRIGGER_MODE = 0, the default) the front end sends the parameter-set index on the trigger line after the trigger bit: ten index bits, most significant first, then one odd-parity bit over the ten, then at least four 0 bits. An emission therefore uses the set that the front end names, whatever triggers were refused or never seen before it. A parity error drops the emission with cause TRIGGER_FRAME. In pulse mode (TRIGGER_MODE = 1) the trigger is a single 1 bit and each accepted trigger takes the next set of the sequence, which wraps at SEQUENCE_LENGTH. Pulse mode is kept for front ends that cannot send the index, and in pulse mode an emission refused while a side is down shifts every later set by one.
+In indexed mode (CONTROL.TRIGGER_MODE = 0, the default) the front end sends the parameter-set index on the trigger line after the trigger bit: ten index bits, most significant first, then one odd-parity bit over the ten, then at least four 0 bits. An emission therefore uses the set that the front end names, whatever triggers were refused or never seen before it. A parity error drops the emission with cause TRIGGER_FRAME. In pulse mode (TRIGGER_MODE = 1) the trigger is a single 1 bit and each accepted trigger takes the next set of the sequence, which wraps at SEQUENCE_LENGTH. The pulse-mode count starts at set 0 after a core reset and is kept while the mode is indexed. Pulse mode is kept for front ends that cannot send the index, and in pulse mode an emission refused while a side is down shifts every later set by one.
 
 The capture window is WINDOW x 16 bits from the trigger bit, written as WINDOW x 4 replay words. The capture side shifts every lane by the trigger's position within its 4-bit word, so bit 0 of every channel is bit 0 of replay word 0. The window length, the set index and the emission number are taken when the trigger is accepted and travel with the buffer.
 
@@ -379,7 +379,7 @@ Clock monitors
 Fault handling
 --------------
 
-A trigger is captured only if a buffer is granted to the left side, both sides are trained and their clocks are good, and capture is enabled. Otherwise the emission is dropped with its cause. A capture that sees a side's clock fault, a right-to-left FIFO fault or a side reset before its window is complete is discarded. Every trigger that the left side sees reaches the core as an event, so a dropped emission still gets an emission number and a frame that carries its cause and no samples. A trigger that arrives while the left clock is down is not seen and gets no number and no frame. The set index of the next frame shows such a gap in indexed mode.
+A trigger is captured only if a buffer is granted to the left side, both sides are trained and their clocks are good, and capture is enabled. Otherwise the emission is dropped with its cause. A capture that sees a side's clock fault, a right-to-left FIFO fault or a side reset before its window is complete is discarded. A right cable pull ends the capture with CLOCK_LOST or FIFO_FAULT, whichever the left side sees first, because the FIFO underflows a few words after the last right write, often before the clock loss reaches the left side. Every trigger that the left side sees reaches the core as an event, so a dropped emission still gets an emission number and a frame that carries its cause and no samples. A trigger that arrives while the left clock is down is not seen and gets no number and no frame. The set index of the next frame shows such a gap in indexed mode.
 
 .. csv-table::
    :header: Code, Cause, Meaning

@@ -17,7 +17,7 @@ bf_host_fifo       two         dual-clock FIFO with fill levels and a registered
 USB FIFO port
 ~~~~~~~~~~~~~
 
-The FT232H runs in its synchronous 245 FIFO mode and drives usb_clk. Every input pin is registered on the rising edge of usb_clk, and every output is driven from a register. A byte is read on an edge where RD# and RXF# are both low, so the port knows after that edge whether a byte came, and it accepts every such byte into a 16-byte receive queue. RD# is only lowered while the queue has room for five more bytes, which covers the bytes in flight. OE# is lowered one cycle before RD#. The port never drives usb_data while OE# is low, and after a read it leaves one cycle with neither side driving before it writes.
+The FT232H runs in its synchronous 245 FIFO mode and drives usb_clk. Every input pin is registered on the rising edge of usb_clk, and every output is driven from a register. A byte is read on an edge where RD# and RXF# are both low, so the port knows after that edge whether a byte came, and it accepts every such byte into a 16-byte receive queue. RD# is only lowered while the queue has room for five more bytes, which covers the bytes in flight. OE# is lowered one cycle before RD#. The port never drives usb_data while OE# is low, and after a read it leaves one cycle with neither side driving before it writes. In reset RD#, WR# and OE# are high and usb_data is not driven.
 
 A byte is written on an edge where WR# and TXE# are both low. The port cannot wait a cycle to learn whether its byte was taken, so the next value of the data and WR# registers is chosen from the TXE# pin in the same cycle. This is the one path of the port that runs from a pin through logic into a register, and it sets the port's timing budget below. usb_siwu_n is held high.
 

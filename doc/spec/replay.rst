@@ -45,6 +45,6 @@ The left side keeps a queue of at most two granted buffers. On a trigger it send
 Resets
 ~~~~~~
 
-A core reset resets the left and right domains with it, so both FIFOs and both ends start empty together, and the core comes out of reset seeing left_reset asserted. A left reset alone loses the left side's grants and any capture in progress, which the core reclaims as above. A right reset alone makes the right side unhealthy, which the left side sees through the right clock state, so an ongoing capture ends in ABORT(b, CLOCK_LOST) and later triggers are refused with SIDE_DOWN until retraining.
+A core reset resets the left and right domains with it, so both FIFOs and both ends start empty together, and the core comes out of reset seeing left_reset asserted. A left reset alone loses the left side's grants and any capture in progress, which the core reclaims as above. A right reset alone makes the right side unhealthy, which the left side sees through the right clock state, so an ongoing capture ends in ABORT(b) and later triggers are refused with SIDE_DOWN until retraining. A right cable pull ends the capture with CLOCK_LOST or FIFO_FAULT, whichever the left side sees first.
 
 The protocol is model-checked in Murphi (model/murphi/replay.m). The model's size, run time, what it leaves out and the testbench cases drawn from its counterexamples are in `Model`_.
