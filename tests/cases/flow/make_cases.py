@@ -229,6 +229,59 @@ write("crossings/gray_skewed_report.json", gray_report(6.2))
 write("crossings/gray_no_period_report.json", gray_report(1.3, {"$glbnet$clk_b": fast_source["$glbnet$clk_b"]}))
 write("crossings/gray_listed.txt", "pointer  clk_a  clk_b  sender.gray*  receiver.sync.stage*  20.0  gray\n")
 
+# crossings: the HyperRAM read capture enable into the strobe domain, for the rows of
+# constraints/crossings.txt, and another controller register beside it that those rows must refuse
+def strobe_flop(data, output, bel):
+    cell = flop(3, data, output, data_pin="CE", bel=bel)
+    cell["attributes"]["src"] = "rtl/host/bf_hram_ctrl.sv:102.3|cells_map_trellis.v:63.157"
+    return cell
+
+
+def controller_flop(data, output, bel):
+    cell = flop(2, data, output, bel=bel)
+    cell["attributes"]["src"] = "rtl/host/bf_hram_ctrl.sv:124.3|cells_map_trellis.v:63.157"
+    return cell
+
+
+armed = "host.hram_ctrl.capture_armed_TRELLIS_FF_Q"
+other = "host.hram_ctrl.capture_armed_TRELLIS_FF_Q_CE_LUT4_Z_B_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI"
+store = {"type": "TRELLIS_COMB", "port_directions": {"WCK": "input", "WRE": "input", "F": "output"},
+         "connections": {"WCK": [3], "WRE": [10], "F": [73]}, "parameters": {"MODE": "DPRAM"},
+         "attributes": {"NEXTPNR_BEL": "X40/Y20/SLICEA.K0", "src": "rtl/host/bf_hram_ctrl.sv:99.5"}}
+arm = {armed: controller_flop(20, 10, "X10/Y10/SLICEA.FF0"),
+       "host.hram_ctrl.capture_store.0.0$DPRAM0": store,
+       "host.hram_ctrl.capture_binary_TRELLIS_FF_Q": strobe_flop(10, 71, "X40/Y20/SLICEB.FF0"),
+       "host.hram_ctrl.capture_gray_TRELLIS_FF_Q": strobe_flop(10, 72, "X40/Y20/SLICEB.FF1")}
+arm_nets = {"$glbnet$clk_hram": {"bits": [2]}, "$glbnet$host.hram_ctrl.rwds_strobe": {"bits": [3]},
+            "host.hram_ctrl.capture_armed": {"bits": [10]}, "armed_next": {"bits": [20]},
+            "binary": {"bits": [71]}, "gray": {"bits": [72]}, "stored": {"bits": [73]}}
+arm_fmax = {"$glbnet$clk_hram": {"achieved": 150.0, "constraint": 100},
+            "$glbnet$host.hram_ctrl.rwds_strobe": {"achieved": 250.0, "constraint": 100}}
+
+
+def arm_report(paths):
+    nets = [{"driver": driver, "port": "Q" if driver != "gate" else "F", "event": "posedge $glbnet$clk_hram",
+             "net": net, "sources": [],
+             "endpoints": [{"cell": cell, "port": port, "event": "posedge $glbnet$host.hram_ctrl.rwds_strobe",
+                            "delay": [0.5, 2.0]} for cell, port in endpoints]}
+            for driver, net, endpoints in paths]
+    return dict(report, fmax=arm_fmax, detailed_net_timings=nets)
+
+
+enable_ends = [("host.hram_ctrl.capture_store.0.0$DPRAM0", "WRE"), ("host.hram_ctrl.capture_binary_TRELLIS_FF_Q", "CE")]
+write("crossings/arm_routed.json", routed_design(arm, arm_nets))
+write("crossings/arm_report.json", arm_report([
+    (armed, "host.hram_ctrl.capture_armed", enable_ends + [("host.hram_ctrl.capture_gray_TRELLIS_FF_Q", "CE")])]))
+arm_other = dict(arm, **{other: controller_flop(21, 11, "X10/Y10/SLICEA.FF1"), "gate": lut(10, 11, 12),
+                         "host.hram_ctrl.capture_gray_TRELLIS_FF_Q": strobe_flop(12, 72, "X40/Y20/SLICEB.FF1")})
+write("crossings/arm_other_routed.json", routed_design(arm_other, dict(arm_nets, **{
+    "state": {"bits": [11]}, "state_next": {"bits": [21]}, "gray_enable": {"bits": [12]}})))
+write("crossings/arm_other_report.json", arm_report([
+    (armed, "host.hram_ctrl.capture_armed", enable_ends),
+    ("gate", "gray_enable", [("host.hram_ctrl.capture_gray_TRELLIS_FF_Q", "CE")])]))
+write("crossings/arm_any_register.txt",
+      "read_capture_arm  clk_hram  host.hram_ctrl.rwds_strobe  rtl/host/bf_hram_ctrl.sv:*  *  10.0  handshake\n")
+
 
 # clocks: Yosys netlists after synth_ecp5
 def yosys_design(cells, ports):

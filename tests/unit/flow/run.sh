@@ -173,6 +173,15 @@ expect 1 "crossings: Gray pointer bits a source period apart" crossings gray_rou
 expect 2 "crossings: Gray pointer without a clock period" crossings gray_routed.json gray_no_period_report.json \
     gray_listed.txt
 
+# the read capture enable rows of the design's own table
+grep '^read_capture_arm' constraints/crossings.txt > "$WORK/arm_rows.txt"
+arm() { python3 tools/check_crossings.py $CROSS/$1 $CROSS/$2 "$WORK/arm_rows.txt"; }
+expect 0 "crossings: read capture enable into its strobe registers" arm arm_routed.json arm_report.json
+expect 1 "crossings: another controller register into the strobe domain" arm arm_other_routed.json \
+    arm_other_report.json
+expect 0 "crossings: the same register under a row of any controller register" crossings arm_other_routed.json \
+    arm_other_report.json arm_any_register.txt
+
 # check_hold on hand-written reports
 HOLD=$CASES/hold
 hold() { python3 tools/check_hold.py $HOLD/$1 $HOLD/$2 --database $HOLD/cells.json; }
