@@ -397,7 +397,7 @@ A trigger is captured only if a buffer is granted to the left side, both sides a
    9, SET_NOT_READY, "parameter set not fetched in time"
    10, SET_INVALID, "fetched set's index field wrong, or the set compiled for another image-point lag"
 
-When a side's clock returns and has been stable for 2^16 fast cycles (328 us), the start-up sequence for the X2 gearing runs with that side's monitor masked, and training requests are raised on both cables. The front end ends its training pattern within 5 us of the training request falling and sends no trigger before then, which is inside the 511 left cycles (10.2 us) for which a trained trigger line is muted. The first trigger after training completes is captured normally. The host does not act, and a counter per cause reports every drop.
+When a side's clock returns and has been stable for 2^16 fast cycles (328 us), the start-up sequence for the X2 gearing runs with that side's monitor masked, and training requests are raised on both cables. The front end ends its training pattern within 5 us of the training requests falling and sends its first trigger no earlier than 6 us after they fall. That trigger is captured normally. The host does not act, and a counter per cause reports every drop.
 
 Host port and HyperRAM
 ----------------------

@@ -132,9 +132,9 @@ A failed stream, a stream not yet searched and an untrained trigger report 0 on 
 Trigger and capture start
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trigger decoder works on the aligned trigger stream, four bits per left cycle, with the rules of `Emission timeline`_. It registers the trigger bit's position p (0 to 3) within its aligned word in the cycle after that word. The lanes use L - p from that cycle on, so the lane word that reaches the replay writer three cycles after the trigger word starts with the bit sampled at the same instant as the trigger bit. That word is written as replay word 0. The position is held from the trigger bit until the capture ends.
+The trigger decoder works on the aligned trigger stream, four bits per left cycle, with the rules of `Emission timeline`_. It registers the trigger bit's position p (0 to 3) within its aligned word in the cycle after that word, unless a capture is in progress or starting in that cycle. The replay writer decides the capture start in the same cycle and refuses a trigger that finds a capture there with NO_BUFFER, so the position changes only for a trigger that can start a capture. The lanes use L - p from that cycle on, so the lane word that reaches the replay writer three cycles after the trigger word starts with the bit sampled at the same instant as the trigger bit. That word is written as replay word 0. The position is held from the trigger bit until the capture ends.
 
-When TRIGGER_TRAINED is set, the decoder ignores the trigger line while the side is untrained and for 511 left cycles (10 us) after a training passes, because the front end may still be sending the pattern on it. The front end must stop the pattern within that time after the training requests fall.
+When TRIGGER_TRAINED is set, the decoder ignores the trigger line while the side is untrained and for 280 left cycles after a training passes. These cover the pattern that the front end may still send after the training requests fall (`Fault handling`_) and up to 20 cycles from the pin to the decoder, and they end before the front end's earliest trigger.
 
 The replay writer starts writing at once if, at the trigger bit, capture is enabled, both sides are trained with good clocks and a good FIFO, no capture is in progress and a grant is held. In indexed mode the trigger frame is decoded while the first words are written. When the frame is complete, the left side sends ACCEPT, or DROP with the first cause that applies in this order:
 

@@ -49,6 +49,10 @@ package bf_bridge_pkg;
   localparam int EYE_TAPS_MIN_LANE = 105;
   localparam int EYE_TAPS_MIN_TRIGGER = 94;
 
+  // trained trigger mute after a training, in left cycles: the front end's 5 us of pattern
+  // after the requests fall (250 cycles) and up to 20 cycles from the pin to the decoder
+  localparam int TRIGGER_MUTE = 280;
+
   // right-to-left FIFO start, in left cycles
   localparam int FIFO_STOP_CYCLES = 32;
   localparam int FIFO_START_LIMIT = 32768;

@@ -4,6 +4,7 @@ module bf_replay_core #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         board_rst_n,
 
   input  logic [9:0]   sequence_length,
 
@@ -78,18 +79,21 @@ module bf_replay_core #(
   logic [1:0] toggle_synced, toggle_previous;
 
   bf_sync #(.WIDTH(12)) status_sync (.clk(clk), .rst_n(rst_n), .d(side_status_async), .q(side_status));
-  bf_sync #(.WIDTH(2)) toggle_sync (.clk(clk), .rst_n(rst_n), .d(startup_toggle), .q(toggle_synced));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      toggle_previous <= '0;
-      startup_count <= '0;
-    end else begin
-      toggle_previous <= toggle_synced;
+  // only the board reset clears the monitors' toggles, so it alone clears their synchronizer and
+  // last value. The last value is held through a core reset, so a start-up sequence that ends
+  // during one is counted once after it.
+  bf_sync #(.WIDTH(2)) toggle_sync (.clk(clk), .rst_n(board_rst_n), .d(startup_toggle), .q(toggle_synced));
+
+  always_ff @(posedge clk or negedge board_rst_n)
+    if (!board_rst_n) toggle_previous <= '0;
+    else if (rst_n)   toggle_previous <= toggle_synced;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) startup_count <= '0;
+    else
       for (int side = 0; side < 2; side++)
         if (toggle_synced[side] != toggle_previous[side]) startup_count[side] <= startup_count[side] + 16'd1;
-    end
-  end
 
   // per-buffer binding
   logic [1:0][2:0]  state;

@@ -33,6 +33,7 @@ module bf_replay_left (
   output logic [143:0] wdata,
 
   output logic         capturing,
+  output logic         capture_next,
   output logic         protocol_error
 );
 
@@ -170,8 +171,8 @@ module bf_replay_left (
   end
 
   // capture writer
-  logic        writing;
-  logic        start_pending;
+  logic        writing, writing_next;
+  logic        start_pending, start_pending_next;
   logic        accepted;
   logic [12:0] row;
   logic [12:0] last_row;
@@ -203,6 +204,21 @@ module bf_replay_left (
 
   assign frame_dropped = verdict && verdict_cause != CAUSE_NONE && verdict_started;
 
+  // the lanes take the trigger position one cycle after the hit and are
+  // valid from the cycle after that, so writing starts two cycles after the hit.
+  // A capture started ahead of its trigger frame ends quietly if the frame drops it.
+  always_comb begin
+    start_pending_next = hit_start && !frame_dropped;
+    writing_next = writing;
+    if (start_pending) writing_next = 1'b1;
+    else if (writing && (abort_now || row == last_row)) writing_next = 1'b0;
+    if (frame_dropped) writing_next = 1'b0;
+  end
+
+  // the trigger decoder takes a new position only when no capture runs or starts in the
+  // hit cycle, which is exactly when that hit may start a capture
+  assign capture_next = writing_next || start_pending_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writing <= 1'b0;
@@ -216,9 +232,8 @@ module bf_replay_left (
       end_cause <= '0;
       end_buffer <= 1'b0;
     end else begin
-      // the lanes take the trigger position one cycle after the hit and are
-      // valid from the cycle after that, so writing starts two cycles after the hit
-      start_pending <= hit_start;
+      start_pending <= start_pending_next;
+      writing <= writing_next;
 
       if (hit_start) begin
         accepted <= 1'b0;
@@ -227,17 +242,13 @@ module bf_replay_left (
         last_row <= {window_rows, 2'b00} - 13'd1;
       end
 
-      if (start_pending) begin
-        writing <= 1'b1;
-      end else if (writing) begin
+      if (writing && !start_pending) begin
         if (abort_now) begin
-          writing <= 1'b0;
           end_valid <= 1'b1;
           end_abort <= 1'b1;
           end_cause <= abort_cause;
           end_buffer <= capture_buffer;
         end else if (row == last_row) begin
-          writing <= 1'b0;
           end_valid <= 1'b1;
           end_abort <= 1'b0;
           end_cause <= CAUSE_NONE;
@@ -247,12 +258,7 @@ module bf_replay_left (
         end
       end
 
-      // a capture started ahead of its trigger frame ends quietly if the frame drops it
-      if (frame_dropped) begin
-        writing <= 1'b0;
-        start_pending <= 1'b0;
-        end_valid <= 1'b0;
-      end
+      if (frame_dropped) end_valid <= 1'b0;
 
       if (end_valid && accepted && !trigger_message_valid && !event_full) begin
         end_valid <= 1'b0;

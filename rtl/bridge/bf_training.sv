@@ -75,6 +75,7 @@ module bf_training #(
   logic                    trigger_trained;
   logic [6:0]              trigger_tap, trigger_offset;
   logic                    request_level, request_previous;
+  logic [2:0]              request_settle;
   logic                    request;
   logic                    request_pending;
   logic [2:0]              check_length;
@@ -91,16 +92,21 @@ module bf_training #(
       setting_previous <= '0;
       setting_stable <= '0;
       request_previous <= 1'b0;
+      request_settle <= '0;
     end else begin
       setting_previous <= setting_synced;
       if (setting_synced == setting_previous) setting_stable <= setting_synced;
       request_previous <= request_level;
+      if (request_settle != '1) request_settle <= request_settle + 3'd1;
     end
   end
 
   assign {capture_enable, pulse_mode, sequence_length, window,
           trigger_trained, trigger_tap, trigger_offset, request_level, check_length} = setting_stable;
-  assign request = request_level != request_previous;
+
+  // the request toggle is cleared only by the board reset, which a reset of this side leaves alone,
+  // so the level that reaches setting_stable after the reset is taken as it is, not as a request
+  assign request = request_settle == '1 && request_level != request_previous;
 
   bf_sync #(.WIDTH(2)) good_sync (
     .clk(clk), .rst_n(rst_n), .d({left_good_async, right_good_async}), .q({left_good, right_good})
@@ -177,8 +183,12 @@ module bf_training #(
   assign fail_next = run_length == '0 ? fail_length + 8'd1 : 8'd1;
 
   // a trained trigger may carry the pattern whenever the side is untrained, so it is ignored
-  // until training has passed and for 511 cycles after
+  // until training has passed and for TRIGGER_MUTE cycles after
   logic [8:0] mute_count;
+
+  if (TRIGGER_MUTE >= 2 ** 9) begin : mute_fits
+    $fatal(1, "bf_training: TRIGGER_MUTE does not fit the mute count");
+  end
   logic       searching;
 
   assign searching = state != IDLE && state != RETRY;
@@ -187,11 +197,11 @@ module bf_training #(
   // rather than from the state decode, which can glitch between states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mute_count <= '1;
+      mute_count <= 9'(TRIGGER_MUTE - 1);
       trigger_mute <= 1'b1;
       training <= 1'b0;
     end else begin
-      if (trigger_trained && (searching || !trained)) mute_count <= '1;
+      if (trigger_trained && (searching || !trained)) mute_count <= 9'(TRIGGER_MUTE - 1);
       else if (mute_count != '0) mute_count <= mute_count - 9'd1;
       trigger_mute <= mute_count != '0;
       training <= searching;

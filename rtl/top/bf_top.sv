@@ -112,7 +112,7 @@ module bf_top (
     else if (train_request_core) training_toggle <= !training_toggle;
 
   // training and alignment, left domain
-  logic capture_enable, pulse_mode, left_good, right_good, capturing;
+  logic capture_enable, pulse_mode, left_good, right_good, capturing, capture_next;
   logic [9:0] sequence_length;
   logic [10:0] window;
   logic setting_write;
@@ -166,7 +166,7 @@ module bf_top (
 
   bf_trigger_rx trigger_rx (
     .clk(left_word_clock), .rst_n(rst_left_n), .trigger_word(trigger_aligned), .pulse_mode(pulse_mode),
-    .hold(capturing), .mute(trigger_mute), .hit(hit), .position(position), .frame_done(frame_done),
+    .hold(capture_next), .mute(trigger_mute), .hit(hit), .position(position), .frame_done(frame_done),
     .frame_ok(frame_ok), .frame_index(frame_index)
   );
 
@@ -204,7 +204,7 @@ module bf_top (
     .grant_empty(grant_empty), .grant_data(grant_read_data), .grant_pop(grant_pop),
     .event_full(event_full), .event_push(event_push), .event_data(event_write_data),
     .we(buffer_we), .wbuffer(buffer_wselect), .waddr(buffer_waddr), .wdata(buffer_wdata),
-    .capturing(capturing), .protocol_error(left_error)
+    .capturing(capturing), .capture_next(capture_next), .protocol_error(left_error)
   );
 
   bf_replay_buffers buffers (
@@ -232,7 +232,8 @@ module bf_top (
   assign side_status_async = {fail_stream, failed, training, trained, fifo_running, right_good_fast, left_good_fast};
 
   bf_replay_core replay_core (
-    .clk(clk_core), .rst_n(rst_core_n), .sequence_length(sequence_length_core[9:0]), .left_rst_n(rst_left_n),
+    .clk(clk_core), .rst_n(rst_core_n), .board_rst_n(rst_regs_n), .sequence_length(sequence_length_core[9:0]),
+    .left_rst_n(rst_left_n),
     .event_empty(event_empty), .event_data(event_read_data), .event_pop(event_pop),
     .grant_full(grant_full), .grant_push(grant_push), .grant_data(grant_write_data),
     .buffer_re(buffer_re), .buffer_select(buffer_rselect), .buffer_raddr(buffer_raddr), .buffer_rdata(buffer_rdata),

@@ -166,7 +166,7 @@ module tb_capture;
   );
 
   // left domain control
-  logic capture_enable, pulse_mode, left_good, right_good, capturing;
+  logic capture_enable, pulse_mode, left_good, right_good, capturing, capture_next;
   logic [9:0] sequence_length;
   logic [10:0] window;
   logic setting_write;
@@ -247,7 +247,7 @@ module tb_capture;
 
   bf_trigger_rx trigger_rx (
     .clk(left_word_clock), .rst_n(left_rst_n), .trigger_word(trigger_aligned), .pulse_mode(pulse_mode),
-    .hold(capturing), .mute(trigger_mute), .hit(hit), .position(position), .frame_done(frame_done), .frame_ok(frame_ok),
+    .hold(capture_next), .mute(trigger_mute), .hit(hit), .position(position), .frame_done(frame_done), .frame_ok(frame_ok),
     .frame_index(frame_index)
   );
 
@@ -283,7 +283,7 @@ module tb_capture;
     .grant_empty(grant_empty), .grant_data(grant_read_data), .grant_pop(grant_pop),
     .event_full(event_full), .event_push(event_push), .event_data(event_write_data),
     .we(we), .wbuffer(wbuffer), .waddr(waddr), .wdata(wdata),
-    .capturing(capturing), .protocol_error(left_error)
+    .capturing(capturing), .capture_next(capture_next), .protocol_error(left_error)
   );
 
   bf_replay_buffers buffers (
@@ -306,7 +306,7 @@ module tb_capture;
   logic [1:0][15:0] startup_count;
 
   bf_replay_core core (
-    .clk(clk_core), .rst_n(core_rst_n), .sequence_length(10'd0), .left_rst_n(left_rst_n),
+    .clk(clk_core), .rst_n(core_rst_n), .board_rst_n(core_rst_n), .sequence_length(10'd0), .left_rst_n(left_rst_n),
     .event_empty(event_empty), .event_data(event_read_data), .event_pop(event_pop),
     .grant_full(grant_full), .grant_push(grant_push), .grant_data(grant_write_data), .grant_clear(grant_clear),
     .buffer_re(re), .buffer_select(rbuffer), .buffer_raddr(raddr), .buffer_rdata(rdata),

@@ -58,13 +58,13 @@ module tb_replay;
   // bad-input runs take away one protocol rule each
   bit no_grant_clear, no_fetch_guard;
 
-  logic hit, frame_done, frame_ok, capturing, left_error, core_error;
+  logic hit, frame_done, frame_ok, capturing, capture_next, left_error, core_error;
   logic trigger_mute = 1'b0;
   logic [9:0] frame_index;
 
   bf_trigger_rx trigger_rx (
     .clk(clk_left), .rst_n(left_rst_n), .trigger_word(trigger_word), .pulse_mode(pulse_mode),
-    .hold(capturing), .mute(trigger_mute), .hit(hit), .position(position), .frame_done(frame_done), .frame_ok(frame_ok),
+    .hold(capture_next), .mute(trigger_mute), .hit(hit), .position(position), .frame_done(frame_done), .frame_ok(frame_ok),
     .frame_index(frame_index)
   );
 
@@ -101,7 +101,7 @@ module tb_replay;
     .grant_empty(grant_empty), .grant_data(grant_read_data), .grant_pop(grant_pop),
     .event_full(event_full), .event_push(event_push), .event_data(event_write_data),
     .we(we), .wbuffer(wbuffer), .waddr(waddr), .wdata(wdata),
-    .capturing(capturing), .protocol_error(left_error)
+    .capturing(capturing), .capture_next(capture_next), .protocol_error(left_error)
   );
 
   bf_replay_buffers buffers (
@@ -129,7 +129,7 @@ module tb_replay;
   assign bank_pending = no_fetch_guard ? 2'b00 : fetch_pending;
 
   bf_replay_core #(.FETCH_LIMIT(2000)) core (
-    .clk(clk_core), .rst_n(core_rst_n), .sequence_length(sequence_length), .left_rst_n(left_rst_n),
+    .clk(clk_core), .rst_n(core_rst_n), .board_rst_n(core_rst_n), .sequence_length(sequence_length), .left_rst_n(left_rst_n),
     .event_empty(event_empty), .event_data(event_read_data), .event_pop(event_pop),
     .grant_full(grant_full), .grant_push(grant_push), .grant_data(grant_write_data), .grant_clear(grant_clear),
     .buffer_re(re), .buffer_select(rbuffer), .buffer_raddr(raddr), .buffer_rdata(rdata),

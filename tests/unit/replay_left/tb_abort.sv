@@ -26,7 +26,7 @@ module tb_abort;
     .left_good, .right_good, .fifo_good, .trained,
     .trigger_hit, .frame_done, .frame_ok, .frame_index(10'd0), .lanes('0),
     .grant_empty, .grant_data, .grant_pop, .event_full(1'b0), .event_push, .event_data,
-    .we, .wbuffer, .waddr, .wdata, .capturing, .protocol_error
+    .we, .wbuffer, .waddr, .wdata, .capturing, .capture_next(), .protocol_error
   );
 
   int passed = 0;
