@@ -8,10 +8,10 @@ FLOW_BUILD := $(BUILD)
 PRE_PLACE := flow/place_capture.py
 include flow/make.inc
 
-.PHONY: top-test top-review top-full top-rates top-long netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core track-smoke back-smoke unit-full capture-sweep mutants elaborate model study cases coverage release
+.PHONY: formal top-test top-review top-full top-rates top-long netlist-smoke netlist-top equiv lint pack-only check flow-test host-smoke capture-smoke model-test ecp5-test tools-test check-constraints unit-track unit-backend unit-link unit-core track-smoke back-smoke unit-full capture-sweep mutants elaborate model study cases coverage release
 
 # the test command of the README; CI runs it on a clean checkout
-check: model-test tools-test flow-test check-constraints ecp5-test unit-core track-smoke back-smoke equiv host-smoke capture-smoke capture-sweep top-test lint check-clocks pack-only mutants
+check: model-test tools-test flow-test check-constraints ecp5-test unit-core track-smoke back-smoke equiv formal host-smoke capture-smoke capture-sweep top-test lint check-clocks pack-only mutants
 	@echo "check: all stages passed"
 
 model-test:
@@ -68,6 +68,9 @@ unit-full:
 
 equiv:
 	$(PYTHON) tests/equiv/run_equiv.py
+
+formal:
+	bash tests/formal/run.sh
 
 top-test:
 	bash tests/top/run.sh ci

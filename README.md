@@ -28,7 +28,7 @@ The test command is
 
     make check
 
-which runs the model's unit tests, the tool tests, the constraints check, the ECP5 model tests, the core testbenches against the model, the tracker, wrapper and back-end smoke tests, the capture and host smoke tests, lint, synthesis of the whole design with the clock-driver check, packing for the device, and the planted bugs. tests/unit/README.md lists every unit testbench with its target, and tests/mutants/README.md describes the planted bugs. CI runs it through .ci/run on a clean checkout. Longer runs are separate targets:
+which runs the model's unit tests, the tool tests, the constraints check, the ECP5 model tests, the core testbenches against the model, the tracker, wrapper and back-end smoke tests, the formal proof of the trigger position (tests/formal/README.md), the capture and host smoke tests, lint, synthesis of the whole design with the clock-driver check, packing for the device, and the planted bugs. tests/unit/README.md lists every unit testbench with its target, and tests/mutants/README.md describes the planted bugs. CI runs it through .ci/run on a clean checkout. Longer runs are separate targets:
 
 | Target | Runs |
 |---|---|
@@ -51,7 +51,7 @@ The coverage figure counts the lines that Verilator instruments, which are those
 
 Top-level tests of one call of tests/top/run.sh run side by side (TOP_JOBS, default half the cores). CI's top-level tests train with TRAINING CHECK 0 (8 words per tap), which the design offers for a short training, and the review tests mostly with the reset value.
 
-The tools are those on the machine's PATH: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13, Python 3.11 with NumPy. The focusing study's plot also needs matplotlib. Build outputs go to build/, which may be a link to a cache folder. Every stage of the FPGA flow reruns only when the content of its inputs changes.
+The tools are those on the machine's PATH: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13, SymbiYosys 0.68 with Yices, Python 3.11 with NumPy. The focusing study's plot also needs matplotlib. Build outputs go to build/, which may be a link to a cache folder. Every stage of the FPGA flow reruns only when the content of its inputs changes.
 
 ## Status
 
