@@ -115,7 +115,7 @@ EYE_TAPS_MIN         105    94       floor((5.0 ns - failing width) / 27.5 ps)
 
 The bit is counted at the slowest tap, where it has the fewest taps, and Fm covers the failing part to within one tap, so E = BIT_TAPS_MIN - Fm - 1 does not exceed the real eye at any tap in the budgeted range. A truncated Fm is only a lower bound of the failing part, so E is then also limited by the specification's failing width. That width adds 0.36 ns to the budget's failing part, the budget's allowance for eye edges found at the training's bit error ratio (0.16 ns) and for drift after training (0.20 ns). s never moves back toward the measured edge from c, and never past the cut end of the range.
 
-The model (model/training.py) holds the rule, and its tests apply it to a lane whose failing parts [phi + 5 m, phi + 5 m + F) ns are sampled at tap k at time k t. For F from 1.74 to 2.10 ns (trigger 2.04 to 2.40 ns) in steps of 60 ps, t of 22.5, 25 and 27.5 ps and 801 skews phi over the bit, s is never nearer a failing part than c, so the new point never leaves less margin than the centre. On the budget's figures (F = 1.74 ns, t = 25 ps) s lies at least 0.71 ns from every failing part, against 0.35 ns for c, and the trained trigger's s (F = 2.04 ns) at least 0.56 ns, against 0.275 ns. The same tests show that a rule which takes a truncated failing run as measured and a bit of 200 taps leaves some trigger skews nearer the failing part than c. The interface document turns these distances into the margins of the input budgets. The interface document turns these into the margins of the input budgets.
+The model (model/training.py) holds the rule, and its tests apply it to a lane whose failing parts [phi + 5 m, phi + 5 m + F) ns are sampled at tap k at time k t. For F from 1.74 to 2.10 ns (trigger 2.04 to 2.40 ns) in steps of 60 ps, t of 22.5, 25 and 27.5 ps and 801 skews phi over the bit, s is never nearer a failing part than c, so the new point never leaves less margin than the centre. On the budget's figures (F = 1.74 ns, t = 25 ps) s lies at least 0.71 ns from every failing part, against 0.35 ns for c, and the trained trigger's s (F = 2.04 ns) at least 0.56 ns, against 0.275 ns. The same tests show that a rule which takes a truncated failing run as measured and a bit of 200 taps leaves some trigger skews nearer the failing part than c. The interface document turns these distances into the margins of the input budgets.
 
 Each stream also reports its margins, in taps, on both sides of s (LANE_MARGIN). A margin against a measured edge counts passing taps. A margin toward a cut end counts to the end of the expected eye and is marked as estimated, so it can exceed the taps that are left in the range.
 
