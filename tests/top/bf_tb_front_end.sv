@@ -119,6 +119,10 @@ module bf_tb_front_end #(
   int           schedule_count = 0;
   longint       last_trigger_end = 0;
 
+  // zeros kept after a trigger frame before the next trigger bit; the
+  // specification's least is 4
+  int           trigger_zeros = 8;
+
   task automatic load_emission(int slot, string path, int words);
     $readmemh(path, emission_words, slot * MAX_WORDS, slot * MAX_WORDS + words - 1);
     slot_words[slot] = words;
@@ -134,7 +138,7 @@ module bf_tb_front_end #(
     int index;
     start = wanted;
     if (start < bit_now() + 16) start = bit_now() + 16;
-    if (start < last_trigger_end + 8) start = last_trigger_end + 8;
+    if (start < last_trigger_end + trigger_zeros) start = last_trigger_end + trigger_zeros;
     index = schedule_count % SCHEDULE;
     schedule_start[index] = start;
     schedule_slot[index] = slot;
@@ -227,13 +231,16 @@ module bf_tb_front_end #(
       return (lane != TRIGGER_LANE || trigger_pattern) ? prbs_table[k % 127] : 1'b0;
     end
 
-    // the newest trigger that has started owns the lanes
+    // The newest trigger that has started owns the lanes. A trigger sent
+    // with no emission (slot -1) leaves them to the one before it.
     for (int n = 0; n < SCHEDULE && n < schedule_count; n++) begin
       index = (schedule_count - 1 - n) % SCHEDULE;
       offset = k - schedule_start[index];
       if (offset < 0) continue;
       if (lane == TRIGGER_LANE) begin
         if (offset < schedule_frame_bits[index]) return schedule_frame[index][11 - offset];
+      end else if (schedule_slot[index] < 0) begin
+        continue;
       end else if (offset < schedule_bits[index]) begin
         channel = lane;
         return emission_words[schedule_slot[index] * MAX_WORDS + int'(offset / 4)][4 * channel + int'(offset % 4)];

@@ -855,13 +855,15 @@ module tb_top;
 
   // Triggers that arrive before training has passed. An untrained trigger
   // during the first training is dropped with SIDE_DOWN and numbered. A
-  // trained trigger is ignored during a retraining and for 511 left cycles
-  // after it passes, and takes no number.
+  // trained trigger is ignored during a retraining and for 280 left cycles
+  // (5.6 us) after it passes, and takes no number. The front end drops its
+  // pattern 2 us after the retraining's requests fall, so the trigger 3 us
+  // after them is clear of the pattern and still inside the mute.
   task automatic test_untrained_trigger();
     longint start;
     realtime passed, delay;
     logic [31:0] drops;
-    delay = 7.0e3;
+    delay = 3.0e3;
     void'($value$plusargs("mute_trigger_ns=%f", delay));
     power_up();
     write_set(0, {cases, "/core_short/set_0.hex"});
@@ -888,6 +890,7 @@ module tb_top;
 
     // trained trigger during a retraining and just after it
     front.trigger_pattern = 1'b1;
+    front.train_response = 2.0e3;
     configure(128, 1024, 1'b1);
     write_register(REG_COMMAND, 32'h1 << COMMAND_TRAIN);
     value = '0;
@@ -1432,6 +1435,7 @@ module tb_top;
   `include "tb_top_link.svh"
   `include "tb_top_fifo.svh"
   `include "tb_top_lag.svh"
+  `include "tb_top_capture.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1471,6 +1475,7 @@ module tb_top;
       if (!found) run_link_tests(test_name, found);
       if (!found) run_fifo_tests(test_name, found);
       if (!found) run_lag_tests(test_name, found);
+      if (!found) run_capture_tests(test_name, found);
       if (!found) fail($sformatf("no test named %s", test_name));
     end
     summary();
