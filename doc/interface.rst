@@ -116,9 +116,9 @@ Address  Name             Access  Content
 0x010    SEQUENCE         RW      10:0 SEQUENCE_LENGTH, 1 to 1,024 (other values act as the nearest limit), reset value 1, reads back the value written
 0x014    TRIGGER          RW      6:0 TRIGGER_TAP (DELAYF tap), 14:8 TRIGGER_OFFSET (bits against left lane 0, signed), both used when TRIGGER_TRAINED is 0, reset value 0x00000000
 0x018    COMMAND          WO      0 request training on both sides, 8 soft reset core, 9 soft reset link, 10 soft reset hram, 11 soft reset usb (each bit acts once per write of 1), reads 0
-0x01C    STATUS           RO      1:0 left state, 3:2 right state (0 clock not good, 1 clock good and not trained, 2 training, 3 trained, the last two common to both sides), 4 left clock good, 5 right clock good, 7:6 buffer A and B busy (not free: granted, capturing, full or playing), 8 protocol error (sticky), 9 fetch error (sticky), 10 trace running, 11 link frame lost (sticky), 12 eye at delay limit, 13 training failed, 21:16 failing stream (0 to 32, 63 for the right-to-left FIFO)
+0x01C    STATUS           RO      1:0 left state, 3:2 right state (0 clock not good, 1 clock good and not trained, 2 training, 3 trained, the last two common to both sides), 4 left clock good, 5 right clock good, 6 buffer A busy and 7 buffer B busy (not free: granted, capturing, full or playing), 8 protocol error (sticky), 9 fetch error (sticky), 10 trace running, 11 link frame lost (sticky), 12 eye at delay limit, 13 training failed, 21:16 failing stream (0 to 32, 63 for the right-to-left FIFO)
 0x020    EMISSIONS        RO      emissions whose frame record has been issued (a played emission's record is issued when its playback starts, and records leave in number order)
-0x024    PLAYED           RO      emissions played
+0x024    PLAYED           RO      emissions played, counted when their frame record is issued, as EMISSIONS
 0x028    STARTUPS         RO      15:0 left start-up sequences, 31:16 right start-up sequences
 0x02C    TRAINING         RW      2:0 CHECK, 8 x 2^CHECK check words per tap (5 to 7 act as 4), reset value 4
 0x030    FIFO_FAULTS      RO      15:0 right-to-left FIFO faults since the core reset, during a capture or not
@@ -132,7 +132,7 @@ Address  Name             Access  Content
 
 Link frame lost is set when the output link's queue of 16 frame records is full and a record arrives, and it stays set until a core reset. The record is dropped whole. Its header is never sent and the samples of a played emission are discarded as well, so the back end sees a gap in the emission numbers and no partial frame.
 
-The LANE and LANE_MARGIN words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs, so a read while the side state is training can return a field that is changing. The tap, the eye width and the margins are those of the stream's last search. Until a stream has been searched they read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP, an eye width of 0 and margins of 0. A stream whose eye was shorter than 4 taps shows that width, tap 0 and margins of 0, because the failed training leaves its DELAYF loaded at tap 0. The aligner setting (bits 14:8) reads 8 from a reset of the left domain until the stream's offset measurement passes, and it changes only then, so a stream that fails the measurement keeps its previous setting. Lane 0, the reference, is set when the eye search ends, and an untrained trigger when the lanes' measurements have passed. Bit 24 is set when the stream's eye starts at tap 0 or ends at tap 127 but not both, and it is clear for an eye of all 128 taps, a failed stream and an untrained trigger. STATUS bit 12 is set when the last training searched at least one such stream, and it is cleared when a training starts. Neither bit fails the training. A training takes CHECK from TRAINING at the end of its pattern wait, so a write during an eye search reaches only the next training.
+The LANE and LANE_MARGIN words are left-domain values that reach the register file through two-flop synchronizers. They change only while a training runs and return to their reset values at a reset of the left domain, so a read while the side state is training can return a field that is changing. The tap, the eye width and the margins are those of the stream's last search. Until a stream has been searched they read 0. A trigger that is not trained (TRIGGER_TRAINED clear) shows TRIGGER_TAP, an eye width of 0 and margins of 0. A stream whose eye was shorter than 4 taps shows that width, tap 0 and margins of 0, because the failed training leaves its DELAYF loaded at tap 0. The aligner setting (bits 14:8) reads 8 from a reset of the left domain until the stream's offset measurement passes, and it changes only then, so a stream that fails the measurement keeps its previous setting. Lane 0, the reference, is set when the eye search ends, and an untrained trigger when the lanes' measurements have passed. Bit 24 is set when the stream's eye starts at tap 0 or ends at tap 127 but not both, and it is clear for an eye of all 128 taps, a failed stream and an untrained trigger. STATUS bit 12 is set when the last training searched at least one such stream, and it is cleared when a training starts. Neither bit fails the training. A training takes CHECK from TRAINING at the end of its pattern wait, so a write during an eye search reaches only the next training.
 
 The tap is the sampling point of the specification (Capture, training and alignment, Sampling point). It is the centre of the eye when bit 24 is clear. When bit 24 is set it lies at the centre or beyond it, on the side of the cut end. LANE_MARGIN gives the distance in taps from the tap to each end of the eye. A margin toward a measured edge counts to the last passing tap on that side. The margin toward the cut end counts to the end of the expected eye, and its flag (bit 16 or 17) is set, so that margin can exceed the taps left in the range. Bits 16 and 17 are never set together, and bit 24 of LANE is set exactly when one of them is. The margins are taps of the DELAYF, which is budgeted at 25 ps plus or minus 10 %.
 
