@@ -63,19 +63,23 @@ Figures below name the commit and the run that gave them. Run records are in run
 
 ### Since release 2.0
 
-The commits after release 2.0 work toward the third release (VERSION stays 0x00020000 until its release run). Their figures come from CI on the commit named and from runs made by hand on the working tree before each commit, as stated. Commit 2eebf13 was placed and routed on four seeds (runs/pnr-12-lag-link-training); no coverage, netlist or long run has been made on these commits as a whole.
+The commits after release 2.0 work toward the third release (VERSION stays 0x00020000 until its release run). Their figures come from CI on the commit named and from runs made by hand on the working tree before each commit, as stated. Commit 2eebf13 (runs/pnr-12-lag-link-training) and the RTL of commit 86540cd (runs/pnr-13-capture-start) were placed and routed on four seeds each; no coverage, netlist or long run has been made on these commits as a whole.
 
 | Item | Figure | From |
 |---|---|---|
 | Sampling point of a cut eye | training moves the point of a cut eye toward the middle of the expected eye with the rule of doc/spec (Sampling point), and LANE_MARGIN (0x200) gives both margins; 0.42 ns worst case on the budget's figures (0.07 ns before), 0.27 ns for the trained trigger | capture sweep (make capture-sweep, CI): 1,584 streams at failing widths 1.74 and 2.1 ns (trigger 2.04 and 2.4 ns) and taps of 22.5, 25 and 27.5 ps, every lane at its own skew, chosen tap, margins and 16 million aligned bits checked, passed on commit 6845e9a's tree; the run-centre rule fails it (tests/unit/capture_sweep/README.md); tests/unit/training_rule and tests/model/test_training.py compare the RTL and the model's rule |
-| Training after a FIFO fault | the FIFO start waits for the right writer to stop and the right clock to be good, within 32,768 left cycles; FIFO_FAULTS (0x030) counts every fault | the FIFO fault tests (tests/top/fifo.list, 23 rows, two of them in CI) and retrain passed (21 checks, 2,951 s) on the training RTL before its commit, but fails on commit 2eebf13 (see Open); the cause of the retrain miss of release 2.0 is in runs/retrain-cause |
+| Training after a FIFO fault | the FIFO start waits for the right writer to stop and the right clock to be good, within 32,768 left cycles; FIFO_FAULTS (0x030) counts every fault | the FIFO fault tests (tests/top/fifo.list, 23 rows, two of them in CI); retrain passed with 22 checks in 1,353 s on the tree of commit 86540cd (run by hand), after failing on commit 2eebf13 for the trained-trigger mute below; the cause of the retrain miss of release 2.0 is in runs/retrain-cause |
 | Link from the first cycle | the pairs carry ones while the link is in reset and idle slots from its first cycle, a link soft reset waits for the end of the slot on the pairs, a core reset leaves the serializers running | reset_link passes unchanged; link_placements (CI) puts the reset in the sync bits, a header, a data and an idle slot; the back-end model checks every slot from the start of each reset (tests/top/README.rst); CI of commit 3d26a8f |
+| Capture start | the trigger decoder takes a new position only when no capture runs or starts in the hit cycle, where the replay writer decides the start, so a trigger just after a window, after a dropped frame or just after an accepted pulse is captured from its own bit or refused with NO_BUFFER | make formal (CI): k-induction and PDR prove the position rule with every input of the decoder and the writer free, for every trigger position and spacing in both modes, and both properties fail with the decode cycle's capture state; trigger_position_window and trigger_position_pulse (CI) and trigger_position_frame (review) fail on commit 2dfbbac and pass on 86540cd (tests/top/README.rst) |
+| First trained trigger after a training | a trained trigger line is muted for 280 left cycles (5.6 us) after a training instead of 511, and the front end's first trigger may come 6 us after the requests fall (doc/spec, Fault handling) | trigger_after_training (CI): triggers 7 and 6 us after the requests fall are captured and matched, lost on commit 2dfbbac; trigger_sweep_0, _3, _6 and _8 and retrain, which failed on commit 2eebf13 because their trigger fell inside the old mute, pass on the tree of commit 86540cd (run by hand) |
+| Counts after a core reset | a core soft reset clears STARTUPS and counts nothing by itself, a start-up sequence that ends during it is counted once after it, and a kept training request toggle starts no second training | core_reset_counts (CI): STARTUPS 0 at 5.8 and 20.8 us, one training, 1 after a left pull; on commit 2dfbbac 0x00010001 and two trainings |
+| Read capture crossing rows | the HyperRAM read capture enable is listed from capture_armed's own flip-flop to the capture store, counter and Gray pointer, in three rows, so another controller register into the strobe domain is an unlisted crossing | flow test (CI) with such a register, which passed under the old row; runs/pnr-13-capture-start |
 | Image-point lag 1,536 | core latency 1,600, w_j 12 bits, smallest WINDOW 92, lag word in each beam block; every count that the lag feeds widened and asserted at elaboration (doc/spec, Counts of the lag) | runs/image-lag-1536; unit-core 1,022 passed in the clean-clone CI of commit 3d26a8f; plane-wave cases equal to release 2.0 shifted by 512 steps (tests/lib/compare_cases.py) |
 | Focusing study at the new lag | every focus in front from 1 to 10 cm compiles at every transmit angle up to 40.1 degrees; 40 of 40 plane-wave targets, 196 of 196 judged source targets away from a focus and 29 of 30 judged targets near a focus within 2 dB; two targets past the window are not judged | runs/focusing-study (run on the tree of commit 0b4b475) |
 | Unit testbenches | every one runs under a make target (tests/unit/README.md), constants from the design's package or the model | CI (track-smoke, back-smoke) and make unit-full |
 | Planted bugs | four rows drawn from rtl/bridge and rtl/host (seed 3031, tests/mutants/draws.csv); all 11 rows caught, the new ones by tb_capture, tb_replay and the host bench | make mutants on commit f00fbef's tree (40 min under load, of which the bf_right_fifo row took 2,401 s until tb_capture was made to stop at the first failed training) |
 | Tests at the new lag | core_deep_focus (w_j 2,092 on the 45 degree line of a 9.5 cm focus), core_lag_limit and core_window_models in the core tests, old_lag at the top level (CI) | unit-core 1,261 passed and old_lag passed, run by hand on the working tree before commit 1527492; focus_pull passed at the new lag (review group, run by hand) |
-| Full design at the new lag | every clock met on all four seeds (clk_core 66.56 to 71.74 MHz, clk_fast 239.64 to 259.47 MHz, clk_link 130.89 to 149.66 MHz), hold met (worst 0.108 ns), 5,107 crossing paths in 89 table lines with no failure, the HyperRAM strobe -0.126 to +0.110 ns from the byte middle, 62,817 LUT4 and 33,854 flip-flops; the three parameter banks are not in this RTL | runs/pnr-12-lag-link-training (commit 2eebf13, four seeds) |
+| Full design at the new lag | every clock met on all four seeds (clk_core 61.09 to 73.09 MHz, clk_fast 210.00 to 286.45 MHz, clk_link 125.31 to 149.34 MHz), hold met (worst 0.027 ns, usb_clk), 5,107 crossing paths in 91 table lines with no failure, the HyperRAM strobe -0.182 to +0.279 ns from the byte middle, 62,819 LUT4 and 33,857 flip-flops; the three parameter banks are not in this RTL | runs/pnr-13-capture-start (RTL of commit 86540cd, four seeds); commit 2eebf13 met the same checks in runs/pnr-12-lag-link-training |
 | CI time | 17 min 11 s for .ci/run on a clean clone of commit 2eebf13 with an empty HOME, beside the four place and route seeds of run 12 (load about 10 on 15 cores); 38 min 11 s for .ci/run on a clean clone of commit 3d26a8f with an empty HOME, at a load average of 25 to 55 on 15 cores from other runs | clean-clone run |
 
 ### Met
@@ -112,9 +116,9 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 ### Open
 
 - window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, fills the region with 3,072 emissions and no drop, 3,098 checks passed in 5,206 s (run by hand on commit c18e377, not part of the release run).
-- retrain failed in release 2.0 because its cable move after round 1 fell on the clock monitor's thresholds and became a clock loss, and the training that followed did not wait for the right side's restart (runs/retrain-cause). With the event-driven FIFO start it passed when run by hand on the training RTL before its commit. On commit 2eebf13 (run by hand, tests/top/run.sh retrain) it fails again in a different way: every round trains at the first attempt, the FIFO starts with 3, 4, 5 and 3 words and the right lane settings move, but none of the four emissions reaches the link and EMISSIONS reads 2 after 4 triggers. The cause is not found; the commits since the training change added the lag of 1,536 and 12 settle words per tap, and the trained trigger's sampling point (setting 31 to 32 at a trigger skew of 6.25 ns) is the first suspect because triggers are missing. trigger_sweep_0, _3, _6 and _8 (review group, run by hand on commit 2eebf13) fail the same way: both sides train, the aligner setting of the trained trigger is 32, and the one trigger sent after the training is never counted (EMISSIONS 0, no frame at the link), so after a training with CONTROL.TRIGGER_TRAINED set the trigger is not detected. The trigger's cut-eye rule and settle words of commit 6845e9a are the first suspects; trigger_sweep passed in release 2.0. The rest of the review group has not been run on these commits.
 - The focusing study misses one judged target: front 9.5 cm, 40.1 degrees, 9.56 cm on the outer line, +38.36 dB. Its profile positions toward the transmit line land on the jump, where the ideal line has no image point, and some positions away from it have echoes past the window, so the ideal PSL is a pulse tail. At a window of 1,728 words, which only the model allows, the same target is at -0.22 dB (runs/focusing-study).
-- The three parameter banks of the third release are not on main, so bank_reuse (review group) fails as it must. They are built and tested at A = 1,024 (Murphi models, replay and host unit benches, window_min and trace_full passed), but their merge with the lag of 1,536 has not passed its tests yet. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and window_min_paced and trace_full_paced are expected to drop triggers until the banks are in.
+- The three parameter banks of the third release are not in the RTL, so bank_reuse (review group) fails as it must. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and window_min_paced and trace_full_paced are expected to drop triggers until the banks are in.
+- The review group as a whole has not been run since release 2.0. Of its rows, trigger_sweep_0, _3, _6 and _8, retrain, untrained_trigger and untrained_late (as its bad input) were run by hand on the tree of commit 86540cd.
 - The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
 - Everything in the known issues below.
 
