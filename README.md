@@ -71,7 +71,7 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 | Training after a FIFO fault | the FIFO start waits for the right writer to stop and the right clock to be good, within 32,768 left cycles; FIFO_FAULTS (0x030) counts every fault | the FIFO fault tests (tests/top/fifo.list, 23 rows, two of them in CI); retrain passed with 22 checks in 1,353 s on the tree of commit 86540cd (run by hand), after failing on commit 2eebf13 for the trained-trigger mute below; the cause of the retrain miss of release 2.0 is in runs/retrain-cause |
 | Link from the first cycle | the pairs carry ones while the link is in reset and idle slots from its first cycle, a link soft reset waits for the end of the slot on the pairs, a core reset leaves the serializers running | reset_link passes unchanged; link_placements (CI) puts the reset in the sync bits, a header, a data and an idle slot; the back-end model checks every slot from the start of each reset (tests/top/README.rst); CI of commit 3d26a8f |
 | Capture start | the trigger decoder takes a new position only when no capture runs or starts in the hit cycle, where the replay writer decides the start, so a trigger just after a window, after a dropped frame or just after an accepted pulse is captured from its own bit or refused with NO_BUFFER | make formal (CI): k-induction and PDR prove the position rule with every input of the decoder and the writer free, for every trigger position and spacing in both modes, and both properties fail with the decode cycle's capture state; trigger_position_window and trigger_position_pulse (CI) and trigger_position_frame (review) fail on commit 2dfbbac and pass on 86540cd (tests/top/README.rst) |
-| First trained trigger after a training | a trained trigger line is muted for 280 left cycles (5.6 us) after a training instead of 511, and the front end's first trigger may come 6 us after the requests fall (doc/spec, Fault handling) | trigger_after_training (CI): triggers 7 and 6 us after the requests fall are captured and matched, lost on commit 2dfbbac; trigger_sweep_0, _3, _6 and _8 and retrain, which failed on commit 2eebf13 because their trigger fell inside the old mute, pass on the tree of commit 86540cd (run by hand) |
+| First trained trigger after a training | a trained trigger line is muted for 280 left cycles (5.6 us) after a training, and the front end's first trigger may come 6 us after the requests fall (doc/spec, Fault handling) | trigger_after_training (CI): triggers 7 and 6 us after the requests fall are captured and matched, lost on commit 2dfbbac; trigger_sweep_0, _3, _6 and _8 and retrain, which failed on commit 2eebf13 because their trigger fell inside the old mute, pass on the tree of commit 86540cd (run by hand) |
 | Counts after a core reset | a core soft reset clears STARTUPS and counts nothing by itself, a start-up sequence that ends during it is counted once after it, and a kept training request toggle starts no second training | core_reset_counts (CI): STARTUPS 0 at 5.8 and 20.8 us, one training, 1 after a left pull; on commit 2dfbbac 0x00010001 and two trainings |
 | Read capture crossing rows | the HyperRAM read capture enable is listed from capture_armed's own flip-flop to the capture store, counter and Gray pointer, in three rows, so another controller register into the strobe domain is an unlisted crossing | flow test (CI) with such a register, which passed under the old row; runs/pnr-13-capture-start |
 | Image-point lag 1,536 | core latency 1,600, w_j 12 bits, smallest WINDOW 92, lag word in each beam block; every count that the lag feeds widened and asserted at elaboration (doc/spec, Counts of the lag) | runs/image-lag-1536; unit-core 1,022 passed in the clean-clone CI of commit 3d26a8f; plane-wave cases equal to release 2.0 shifted by 512 steps (tests/lib/compare_cases.py) |
@@ -140,6 +140,8 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 | FIFO fault between captures | counted in FIFO_FAULTS only | every right-to-left FIFO fault increments FIFO_FAULTS (0x030), but a fault with no capture in progress still sets no drop counter, and a trigger during the retraining that follows is dropped with SIDE_DOWN |
 | Failed offset measurement | fails the training, setting kept | a stream whose offset is out of range fails the training, and its aligner setting and LANE bits 14:8 keep their previous values; training_range, which fails a training this way, has not been run with it |
 | Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
+| Trigger position proof | decoder and replay writer only | make formal proves the position rule on bf_trigger_rx and bf_replay_left with free inputs; the lane aligner that applies the position is outside the proof, so the lane words written are checked only by the capture and top-level benches against the model |
+| Training request at a side reset | served by the reset's own training | a host training request that reaches the left domain in its first 7 cycles after a reset of that domain is taken as the request level, not as a request; the side is untrained after the reset and trains once its clocks are good, which serves it |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
 | LANE register crossing | about 3,150 flip-flops | every LANE and LANE_MARGIN word has its own two-flop synchronizer; a scanned read would cost about 100 |
 | Netlist smoke tests | outside CI | make netlist-smoke (bf_core, four-state in Icarus, core_short and core_gain, about an hour and a quarter) and make netlist-top (bf_top, two-state in Verilator, plane waves only, about 40 minutes with synthesis); no timing, no internal probes |
