@@ -5,14 +5,15 @@ passed=0
 failed=0
 
 expect() {
-  local want=$1 name=$2
+  local want=$1 name=$2 output
   shift 2
-  if "$@" > /dev/null 2>&1; then got=0; else got=1; fi
+  if output=$("$@" 2>&1); then got=0; else got=1; fi
   if [ "$got" = "$want" ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
     echo "FAIL $name"
+    printf '%s\n' "$output" | tail -n 20
   fi
 }
 
