@@ -80,7 +80,7 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 | Planted bugs | four rows drawn from rtl/bridge and rtl/host (seed 3031, tests/mutants/draws.csv); all 11 rows caught, the new ones by tb_capture, tb_replay and the host bench | make mutants on commit f00fbef's tree (40 min under load, of which the bf_right_fifo row took 2,401 s until tb_capture was made to stop at the first failed training) |
 | Tests at the new lag | core_deep_focus (w_j 2,092 on the 45 degree line of a 9.5 cm focus), core_lag_limit and core_window_models in the core tests, old_lag at the top level (CI) | unit-core 1,261 passed and old_lag passed, run by hand on the working tree before commit 1527492; focus_pull passed at the new lag (review group, run by hand) |
 | Full design at the new lag | every clock met on all four seeds (clk_core 61.09 to 73.09 MHz, clk_fast 210.00 to 286.45 MHz, clk_link 125.31 to 149.34 MHz), hold met (worst 0.027 ns, usb_clk), 5,107 crossing paths in 91 table lines with no failure, the HyperRAM strobe -0.182 to +0.279 ns from the byte middle, 62,819 LUT4 and 33,857 flip-flops; the three parameter banks are not in this RTL | runs/pnr-13-capture-start (RTL of commit 86540cd, four seeds); commit 2eebf13 met the same checks in runs/pnr-12-lag-link-training |
-| CI time | 17 min 11 s for .ci/run on a clean clone of commit 2eebf13 with an empty HOME, beside the four place and route seeds of run 12 (load about 10 on 15 cores); 38 min 11 s for .ci/run on a clean clone of commit 3d26a8f with an empty HOME, at a load average of 25 to 55 on 15 cores from other runs | clean-clone run |
+| CI time | 17 min 38 s for .ci/run on a clean clone of commit 540e14a with an empty HOME (41 of 41 top-level ci tests), beside repeated tool test runs for the first minutes (load up to 25 on 15 cores); 16 min 33 s on commit 2e65fa6, before the four new top-level tests, with the machine otherwise idle | clean-clone runs |
 
 ### Met
 
@@ -142,6 +142,7 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 | Training at CHECK 0 | eye edges at a bit error ratio near 1/32 | CI and most new tests train with 8 words per tap; the budget's figures assume the reset value (128 words) |
 | Trigger position proof | decoder and replay writer only | make formal proves the position rule on bf_trigger_rx and bf_replay_left with free inputs; the lane aligner that applies the position is outside the proof, so the lane words written are checked only by the capture and top-level benches against the model |
 | Training request at a side reset | served by the reset's own training | a host training request that reaches the left domain in its first 7 cycles after a reset of that domain is taken as the request level, not as a request; the side is untrained after the reset and trains once its clocks are good, which serves it |
+| Coverage tool cases in CI | failed once, cause not found | in a clean-clone CI run of commit c903c1f the tool tests coverage-partial and coverage-failing-test failed, with their output hidden, and passed in the next clean-clone run and in 300 repeated runs of the five coverage cases under a load of 25; the tool tests now print a failing case's output |
 | Line coverage measure | procedural lines only | continuous assignments and the ASIC variants of rtl/tech are not counted; the unit testbenches are not instrumented |
 | LANE register crossing | about 3,150 flip-flops | every LANE and LANE_MARGIN word has its own two-flop synchronizer; a scanned read would cost about 100 |
 | Netlist smoke tests | outside CI | make netlist-smoke (bf_core, four-state in Icarus, core_short and core_gain, about an hour and a quarter) and make netlist-top (bf_top, two-state in Verilator, plane waves only, about 40 minutes with synthesis); no timing, no internal probes |
