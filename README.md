@@ -117,8 +117,8 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 
 - window_min and trace_full trigger at the first release's playback-only rate (WINDOW 60, and WINDOW 128 for 3,072 emissions), which the second release's parameter fetch does not sustain: window_min drops every third trigger and trace_full every 41st with NO_BUFFER. Both are listed misses of the review group, and the specification's highest rate includes the fetch, which binds below about 134 words. window_min_paced runs the same at the second release's rate with no drop (release run). trace_full_paced, with the triggers 8,600 bits apart, fills the region with 3,072 emissions and no drop, 3,098 checks passed in 5,206 s (run by hand on commit c18e377, not part of the release run).
 - The focusing study misses one judged target: front 9.5 cm, 40.1 degrees, 9.56 cm on the outer line, +38.36 dB. Its profile positions toward the transmit line land on the jump, where the ideal line has no image point, and some positions away from it have echoes past the window, so the ideal PSL is a pulse tail. At a window of 1,728 words, which only the model allows, the same target is at -0.22 dB (runs/focusing-study).
-- The three parameter banks of the third release are not in the RTL, so bank_reuse (review group) fails as it must. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and window_min_paced and trace_full_paced are expected to drop triggers until the banks are in.
-- The review group as a whole has not been run since release 2.0. Of its rows, trigger_sweep_0, _3, _6 and _8, retrain, untrained_trigger and untrained_late (as its bad input) were run by hand on the tree of commit 86540cd.
+- The three parameter banks of the third release are not in the RTL, so bank_reuse (review group) fails as it must. At A = 1,536 the bank hold after a playback is 1,616 cycles, so the parameter fetch binds the rate below about 166 words, and bank_reuse, window_min, rate, trace_full and trace_full_paced drop triggers until the banks are in.
+- The review group (tests/top/run.sh review, 84 rows) was run by hand on commit 623c8b9, 12 simulations at a time in 62 minutes: 79 as expected and 5 misses. The misses are bank_reuse, window_min (3 of 12 emissions dropped), rate (WINDOW 128 at the playback rate, emissions 6 and 13 dropped), trace_full and trace_full_paced, each with NO_BUFFER drops. They trigger faster than the parameter fetch allows at A = 1,536 without the three banks (next item). window_min_paced passes, and so do retrain, every trigger_sweep row and the new review rows of capture.list.
 - The release run's target failed: seed 4 reached the flow's time limit of 5,400 s beside the long simulations and was placed and routed again by itself in the same folder (runs/release-2.0), and the coverage stage reports its misses (resets, window_min, trace_full and retrain).
 - Everything in the known issues below.
 
