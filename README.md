@@ -80,7 +80,7 @@ The commits after release 2.0 work toward the third release (VERSION stays 0x000
 | Planted bugs | four rows drawn from rtl/bridge and rtl/host (seed 3031, tests/mutants/draws.csv); all 11 rows caught, the new ones by tb_capture, tb_replay and the host bench | make mutants on commit f00fbef's tree (40 min under load, of which the bf_right_fifo row took 2,401 s until tb_capture was made to stop at the first failed training) |
 | Tests at the new lag | core_deep_focus (w_j 2,092 on the 45 degree line of a 9.5 cm focus), core_lag_limit and core_window_models in the core tests, old_lag at the top level (CI) | unit-core 1,261 passed and old_lag passed, run by hand on the working tree before commit 1527492; focus_pull passed at the new lag (review group, run by hand) |
 | Full design at the new lag | every clock met on all four seeds (clk_core 61.09 to 73.09 MHz, clk_fast 210.00 to 286.45 MHz, clk_link 125.31 to 149.34 MHz), hold met (worst 0.027 ns, usb_clk), 5,107 crossing paths in 91 table lines with no failure, the HyperRAM strobe -0.182 to +0.279 ns from the byte middle, 62,819 LUT4 and 33,857 flip-flops; the three parameter banks are not in this RTL | runs/pnr-13-capture-start (RTL of commit 86540cd, four seeds); commit 2eebf13 met the same checks in runs/pnr-12-lag-link-training |
-| CI time | 17 min 38 s for .ci/run on a clean clone of commit 540e14a with an empty HOME (41 of 41 top-level ci tests), beside repeated tool test runs for the first minutes (load up to 25 on 15 cores); 16 min 33 s on commit 2e65fa6, before the four new top-level tests, with the machine otherwise idle | clean-clone runs |
+| CI time | 15 min 48 s for .ci/run on a clean clone of commit 3ffeed7 with an empty HOME (41 of 41 top-level ci tests), the machine otherwise idle; 17 min 38 s on commit 540e14a beside repeated tool test runs for the first minutes (load up to 25 on 15 cores) | clean-clone runs |
 
 ### Met
 
